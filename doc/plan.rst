@@ -1,0 +1,410 @@
+=====================================
+Caminha-DBF Doppler beamformer: plan
+=====================================
+
+1 Design
+========
+
+The beamformer forms 64 Doppler beams for each of 128 range gates of a pulsed
+radar altimeter. For every gate the range-compression block delivers one beat
+per pulse, holding the newest sample of the gate and the sample that leaves
+the 64-pulse window. The steering unit rotates both samples by the
+Doppler-centroid phase of their own pulses and forms their damped difference.
+The update lanes then run a damped recursive sliding DFT over the gate's 64
+accumulators, which are held with SEC-DED protection in eight 1024x64
+single-port SRAMs. The window unit applies a Hann kernel across adjacent
+beams and sends two tagged beams per cycle to the stack builder. Configuration
+and status are on an APB slave. Ports and registers are specified in the
+interface datasheet (Caminha-DBF interface).
+
+The block is one flat level, ``dbf``, hardened on IHP SG13G2 at 106 MHz
+(9.43 ns) at the slow corner (1.08 V, 125 C). With two lanes a pulse takes
+4,096 core cycles plus the pipeline fill, about 39 us against the 55 us
+shortest pulse interval at 18 kHz. With one lane a pulse takes 8,192 cycles,
+which holds pulsing to 13 kHz.
+
+2 Names and parameters
+======================
+
+The following names are fixed, because the limits, the constraints and the
+floorplan scripts refer to them.
+
+==========================  ==============================================
+Item                        Name
+==========================  ==============================================
+Level and top module        ``dbf``
+Core clock                  ``core_clk``, 9.43 ns
+APB clock                   ``apb_clk``, 20 ns, asynchronous to ``core_clk``
+Resets                      ``core_rst_n``, ``apb_rst_n``, active low
+Modes                       ``func``; ``shift`` (both clocks 40 ns)
+Port prefixes               ``sample_``, ``beam_``, ``apb_``, ``scan_``
+Module prefix               ``dbf_``, one module per file under rtl/
+Lane count                  ``LANES`` on ``dbf``: 2 or 1
+Scan chains                 ``SCAN_CHAINS`` = 8
+==========================  ==============================================
+
+3 Arithmetic
+============
+
+Every width and rounding below is bit-exact in the reference model and the
+RTL. Two rounding operators are used. For an integer x and m > 0,
+``rnd(x, m) = floor((x + 2^(m-1)) / 2^m)`` rounds half up, and
+``sat(x, w)`` clips x to the signed range of w bits. All arithmetic is two's
+complement, and ``floor`` of a negative value rounds toward minus infinity.
+
+3.1 Phase
+---------
+
+Phases are 24-bit unsigned fractions of a turn. Pulse n counts from 0 at the
+first beat framed after a restart. The block keeps ``A(n) = n * OFFSET`` and
+``B(n) = n * SLOPE``, both modulo 2^24. Gate g of pulse n has the new-sample
+phase ``P = A(n) + g * B(n)`` and the leaving-sample phase
+``P - 64 * (OFFSET + g * SLOPE)``, both modulo 2^24. The leaving phase is
+therefore the phase that the same gate had 64 pulses earlier.
+
+3.2 Cosine and sine
+-------------------
+
+The phase is rounded to 10 bits, ``p = floor((P + 2^13) / 2^14) mod 1024``.
+The quadrant is ``q = p div 256`` and the index ``i = p mod 256``. The
+quarter-wave table has 256 entries, ``T[i] = round(32768 * sin(2 pi i /
+1024))`` for i = 0 to 255, with T[0] = 0 and T[255] = 32767. The value
+``T[256]`` is not stored and stands for the constant 32767.
+
+The following table gives the Q1.15 cosine and sine for each quadrant.
+
+=========  ===============  ===============
+Quadrant   Cosine           Sine
+=========  ===============  ===============
+0          ``T[256-i]``     ``T[i]``
+1          ``-T[i]``        ``T[256-i]``
+2          ``-T[256-i]``    ``-T[i]``
+3          ``T[i]``         ``-T[256-i]``
+=========  ===============  ===============
+
+3.3 Steering
+------------
+
+A sample x = I + jQ (16-bit I and Q) is rotated by exp(-j phase) into a
+17-bit sample y:
+
+* ``yI = rnd(I * cos + Q * sin, 15)``
+* ``yQ = rnd(Q * cos - I * sin, 15)``
+
+N is the rotated new sample and L the rotated leaving sample. For pulses
+n < 64 after a restart, L is zero. The steering unit forms the difference d
+per component with 8 fraction bits (Q.8, 26 bits signed):
+
+* ``d = 256 * N - rnd(32704 * L, 7)``
+
+32704 is c = r^64 = 1 - 2^-9 in Q1.15, with the damping r = 1 - 2^-15. The
+steering unit passes d and L to the lanes.
+
+3.4 Twiddles and leaving correction
+-----------------------------------
+
+The twiddle of beam k (k = 0 to 63) is ``W_k = trunc(32768 * r * cos(2 pi k /
+64)) + j trunc(32768 * r * sin(2 pi k / 64))``, each component truncated toward
+zero, computed in IEEE double precision. ``C_k`` is W_k^64, computed exactly
+from the integer twiddle, scaled to Q1.15 and rounded half up per component,
+that is ``C_k = rnd(Re/Im(W_k^64), 15 * 63)``. The correction
+``D_k = C_k - 32704`` fits 8 bits signed per component: the largest magnitude
+is 69 (beams 8, 24, 40 and 56). W_0 = 32767 and D_0 = 0.
+
+Each lane forms the corrected difference d_k (27 bits signed, Q.8) per beam:
+
+* ``dkI = dI - rnd(DkR * LI - DkI * LQ, 7)``
+* ``dkQ = dQ - rnd(DkR * LQ + DkI * LI, 7)``
+
+The correction is needed because truncation puts |W_k| below r, so W_k^64
+differs from c by up to about 2e-3, and without it the leaving sample does
+not cancel on 60 of the 64 beams.
+
+3.5 Update
+----------
+
+The accumulator S of beam k (24-bit I and Q) becomes S' as follows:
+
+* ``T = 256 * S + d_k`` (33 bits signed, Q.8)
+* ``UI = WkR * TI - WkI * TQ`` and ``UQ = WkR * TQ + WkI * TI``
+* ``S'I = sat(rnd(UI, 23), 24)`` and ``S'Q = sat(rnd(UQ, 23), 24)``
+
+Carrying d and d_k with 8 fraction bits into the multiply, and rounding only
+its result, keeps weak steady tones at their level. Rounding d to whole LSBs
+would let a tone of amplitude 200 fade to about three quarters of its gain,
+because the leaving correction of such a tone is below half an LSB.
+|W_k| < 1 bounds the rounding error. Saturation is never reached by data in
+the input range.
+
+3.6 Window
+----------
+
+With X_k the updated accumulator S' of beam k, beam k is sent as
+``sat(floor((2 * X_k - X_(k-1) - X_(k+1) + 64) / 128), 16)`` per component,
+with beam indices modulo 64. A bin-centred tone leaves with the gain of one
+steered sample, and a full-scale input saturates the output.
+
+3.7 Accuracy
+------------
+
+The reference model is tested against a floating-point recursion with the
+ideal damping. A bin-centred tone on each beam, held for 30,000 pulses, must
+come out within 1% of the ideal gain, at full scale and at amplitude 200.
+Sixty-four pulses after the tone stops, every beam must be below 1% of that
+gain.
+
+4 Memories
+==========
+
+The 8,192 accumulators fill eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros,
+one per word. Beam k of gate g lives in bank ``s = k mod 8`` at word
+``8 * g + k div 8``. Bank s belongs to lane ``s mod LANES``.
+
+The following table gives the layout of a word.
+
+=======  ======================================
+Bits     Content
+=======  ======================================
+23:0     I of S
+47:24    Q of S
+54:48    check bits of the (55,48) Hsiao SEC-DED code
+63:55    written as zero, ignored on read
+=======  ======================================
+
+The SRAMs sit behind the wrapper ``dbf_sram``, which ties the byte mask high,
+the BIST inputs inactive and ``A_DLY`` high. ``A_MEN`` is held low while
+``scan_en`` is high, so shift does not disturb the contents.
+
+4.1 Bank schedule
+-----------------
+
+With two lanes, lane 0 updates the even beams and lane 1 the odd beams of a
+gate, one beam per cycle in ascending order. A lane therefore reads its four
+banks in a fixed rotation, and every bank is read once in four cycles. The
+write-back of a beam comes exactly 7 cycles after its read, to the bank after
+the one being read in the rotation, so no bank sees a read and a write in the
+same cycle. The rotation is kept by a free-running slot counter in each lane.
+A gate starts only in rotation slot 0, so an idle gap between gates is a whole
+number of rotations. A freeze stops the slot counter with the pipeline. With
+one lane the rotation covers all eight banks, and 7 is not a multiple of 8
+either.
+
+4.2 Errors
+----------
+
+A single error is corrected, counted and written back corrected. A double
+error is counted, the accumulator is taken as zero, and the result is written
+back as a clean word. A double error also sets the sticky ``ECC_FATAL`` flag
+and starts a restart at the next pulse boundary, because a lost sum corrupts
+its beam for about 2^15 pulses and spreads through the window to the adjacent
+beams. Both counters and the bank and word of the last error are readable.
+The error-injection register flips chosen bits of one chosen write-back, so
+both cases are reached through the ports.
+
+4.3 Clear
+---------
+
+After a core reset, and at every restart, all banks are written with zero
+words in 1,024 cycles. The zero word is a valid codeword. The lane clock
+gates are open during the clear, and ``sample_ready`` is low.
+
+5 Operation
+===========
+
+5.1 Framing
+-----------
+
+After a core reset or a restart, once the clear has finished and the block is
+enabled, the block accepts and discards beats until one arrives with
+``sample_first`` set. That beat is gate 0 of pulse 0. While the stream is
+framed the gate count is kept inside the block, and gate 127 is followed by
+gate 0 of the next pulse. A beat whose ``sample_first`` disagrees with the
+count (set on a gate other than 0, or clear on gate 0) is processed as the
+count says and sets the sticky ``FRAME_ERROR`` flag. Software recovers by a
+restart.
+
+5.2 Restart, enable and disable
+-------------------------------
+
+The sliding window is correct only if every pulse since the last restart was
+processed under one phase law. ``OFFSET`` and ``SLOPE`` therefore take effect
+only at a restart, and setting ``ENABLE`` always starts a restart. A restart
+proceeds as follows:
+
+1. ``sample_ready`` falls in the cycle after the command reaches the core.
+2. Gates already accepted are completed, and their beams are sent.
+3. The banks are cleared (4.3).
+4. The core takes ``OFFSET``, ``SLOPE`` and ``ENABLE`` from the command, sets
+   the pulse count to 0 and waits for framing.
+
+Clearing ``ENABLE`` takes effect at the next pulse boundary: the beat of gate
+127 is the last accepted, and beats are refused afterwards. A block that is
+not framed stops at once.
+
+5.3 Back-pressure
+-----------------
+
+``beam_ready`` is registered at the port. A three-entry skid buffer at the
+beam output takes every pair produced before a freeze takes hold. The freeze
+is one register, set from the skid buffer's occupancy, which stops the
+steering unit, both lanes, the window and every SRAM request at once. The SRAM
+holds ``A_DOUT`` until its next read, so a frozen read capture register takes
+its data in the first cycle after the freeze. The freeze register fans out
+over the whole strip and is duplicated after placement.
+
+6 Pipeline and latency
+======================
+
+Each lane runs the update loop in the stages of the following table. Edge 0
+is the clock edge at which the SRAM takes the read request.
+
+=====  ========================  ==========================================
+Edge   Register written          Work in the cycle before
+=====  ========================  ==========================================
+0      SRAM read                 request from the lane's issue stage
+1      read capture, at bank     SRAM access (7.4 ns at the slow corner)
+2      lane input                bank select and transport, up to 1.2 mm
+3      sum S + d_k               syndrome, correction, add
+4      partial products          twiddle multiply, carry-save reduction
+5      result                    final add, rounding, saturation
+6      write data                check-bit encode
+7      SRAM write                transport to the bank
+=====  ========================  ==========================================
+
+The read-to-write-back latency is 7 cycles for every beam. No stage may leave
+the loop. The results of both lanes reach the window two cycles after edge 5.
+The window keeps beams 0 to 2 and 61 to 63 of each gate in two sets that
+alternate by gate, so that pair 0 can be sent after pair 31 while the next
+gate's first beams arrive. Pairs are sent in the order 1 to 31, then 0.
+
+The sample link takes the next gate's beat only when the steering unit can
+deliver its difference in time for the lane's next free rotation slot, so the
+gate latency holds for every arrival pattern. The following table gives the
+latency limits, counted without back-pressure.
+
+=========================================  ===========  ==========
+Figure                                     Two lanes    One lane
+=========================================  ===========  ==========
+Accumulator read to write-back (cycles)    7            7
+Beat accepted to gate's last beam sent     at most 80   at most 112
+First beat of a pulse to its last beam     at most 4,176  at most 8,272
+=========================================  ===========  ==========
+
+7 Clocks, resets, crossings and test
+====================================
+
+7.1 Clocks
+----------
+
+``core_clk`` enters on the west edge and runs on a buffered trunk along the
+centre channel to a tap at the centre gap, from which balanced branches feed
+lane 0, the centre logic and lane 1. Each lane's branch starts at its own
+clock gate (``dbf_clock_gate``, a wrapper of ``sg13g2_slgcp_1``). It is open
+while the clear runs and while the lane holds work, and is forced open by
+``scan_en``. The lane's banks are clocked behind the same gate. ``apb_clk``
+serves only the APB register file at the west end.
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer (``dbf_reset_sync``), which ``scan_mode`` bypasses. The
+following table gives what each reset does alone.
+
+===============  ==========================================================
+Reset            Effect
+===============  ==========================================================
+``core_rst_n``   Clears the pipeline, the framing, the pulse count, the
+                 status and the error counters, then clears the banks. The
+                 APB registers are kept, and the core reloads its copy of
+                 the configuration through the normal handshake. If
+                 ``ENABLE`` is set, the block then waits for framing.
+``apb_rst_n``    Returns the APB registers to their defaults. The core keeps
+                 running on its copy, and the defaults reach it at the next
+                 restart.
+===============  ==========================================================
+
+Each reset must be held low for at least 4 periods of ``apb_clk`` and 4
+periods of ``core_clk`` (80 ns with the functional clocks). That outlasts the
+receiving side's two-stage synchronizer and its capture, so every handshake
+between the domains returns to idle. No port accepts a transfer while the
+logic behind it is in reset or its reset synchronizer has not released.
+
+7.3 Crossings
+-------------
+
+Configuration crosses from ``apb_clk`` to ``core_clk``, and status back, by a
+four-phase request/acknowledge handshake through ``dbf_sync`` two-flop
+synchronizers. The data of each direction is sent from holding registers that
+have no reset and are loaded only while no request is outstanding. The data is
+therefore stable while the receiver may capture it, even if the sender's
+domain is reset in mid-transfer, and the receiver takes either the old or the
+new set.
+
+7.4 Scan
+--------
+
+Full scan replaces every flip-flop. Chains are stitched by location after the
+first global placement, one clock per chain. Chain 0 carries ``apb_clk``, and
+chains 1 to 7 carry ``core_clk``. No chain ends on a synchronizer's first
+stage. The scan ports exist in the RTL from the start, with the outputs tied
+low until the chains are stitched.
+
+8 Floorplan
+===========
+
+The core is sized so that the synthesized cells and the eight SRAMs fill 54%
+of it, at an aspect ratio of about 4:1. The SRAM is 784.48 x 336.46 um, so the
+eight take 2.112 mm2. With 0.52 mm2 of cells this gives a core of about 4,410
+x 1,105 um, which the first synthesis corrects.
+
+* The SRAMs stand in two rows along the north and south core edges, with their
+  pin edges facing the centre channel. The macro's pins are on its bottom
+  edge, so the north row is placed R0 and the south row mirrored (MX).
+* Lane 0's four banks are the two west columns, lane 1's the two east
+  columns.
+* A centre gap between the lane halves holds the sample input and steering
+  unit (north), the sequencer and freeze, and the window and beam output
+  (south), under the sample pins and over the beam pins.
+* The west end holds the APB register file, the crossings and the clock and
+  reset entries, beside the west-edge pins.
+* Each lane's logic sits in the centre channel between its banks. Read
+  capture registers are placed at their bank's ``A_DOUT`` pins.
+* Power uses Metal5 horizontal straps, which cross the SRAMs' Metal4 supply
+  pins, and TopMetal1 vertical straps as the block's supply pins. The SRAM's
+  ``VDD!`` pins reach only 38.8 um in from its pin edge, so each row gets a
+  Metal5 strap inside that band. Signals use Metal1 to Metal5. Nothing is
+  drawn on TopMetal2.
+
+8.1 Read margin
+---------------
+
+The read path sets the clock. 9.43 - 0.30 - 1.05 x 7.35 - 0.35 leaves 1.06 ns
+for the capture register's setup and the wire, and 0.82 ns at the highest
+access time of 7.6 ns, before clock skew.
+
+9 Size
+======
+
+The estimate in the following table is for two lanes. The multipliers map to
+gates, because the kit has no full-adder cell.
+
+=============================  ====================================  ========
+Unit                           Modules                               Cells
+=============================  ====================================  ========
+Two update lanes               ``dbf_lane``, ``dbf_cmul``,           24,000
+                               ``dbf_secded_*``, ``dbf_twiddle``
+Steering                       ``dbf_steer``, ``dbf_sincos``         5,000
+Window and beam output         ``dbf_window``, ``dbf_beam_out``      2,500
+Banks                          ``dbf_bank``, ``dbf_sram``            700
+Sample input, sequencer        ``dbf_sample_in``, ``dbf_seq``        1,000
+APB and crossings              ``dbf_regs``, ``dbf_sync``,           1,800
+                               ``dbf_reset_sync``
+Total                                                                35,000
+=============================  ====================================  ========
+
+The layout adds about 2,300 cells: tie cells for the 217 constant inputs of
+each bank, and one hold buffer on each of the 544 live SRAM inputs, whose hold
+times reach 1.05 ns at the slow corner. These are counted apart from the
+synthesized cells. The lane count is the value whose synthesized count lies
+nearest 33,000 cells.
