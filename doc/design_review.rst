@@ -1,0 +1,149 @@
+=============================================
+Caminha-DBF Doppler beamformer: design review
+=============================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets, the clock and
+power plans, and the design's own hazards. Each finding below is a failing
+case that was shown. The plan was corrected as stated, and the last column
+names the test or run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The SRAM pins lie on the macro's bottom edge. With the north row
+       mirrored and the south row at R0, every macro faces its pins to the
+       core boundary, and the read capture registers cannot sit at
+       ``A_DOUT``.
+     - serious
+     - North row R0, south row MX, pins facing the centre channel.
+     - Floorplan script, floorplan check of macro orientation, placed
+       layout picture.
+   * - 2
+     - The lane clock gate opened only for a pulse's updates while the
+       banks are clocked behind it, so the 1,024 clear writes after a reset
+       or restart reached no SRAM and pulse 0 read power-up contents.
+     - serious
+     - The gate is also open while the clear runs.
+     - Testbench runs from a random SRAM state (gate-level simulation fills
+       memories at random); first pulse checked against the model.
+   * - 3
+     - A core reset alone in mid-pulse left the upstream block at gate 50.
+       The next beat was taken as gate 0, and every later pulse was shifted
+       by 50 gates.
+     - serious
+     - After a core reset or restart, beats are discarded until one with
+       ``sample_first``; while framed, a mismatch sets a sticky
+       ``FRAME_ERROR``.
+     - Testbench runs ``core_reset`` and ``framing``.
+   * - 4
+     - Enable and disable without a restart skipped pulses whose samples
+       never left the window, so 64 pulses later a sample weighted W^63 was
+       cancelled as if it had W^64.
+     - serious
+     - Setting ``ENABLE`` always restarts; disabling stops at a pulse
+       boundary.
+     - Testbench run ``restart``.
+   * - 5
+     - With gates back to back, pairs 30, 31 and 0 of a gate leave over
+       three cycles while beams 0 to 3 of the next gate arrive and overwrite
+       the single set of kept edge beams.
+     - moderate
+     - Two sets of kept edge beams (0 to 2 and 61 to 63), alternating by
+       gate.
+     - Testbench run ``workload`` (gates back to back).
+   * - 6
+     - Truncated twiddles have |W_k| below r, so W_k^64 differs from the
+       leaving scale c. A tone on beam 8 held 30,000 pulses read 35.6 times
+       its amplitude instead of 64, and still 28 times it 64 pulses after
+       it stopped.
+     - serious
+     - Each lane subtracts the correction (C_k - c) x L before the loop.
+     - Model accuracy test against floating point; its run without the
+       correction fails.
+   * - 7
+     - With the window divided by 1,024 the largest output is about 5,800,
+       so saturation never engages, and a tone of 3 LSB vanishes.
+     - moderate
+     - Division by 128, unity gain for a bin-centred tone.
+     - Testbench run ``fullscale``.
+   * - 8
+     - The size budget left out the tie cells of 217 constant inputs per
+       bank and the hold buffers of 68 live inputs per bank, about 2,300
+       cells.
+     - moderate
+     - Added to the size table, counted apart from the synthesized cells.
+     - Cell counts at the first synthesis and after placement.
+   * - 9
+     - The SRAM's ``VDD!`` pins reach only 38.8 um from the pin edge, so a
+       Metal5 grid without a strap in that band leaves them unconnected.
+     - moderate
+     - A Metal5 strap inside that band on each row.
+     - Unconnected-supply check after global placement; grid check at
+       sign-off.
+   * - 10
+     - The read margin was stated as 1.2 ns. 9.43 - 0.30 - 1.05 x 7.35 -
+       0.35 leaves 1.06 ns, and 0.82 ns at the worst access time, before
+       clock skew.
+     - moderate
+     - The plan states the true margin.
+     - Placed and routed timing of the capture registers at the slow
+       corner.
+
+2 Second review
+===============
+
+A second review read the plan and the requirements and worked three more
+cases. Each held for the plan and is entered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A steady tone of amplitude 200 on beam 8 with the difference rounded
+       to whole LSBs: once new equals leaving, d is 0 and the correction
+       (0.42 LSB) also rounds to 0, while W_8 shrinks the accumulator by
+       about 0.8 LSB per pulse. The beam fades to about three quarters of
+       its gain. The full-scale tone test does not show it.
+     - serious
+     - d and d_k carry 8 fraction bits into the twiddle multiply, and only
+       its result is rounded (plan, section 3.5).
+     - Model accuracy test at amplitude 200; its run with whole-LSB
+       rounding fails.
+   * - 12
+     - A double error zeroes an accumulator holding about 64 times the
+       amplitude, while the samples of the lost sum still leave the window.
+       The beam and, through the window, its neighbours are wrong for about
+       2^15 pulses.
+     - serious
+     - A double error sets the sticky ``ECC_FATAL`` flag and restarts the
+       block at the next pulse boundary (plan, section 4.2).
+     - Testbench run ``ecc``; model directed test of the restart.
+   * - 13
+     - An APB reset asserted as the core captures a restart command
+       changes the APB registers asynchronously, so the core can load some
+       old, some default and some metastable bits. The same holds for status
+       data when the core alone is reset.
+     - serious
+     - Both directions send their data from holding registers without
+       reset, loaded only while no request is outstanding; each reset's
+       minimum length outlasts the receiver's synchronizer and capture
+       (plan, section 7.3).
+     - Register-file unit test with resets of each side at random moments
+       of a transfer; testbench runs ``apb_reset`` and ``both_resets``.
