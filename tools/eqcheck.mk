@@ -1,0 +1,65 @@
+# ============================================================================
+# eqcheck.mk
+# Equivalence of the netlists with the RTL
+# ============================================================================
+
+ifndef SYNTH_INPUTS
+include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
+endif
+
+EQ_DIR        ?= build/eqcheck
+EQ_THREADS    ?= 4
+EQ_BUDGET_S   ?= 3600
+NETLIST       ?=
+NETLIST_LANES ?= 2
+NETLIST_HINTS ?= $(SYNTH_DIR)/stages
+
+.PHONY: eqcheck-synth eqcheck-netlist
+
+# ============================================================================
+# Job
+# ============================================================================
+
+# eqcheck_run NAME NETLIST LANES HINTS SCAN
+#
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real folder with its inputs in in/. With scan, scan_en is
+# held low and scan_out is taken off both designs, because the RTL has no
+# chains to compare.
+define eqcheck_run
+	@test -f "$(2)" || { echo "eqcheck: no netlist $(2)"; exit 1; }
+	@test -n "$(SYNTH_SOURCES)" || { echo "eqcheck: no rtl/ sources in $(RTL_LIST)"; exit 1; }
+	@mkdir -p $(EQ_DIR)
+	@dir=$$(realpath $(EQ_DIR))/$(1); \
+	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
+	gatesyn ref --top dbf -G LANES=$(3) --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads $(EQ_THREADS) \
+	  $(if $(5),--remove-port scan_out) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
+	  $(SYNTH_SOURCES) > $$dir/ref.log 2>&1 || { cat $$dir/ref.log; exit 1; }; \
+	grep -E '^(x|z|undriven|latch|full_case|parallel_case|stop) ' $$dir/in/ref.findings; \
+	$(if $(5),python3 tools/drop_ports.py $(2) $$dir/in/dbf.v dbf scan_out,cp $(2) $$dir/in/dbf.v) || exit 1; \
+	hints=""; \
+	if [ -d "$(4)" ]; then cp -r $(4) $$dir/in/stages && hints="'in/stages'"; \
+	else echo "eqcheck: no stages in $(4), so the search has no hints"; fi; \
+	sed -e "s|@LIBERTY@|'$(STDCELL_LIB)', '$(SRAM_LIB)'|" \
+	    -e "s|@CONSTANTS@|$(if $(5),constants: {scan_en: 0})|" \
+	    -e "s|@HINTS@|$$hints|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	    tools/eqcheck.yaml > $$dir/job.yaml || exit 1; \
+	start=$$(date +%s); \
+	(cd $$dir && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \
+	grep -E 'Verdict|diagnosis' $$dir/run.log; \
+	echo "eqcheck: $(2), $$(($$(date +%s) - start)) s, exit $$status, log in $$dir/run.log"; \
+	exit $$status
+endef
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+eqcheck-synth: $(SYNTH_DIR)/dbf.v
+	$(call eqcheck_run,synth,$(SYNTH_DIR)/dbf.v,2,$(SYNTH_DIR)/stages,)
+
+# Any later netlist, such as the layout's after global placement:
+#   make eqcheck-netlist NETLIST=path/to/netlist.v
+eqcheck-netlist:
+	@test -n "$(NETLIST)" || { echo "eqcheck-netlist: give NETLIST=path"; exit 1; }
+	$(call eqcheck_run,netlist,$(NETLIST),$(NETLIST_LANES),$(NETLIST_HINTS),scan)
