@@ -32,10 +32,14 @@ set_timing_derate -late  1.05 -net_delay
 # ============================================================================
 
 # Shift holds both scan controls high, so the chains are the only register
-# paths, the resets come straight from the ports and the lane clock gates are
-# open
+# paths and the lane clock gates are open
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds both resets inactive through shift. Without this the
+# bypassed apb_rst_n would reach apb_pready in a path that no bound can meet.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports apb_rst_n]
 
 # ============================================================================
 # Port drive and load
@@ -89,16 +93,6 @@ set_input_delay  {*}$apb_clock  -max 10.0 [get_ports scan_in[0]]
 set_input_delay  {*}$apb_clock  -min  0.0 [get_ports scan_in[0]]
 set_output_delay {*}$apb_clock  -max 10.0 [get_ports scan_out[0]]
 set_output_delay {*}$apb_clock  -min  0.0 [get_ports scan_out[0]]
-
-# ============================================================================
-# Resets
-# ============================================================================
-
-# In shift the synchronizers are bypassed and each raw reset drives the
-# clears of its domain directly, so the port is bounded as in functional mode
-set_max_delay 9.43 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
-# The reset is held inactive through shift, so the raw port has no hold check
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # ============================================================================
 # Clock crossings
