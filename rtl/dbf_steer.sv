@@ -195,7 +195,7 @@ module dbf_steer (
   end
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Rounding functions
   // ==========================================================================
 
   function automatic logic signed [16:0] round_q15(input logic signed [31:0] value);
