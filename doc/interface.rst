@@ -164,6 +164,7 @@ Bit    Name              Access   Meaning
 
 ``ECC_LAST`` holds the place of the last single or double error: the word in
 bits 9:0, the bank in bits 12:10, and in bit 16 a 1 for a double error.
+``COUNT_CLEAR`` does not clear it. Only a core reset does.
 
 4.4 ECC_INJECT
 --------------
@@ -173,7 +174,9 @@ The injection flips bit ``BIT_A`` of the data written to the SRAM, and also
 bit ``BIT_B`` if ``BOTH`` is set, at the next update write-back of beam
 ``BEAM`` of gate ``GATE``. Bit indices 0 to 54 lie in the codeword, so one
 flip reads back as a single error and two distinct flips as a double error.
-Indices 55 to 63 lie in the unused bits and have no effect. The clear's writes
+Indices 55 to 63 lie in the unused bits and have no effect. The flips form one
+mask, so equal indices flip one bit. A flip of a check bit (48 to 54) reads
+back as a corrected single error and is counted. The clear's writes
 are never injected. An armed injection survives a restart and is dropped by a
 core reset. A new arming replaces one that has not yet fired.
 
@@ -208,14 +211,24 @@ Write to ``OFFSET`` or ``SLOPE`` while     Read back at once; no effect on the
 running                                    core until the next restart.
 ``ENABLE`` written 1 while 1               No restart; ``RESTART`` restarts.
 ``ENABLE`` cleared while framed            Beats refused after gate 127 of
-                                           the current pulse.
+                                           the current pulse, or at once if
+                                           the next beat is gate 0.
 Injection armed while idle                 Stays armed until the target
                                            write-back occurs.
 Double error                               ``ECC_FATAL`` set; a restart starts
                                            at the next pulse boundary with the
-                                           core's current configuration.
+                                           core's current configuration. A
+                                           software restart before then takes
+                                           its place.
 Two commands while one is outstanding      Merged: the later values, restart
                                            and clear flags OR-ed.
+W1C write to a status flag                 The flag reads 1 until the core's
+                                           clear returns through the status
+                                           handshake.
+Core reset during a transfer               The command may still be applied
+                                           after the reset ends.
+APB reset during a transfer                The command arrives whole or not
+                                           at all.
 =========================================  ====================================
 
 5 Resets

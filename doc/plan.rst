@@ -130,11 +130,13 @@ The accumulator S of beam k (24-bit I and Q) becomes S' as follows:
 * ``S'I = sat(rnd(UI, 23), 24)`` and ``S'Q = sat(rnd(UQ, 23), 24)``
 
 Carrying d and d_k with 8 fraction bits into the multiply, and rounding only
-its result, keeps weak steady tones at their level. Rounding d to whole LSBs
-would let a tone of amplitude 200 fade to about three quarters of its gain,
-because the leaving correction of such a tone is below half an LSB.
-|W_k| < 1 bounds the rounding error. Saturation is never reached by data in
-the input range.
+its result, keeps weak steady tones at their level. With d rounded to whole
+LSBs, the difference of a steady tone of amplitude 200 rounds to zero once the
+window is full, the sum decays as |W_k|^n, and the worst beam keeps only 0.17
+of its gain after 30,000 pulses.
+|W_k| < 1 bounds the rounding error. Saturation is never reached while the
+leaving field carries the sample that was sent 64 pulses earlier. A
+leaving field that disagrees with the stream can drive a sum to the limit.
 
 3.6 Window
 ----------
@@ -149,9 +151,12 @@ steered sample, and a full-scale input saturates the output.
 
 The reference model is tested against a floating-point recursion with the
 ideal damping. A bin-centred tone on each beam, held for 30,000 pulses, must
-come out within 1% of the ideal gain, at full scale and at amplitude 200.
-Sixty-four pulses after the tone stops, every beam must be below 1% of that
-gain.
+come out within 1% of the ideal gain, and 64 pulses after the tone stops every
+beam must be below 1% of that gain. This holds at the largest amplitude that
+does not saturate. At amplitude 200 the same bounds apply with the half-LSB
+rounding of the beam port added, because each update rounds the sum by up to
+half an LSB and the damping keeps about 41 LSB rms of that error in the
+accumulator, which is 0.6 LSB at the port against a 1% bound of 2 LSB.
 
 4 Memories
 ==========
