@@ -1,0 +1,437 @@
+// ============================================================================
+// dbf_smoke_tb.sv
+// Top-level smoke test against the model's vectors
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dbf_smoke_tb;
+
+  parameter int LANES = 2;
+
+  localparam real CORE_PERIOD = 9.43;
+  localparam real APB_PERIOD  = 20.0;
+
+  localparam logic [11:0] CTRL       = 12'h004;
+  localparam logic [11:0] STATUS     = 12'h008;
+  localparam logic [11:0] OFFSET     = 12'h00C;
+  localparam logic [11:0] SLOPE      = 12'h010;
+  localparam logic [11:0] ECC_SINGLE = 12'h014;
+  localparam logic [11:0] ECC_DOUBLE = 12'h018;
+  localparam logic [11:0] ECC_LAST   = 12'h01C;
+  localparam logic [11:0] ECC_INJECT = 12'h020;
+
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+
+  logic        core_clk = 1'b0;
+  logic        apb_clk  = 1'b0;
+  logic        core_rst_n;
+  logic        apb_rst_n;
+  logic        sample_valid;
+  logic        sample_ready;
+  logic        sample_first;
+  logic [63:0] sample_data;
+  logic        beam_valid;
+  logic        beam_ready;
+  logic [63:0] beam_data;
+  logic [6:0]  beam_gate;
+  logic [4:0]  beam_pair;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [7:0]  scan_out;
+
+  dbf #(
+    .LANES (LANES)
+  ) dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .sample_valid (sample_valid),
+    .sample_ready (sample_ready),
+    .sample_first (sample_first),
+    .sample_data  (sample_data),
+    .beam_valid   (beam_valid),
+    .beam_ready   (beam_ready),
+    .beam_data    (beam_data),
+    .beam_gate    (beam_gate),
+    .beam_pair    (beam_pair),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (8'd0),
+    .scan_out     (scan_out)
+  );
+
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always #(APB_PERIOD / 2)  apb_clk  = ~apb_clk;
+
+  // ==========================================================================
+  // Bookkeeping
+  // ==========================================================================
+
+  int unsigned cycle;
+  int unsigned errors;
+  int unsigned pairs_seen;
+  int unsigned stall_percent;
+  int unsigned seed;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  typedef struct {
+    logic [6:0]  gate;
+    logic [4:0]  pair;
+    logic [63:0] data;
+    int unsigned taken;
+  } pair_t;
+
+  pair_t expected[$];
+
+  // ==========================================================================
+  // APB
+  // ==========================================================================
+
+  task automatic apb_access(input logic write, input logic [11:0] address,
+                            input logic [31:0] wdata, output logic [31:0] rdata);
+    @(posedge apb_clk);
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    @(posedge apb_clk);
+    #1;
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready) begin
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    if (apb_pslverr) begin
+      fail($sformatf("APB error at offset %03x", address));
+    end
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] unused;
+    apb_access(1'b1, address, wdata, unused);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    apb_access(1'b0, address, 32'd0, rdata);
+  endtask
+
+  // Waits until the command has reached the core
+  task automatic command_done();
+    logic [31:0] status;
+    do begin
+      apb_read(STATUS, status);
+    end while (status[8]);
+  endtask
+
+  task automatic wait_idle();
+    while (expected.size() != 0) begin
+      @(posedge core_clk);
+    end
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic configure(input logic [23:0] offset, input logic [23:0] slope);
+    apb_write(OFFSET, {8'd0, offset});
+    apb_write(SLOPE, {8'd0, slope});
+    apb_write(CTRL, 32'h3);
+    command_done();
+  endtask
+
+  task automatic inject(input logic [6:0] gate, input logic [5:0] beam,
+                        input logic [5:0] bit_a, input logic [5:0] bit_b,
+                        input logic both);
+    wait_idle();
+    apb_write(ECC_INJECT, {2'd0, beam, 1'b0, gate, 1'b1, both, bit_b, 2'd0, bit_a});
+    command_done();
+  endtask
+
+  // ==========================================================================
+  // Sample link
+  // ==========================================================================
+
+  int unsigned last_taken;
+
+  task automatic send_beat(input logic first, input logic [63:0] data);
+    #1;
+    sample_valid = 1'b1;
+    sample_first = first;
+    sample_data  = data;
+    forever begin
+      @(posedge core_clk);
+      if (sample_ready) begin
+        break;
+      end
+    end
+    last_taken = cycle;
+    #1;
+    sample_valid = 1'b0;
+    sample_first = 1'b0;
+    sample_data  = 64'hx;
+  endtask
+
+  // ==========================================================================
+  // Beam link
+  // ==========================================================================
+
+  int unsigned worst_latency;
+  int unsigned worst_pulse;
+  int unsigned pulse_start;
+  logic        pulse_open;
+  logic        hold_valid;
+  logic [75:0] hold_word;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && dut.core_reset_n) begin
+      // Valid and data hold until taken
+      if (hold_valid && !(beam_valid && {beam_gate, beam_pair, beam_data} == hold_word)) begin
+        fail("beam pair changed or withdrawn before it was taken");
+      end
+      hold_valid = beam_valid && !beam_ready;
+      hold_word  = {beam_gate, beam_pair, beam_data};
+
+      if (beam_valid && beam_ready) begin
+        pairs_seen++;
+        if (expected.size() == 0) begin
+          fail($sformatf("unexpected pair gate %0d pair %0d", beam_gate, beam_pair));
+        end else begin
+          pair_t want;
+          want = expected.pop_front();
+          if (want.gate != beam_gate || want.pair != beam_pair || want.data != beam_data) begin
+            fail($sformatf("pair gate %0d pair %0d data %016x, expected gate %0d pair %0d data %016x",
+                           beam_gate, beam_pair, beam_data, want.gate, want.pair, want.data));
+          end
+          if (want.pair == 5'd0) begin
+            if (cycle - want.taken > worst_latency) begin
+              worst_latency = cycle - want.taken;
+            end
+            if (want.gate == 7'd127 && pulse_open) begin
+              if (cycle - pulse_start > worst_pulse) begin
+                worst_pulse = cycle - pulse_start;
+              end
+              pulse_open = 1'b0;
+            end
+          end
+        end
+      end
+    end
+    #1;
+    beam_ready = ($urandom % 100) >= stall_percent;
+  end
+
+  // ==========================================================================
+  // Vector replay
+  // ==========================================================================
+
+  int unsigned beats_sent;
+  logic        pulse_stalled;
+
+  task automatic expect_pairs(input int file, inout string line, inout int status);
+    while (status > 0) begin
+      int          gate;
+      int          pair;
+      logic [63:0] data;
+      if ($sscanf(line, "pair %h %h %h", gate, pair, data) != 3) begin
+        break;
+      end
+      expected.push_back('{gate: 7'(gate), pair: 5'(pair), data: data, taken: last_taken});
+      if (gate == 0 && pair == 1) begin
+        pulse_start = last_taken;
+        pulse_open  = 1'b1;
+      end
+      status = $fgets(line, file);
+    end
+  endtask
+
+  task automatic replay(input string path);
+    int          file;
+    int          status;
+    string       line;
+    logic [63:0] values [5];
+    int          count;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    status = $fgets(line, file);
+    while (status > 0) begin
+      if ($sscanf(line, "cfg %h %h", values[0], values[1]) == 2) begin
+        pulse_open = 1'b0;
+        configure(values[0][23:0], values[1][23:0]);
+        status = $fgets(line, file);
+      end else if ($sscanf(line, "inject %h %h %h %h %h", values[0], values[1],
+                           values[2], values[3], values[4]) == 5) begin
+        inject(values[0][6:0], values[1][5:0], values[2][5:0], values[3][5:0], values[4][0]);
+        status = $fgets(line, file);
+      end else if ($sscanf(line, "beat %h %h", values[0], values[1]) == 2) begin
+        send_beat(values[0][0], values[1]);
+        beats_sent++;
+        status = $fgets(line, file);
+        expect_pairs(file, line, status);
+      end else begin
+        count = $sscanf(line, "%s", line);
+        fail($sformatf("unknown vector record '%s'", line));
+        status = $fgets(line, file);
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // ==========================================================================
+  // Directed test without vectors
+  // ==========================================================================
+
+  // Zero samples give zero beams; one injected bit is corrected, counted
+  // and located
+  task automatic directed();
+    logic [31:0] value;
+    configure(24'h012345, 24'h000777);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      if (pulse == 1) begin
+        inject(7'd10, 6'd3, 6'd5, 6'd0, 1'b0);
+      end
+      for (int gate = 0; gate < 128; gate++) begin
+        send_beat(gate == 0, 64'd0);
+        beats_sent++;
+        if (gate == 0) begin
+          pulse_start = last_taken;
+          pulse_open  = 1'b1;
+        end
+        for (int i = 0; i < 32; i++) begin
+          expected.push_back('{gate: 7'(gate), pair: 5'((i + 1) % 32), data: 64'd0, taken: last_taken});
+        end
+      end
+    end
+    wait_idle();
+    apb_read(ECC_SINGLE, value);
+    if (value != 32'd1) begin
+      fail($sformatf("ECC_SINGLE %0d, expected 1", value));
+    end
+    apb_read(ECC_DOUBLE, value);
+    if (value != 32'd0) begin
+      fail($sformatf("ECC_DOUBLE %0d, expected 0", value));
+    end
+    apb_read(ECC_LAST, value);
+    if (value != {15'd0, 1'b0, 3'd3, 10'd80}) begin
+      fail($sformatf("ECC_LAST %08x, expected bank 3 word 80", value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  string vectors;
+
+  initial begin
+    logic [31:0] status;
+    logic [31:0] single;
+    logic [31:0] double;
+    int unsigned count;
+    if (!$value$plusargs("stall=%d", stall_percent)) begin
+      stall_percent = 0;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    sample_valid = 1'b0;
+    sample_first = 1'b0;
+    sample_data  = 64'd0;
+    beam_ready   = 1'b1;
+    apb_psel     = 1'b0;
+    apb_penable  = 1'b0;
+    apb_pwrite   = 1'b0;
+    apb_paddr    = 12'd0;
+    apb_pwdata   = 32'd0;
+    core_rst_n   = 1'b0;
+    apb_rst_n    = 1'b0;
+    #100;
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+
+    if ($value$plusargs("vectors=%s", vectors)) begin
+      replay(vectors);
+    end else begin
+      directed();
+    end
+    wait_idle();
+
+    apb_read(STATUS, status);
+    apb_read(ECC_SINGLE, single);
+    apb_read(ECC_DOUBLE, double);
+    $display("STATUS %08x, ECC_SINGLE %0d, ECC_DOUBLE %0d, %0d beats, %0d pairs",
+             status, single, double, beats_sent, pairs_seen);
+    if ($value$plusargs("expect_single=%d", count) && single != count) begin
+      fail($sformatf("ECC_SINGLE %0d, expected %0d", single, count));
+    end
+    if ($value$plusargs("expect_double=%d", count) && double != count) begin
+      fail($sformatf("ECC_DOUBLE %0d, expected %0d", double, count));
+    end
+    if (pairs_seen == 0) begin
+      fail("no pairs seen");
+    end
+    if (scan_out != 8'd0) begin
+      fail("scan_out not tied low");
+    end
+    $display("FIGURE bench_gate_latency %0d", worst_latency);
+    $display("FIGURE bench_pulse_cycles %0d", worst_pulse);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    int unsigned limit;
+    if (!$value$plusargs("limit=%d", limit)) begin
+      limit = 2000000;
+    end
+    forever begin
+      @(posedge core_clk);
+      if (cycle > limit) begin
+        $display("BENCH FAIL: watchdog after %0d cycles, %0d pairs pending", cycle, expected.size());
+        $finish;
+      end
+    end
+  end
+
+endmodule
