@@ -1,0 +1,67 @@
+# ============================================================================
+# config.mk
+# Layout settings for dbf on IHP SG13G2
+# ============================================================================
+
+export DESIGN_NAME     = dbf
+export DESIGN_NICKNAME = dbf
+export PLATFORM        = ihp-sg13g2
+
+LAYOUT_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+SRAM       := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline, derived from the netlist's cell area at the start of the stage
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_ASPECT      = 4
+export OUTLINE_MARGIN      = 10
+export PRE_FLOORPLAN_TCL   = $(LAYOUT_DIR)/outline.tcl
+
+# Scan flops replace the plain ones before the grid, whose global_connect
+# then gives them their supplies
+export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(LAYOUT_DIR)/pins.tcl
+export MAKE_TRACKS         = $(LAYOUT_DIR)/tracks.tcl
+
+# SRAM rows and keep-outs
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export SRAM_KEEPOUT_PINS   = 40
+export SRAM_KEEPOUT_SIDES  = 10
+export SRAM_COLUMN_GAP     = 20
+
+# Power grid
+export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Port and repair buffers get their supplies at the end of each step
+export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/supplies.tcl
+export POST_RESIZE_TCL        = $(LAYOUT_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/supplies.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
