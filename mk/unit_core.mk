@@ -10,15 +10,19 @@ CORE_SEED    ?= 2
 CORE_STALL   ?= 40
 VERILATOR    ?= verilator
 
+include $(CORE_ROOT)/tools/sim.mk
+
 CORE_VECTORS := $(CORE_ROOT)/build/model/vectors.txt
+CORE_BENCH   := tb/unit/dbf_smoke_tb.sv
 CORE_RTL     := $(addprefix $(CORE_ROOT)/,$(shell sed -e 's://.*::' $(CORE_ROOT)/sim/rtl.f | grep '^rtl/'))
-CORE_BENCH   := $(CORE_ROOT)/tb/unit/dbf_smoke_tb.sv
 
-.PHONY: unit-core
+CORE_RUNS := core-lanes2-directed core-lanes2-vectors core-lanes2-stall core-lanes2-corrupt \
+             core-lanes1-directed core-lanes1-vectors core-lanes2-verilator
 
-unit-core: core-lanes2-directed core-lanes2-vectors core-lanes2-stall core-lanes2-corrupt \
-           core-lanes1-directed core-lanes1-vectors
-	@echo "unit-core: 6 runs passed"
+.PHONY: unit-core $(CORE_RUNS)
+
+unit-core: $(CORE_RUNS)
+	@echo "unit-core: $(words $(CORE_RUNS)) runs passed"
 
 # =============================================================================
 # Vectors
@@ -34,52 +38,64 @@ $(CORE_BUILD)/corrupt.txt: $(CORE_VECTORS)
 	! cmp -s $< $@
 
 # =============================================================================
-# Benches
+# Runs
 # =============================================================================
 
-# The file list is read from the project root, where its paths start
-define CORE_BENCH_BUILD
-$(CORE_BUILD)/lanes$(1)/Vdbf_smoke_tb: $(CORE_BENCH) $(CORE_RTL) $(CORE_ROOT)/sim/rtl.f
-	mkdir -p $$(@D)
-	cd $(CORE_ROOT) && $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --quiet -j $(CORE_THREADS) \
-	  -GLANES=$(1) --top-module dbf_smoke_tb -Mdir $$(@D) -f sim/rtl.f $(CORE_BENCH) \
-	  > $$(@D)/build.log 2>&1 || { grep -E '%Error' $$(@D)/build.log; exit 1; }
-endef
-
-$(eval $(call CORE_BENCH_BUILD,2))
-$(eval $(call CORE_BENCH_BUILD,1))
-
 # A run passes only if the bench ends on BENCH PASS with no failure, error or
-# assertion printed before it
-# core_run NAME LANES PLUSARGS
-define core_run
-	cd $(CORE_ROOT) && $(CORE_BUILD)/lanes$(2)/Vdbf_smoke_tb $(3) > $(CORE_BUILD)/$(1).log 2>&1; \
+# assertion printed before it. The file list is read from the project root,
+# where its paths start.
+# core_check NAME
+define core_check
 	grep -E '^(FIGURE|STATUS)' $(CORE_BUILD)/$(1).log; \
 	grep -q '^BENCH PASS' $(CORE_BUILD)/$(1).log \
-	  && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(CORE_BUILD)/$(1).log \
-	  || { grep -m 10 -E 'BENCH FAIL|%Error|Assertion' $(CORE_BUILD)/$(1).log; echo "$(1): failed"; exit 1; }
+	  && ! grep -qE 'BENCH FAIL|ERROR|%Error|Assertion failed' $(CORE_BUILD)/$(1).log \
+	  || { grep -m 10 -E 'BENCH FAIL|ERROR|%Error|Assertion' $(CORE_BUILD)/$(1).log; echo "$(1): failed"; exit 1; }
 	@echo "$(1): passed"
 endef
 
-core-lanes2-directed: $(CORE_BUILD)/lanes2/Vdbf_smoke_tb
+# core_run NAME LANES PLUSARGS
+define core_run
+	@mkdir -p $(CORE_BUILD)
+	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=$(2) -f sim/rtl.f $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),$(3)) \
+	  > $(CORE_BUILD)/$(1).log 2>&1; \
+	$(call core_check,$(1))
+endef
+
+core-lanes2-directed:
 	$(call core_run,$@,2,)
 
-core-lanes2-vectors: $(CORE_BUILD)/lanes2/Vdbf_smoke_tb $(CORE_VECTORS)
+core-lanes2-vectors: $(CORE_VECTORS)
 	$(call core_run,$@,2,+vectors=$(CORE_VECTORS) +expect_single=2 +expect_double=1)
 
-core-lanes2-stall: $(CORE_BUILD)/lanes2/Vdbf_smoke_tb $(CORE_VECTORS)
+core-lanes2-stall: $(CORE_VECTORS)
 	$(call core_run,$@,2,+vectors=$(CORE_VECTORS) +stall=$(CORE_STALL) +seed=$(CORE_SEED) +limit=4000000)
 
-core-lanes1-directed: $(CORE_BUILD)/lanes1/Vdbf_smoke_tb
+core-lanes1-directed:
 	$(call core_run,$@,1,)
 
-core-lanes1-vectors: $(CORE_BUILD)/lanes1/Vdbf_smoke_tb $(CORE_VECTORS)
+core-lanes1-vectors: $(CORE_VECTORS)
 	$(call core_run,$@,1,+vectors=$(CORE_VECTORS) +expect_single=2 +expect_double=1)
 
-core-lanes2-corrupt: $(CORE_BUILD)/lanes2/Vdbf_smoke_tb $(CORE_BUILD)/corrupt.txt
-	cd $(CORE_ROOT) && $(CORE_BUILD)/lanes2/Vdbf_smoke_tb +vectors=$(CORE_BUILD)/corrupt.txt \
+core-lanes2-corrupt: $(CORE_BUILD)/corrupt.txt
+	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=2 -f sim/rtl.f $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),+vectors=$<) \
 	  > $(CORE_BUILD)/$@.log 2>&1; \
 	grep -q 'BENCH FAIL' $(CORE_BUILD)/$@.log && ! grep -q '^BENCH PASS' $(CORE_BUILD)/$@.log \
 	  || { echo "$@: the bench passed an altered pair"; exit 1; }
 	@echo "$@: altered pair rejected"
+
+# =============================================================================
+# Two-state build
+# =============================================================================
+
+# Sign-off runs the benches in Verilator, so the bench is kept building there
+$(CORE_BUILD)/verilator/Vdbf_smoke_tb: $(CORE_ROOT)/$(CORE_BENCH) $(CORE_RTL) $(CORE_ROOT)/sim/rtl.f
+	mkdir -p $(@D)
+	cd $(CORE_ROOT) && $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --quiet -j $(CORE_THREADS) \
+	  --top-module dbf_smoke_tb -Mdir $(@D) -f sim/rtl.f $(CORE_BENCH) \
+	  > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log; exit 1; }
+
+core-lanes2-verilator: $(CORE_BUILD)/verilator/Vdbf_smoke_tb $(CORE_VECTORS)
+	cd $(CORE_ROOT) && $< +vectors=$(CORE_VECTORS) +stall=$(CORE_STALL) +seed=$(CORE_SEED) +limit=4000000 \
+	  > $(CORE_BUILD)/$@.log 2>&1; \
+	$(call core_check,$@)

@@ -40,9 +40,12 @@ module dbf #(
   output logic [7:0]  scan_out
 );
 
-  localparam int ROTATION  = 8 / LANES;
-  localparam int SLOT_BITS = $clog2(ROTATION);
-  localparam int BEAM_BITS = SLOT_BITS + 3;
+  localparam int ROTATION    = 8 / LANES;
+  localparam int SLOT_BITS   = $clog2(ROTATION);
+  localparam int BEAM_BITS   = SLOT_BITS + 3;
+
+  // Advancing edges from a beat to the steering unit's result
+  localparam int STEER_EDGES = 4;
 
   // ==========================================================================
   // Resets
@@ -222,7 +225,8 @@ module dbf #(
   logic                        output_empty;
 
   dbf_seq #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .STEER_EDGES (STEER_EDGES)
   ) u_seq (
     .clk                       (core_clk),
     .rst_n                     (core_reset_n),

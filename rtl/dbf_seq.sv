@@ -4,10 +4,12 @@
 // ============================================================================
 
 module dbf_seq #(
-  parameter  int LANES      = 2,
-  localparam int ROTATION   = 8 / LANES,
-  localparam int SLOT_BITS  = $clog2(ROTATION),
-  localparam int LANE_BEAMS = 64 / LANES
+  parameter  int LANES       = 2,
+  parameter  int STEER_EDGES = 4,
+  localparam int ROTATION    = 8 / LANES,
+  localparam int SLOT_BITS   = $clog2(ROTATION),
+  localparam int LANE_BEAMS  = 64 / LANES,
+  localparam int LEAD        = STEER_EDGES - 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -77,15 +79,15 @@ module dbf_seq #(
   output logic                  freeze
 );
 
-  // A beat taken at edge B starts its gate in the issue stage at edge B + 2,
-  // so the steering result arrives as the first beam reaches the lane's
-  // product stage. Beats are admitted in the slot that puts that start on
-  // slot 0.
-  localparam logic [SLOT_BITS-1:0] ADMIT_SLOT = SLOT_BITS'(ROTATION - 3);
+  // A beat taken at edge B starts its gate in the issue stage at edge
+  // B + LEAD, so the steering result arrives as the first beam reaches the
+  // lane's product stage. Beats are admitted in the slot that puts that start
+  // on slot 0.
+  localparam logic [SLOT_BITS-1:0] ADMIT_SLOT = SLOT_BITS'((ROTATION - (LEAD + 1) % ROTATION) % ROTATION);
 
   // Work counts from the first beam in the issue stage to the last write-back
   localparam logic [6:0] LANE_WORK  = 7'(LANE_BEAMS + 7);
-  localparam logic [6:0] ADMIT_WORK = 7'd10;
+  localparam logic [6:0] ADMIT_WORK = 7'(LEAD + 8);
 
   typedef enum logic [1:0] {
     RUN   = 2'd0,
@@ -126,7 +128,7 @@ module dbf_seq #(
   logic [9:0]  clear_count;
   logic [6:0]  work_count;
   logic [SLOT_BITS-1:0] rotation;
-  logic        beat_pending;
+  logic [LEAD-1:0]      start_pipe;
 
   logic        restart_command;
   logic        disable_command;
@@ -147,7 +149,7 @@ module dbf_seq #(
   // pulse is running
   assign fatal_restart = fatal_pending && (boundary || !framed || !config_enable);
 
-  assign drained = !beat_pending && !issue_start && work_count == 7'd0
+  assign drained = start_pipe == '0 && work_count == 7'd0
                    && !window_busy && output_empty;
 
   assign clear_done = state == CLEAR && advance && clear_count == 10'd1023;
@@ -310,14 +312,12 @@ module dbf_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotation     <= '0;
-      beat_pending <= 1'b0;
-      issue_start  <= 1'b0;
-      work_count   <= 7'd0;
+      rotation   <= '0;
+      start_pipe <= '0;
+      work_count <= 7'd0;
     end else if (advance) begin
-      rotation     <= rotation + 1'b1;
-      beat_pending <= processed;
-      issue_start  <= beat_pending;
+      rotation   <= rotation + 1'b1;
+      start_pipe <= LEAD'({start_pipe, processed});
       if (issue_start) begin
         work_count <= LANE_WORK;
       end else if (work_count != 7'd0) begin
@@ -325,6 +325,8 @@ module dbf_seq #(
       end
     end
   end
+
+  assign issue_start = start_pipe[LEAD-1];
 
   always_ff @(posedge clk) begin
     if (processed) begin
@@ -340,13 +342,16 @@ module dbf_seq #(
   // with its steering result on time, so the gate latency holds for every
   // arrival pattern
   logic [SLOT_BITS-1:0] rotation_next;
+  logic [LEAD-1:0]      start_pipe_next;
   logic [6:0]           work_next;
 
   always_comb begin
-    rotation_next = rotation;
-    work_next     = work_count;
+    rotation_next   = rotation;
+    start_pipe_next = start_pipe;
+    work_next       = work_count;
     if (advance) begin
-      rotation_next = rotation + 1'b1;
+      rotation_next   = rotation + 1'b1;
+      start_pipe_next = LEAD'({start_pipe, processed});
       if (issue_start) begin
         work_next = LANE_WORK;
       end else if (work_count != 7'd0) begin
@@ -356,7 +361,8 @@ module dbf_seq #(
   end
 
   assign admit = !freeze_request && state_next == RUN && config_enable_next
-                 && rotation_next == ADMIT_SLOT && work_next <= ADMIT_WORK;
+                 && rotation_next == ADMIT_SLOT && start_pipe_next == '0
+                 && work_next <= ADMIT_WORK;
 
   // ==========================================================================
   // Lane clocks
