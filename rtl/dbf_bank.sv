@@ -43,22 +43,10 @@ module dbf_bank (
   // Read capture
   // ==========================================================================
 
-  // The bank's clock stops in a freeze, and the SRAM holds A_DOUT until its
-  // next read, so a capture delayed by a freeze still finds its word
-  logic read_pending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= read;
-    end
-  end
-
+  // A_DOUT holds from one read to the next, and the lane takes this register
+  // only in the cycle after its bank's read, so it loads on every edge
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= sram_read_data[54:0];
-    end
+    read_data <= sram_read_data[54:0];
   end
 
   // ==========================================================================
