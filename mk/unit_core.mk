@@ -12,12 +12,14 @@ VERILATOR    ?= verilator
 
 include $(CORE_ROOT)/tools/sim.mk
 
+CORE_FILES   ?= sim/rtl.f
 CORE_VECTORS := $(CORE_ROOT)/build/model/vectors.txt
 CORE_BENCH   := tb/unit/dbf_smoke_tb.sv
 CORE_RTL     := $(addprefix $(CORE_ROOT)/,$(shell sed -e 's://.*::' $(CORE_ROOT)/sim/rtl.f | grep '^rtl/'))
 
 CORE_RUNS := core-lanes2-directed core-lanes2-vectors core-lanes2-stall core-lanes2-corrupt \
-             core-lanes1-directed core-lanes1-vectors core-lanes2-verilator
+             core-lanes2-core-reset core-lanes2-disable \
+             core-lanes1-directed core-lanes1-vectors core-lanes1-core-reset core-lanes2-verilator
 
 .PHONY: unit-core $(CORE_RUNS)
 
@@ -56,7 +58,7 @@ endef
 # core_run NAME LANES PLUSARGS
 define core_run
 	@mkdir -p $(CORE_BUILD)
-	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=$(2) -f sim/rtl.f $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),$(3)) \
+	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=$(2) -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),$(3)) \
 	  > $(CORE_BUILD)/$(1).log 2>&1; \
 	$(call core_check,$(1))
 endef
@@ -70,14 +72,23 @@ core-lanes2-vectors: $(CORE_VECTORS)
 core-lanes2-stall: $(CORE_VECTORS)
 	$(call core_run,$@,2,+vectors=$(CORE_VECTORS) +stall=$(CORE_STALL) +seed=$(CORE_SEED) +limit=4000000)
 
+core-lanes2-core-reset:
+	$(call core_run,$@,2,+test=core_reset)
+
+core-lanes2-disable:
+	$(call core_run,$@,2,+test=disable)
+
 core-lanes1-directed:
 	$(call core_run,$@,1,)
+
+core-lanes1-core-reset:
+	$(call core_run,$@,1,+test=core_reset)
 
 core-lanes1-vectors: $(CORE_VECTORS)
 	$(call core_run,$@,1,+vectors=$(CORE_VECTORS) +expect_single=2 +expect_double=1)
 
 core-lanes2-corrupt: $(CORE_BUILD)/corrupt.txt
-	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=2 -f sim/rtl.f $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),+vectors=$<) \
+	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=2 -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),+vectors=$<) \
 	  > $(CORE_BUILD)/$@.log 2>&1; \
 	grep -q 'BENCH FAIL' $(CORE_BUILD)/$@.log && ! grep -q '^BENCH PASS' $(CORE_BUILD)/$@.log \
 	  || { echo "$@: the bench passed an altered pair"; exit 1; }
@@ -88,11 +99,11 @@ core-lanes2-corrupt: $(CORE_BUILD)/corrupt.txt
 # =============================================================================
 
 # Sign-off runs the benches in Verilator, so the bench is kept building there
-$(CORE_BUILD)/verilator/Vdbf_smoke_tb: $(CORE_ROOT)/$(CORE_BENCH) $(CORE_RTL) $(CORE_ROOT)/sim/rtl.f
+$(CORE_BUILD)/verilator/Vdbf_smoke_tb: $(CORE_ROOT)/$(CORE_BENCH) $(CORE_RTL) $(CORE_ROOT)/$(CORE_FILES)
 	mkdir -p $(@D)
 	cd $(CORE_ROOT) && $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --quiet -j $(CORE_THREADS) \
-	  --top-module dbf_smoke_tb -Mdir $(@D) -f sim/rtl.f $(CORE_BENCH) \
+	  --top-module dbf_smoke_tb -Mdir $(@D) -f $(CORE_FILES) $(CORE_BENCH) \
 	  > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log; exit 1; }
 
 core-lanes2-verilator: $(CORE_BUILD)/verilator/Vdbf_smoke_tb $(CORE_VECTORS)

@@ -106,7 +106,9 @@ module dbf_smoke_tb;
     logic [6:0]  gate;
     logic [4:0]  pair;
     logic [63:0] data;
+    logic        check;
     int unsigned taken;
+    int unsigned pulse;
   } pair_t;
 
   pair_t expected[$];
@@ -212,11 +214,16 @@ module dbf_smoke_tb;
   int unsigned worst_latency;
   int unsigned worst_pulse;
   int unsigned pulse_start;
-  logic        pulse_open;
   logic        hold_valid;
   logic [75:0] hold_word;
 
   always @(posedge core_clk) begin
+    if (!core_rst_n && (sample_ready || beam_valid)) begin
+      fail("a port offers a transfer during core reset");
+    end
+    if (core_rst_n && $isunknown({sample_ready, beam_valid})) begin
+      fail("sample_ready or beam_valid unknown");
+    end
     if (core_rst_n && dut.core_reset_n) begin
       // Valid and data hold until taken
       if (hold_valid && !(beam_valid && {beam_gate, beam_pair, beam_data} == hold_word)) begin
@@ -232,7 +239,7 @@ module dbf_smoke_tb;
         end else begin
           pair_t want;
           want = expected.pop_front();
-          if (want.gate != beam_gate || want.pair != beam_pair || want.data != beam_data) begin
+          if (want.gate !== beam_gate || want.pair !== beam_pair || (want.check && want.data !== beam_data)) begin
             fail($sformatf("pair gate %0d pair %0d data %016x, expected gate %0d pair %0d data %016x",
                            beam_gate, beam_pair, beam_data, want.gate, want.pair, want.data));
           end
@@ -240,11 +247,8 @@ module dbf_smoke_tb;
             if (cycle - want.taken > worst_latency) begin
               worst_latency = cycle - want.taken;
             end
-            if (want.gate == 7'd127 && pulse_open) begin
-              if (cycle - pulse_start > worst_pulse) begin
-                worst_pulse = cycle - pulse_start;
-              end
-              pulse_open = 1'b0;
+            if (want.gate == 7'd127 && want.pulse != 0 && cycle - want.pulse > worst_pulse) begin
+              worst_pulse = cycle - want.pulse;
             end
           end
         end
@@ -269,11 +273,11 @@ module dbf_smoke_tb;
       if ($sscanf(line, "pair %h %h %h", gate, pair, data) != 3) begin
         break;
       end
-      expected.push_back('{gate: 7'(gate), pair: 5'(pair), data: data, taken: last_taken});
       if (gate == 0 && pair == 1) begin
         pulse_start = last_taken;
-        pulse_open  = 1'b1;
       end
+      expected.push_back('{gate: 7'(gate), pair: 5'(pair), data: data, check: 1'b1,
+                           taken: last_taken, pulse: pulse_start});
       status = $fgets(line, file);
     end
   endtask
@@ -292,7 +296,7 @@ module dbf_smoke_tb;
     status = $fgets(line, file);
     while (status > 0) begin
       if ($sscanf(line, "cfg %h %h", values[0], values[1]) == 2) begin
-        pulse_open = 1'b0;
+        pulse_start = 0;
         configure(values[0][23:0], values[1][23:0]);
         status = $fgets(line, file);
       end else if ($sscanf(line, "inject %h %h %h %h %h", values[0], values[1],
@@ -314,43 +318,107 @@ module dbf_smoke_tb;
   endtask
 
   // ==========================================================================
-  // Directed test without vectors
+  // Directed tests without vectors
   // ==========================================================================
+
+  // One gate whose pairs are checked for zero, or only for their tags
+  task automatic send_gate(input int gate, input logic first, input logic [63:0] data,
+                           input logic zero);
+    send_beat(first, data);
+    beats_sent++;
+    if (gate == 0) begin
+      pulse_start = first ? last_taken : 0;
+    end
+    for (int i = 0; i < 32; i++) begin
+      expected.push_back('{gate: 7'(gate), pair: 5'((i + 1) % 32), data: 64'd0,
+                           check: zero, taken: last_taken, pulse: pulse_start});
+    end
+  endtask
+
+  task automatic send_pulse(input logic zero);
+    for (int gate = 0; gate < 128; gate++) begin
+      send_gate(gate, gate == 0, zero ? 64'd0 : {$urandom, $urandom}, zero);
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
+                                 input logic [31:0] value, input string name);
+    logic [31:0] read_value;
+    apb_read(address, read_value);
+    if ((read_value & mask) != value) begin
+      fail($sformatf("%s reads %08x, expected %08x under mask %08x", name, read_value, value, mask));
+    end
+  endtask
 
   // Zero samples give zero beams; one injected bit is corrected, counted
   // and located
   task automatic directed();
-    logic [31:0] value;
     configure(24'h012345, 24'h000777);
-    for (int pulse = 0; pulse < 3; pulse++) begin
-      if (pulse == 1) begin
-        inject(7'd10, 6'd3, 6'd5, 6'd0, 1'b0);
-      end
-      for (int gate = 0; gate < 128; gate++) begin
-        send_beat(gate == 0, 64'd0);
-        beats_sent++;
-        if (gate == 0) begin
-          pulse_start = last_taken;
-          pulse_open  = 1'b1;
-        end
-        for (int i = 0; i < 32; i++) begin
-          expected.push_back('{gate: 7'(gate), pair: 5'((i + 1) % 32), data: 64'd0, taken: last_taken});
-        end
-      end
+    send_pulse(1'b1);
+    inject(7'd10, 6'd3, 6'd5, 6'd0, 1'b0);
+    send_pulse(1'b1);
+    send_pulse(1'b1);
+    wait_idle();
+    expect_register(ECC_SINGLE, 32'hFFFF_FFFF, 32'd1, "ECC_SINGLE");
+    expect_register(ECC_DOUBLE, 32'hFFFF_FFFF, 32'd0, "ECC_DOUBLE");
+    expect_register(ECC_LAST, 32'hFFFF_FFFF, {15'd0, 1'b0, 3'd3, 10'd80}, "ECC_LAST");
+  endtask
+
+  // A core reset in mid-pulse loses the pairs in flight, clears the banks,
+  // reloads the configuration and frames on the next sample_first. Zero
+  // samples after it give zero beams only if the clear ran.
+  task automatic core_reset();
+    configure(24'h00A5A5, 24'h000321);
+    send_pulse(1'b0);
+    for (int gate = 0; gate < 50; gate++) begin
+      send_gate(gate, gate == 0, {$urandom, $urandom}, 1'b0);
+    end
+    repeat (3) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    repeat (10) @(posedge core_clk);
+    expected.delete();
+    #1;
+    core_rst_n = 1'b1;
+    send_beat(1'b0, 64'd1);
+    beats_sent++;
+    send_pulse(1'b1);
+    send_pulse(1'b1);
+    wait_idle();
+    expect_register(STATUS, 32'h0000_003F, 32'h0000_0005, "STATUS");
+  endtask
+
+  // A disable in mid-pulse takes gates up to 127 and then refuses beats;
+  // the enable that follows restarts the block
+  task automatic disable_enable();
+    int unsigned waited;
+    configure(24'h000100, 24'h000010);
+    send_pulse(1'b1);
+    for (int gate = 0; gate < 60; gate++) begin
+      send_gate(gate, gate == 0, 64'd0, 1'b1);
+    end
+    apb_write(CTRL, 32'h0);
+    command_done();
+    for (int gate = 60; gate < 128; gate++) begin
+      send_gate(gate, 1'b0, 64'd0, 1'b1);
     end
     wait_idle();
-    apb_read(ECC_SINGLE, value);
-    if (value != 32'd1) begin
-      fail($sformatf("ECC_SINGLE %0d, expected 1", value));
+    expect_register(STATUS, 32'h0000_0001, 32'h0000_0000, "STATUS after the disable");
+    #1;
+    sample_valid = 1'b1;
+    sample_first = 1'b1;
+    sample_data  = 64'd0;
+    for (waited = 0; waited < 3000; waited++) begin
+      @(posedge core_clk);
+      if (sample_ready) begin
+        fail("beat taken while disabled");
+        break;
+      end
     end
-    apb_read(ECC_DOUBLE, value);
-    if (value != 32'd0) begin
-      fail($sformatf("ECC_DOUBLE %0d, expected 0", value));
-    end
-    apb_read(ECC_LAST, value);
-    if (value != {15'd0, 1'b0, 3'd3, 10'd80}) begin
-      fail($sformatf("ECC_LAST %08x, expected bank 3 word 80", value));
-    end
+    apb_write(CTRL, 32'h1);
+    send_pulse(1'b1);
+    wait_idle();
+    expect_register(STATUS, 32'h0000_0007, 32'h0000_0005, "STATUS after the enable");
   endtask
 
   // ==========================================================================
@@ -358,6 +426,7 @@ module dbf_smoke_tb;
   // ==========================================================================
 
   string vectors;
+  string test;
 
   initial begin
     logic [31:0] status;
@@ -387,8 +456,14 @@ module dbf_smoke_tb;
 
     if ($value$plusargs("vectors=%s", vectors)) begin
       replay(vectors);
-    end else begin
+    end else if (!$value$plusargs("test=%s", test)) begin
       directed();
+    end else if (test == "core_reset") begin
+      core_reset();
+    end else if (test == "disable") begin
+      disable_enable();
+    end else begin
+      fail($sformatf("unknown test %s", test));
     end
     wait_idle();
 
