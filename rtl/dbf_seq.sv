@@ -138,8 +138,10 @@ module dbf_seq #(
   logic        drained;
   logic        clear_done;
 
-  // Setting ENABLE always restarts, flagged or not
-  assign restart_command = command_valid && (command_restart || (command_enable && !config_enable));
+  // Setting ENABLE always restarts, flagged or not. During a restart, a
+  // command without the flag only updates the staged ENABLE.
+  assign restart_command = command_valid
+                           && (command_restart || (state == RUN && command_enable && !config_enable));
   assign disable_command = command_valid && !restart_command && !command_enable && config_enable;
 
   assign processed = beat_taken && (framed || beat_first);
