@@ -9,6 +9,9 @@ module dbf_steer (
   input  logic               advance,
   input  logic        [23:0] offset,
   input  logic        [23:0] slope,
+  // A beat may be offered at most once every 4 advancing edges. Its results
+  // and out_valid hold for one cycle after the 8th advancing edge, counting
+  // the edge that takes the beat as the first.
   input  logic               in_valid,
   input  logic               in_session_start,
   input  logic               in_leave_zero,
@@ -23,193 +26,167 @@ module dbf_steer (
 );
 
   // ==========================================================================
-  // Stage 1: beat capture and pulse phase law
+  // Sequence
   // ==========================================================================
 
-  logic        capture_valid;
+  // stage[k] is high in the k-th cycle after the edge that took the beat
+  logic [7:1] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage     <= '0;
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      stage     <= {stage[6:1], in_valid};
+      out_valid <= stage[7];
+    end
+  end
+
+  // ==========================================================================
+  // Beat capture and pulse phase law
+  // ==========================================================================
+
+  logic        capture_leave_zero;
   logic [6:0]  capture_gate;
   logic [63:0] capture_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-    end else if (advance) begin
-      capture_valid <= in_valid;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (advance) begin
-      capture_gate <= in_gate;
-      capture_data <= {in_leave_zero ? 32'd0 : in_data[63:32], in_data[31:0]};
+    if (advance && in_valid) begin
+      capture_leave_zero <= in_leave_zero;
+      capture_gate       <= in_gate;
+      capture_data       <= in_data;
     end
   end
 
-  // The leaving phase is kept as its own base and step, A - 64 OFFSET and
-  // B - 64 SLOPE, so both phases take the same form A + g B in stage 2
   logic [23:0] new_base;
   logic [23:0] new_step;
-  logic [23:0] leave_base;
-  logic [23:0] leave_step;
-  logic        take_beat;
-
-  assign take_beat = advance & in_valid;
 
   always_ff @(posedge clk) begin
-    if (take_beat && in_session_start) begin
-      new_base   <= 24'd0;
-      new_step   <= 24'd0;
-      leave_base <= 24'd0 - {offset[17:0], 6'd0};
-      leave_step <= 24'd0 - {slope[17:0], 6'd0};
-    end else if (take_beat && in_gate == 7'd0) begin
-      new_base   <= new_base + offset;
-      new_step   <= new_step + slope;
-      leave_base <= leave_base + offset;
-      leave_step <= leave_step + slope;
+    if (advance && in_valid && in_session_start) begin
+      new_base <= 24'd0;
+      new_step <= 24'd0;
+    end else if (advance && in_valid && in_gate == 7'd0) begin
+      new_base <= new_base + offset;
+      new_step <= new_step + slope;
     end
   end
 
   // ==========================================================================
-  // Stage 2: phases rounded to 10 bits
+  // Gate phase
   // ==========================================================================
 
-  logic [9:0] new_phase;
-  logic [9:0] leave_phase;
+  // One phase a cycle: leaving, leaving turned a quarter, new, new turned a
+  // quarter. The leaving phase law is that of 64 pulses before, A - 64 OFFSET
+  // and B - 64 SLOPE, so both phases take the form A + g B.
+  logic        leave_turn;
+  logic        quarter_turn;
+  logic [23:0] phase_base;
+  logic [23:0] phase_step;
+  logic [9:0]  phase;
 
-  // The rounding half of the 10-bit phase is added here, so the tables read
+  assign leave_turn   = stage[1] || stage[2];
+  assign quarter_turn = stage[2] || stage[4];
+  assign phase_base   = leave_turn ? new_base - {offset[17:0], 6'd0} : new_base;
+  assign phase_step   = leave_turn ? new_step - {slope[17:0], 6'd0} : new_step;
+
+  // The rounding half of the 10-bit phase is added here, so the table reads
   // the top bits with nothing left to round
-  assign new_phase   = 10'((new_base + 24'(capture_gate) * new_step + 24'd8192) >> 14);
-  assign leave_phase = 10'((leave_base + 24'(capture_gate) * leave_step + 24'd8192) >> 14);
-
-  logic        phase_valid;
-  logic [6:0]  phase_gate;
-  logic [63:0] phase_data;
-  logic [9:0]  phase_new;
-  logic [9:0]  phase_leave;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_valid <= 1'b0;
-    end else if (advance) begin
-      phase_valid <= capture_valid;
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      phase <= 10'((phase_base + 24'(capture_gate) * phase_step + 24'd8192 +
+                    (quarter_turn ? 24'h40_0000 : 24'd0)) >> 14);
     end
   end
+
+  // ==========================================================================
+  // Cosine and sine
+  // ==========================================================================
+
+  // A quarter turn of the phase gives (-sin, cos) from the table, the pair
+  // that the imaginary products take
+  logic signed [15:0] table_cosine;
+  logic signed [15:0] table_sine;
+  logic signed [15:0] turn_cosine;
+  logic signed [15:0] turn_sine;
+
+  dbf_sincos u_sincos (
+    .phase  ({phase, 14'd0}),
+    .cosine (table_cosine),
+    .sine   (table_sine)
+  );
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      phase_gate  <= capture_gate;
-      phase_data  <= capture_data;
-      phase_new   <= new_phase;
-      phase_leave <= leave_phase;
+      turn_cosine <= table_cosine;
+      turn_sine   <= table_sine;
     end
   end
 
   // ==========================================================================
-  // Stage 3: cosine and sine
+  // Shared rotation
   // ==========================================================================
 
-  logic signed [15:0] new_cosine;
-  logic signed [15:0] new_sine;
-  logic signed [15:0] leave_cosine;
-  logic signed [15:0] leave_sine;
+  // The next beat may overwrite the capture at the 5th edge, so the new pair
+  // is copied at that edge and the leaving pair two edges before
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
 
-  dbf_sincos u_new_sincos (
-    .phase  ({phase_new, 14'd0}),
-    .cosine (new_cosine),
-    .sine   (new_sine)
-  );
-
-  dbf_sincos u_leave_sincos (
-    .phase  ({phase_leave, 14'd0}),
-    .cosine (leave_cosine),
-    .sine   (leave_sine)
-  );
-
-  logic               trig_valid;
-  logic        [6:0]  trig_gate;
-  logic        [63:0] trig_data;
-  logic signed [15:0] trig_new_cosine;
-  logic signed [15:0] trig_new_sine;
-  logic signed [15:0] trig_leave_cosine;
-  logic signed [15:0] trig_leave_sine;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trig_valid <= 1'b0;
-    end else if (advance) begin
-      trig_valid <= phase_valid;
+  always_ff @(posedge clk) begin
+    if (advance && (stage[2] || stage[4])) begin
+      if (stage[2]) begin
+        sample_i <= capture_leave_zero ? 16'sd0 : capture_data[47:32];
+        sample_q <= capture_leave_zero ? 16'sd0 : capture_data[63:48];
+      end else begin
+        sample_i <= capture_data[15:0];
+        sample_q <= capture_data[31:16];
+      end
     end
   end
+
+  // Leaving real, leaving imaginary, new real, new imaginary
+  logic signed [16:0] rotated;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      trig_gate         <= phase_gate;
-      trig_data         <= phase_data;
-      trig_new_cosine   <= new_cosine;
-      trig_new_sine     <= new_sine;
-      trig_leave_cosine <= leave_cosine;
-      trig_leave_sine   <= leave_sine;
+      rotated <= 17'((sample_i * turn_cosine + sample_q * turn_sine + 32'sd16384) >>> 15);
     end
   end
 
   // ==========================================================================
-  // Stage 4: rotation and damped difference
+  // Damped difference
   // ==========================================================================
 
-  logic signed [15:0] new_i;
-  logic signed [15:0] new_q;
-  logic signed [15:0] leave_i;
-  logic signed [15:0] leave_q;
+  // 256 N - rnd(32704 L, 7) equals 256 (N - L) + floor(L / 2). The low byte
+  // is bits 8:1 of L, so only the upper 18 bits are added and stored.
+  logic signed [16:0] leave_value;
+  logic signed [17:0] difference;
+  logic signed [17:0] diff_re_high;
+  logic signed [17:0] diff_im_high;
 
-  assign new_i   = trig_data[15:0];
-  assign new_q   = trig_data[31:16];
-  assign leave_i = trig_data[47:32];
-  assign leave_q = trig_data[63:48];
-
-  logic signed [16:0] rotated_new_re;
-  logic signed [16:0] rotated_new_im;
-  logic signed [16:0] rotated_leave_re;
-  logic signed [16:0] rotated_leave_im;
-
-  assign rotated_new_re   = round_q15(new_i * trig_new_cosine + new_q * trig_new_sine);
-  assign rotated_new_im   = round_q15(new_q * trig_new_cosine - new_i * trig_new_sine);
-  assign rotated_leave_re = round_q15(leave_i * trig_leave_cosine + leave_q * trig_leave_sine);
-  assign rotated_leave_im = round_q15(leave_q * trig_leave_cosine - leave_i * trig_leave_sine);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= trig_valid;
-    end
-  end
+  // Outputs are written from the 5th edge on, because those of the beat
+  // before hold until then
+  assign leave_value = stage[6] ? out_leave_re : out_leave_im;
+  assign difference  = 18'(rotated) - (18'(leave_value) - 18'(leave_value >>> 9));
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_gate     <= trig_gate;
-      out_diff_re  <= damped_difference(rotated_new_re, rotated_leave_re);
-      out_diff_im  <= damped_difference(rotated_new_im, rotated_leave_im);
-      out_leave_re <= rotated_leave_re;
-      out_leave_im <= rotated_leave_im;
+      if (stage[4]) begin
+        out_gate     <= capture_gate;
+        out_leave_re <= rotated;
+      end
+      if (stage[5]) begin
+        out_leave_im <= rotated;
+      end
+      if (stage[6]) begin
+        diff_re_high <= difference;
+      end
+      if (stage[7]) begin
+        diff_im_high <= difference;
+      end
     end
   end
 
-  // ==========================================================================
-  // Rounding functions
-  // ==========================================================================
-
-  function automatic logic signed [16:0] round_q15(input logic signed [31:0] value);
-    round_q15 = 17'((value + 32'sd16384) >>> 15);
-  endfunction
-
-  // 256 N - rnd(32704 L, 7), with 8 fraction bits
-  function automatic logic signed [25:0] damped_difference(
-    input logic signed [16:0] new_value,
-    input logic signed [16:0] leave_value
-  );
-    logic signed [24:0] damped;
-    damped            = 25'((32'(leave_value) * 32'sd32704 + 32'sd64) >>> 7);
-    damped_difference = (26'(new_value) <<< 8) - 26'(damped);
-  endfunction
+  assign out_diff_re = {diff_re_high, out_leave_re[8:1]};
+  assign out_diff_im = {diff_im_high, out_leave_im[8:1]};
 
 endmodule

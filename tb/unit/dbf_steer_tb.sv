@@ -1,6 +1,6 @@
 // ============================================================================
 // dbf_steer_tb.sv
-// Unit test of the steering unit with random stalls
+// Unit test of the shared steering unit with random stalls
 // ============================================================================
 
 module dbf_steer_tb;
@@ -100,20 +100,27 @@ module dbf_steer_tb;
   // Reference pipeline of beat numbers, -1 for a bubble
   // ==========================================================================
 
-  int stage [4];
+  localparam int LATENCY = 8;
+  localparam int SPACING = 4;
+
+  int stage [LATENCY];
   int next;
   int checked;
   int dropped;
   int errors;
   int cycles;
   int session;
-  int density;
   int reset_session;
+  int spacing_floor;
+  int spacing;
+  int since_beat;
+  int tight_beats;
+  int stalled_beats;
   bit last_advance;
 
   task automatic check_outputs();
     int beat;
-    beat = stage[3];
+    beat = stage[LATENCY - 1];
     if (out_valid !== (beat >= 0)) begin
       if (errors < 10) begin
         $display("cycle %0d: out_valid %b, expected %b", cycles, out_valid, beat >= 0);
@@ -146,6 +153,40 @@ module dbf_steer_tb;
     in_data          = {$urandom, $urandom};
   endtask
 
+  function automatic bit pipeline_empty();
+    foreach (stage[index]) begin
+      if (stage[index] >= 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Called after every clock edge
+  task automatic shift_stages();
+    if (advance) begin
+      for (int index = LATENCY - 1; index > 0; index--) begin
+        stage[index] = stage[index - 1];
+      end
+      stage[0] = in_valid ? next : -1;
+      next    += int'(in_valid);
+    end else if (!pipeline_empty()) begin
+      stalled_beats++;
+    end
+  endtask
+
+  // Mostly the tightest spacing, sometimes a little more, now and then a gap
+  function automatic int draw_spacing();
+    int roll;
+    roll = $urandom_range(99, 0);
+    if (roll < 60) begin
+      return spacing_floor;
+    end else if (roll < 90) begin
+      return spacing_floor + $urandom_range(3, 1);
+    end
+    return spacing_floor + $urandom_range(40, 4);
+  endfunction
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
@@ -156,8 +197,9 @@ module dbf_steer_tb;
     end
     next          = 0;
     session       = 0;
-    density       = 4;
     reset_session = 3;
+    since_beat    = SPACING;
+    spacing       = draw_spacing();
     last_advance  = 1'b0;
     offset        = count > 0 ? beat_offset[0] : '0;
     slope         = count > 0 ? beat_slope[0] : '0;
@@ -185,27 +227,31 @@ module dbf_steer_tb;
 
       if (next < count && beat_start[next] && (offset != beat_offset[next] ||
                                                slope != beat_slope[next])) begin
-        // A new session: change the phase law one cycle ahead of its first beat
-        offset = beat_offset[next];
-        slope  = beat_slope[next];
-        session++;
-        density = $urandom_range(9, 0) < 5 ? 9 : 1;
-        if (session == reset_session) begin
-          // Reset in mid-stream: beats in flight are lost
-          rst_n = 1'b0;
-          foreach (stage[index]) begin
-            dropped += int'(stage[index] >= 0);
-            stage[index] = -1;
+        // A new session changes the phase law once the beats in flight are
+        // out, one cycle ahead of its first beat. The session that opens
+        // with a reset does not wait, so that the reset meets beats in flight.
+        if (session + 1 == reset_session || pipeline_empty()) begin
+          offset = beat_offset[next];
+          slope  = beat_slope[next];
+          session++;
+          if (session == reset_session) begin
+            rst_n = 1'b0;
+            foreach (stage[index]) begin
+              dropped += int'(stage[index] >= 0);
+              stage[index] = -1;
+            end
+            @(negedge clk);
+            cycles++;
+            if (out_valid !== 1'b0) begin
+              $display("out_valid high in reset");
+              errors++;
+            end
+            rst_n = 1'b1;
+            since_beat = SPACING;
           end
-          @(negedge clk);
-          cycles++;
-          if (out_valid !== 1'b0) begin
-            $display("out_valid high in reset");
-            errors++;
-          end
-          rst_n = 1'b1;
         end
-      end else if (next < count && $urandom_range(9, 0) < density) begin
+      end else if (next < count && since_beat + 1 >= spacing) begin
+        // Offered while the next advancing edge keeps the spacing
         in_valid         = 1'b1;
         in_session_start = beat_start[next];
         in_leave_zero    = beat_leave_zero[next];
@@ -216,21 +262,33 @@ module dbf_steer_tb;
       @(posedge clk);
       last_advance = advance;
       if (advance) begin
-        stage[3] = stage[2];
-        stage[2] = stage[1];
-        stage[1] = stage[0];
-        stage[0] = in_valid ? next : -1;
-        next    += int'(in_valid);
+        since_beat++;
+        if (in_valid) begin
+          if (since_beat < SPACING) begin
+            $display("stimulus error: beat %0d taken %0d advancing edges after the last",
+                     next, since_beat);
+            errors++;
+          end
+          tight_beats += int'(since_beat == SPACING);
+          since_beat   = 0;
+          spacing      = draw_spacing();
+        end
       end
+      shift_stages();
     end
   endtask
 
   initial begin
-    checked = 0;
-    dropped = 0;
-    errors  = 0;
-    cycles  = 0;
-    session = 0;
+    checked       = 0;
+    dropped       = 0;
+    errors        = 0;
+    cycles        = 0;
+    session       = 0;
+    tight_beats   = 0;
+    stalled_beats = 0;
+    if (!$value$plusargs("spacing=%d", spacing_floor)) begin
+      spacing_floor = SPACING;
+    end
     load_vectors();
     if (count == 0 || loaded != count) begin
       $display("vectors in %s: %0d of %0d read", path, loaded, count);
@@ -240,9 +298,10 @@ module dbf_steer_tb;
     // variable updates in this simulator version
     run_vectors();
 
-    $display("dbf_steer: %0d of %0d beats checked, %0d dropped by a reset, %0d sessions, %0d cycles, %0d errors",
-             checked, count, dropped, session + 1, cycles, errors);
-    if (errors == 0 && count > 0 && loaded == count && checked + dropped == count && checked > count - 8) begin
+    $display("dbf_steer: %0d of %0d beats checked, %0d dropped by a reset, %0d at the least spacing, %0d sessions, %0d cycles, %0d errors",
+             checked, count, dropped, tight_beats, session + 1, cycles, errors);
+    if (errors == 0 && count > 0 && loaded == count && checked + dropped == count &&
+        checked > count - LATENCY && tight_beats > count / 4 && stalled_beats > 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL");
