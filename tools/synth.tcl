@@ -45,9 +45,10 @@ set_design_rules -same_polarity
 read_rtl -top dbf -parameter LANES=$lanes $sources
 read_sdc -read_dir /opt/signoff constraints/dbf_func.sdc
 
-# The lane clock gates are instantiated and must stay as written
-set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-if {[llength $clock_gates] == 0} { error "no sg13g2_slgcp_1 instance found" }
+# The lane clock gates are instantiated in dbf_clock_gate and must stay as
+# written, also where a gate would be always open
+set clock_gates [get_cells -hierarchical *.u_cell]
+if {![llength $clock_gates]} { error "no dbf_clock_gate cell found" }
 set_dont_touch $clock_gates
 
 # ============================================================================
