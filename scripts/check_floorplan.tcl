@@ -89,6 +89,18 @@ report_check "utilization at the start" $problems [format " (%.1f%%, now %.1f%%,
   $start_utilization [expr {100.0 * $placed_area / $core_area}] [um [$core dx]] [um [$core dy]]]
 
 # ============================================================================
+# Legal placement
+# ============================================================================
+
+# A global placement fails here: its cells are not on rows yet, and the
+# keep-out test below only means something for legal cells
+set problems {}
+if {[catch {check_placement -verbose} message]} {
+  lappend problems "$message: the cells are not legalized"
+}
+report_check "legal placement" $problems
+
+# ============================================================================
 # SRAM rows and orientation
 # ============================================================================
 
@@ -264,19 +276,20 @@ report_check "pins by interface" $problems
 # Routing and supply layers
 # ============================================================================
 
+# Signal wires, once routed, stay on the signal layers
 set problems {}
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend problems "[$net getName] is routed on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend problems "[$net getName] is routed on [$layer getName]"
       break
     }
   }
@@ -382,6 +395,34 @@ foreach inst $scan_flops {
     incr unstitched
   }
 }
+# Loads of a net and of the buffers behind it, and the ports it reaches
+proc buffered_loads {net} {
+  set nets [list $net]
+  set iterms {}
+  set ports {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {$current eq "NULL"} {
+      continue
+    }
+    foreach bterm [$current getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return [list $iterms $ports]
+}
+
 set chain_note ", chains not stitched"
 if {$unstitched < [llength $scan_flops]} {
   set chain_note ""
@@ -392,30 +433,27 @@ if {$unstitched < [llength $scan_flops]} {
     set length 0
     set ended 0
     while {$net ne "NULL" && !$ended} {
-      set next "NULL"
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set ended 1
+      lassign [buffered_loads $net] iterms ports
+      set ended [expr {"scan_out\[$chain\]" in $ports}]
+      set next {}
+      foreach iterm $iterms {
+        if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] in $scan_flops} {
+          lappend next [$iterm getInst]
         }
       }
-      foreach iterm [$net getITerms] {
-        set pin  [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        set kind [[$inst getMaster] getName]
-        if {$pin eq "SCD" && [lsearch -exact $scan_flops $inst] >= 0} {
-          if {[dict exists $visited [$inst getName]]} {
-            lappend problems "[$inst getName] is on two chains or a loop"
-            set next "NULL"
-            break
-          }
+      set net "NULL"
+      if {[llength $next] > 1} {
+        lappend problems "chain $chain fans out to [llength $next] scan inputs"
+      } elseif {[llength $next] == 1 && !$ended} {
+        set inst [lindex $next 0]
+        if {[dict exists $visited [$inst getName]]} {
+          lappend problems "[$inst getName] is on two chains or a loop"
+        } else {
           dict set visited [$inst getName] $chain
           incr length
-          set next [[$inst findITerm Q] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $kind] && [$iterm isInputSignal]} {
-          set next [[$inst getFirstOutput] getNet]
+          set net [[$inst findITerm Q] getNet]
         }
       }
-      set net $next
     }
     if {!$ended} {
       lappend problems "chain $chain does not reach scan_out\[$chain\]"
