@@ -35,8 +35,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # run_script SCRIPT LOG_NAME, in the flow's environment
 run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-# write_def DATABASE
-write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
+# write_def DATABASE DEF
+write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(2) \
   $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
 .PHONY: place-global place floorplan-check layout-picture
@@ -61,12 +61,12 @@ $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc &: $(LAYOUT_NETLIS
 place-global: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(ORFS) $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call run_script,flow/check_global_place.tcl,3_3_check)
-	$(call write_def,3_3_place_gp.odb)
+	$(call write_def,3_3_place_gp.odb,$(LAYOUT_WORK)/global.def)
 
 place: place-global
 	$(ORFS) $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc
 	$(call run_script,flow/placed_timing.tcl,3_6_timing)
-	$(call write_def,3_place.odb)
+	$(call write_def,3_place.odb,$(LAYOUT_DEF))
 
 # ============================================================================
 # Checks and picture of the placed DEF
