@@ -35,8 +35,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # run_script SCRIPT LOG_NAME, in the flow's environment
 run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-# write_def DATABASE DEF
-write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(2) \
+# write_def DATABASE, into the placed DEF
+write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
   $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
 .PHONY: place-global place floorplan-check layout-picture
@@ -57,26 +57,29 @@ $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc &: $(LAYOUT_NETLIS
 
 # The checks after global placement stop the target on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply
+# unconnected supply. The placed DEF always holds the latest placement, so a
+# detailed one is not replaced by the global one it came from.
 place-global: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(ORFS) $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call run_script,flow/check_global_place.tcl,3_3_check)
-	$(call write_def,3_3_place_gp.odb,$(LAYOUT_WORK)/global.def)
+	if [ $(LAYOUT_RESULTS)/3_place.odb -nt $(LAYOUT_RESULTS)/3_3_place_gp.odb ]; then \
+	  $(call write_def,3_place.odb); else $(call write_def,3_3_place_gp.odb); fi
 
 place: place-global
 	$(ORFS) $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc
 	$(call run_script,flow/placed_timing.tcl,3_6_timing)
-	$(call write_def,3_place.odb,$(LAYOUT_DEF))
+	$(call write_def,3_place.odb)
 
 # ============================================================================
 # Checks and picture of the placed DEF
 # ============================================================================
 
-floorplan-check:
+# Both need the detailed placement: a global one has cells off the rows
+floorplan-check: place
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_DEF) NETLIST_FILE=$(LAYOUT_RESULTS)/1_2_yosys.v \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-layout-picture:
+layout-picture: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_DEF) \
 	  PICTURE_FILE=$(LAYOUT_PICTURE) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl
