@@ -11,7 +11,7 @@ read_def $::env(DEF_FILE)
 # Cells, macros, keep-outs and pins, without the supply wires that hide them
 proc draw_picture {} {
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
