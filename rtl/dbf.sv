@@ -45,7 +45,7 @@ module dbf #(
   localparam int BEAM_BITS   = SLOT_BITS + 3;
 
   // Advancing edges from a beat to the steering unit's result
-  localparam int STEER_EDGES = 4;
+  localparam int STEER_EDGES = 8;
 
   // ==========================================================================
   // Resets
