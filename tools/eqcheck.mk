@@ -11,7 +11,7 @@ EQ_DIR        ?= build/eqcheck
 EQ_THREADS    ?= 4
 EQ_BUDGET_S   ?= 3600
 NETLIST       ?=
-NETLIST_LANES ?= 2
+NETLIST_LANES ?= $(LANES)
 NETLIST_HINTS ?= $(SYNTH_DIR)/stages
 
 .PHONY: eqcheck-synth eqcheck-netlist
@@ -56,10 +56,22 @@ endef
 # ============================================================================
 
 eqcheck-synth: $(SYNTH_DIR)/dbf.v
-	$(call eqcheck_run,synth,$(SYNTH_DIR)/dbf.v,2,$(SYNTH_DIR)/stages,)
+	$(call eqcheck_run,synth,$(SYNTH_DIR)/dbf.v,$(LANES),$(SYNTH_DIR)/stages,)
 
 # Any later netlist, such as the layout's after global placement:
 #   make eqcheck-netlist NETLIST=path/to/netlist.v
 eqcheck-netlist:
 	@test -n "$(NETLIST)" || { echo "eqcheck-netlist: give NETLIST=path"; exit 1; }
 	$(call eqcheck_run,netlist,$(NETLIST),$(NETLIST_LANES),$(NETLIST_HINTS),scan)
+
+# The layout's netlist after global placement, scan flops included
+PLACED_NETLIST = $(LAYOUT_WORK)/placed.v
+
+$(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init scripts/write_netlist.tcl > $(LAYOUT_WORK)/write_netlist.log 2>&1 \
+	  || { cat $(LAYOUT_WORK)/write_netlist.log; exit 1; }
+
+.PHONY: eqcheck-placed
+
+eqcheck-placed: $(PLACED_NETLIST)
+	$(call eqcheck_run,placed,$(PLACED_NETLIST),$(LANES),$(SYNTH_DIR)/stages,scan)

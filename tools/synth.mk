@@ -13,12 +13,18 @@ RTL_LIST      ?= sim/rtl.f
 SYNTH_SOURCES ?= $(filter rtl/%,$(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_LIST) 2>/dev/null))
 SYNTH_INPUTS  := tools/synth.tcl constraints/dbf_func.sdc $(RTL_LIST) $(SYNTH_SOURCES)
 SYNTH_DIR     ?= build/synth
-LANES1_DIR    ?= build/synth-lanes1
+LANES2_DIR    ?= build/synth-lanes2
 
-.PHONY: synth synth-lanes1 cell-count
+# The lane count chosen at the first synthesis, and the other one for the count
+LANES         ?= 1
+
+.PHONY: synth synth-lanes2 cell-count
 
 synth: $(SYNTH_DIR)/dbf.v
-synth-lanes1: $(LANES1_DIR)/dbf.v
+synth-lanes2: $(LANES2_DIR)/dbf.v
+
+# Synthesis reruns when the content of its inputs changes, not their dates
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_INPUTS)))
 
 # ============================================================================
 # Netlists
@@ -35,11 +41,11 @@ define synth_run
 	exit $$status
 endef
 
-$(SYNTH_DIR)/dbf.v: $(SYNTH_INPUTS)
-	$(call synth_run,$(SYNTH_DIR),2)
+$(SYNTH_DIR)/dbf.v: $(SYNTH_DIR)/inputs.sha256
+	$(call synth_run,$(SYNTH_DIR),$(LANES))
 
-$(LANES1_DIR)/dbf.v: $(SYNTH_INPUTS)
-	$(call synth_run,$(LANES1_DIR),1)
+$(LANES2_DIR)/dbf.v: $(SYNTH_DIR)/inputs.sha256
+	$(call synth_run,$(LANES2_DIR),2)
 
 # ============================================================================
 # Cell counts
@@ -56,7 +62,7 @@ CELL_CLASSES = '\
         printf "%-28s %7d cells %11.1f um2   tie %5d   hold %4d   SRAM %d\n", \
                name, cells, area, ties, holds, macros }'
 
-cell-count: $(SYNTH_DIR)/dbf.v $(LANES1_DIR)/dbf.v
+cell-count: $(SYNTH_DIR)/dbf.v $(LANES2_DIR)/dbf.v
 	@for netlist in $^; do \
 	  gatesyn counts --lib $(STDCELL_LIB) --macro-lib $(SRAM_LIB) --top dbf $$netlist 2>/dev/null \
 	    | awk -v name=$$netlist $(CELL_CLASSES) || { echo "cell-count: cannot count $$netlist"; exit 1; }; \
