@@ -21,7 +21,9 @@ The block is one flat level, ``dbf``, hardened on IHP SG13G2 at 106 MHz
 (9.43 ns) at the slow corner (1.08 V, 125 C). With two lanes a pulse takes
 4,096 core cycles plus the pipeline fill, about 39 us against the 55 us
 shortest pulse interval at 18 kHz. With one lane a pulse takes 8,192 cycles,
-which holds pulsing to 13 kHz.
+which holds pulsing to 13 kHz. The first synthesis gave 27,577 cells with one
+lane and 41,087 with two, so the block is built with one lane, the count
+nearest the 33,000 cells of the size target (section 9).
 
 2 Names and parameters
 ======================
@@ -39,7 +41,7 @@ Resets                      ``core_rst_n``, ``apb_rst_n``, active low
 Modes                       ``func``; ``shift`` (both clocks 40 ns)
 Port prefixes               ``sample_``, ``beam_``, ``apb_``, ``scan_``
 Module prefix               ``dbf_``, one module per file under rtl/
-Lane count                  ``LANES`` on ``dbf``: 2 or 1
+Lane count                  ``LANES`` on ``dbf``: 1 (built), or 2
 Scan chains                 ``SCAN_CHAINS`` = 8
 ==========================  ==============================================
 
@@ -366,15 +368,18 @@ x 1,105 um, which the first synthesis corrects.
 * The SRAMs stand in two rows along the north and south core edges, with their
   pin edges facing the centre channel. The macro's pins are on its bottom
   edge, so the north row is placed R0 and the south row mirrored (MX).
-* Lane 0's four banks are the two west columns, lane 1's the two east
-  columns.
+* Banks keep their places by index at either lane count: the even banks
+  are the two west columns and the odd banks the two east columns. With two
+  lanes these are lane 0's and lane 1's. With one lane, the lane sits in the
+  centre gap and reads all eight banks, so the transport stage (edges 1 to
+  2) and the write-back (edges 6 to 7) each span up to half the strip,
+  about 2 mm, in a full cycle.
 * A centre gap between the lane halves holds the sample input and steering
   unit (north), the sequencer and freeze, and the window and beam output
   (south), under the sample pins and over the beam pins.
 * The west end holds the APB register file, the crossings and the clock and
   reset entries, beside the west-edge pins.
-* Each lane's logic sits in the centre channel between its banks. Read
-  capture registers are placed at their bank's ``A_DOUT`` pins.
+* Read capture registers are placed at their bank's ``A_DOUT`` pins.
 * Power uses Metal5 horizontal straps, which cross the SRAMs' Metal4 supply
   pins, and TopMetal1 vertical straps as the block's supply pins. The SRAM's
   ``VDD!`` pins reach only 38.8 um in from its pin edge, so each row gets a
@@ -408,8 +413,22 @@ APB and crossings              ``dbf_regs``, ``dbf_sync``,           1,800
 Total                                                                35,000
 =============================  ====================================  ========
 
-The layout adds about 2,300 cells: tie cells for the 217 constant inputs of
-each bank, and one hold buffer on each of the 544 live SRAM inputs, whose hold
+The layout adds tie cells for the 217 constant inputs of each bank and for
+the reset pins of flip-flops without a reset (every flip-flop of the kit has
+one), and one hold buffer on each of the 544 live SRAM inputs, whose hold
 times reach 1.05 ns at the slow corner. These are counted apart from the
 synthesized cells. The lane count is the value whose synthesized count lies
 nearest 33,000 cells.
+
+The following table gives the first synthesis at both lane counts, at the
+slow corner.
+
+==========================  ============  ============
+Figure                      One lane      Two lanes
+==========================  ============  ============
+Synthesized cells           27,577        41,087
+Flip-flops                  3,058         3,831
+Cell area (um2)             379,463       539,214
+==========================  ============  ============
+
+One lane is built. Its pulse takes 8,192 cycles plus at most 112 of fill.

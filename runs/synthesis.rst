@@ -56,10 +56,12 @@ reset, because every flip-flop of the kit has a reset pin. That is about
 
 The plan (section 9) takes the lane count whose synthesized count lies nearest
 33,000 cells. That is ``LANES`` = 1, at 5,423 cells from it, against 8,087 for
-``LANES`` = 2. One lane takes 8,192 cycles a pulse, which fails the locked
-throughput goal of 4,176 cycles and the latency goal of 80 cycles, so
-``LANES`` = 2 stays the main netlist until the plan's rule or the goals are
-revised.
+``LANES`` = 2, so ``LANES`` = 1 was chosen and made the default of ``dbf``.
+The statement of work accepts one lane, with a pulse of 8,192 cycles plus
+the fill and a gate latency of at most 112 cycles, which holds pulsing to
+13 kHz. The specification's limits keep the two-lane figures (4,176 cycles a
+pulse and 80 cycles of gate latency), so those two goals stay open as
+pending items that misstate the requirements for one lane.
 
 The following table compares the units with the plan's estimate. The counts
 come from a build that keeps the module borders, about 1% larger than the
@@ -159,7 +161,7 @@ buffers, was proved equal to the RTL in 19 s with ``scan_en`` held low and
 6 Open points
 =============
 
-The lane count of section 3 waits for a decision on the plan's rule. Hold
+Hold
 was not looked at, as synthesis does not time it. The trial layout ran with
 ideal clocks, so the placed slacks hold no clock skew. The shift-mode
 constraints were checked only on the early sign-off run of a stand-in
