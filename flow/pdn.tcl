@@ -22,10 +22,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell grid
 # ============================================================================
 
-# TopMetal1 straps are the block's supply pins; TopMetal2 stays free
+# TopMetal1 straps are the block's supply pins; TopMetal2 stays free. The
+# straps stand at half the kit's usual pitch, because the rails between them
+# carried most of the drop in the dense lane clusters.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 13.60
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ============================================================================
