@@ -51,6 +51,10 @@ export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
 # ============================================================================
 
 export PLACE_DENSITY          = 0.60
+
+# APB domain beside its west pins
+export APB_REGION_WIDTH       = 150
+export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/regions.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
