@@ -50,9 +50,10 @@ export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.45
 
-# APB domain beside its west pins
+# Capture registers at their SRAM's pins, APB domain beside its west pins
+export CAPTURE_REGION_DEPTH   = 30
 export APB_REGION_WIDTH       = 150
 export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/regions.tcl
 export GPL_TIMING_DRIVEN      = 1
