@@ -37,7 +37,20 @@ run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 # write_def DATABASE, into the placed DEF
 write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
-  $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl
+
+# The flow's own rules miss these settings and hooks, so one that is newer
+# than the first database it shapes removes that database and all later ones
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl
+PLACEMENT_INPUTS = flow/regions.tcl flow/supplies.tcl
+
+clear_stale = \
+  if [ -f $(LAYOUT_RESULTS)/2_1_floorplan.odb ] && \
+     [ -n "$$(find $(FLOORPLAN_INPUTS) -newer $(LAYOUT_RESULTS)/2_1_floorplan.odb)" ]; then \
+    rm -f $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*; fi; \
+  if [ -f $(LAYOUT_RESULTS)/3_3_place_gp.odb ] && \
+     [ -n "$$(find $(PLACEMENT_INPUTS) -newer $(LAYOUT_RESULTS)/3_3_place_gp.odb)" ]; then \
+    rm -f $(LAYOUT_RESULTS)/3_3_* $(LAYOUT_RESULTS)/3_4_* $(LAYOUT_RESULTS)/3_5_* $(LAYOUT_RESULTS)/3_place.*; fi
 
 .PHONY: place-global place floorplan-check layout-picture
 
@@ -60,6 +73,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc &: $(LAYOUT_NETLIS
 # unconnected supply. The placed DEF always holds the latest placement, so a
 # detailed one is not replaced by the global one it came from.
 place-global: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(clear_stale)
 	$(ORFS) $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call run_script,flow/check_global_place.tcl,3_3_check)
 	if [ $(LAYOUT_RESULTS)/3_place.odb -nt $(LAYOUT_RESULTS)/3_3_place_gp.odb ]; then \
@@ -77,9 +91,9 @@ place: place-global
 # Both need the detailed placement: a global one has cells off the rows
 floorplan-check: place
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_DEF) NETLIST_FILE=$(LAYOUT_RESULTS)/1_2_yosys.v \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl
 
 layout-picture: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_DEF) \
 	  PICTURE_FILE=$(LAYOUT_PICTURE) \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
