@@ -50,14 +50,16 @@ export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
 # Placement
 # ============================================================================
 
+# The lane's logic gathers in the centre gap, which crowds the router at a
+# density of 0.6, so the cluster is spread further
 export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # Capture registers at their SRAM's pins, APB domain beside its west pins
 export CAPTURE_REGION_DEPTH   = 30
 export APB_REGION_WIDTH       = 150
 export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/regions.tcl
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 
 # Port and repair buffers get their supplies at the end of each step
 export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/supplies.tcl

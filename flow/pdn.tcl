@@ -22,7 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell grid
 # ============================================================================
 
-# TopMetal1 straps are the block's supply pins; TopMetal2 stays free. The
+# TopMetal1 straps are the block's supply pins, and TopMetal2 stays free. The
 # straps stand at half the kit's usual pitch, because the rails between them
 # carried most of the drop in the dense lane clusters.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER

@@ -20,12 +20,8 @@ set total [sta::total_negative_slack -max]
 set ends  [find_timing_paths -path_delay max -group_path_count 2000 \
   -endpoint_path_count 1 -sort_by_slack]
 
-set failing 0
-foreach path_end $ends {
-  if {[get_property $path_end slack] < 0} {
-    incr failing
-  }
-}
+set failing [llength [find_timing_paths -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1 -slack_max 0]]
 
 puts $report [format "%-28s %10.3f ns" "Worst setup slack" $worst]
 puts $report [format "%-28s %10.3f ns" "Total negative slack" $total]

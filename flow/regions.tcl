@@ -15,7 +15,7 @@ set depth        [expr {round($::env(CAPTURE_REGION_DEPTH) * $dbu)}]
 # ============================================================================
 
 # The SRAM read sets the clock, so each bank's capture registers are held in
-# a band just outside its pin keep-out. They are found by connection: the
+# a band just outside its pin keep-out. They are found by connection, as the
 # flops whose D is driven by A_DOUT, directly or through buffers.
 proc capture_flops {macro} {
   set flops {}
@@ -84,8 +84,9 @@ puts [format "Region: %d capture registers in bands of %.0f um at the SRAM pins"
 # APB domain
 # ============================================================================
 
-# Every register on apb_clk: the register file, the APB side of the
-# crossings and the APB reset synchronizer. Their logic follows them.
+# Every register on apb_clk is held here, which takes the register file, the
+# APB side of the crossings and the APB reset synchronizer. Their logic
+# follows them.
 set width  [expr {round($::env(APB_REGION_WIDTH) * $dbu)}]
 set region [odb::dbRegion_create $block apb_west]
 $region setRegionType INCLUSIVE

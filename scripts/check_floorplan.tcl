@@ -92,8 +92,8 @@ report_check "utilization at the start" $problems [format " (%.1f%%, now %.1f%%,
 # Legal placement
 # ============================================================================
 
-# A global placement fails here: its cells are not on rows yet, and the
-# keep-out test below only means something for legal cells
+# A global placement fails here, because its cells are not on rows yet and
+# the keep-out test below only means something for legal cells
 set problems {}
 if {[catch {check_placement -verbose} message]} {
   lappend problems "$message: the cells are not legalized"
@@ -387,8 +387,8 @@ proc net_source {net} {
   return "NULL"
 }
 
-# A flop whose SCD reads its own Q is not stitched yet; once any is, every
-# chain must run from scan_in to scan_out through buffers and flops only
+# A flop whose SCD reads its own Q is not stitched yet. Once any is, every
+# chain must run from scan_in to scan_out through buffers and flops only.
 set unstitched 0
 foreach inst $scan_flops {
   if {[net_source [[$inst findITerm SCD] getNet]] eq $inst} {
