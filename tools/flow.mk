@@ -88,7 +88,7 @@ place: place-global
 # Checks and picture of the placed DEF
 # ============================================================================
 
-# Both need the detailed placement: a global one has cells off the rows
+# Both need the detailed placement, since a global one has cells off the rows
 floorplan-check: place
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_DEF) NETLIST_FILE=$(LAYOUT_RESULTS)/1_2_yosys.v \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl
