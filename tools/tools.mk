@@ -7,8 +7,8 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 include $(TOOLS_DIR)sim.mk
 include $(TOOLS_DIR)synth.mk
-include $(TOOLS_DIR)eqcheck.mk
 include $(TOOLS_DIR)flow.mk
+include $(TOOLS_DIR)eqcheck.mk
 
 TOOLS_NEEDED = signoff verilator openroad klayout gatesyn laypnr eqcheck poppy
 
