@@ -22,6 +22,7 @@ include mk/unit_arith.mk
 include mk/unit_regs.mk
 include mk/unit_core.mk
 include tools/tools.mk
+include mk/xprop.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 
