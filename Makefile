@@ -23,6 +23,7 @@ include mk/unit_regs.mk
 include mk/unit_core.mk
 include tools/tools.mk
 include mk/xprop.mk
+include mk/latency.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 
