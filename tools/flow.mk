@@ -97,3 +97,92 @@ layout-picture: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_DEF) \
 	  PICTURE_FILE=$(LAYOUT_PICTURE) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
+
+# ============================================================================
+# Clock tree, routing and GDS
+# ============================================================================
+
+LAYOUT_LOGS    = $(abspath $(LAYOUT_WORK))/logs/ihp-sg13g2/dbf/base
+LAYOUT_FINAL  ?= $(LAYOUT_WORK)/final
+ROUTE_PICTURE ?= runs/routed.png
+GDS_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+
+# Hooks from the tree on, which the flow does not track either
+CLOCK_TREE_INPUTS = flow/cts_repair.tcl
+ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl
+
+clear_stale_routing = \
+  if [ -f $(LAYOUT_RESULTS)/4_1_cts.odb ] && \
+     [ -n "$$(find $(CLOCK_TREE_INPUTS) -newer $(LAYOUT_RESULTS)/4_1_cts.odb)" ]; then \
+    rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*; fi; \
+  if [ -f $(LAYOUT_RESULTS)/5_1_grt.odb ] && \
+     [ -n "$$(find $(ROUTING_INPUTS) -newer $(LAYOUT_RESULTS)/5_1_grt.odb)" ]; then \
+    rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*; fi
+
+.PHONY: route gds gds-check final clock-report route-picture
+
+# The clock report runs on the tree before routing and again on the final
+# database with its extracted parasitics
+route: place
+	$(clear_stale_routing)
+	$(ORFS) $(LAYOUT_RESULTS)/4_cts.odb
+	$(call run_script,scripts/clock_report.tcl,4_2_clock_report) CLOCK_REPORT_STAGE=4_cts
+	$(ORFS) $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_LOGS)/6_report.log
+	$(call run_script,flow/routed_timing.tcl,6_timing)
+	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
+	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL).odb
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL).def
+
+clock-report:
+	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
+
+gds: route
+	$(ORFS) $(LAYOUT_RESULTS)/6_final.gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL).gds
+
+gds-check: gds
+	$(GDS_PYTHON) scripts/check_gds_layers.py --layer-map $(PLATFORM_DIR)/sg13g2.map $(LAYOUT_FINAL).gds
+
+final: route gds gds-check
+
+route-picture: route
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_FINAL).def \
+	  PICTURE_FILE=$(ROUTE_PICTURE) PICTURE_ROUTING=1 PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
+
+# ============================================================================
+# Register copies and scan shift
+# ============================================================================
+
+SCAN_SIM_ODB     ?= $(LAYOUT_RESULTS)/3_place.odb
+SCAN_SIM_DIR     ?= $(LAYOUT_WORK)/scan-sim
+SCAN_SIM_NETLIST ?= $(SCAN_SIM_DIR)/dbf.v
+SCAN_SIM_SEED    ?= 1
+SCAN_SIM_MODELS   = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+
+.PHONY: duplication-report scan-sim
+
+# Slack of each duplicated register and its copies in the placed design
+duplication-report: place
+	$(call run_script,flow/duplication_timing.tcl,3_7_duplication)
+
+# The netlist comes from the placed database, or from a later one that
+# SCAN_SIM_ODB names. Cell models run without their timing, from X.
+$(SCAN_SIM_DIR)/dbf.v: $(SCAN_SIM_ODB)
+	mkdir -p $(SCAN_SIM_DIR)
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init scripts/write_netlist.tcl > $(SCAN_SIM_DIR)/write_netlist.log 2>&1 \
+	  || { cat $(SCAN_SIM_DIR)/write_netlist.log; rm -f $@; exit 1; }
+
+scan-sim: $(SCAN_SIM_NETLIST)
+	mkdir -p $(SCAN_SIM_DIR)
+	python3 scripts/scan_shift_sim.py trace $(SCAN_SIM_NETLIST) \
+	  --chains $(SCAN_SIM_DIR)/chains.tsv --plusargs $(SCAN_SIM_DIR)/plusargs
+	@start=$$(date +%s); \
+	$(call SIM_RUN,-nospecify +define+FUNCTIONAL $(SCAN_SIM_MODELS) $(SCAN_SIM_NETLIST) tb/scan/scan_shift_tb.sv,scan_shift_tb,$(SCAN_SIM_SEED),$$(cat $(SCAN_SIM_DIR)/plusargs)) \
+	  > $(SCAN_SIM_DIR)/sim.log 2>&1; status=$$?; \
+	echo "scan-sim: $(SCAN_SIM_NETLIST), $$(($$(date +%s) - start)) s, exit $$status, log in $(SCAN_SIM_DIR)/sim.log"; \
+	python3 scripts/scan_shift_sim.py check $(SCAN_SIM_DIR)/sim.log \
+	  --chains $(SCAN_SIM_DIR)/chains.tsv --status $$status
