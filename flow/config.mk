@@ -67,8 +67,40 @@ export POST_RESIZE_TCL        = $(LAYOUT_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/supplies.tcl
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The cells' fanout limit of 8 holds on the clock nets too
+export CTS_CLUSTER_SIZE       = 8
+
+# Repair runs in the hook, behind the tree, with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNCTIONAL_SDC_FILE    = $(SDC_FILE)
+export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_repair.tcl
+
+# SRAM inputs ask up to 1.05 ns of hold at the slow corner
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ============================================================================
 # Routing
 # ============================================================================
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Capacity kept back by layer, read before the global route only, so that
+# placement is not changed by it
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+export PRE_GLOBAL_ROUTE_TCL    = $(LAYOUT_DIR)/route_layers.tcl
+
+# Antenna diodes with a margin below the rule, in place of the stock repair
+export SKIP_ANTENNA_REPAIR     = 1
+export ANTENNA_RATIO_MARGIN    = 30
+export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_DIR)/antennas.tcl
+
+# ============================================================================
+# Fill and GDS
+# ============================================================================
+
+# Plain fill only, because the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
