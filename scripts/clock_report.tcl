@@ -1,0 +1,155 @@
+# ============================================================================
+# clock_report.tcl
+# Clock skew, insertion delay and core utilization
+# ============================================================================
+
+set stage $::env(CLOCK_REPORT_STAGE)
+set corners $::env(CORNERS)
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extracted parasitics where the stage has them, estimates before routing
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Sinks by branch
+# ============================================================================
+
+# Every sink behind a clock gate belongs to that gate's branch, the rest to
+# the ungated part of its clock
+set branch_of {}
+foreach gate_pin [get_pins -hierarchical */GCLK] {
+  set gate [get_full_name [get_cells -of_objects $gate_pin]]
+  foreach pin [get_fanout -from $gate_pin -endpoints_only] {
+    dict set branch_of [get_full_name $pin] $gate
+  }
+}
+
+proc rise_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+  if {![regexp $pattern $text -> early late]} {
+    error "No rising arrival of $clock at [get_full_name $pin]."
+  }
+  return [list $early $late]
+}
+
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+
+# Late arrival of the rising edge at each sink, by clock, branch and corner
+set groups {}
+set worst_slew 0.0
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set branch [expr {[dict exists $branch_of $name] ? [dict get $branch_of $name] : "ungated"}]
+    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters ? "SRAMs" : "registers"}]
+    foreach corner $corners {
+      lassign [rise_arrival $pin $clock_name $corner] early late
+      dict lappend groups [list $clock_name $branch $kind $corner] $late
+      dict lappend groups [list $clock_name "all" $kind $corner] $late
+    }
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+  }
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set report_file $::env(REPORTS_DIR)/${stage}_clock.rpt
+set report [open $report_file w]
+puts $report "Clock trees at $stage, parasitics $parasitics"
+puts $report ""
+puts $report [format "%-10s %-36s %-9s %-5s %6s %8s %8s %8s %8s" \
+  Clock Branch Sinks Corner Count "Min" "Mean" "Max" "Skew"]
+foreach key [lsort -index 0 [lsort -index 1 [lsort -index 2 [dict keys $groups]]]] {
+  lassign $key clock_name branch kind corner
+  set values [dict get $groups $key]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $report [format "%-10s %-36s %-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f" \
+    $clock_name $branch $kind $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+puts $report ""
+puts $report "Times are the late arrival of the rising edge at the sinks, in ns."
+puts $report [format "Worst clock-pin slew over the corners: %.3f ns" $worst_slew]
+puts $report ""
+
+# The tool's own skew, between registers joined by a path
+foreach corner $corners {
+  with_output_to_variable text [list report_clock_skew -scenes $corner -digits 3]
+  puts $report "Skew as the timer pairs the sinks, clock gate checks included, $corner corner:"
+  puts $report [string trim $text]
+  puts $report ""
+}
+
+# Cells of the clock networks
+set tree_cells 0
+foreach cell [get_fanout -from [get_ports [lmap clock [all_clocks] {get_name $clock}]] -only_cells] {
+  if {$cell eq "" || [get_full_name $cell] eq ""} {
+    continue
+  }
+  if {[regexp {_(buf|inv)_} [get_property $cell ref_name]]} {
+    incr tree_cells
+  }
+}
+puts $report "Buffers and inverters in the clock networks: $tree_cells"
+puts $report ""
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+# Fill and antenna cells count as free space, as in the sign-off figure
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+puts $report [format "Core area               %12.0f um2" $core_area]
+puts $report [format "Cells                   %12d" $cells]
+puts $report [format "Cell area               %12.0f um2" $cell_area]
+puts $report [format "SRAM area               %12.0f um2" $macro_area]
+puts $report [format "Core utilization        %12.1f %%" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $report
+
+puts [exec cat $report_file]
