@@ -7,9 +7,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
 
-# The functional constraints hold scan_en low, which hides every shift path
-# from hold repair. It is released here so that the chains get hold buffers
-# too, and the constraints written for the later stages keep it free.
+# The functional constraints hold scan_en low, which leaves its own paths to
+# every SE pin and to the lane's clock gate untimed. It is released here so
+# that shift gets hold and setup repair too, and the constraints written for
+# the later stages keep it free. The flops check SCD in either state.
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
