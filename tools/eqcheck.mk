@@ -75,3 +75,14 @@ $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.odb
 
 eqcheck-placed: $(PLACED_NETLIST)
 	$(call eqcheck_run,placed,$(PLACED_NETLIST),$(LANES),$(SYNTH_DIR)/stages,scan)
+
+# The routed netlist, for the netlist simulations after routing
+ROUTED_NETLIST = $(LAYOUT_WORK)/final.v
+
+$(ROUTED_NETLIST): $(LAYOUT_WORK)/final.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init scripts/write_netlist.tcl > $(LAYOUT_WORK)/write_final_netlist.log 2>&1 \
+	  || { cat $(LAYOUT_WORK)/write_final_netlist.log; exit 1; }
+
+.PHONY: routed-netlist
+
+routed-netlist: $(ROUTED_NETLIST)
