@@ -61,8 +61,16 @@ export CAPTURE_REGION_DEPTH   = 30
 export APB_REGION_WIDTH       = 150
 export PRE_GLOBAL_PLACE_TCL   = $(LAYOUT_DIR)/regions.tcl
 
+# Register copies and scan chains after global placement
+export DUPLICATE_REGISTERS    = u_seq.freeze
+export DUPLICATE_MIN_FANOUT   = 32
+export DUPLICATE_MIN_SPAN     = 1000
+export DUPLICATE_SLACK        = 1.0
+export DUPLICATE_GROUP_SPAN   = 800
+export DUPLICATE_MAX_GROUPS   = 4
+
 # Port and repair buffers get their supplies at the end of each step
-export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/global_place_hooks.tcl
 export POST_RESIZE_TCL        = $(LAYOUT_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/supplies.tcl
 
