@@ -68,6 +68,9 @@ export DUPLICATE_MIN_SPAN     = 1000
 export DUPLICATE_SLACK        = 1.0
 export DUPLICATE_GROUP_SPAN   = 800
 export DUPLICATE_MAX_GROUPS   = 4
+export SCAN_CHAINS            = 8
+export SCAN_SHARED_CLOCK      = apb_clk
+export SCAN_CORE_CLOCK        = core_clk
 
 # Port and repair buffers get their supplies at the end of each step
 export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/global_place_hooks.tcl

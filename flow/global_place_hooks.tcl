@@ -3,6 +3,8 @@
 # Steps after global placement
 # ============================================================================
 
+# Register copies come first, so that the chains take them in too
 set hook_dir [file dirname [info script]]
 source $hook_dir/duplicate.tcl
+source $hook_dir/scan_stitch.tcl
 source $hook_dir/supplies.tcl
