@@ -76,8 +76,8 @@ power-up of the netlist must act as one of the RTL. With the copies in, it
 ended without an answer after 308 s (exit 2), because a copy can power up
 unlike its original. It named the three copies as registers without a
 partner and asked for the reset to be named. The same job with both resets
-held low for 4 cycles was still searching after 20 minutes, and its result
-is not recorded here.
+held low for 4 cycles was still searching after 32 minutes of its hour and
+was stopped, so the duplicated netlist has no proof yet.
 
 5 Open
 ======
