@@ -147,3 +147,29 @@ cases. Each held for the plan and is entered below.
        (plan, section 7.3).
      - Register-file unit test with resets of each side at random moments
        of a transfer; testbench runs ``apb_reset`` and ``both_resets``.
+
+3 Later findings
+================
+
+The following faults were found by the testbench after the design was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - An arming of ``ECC_INJECT`` that reaches the core within a cycle of
+       the previous target's write-back was cleared by the report of that
+       write-back, which arrived one cycle late, so the new arming was lost
+       and its injection never fired.
+     - moderate
+     - The lane reports the match in the cycle it occurs, and an arming in
+       the same cycle takes priority.
+     - Testbench run ``ecc``, which re-arms at every distance from 0 to 23
+       cycles behind the previous target.

@@ -374,6 +374,10 @@ module dbf_lane #(
                         && update_address[9:3] == inject_gate
                         && beam_of(update_address[2:0], update_slot) == inject_beam;
 
+  // Reported in the cycle of the match, so that an arming which reaches the
+  // sequencer in the same cycle wins and a later one is never cleared
+  assign inject_fired = inject_match;
+
   logic                 write_valid;
   logic                 write_clear;
   logic [SLOT_BITS-1:0] write_slot;
@@ -388,12 +392,10 @@ module dbf_lane #(
       write_valid  <= 1'b0;
       write_clear  <= 1'b0;
       inject_now   <= 1'b0;
-      inject_fired <= 1'b0;
     end else begin
       write_valid  <= clear_write || update_valid;
       write_clear  <= clear_write;
       inject_now   <= inject_match;
-      inject_fired <= inject_match;
     end
   end
 
