@@ -7,9 +7,9 @@ PYTHON ?= /usr/bin/python3
 BUILD  ?= build
 SIGNOFF_CONFIG ?= signoff/dbf.toml
 
-.PHONY: all ci test unit signoff-function signoff-early signoff lock
+.PHONY: all ci test unit signoff-function signoff-early signoff-full signoff lock
 
-all: model unit bench synth place floorplan-check layout-picture
+all: model unit bench synth place floorplan-check layout-picture final
 
 # ============================================================================
 # Fragments
@@ -21,6 +21,7 @@ include mk/rtl_tables.mk
 include mk/unit_arith.mk
 include mk/unit_regs.mk
 include mk/unit_core.mk
+include mk/bench.mk
 include tools/tools.mk
 include mk/xprop.mk
 include mk/latency.mk
@@ -41,11 +42,45 @@ signoff-function:
 signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF) --out $(BUILD)/signoff/early
 
+signoff-full: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/dbf
+
+# ============================================================================
+# Own checks on the placed and the routed netlists
+# ============================================================================
+
+.PHONY: checks-placed checks-routed scan-sim-routed xprop-routed latency-routed
+
+checks-placed: place
+	$(MAKE) --no-print-directory scan-sim xprop-netlist latency-netlist
+
+scan-sim-routed: final
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(LAYOUT_FINAL).odb SCAN_SIM_DIR=$(LAYOUT_WORK)/scan-sim-routed
+
+xprop-routed: final
+	$(MAKE) --no-print-directory routed-netlist
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ROUTED_NETLIST)
+
+latency-routed: final
+	$(MAKE) --no-print-directory routed-netlist
+	$(MAKE) --no-print-directory latency-netlist LATENCY_NETLIST=$(ROUTED_NETLIST)
+
+# ============================================================================
+# Sign-off from a clean checkout
+# ============================================================================
+
+# Every stage from the RTL to the GDS, then the sign-off and the project's own
+# checks of what it does not measure
+SIGNOFF_STEPS = model unit synth final gds-check clock-report scan-sim-routed xprop-routed latency-routed signoff-full
+
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = signoff-function model unit synth place-global eqcheck-placed signoff-early floorplan-check
+CI_STEPS = signoff-function model unit synth place-global eqcheck-placed signoff-early floorplan-check checks-placed
 
 ci test:
 	scripts/run_steps.sh $(CI_STEPS)
