@@ -10,6 +10,7 @@ endif
 EQ_DIR        ?= build/eqcheck
 EQ_THREADS    ?= 4
 EQ_BUDGET_S   ?= 3600
+EQ_MODE       ?= replace
 NETLIST       ?=
 NETLIST_LANES ?= $(LANES)
 NETLIST_HINTS ?= $(SYNTH_DIR)/stages
@@ -42,7 +43,7 @@ define eqcheck_run
 	else echo "eqcheck: no stages in $(4), so the search has no hints"; fi; \
 	sed -e "s|@LIBERTY@|'$(STDCELL_LIB)', '$(SRAM_LIB)'|" \
 	    -e "s|@CONSTANTS@|$(if $(5),constants: {scan_en: 0})|" \
-	    -e "s|@HINTS@|$$hints|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	    -e "s|@HINTS@|$$hints|" -e "s|@MODE@|$(EQ_MODE)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    tools/eqcheck.yaml > $$dir/job.yaml || exit 1; \
 	start=$$(date +%s); \
 	(cd $$dir && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \

@@ -3,6 +3,10 @@
 # Layout through placement with laypnr under OpenROAD-flow-scripts
 # ============================================================================
 
+ifndef content_stamp
+include $(dir $(lastword $(MAKEFILE_LIST)))../mk/stamp.mk
+endif
+
 FLOW_HOME      ?= /opt/orfs/flow
 LAYPNR         ?= /usr/local/bin/laypnr
 OPENROAD       ?= openroad
@@ -39,18 +43,23 @@ run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
   $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
-# The flow's own rules miss these settings and hooks, so one that is newer
-# than the first database it shapes removes that database and all later ones
-FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl
-PLACEMENT_INPUTS = flow/regions.tcl flow/supplies.tcl
+# The flow's own rules miss these settings and hooks. When the content of a
+# stage's inputs differs from the checksum kept with its databases, that
+# database and all later ones are removed, so dates alone rerun nothing.
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl \
+                   flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+PLACEMENT_INPUTS = flow/regions.tcl flow/supplies.tcl flow/global_place_hooks.tcl \
+                   flow/duplicate.tcl flow/scan_stitch.tcl
+
+# guard_stage NAME, INPUTS, DATABASES
+guard_stage = \
+  sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+  if [ "$$(cat $(LAYOUT_RESULTS)/$(1).sha256 2>/dev/null)" != "$$sum" ]; then \
+    rm -f $(3); mkdir -p $(LAYOUT_RESULTS); echo $$sum > $(LAYOUT_RESULTS)/$(1).sha256; fi
 
 clear_stale = \
-  if [ -f $(LAYOUT_RESULTS)/2_1_floorplan.odb ] && \
-     [ -n "$$(find $(FLOORPLAN_INPUTS) -newer $(LAYOUT_RESULTS)/2_1_floorplan.odb)" ]; then \
-    rm -f $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*; fi; \
-  if [ -f $(LAYOUT_RESULTS)/3_3_place_gp.odb ] && \
-     [ -n "$$(find $(PLACEMENT_INPUTS) -newer $(LAYOUT_RESULTS)/3_3_place_gp.odb)" ]; then \
-    rm -f $(LAYOUT_RESULTS)/3_3_* $(LAYOUT_RESULTS)/3_4_* $(LAYOUT_RESULTS)/3_5_* $(LAYOUT_RESULTS)/3_place.*; fi
+  $(call guard_stage,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_* $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*); \
+  $(call guard_stage,placement,$(PLACEMENT_INPUTS),$(LAYOUT_RESULTS)/3_3_* $(LAYOUT_RESULTS)/3_4_* $(LAYOUT_RESULTS)/3_5_* $(LAYOUT_RESULTS)/3_place.* $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*)
 
 .PHONY: place-global place floorplan-check layout-picture
 
@@ -58,9 +67,12 @@ clear_stale = \
 # Netlist and constraints
 # ============================================================================
 
-$(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc &: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+# The flow starts again when the netlist or constraints change in content
+$(eval $(call content_stamp,$(LAYOUT_WORK)/inputs.sha256,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
+
+$(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc &: $(LAYOUT_WORK)/inputs.sha256
 	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*
+	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_* $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -112,12 +124,8 @@ CLOCK_TREE_INPUTS = flow/cts_repair.tcl
 ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl
 
 clear_stale_routing = \
-  if [ -f $(LAYOUT_RESULTS)/4_1_cts.odb ] && \
-     [ -n "$$(find $(CLOCK_TREE_INPUTS) -newer $(LAYOUT_RESULTS)/4_1_cts.odb)" ]; then \
-    rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*; fi; \
-  if [ -f $(LAYOUT_RESULTS)/5_1_grt.odb ] && \
-     [ -n "$$(find $(ROUTING_INPUTS) -newer $(LAYOUT_RESULTS)/5_1_grt.odb)" ]; then \
-    rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*; fi
+  $(call guard_stage,clock_tree,$(CLOCK_TREE_INPUTS),$(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*); \
+  $(call guard_stage,routing,$(ROUTING_INPUTS),$(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*)
 
 .PHONY: route gds gds-check final clock-report route-picture
 

@@ -3,6 +3,10 @@
 # Synthesis and cell counts of the beamformer
 # ============================================================================
 
+ifndef content_stamp
+include $(dir $(lastword $(MAKEFILE_LIST)))../mk/stamp.mk
+endif
+
 KIT_LIBS      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB   ?= $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB      ?= $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
