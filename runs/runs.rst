@@ -1,0 +1,33 @@
+=====================================
+Caminha-DBF beamformer: run table
+=====================================
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder. The following
+table gives the figures of each, at the slow corner for setup and the fast
+corner for hold, in ns. Area is the standard-cell area without the SRAMs.
+A dash marks a figure that the run's stage does not give.
+
+======================  ===========  ========  ======  =======  ==============  =====  ==========
+Record                  Stage        WNS       TNS     Hold     Overflow        DRC    Area (um2)
+======================  ===========  ========  ======  =======  ==============  =====  ==========
+synthesis, two lanes    synthesis    -1.51     -354    --       --              --     539,214
+synthesis, one lane     synthesis    -1.79     --      --       --              --     379,463
+placement-1             placement    --        --      --       --              --     --
+placement-2, two lanes  placement    +0.780    0       --       8.9% estimate   --     539,515
+placement-3             placement    +0.796    0       --       0 (trial)       --     539,515
+placement-4, one lane   placement    +0.758    0       --       0 (trial)       --     380,959
+scan-1                  placement    +0.759    0       --       --              --     --
+duplication-1           placement    +0.759    0       --       --              --     --
+route-1                 routing      +1.023    0       +0.072   0               0      --
+route-2                 routing      +1.069    0       +0.061   0               0      --
+======================  ===========  ========  ======  =======  ==============  =====  ==========
+
+Synthesis slacks are before any repair, with wires estimated by fan-out.
+Placement-1 ran on a stand-in netlist to bring the flow up and is kept for
+its checks on bad input. The routing figures of route-2 are the sign-off's
+own, from its extraction. The overflow of the routing runs counts tracks
+above the router's full capacity; route-2 kept 74 tracks above the reduced
+capacity that it plans with, all on edges with free tracks.
