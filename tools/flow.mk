@@ -69,6 +69,7 @@ clear_stale = \
 
 # The flow starts again when the netlist or constraints change in content
 $(eval $(call content_stamp,$(LAYOUT_WORK)/inputs.sha256,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
+$(LAYOUT_WORK)/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 
 $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc &: $(LAYOUT_WORK)/inputs.sha256
 	mkdir -p $(LAYOUT_RESULTS)
