@@ -162,7 +162,7 @@ Bit    Name              Access   Meaning
 4.3 ECC_LAST
 ------------
 
-``ECC_LAST`` holds the place of the last single or double error: the word in
+Both error counters saturate at 0xFFFF. ``ECC_LAST`` holds the place of the last single or double error: the word in
 bits 9:0, the bank in bits 12:10, and in bit 16 a 1 for a double error.
 ``COUNT_CLEAR`` does not clear it. Only a core reset does.
 
@@ -210,6 +210,10 @@ Case                                       Outcome
 Write to ``OFFSET`` or ``SLOPE`` while     Read back at once; no effect on the
 running                                    core until the next restart.
 ``ENABLE`` written 1 while 1               No restart; ``RESTART`` restarts.
+Any command with ``ENABLE`` clear          Disables the block at the next pulse
+                                           boundary. After an APB reset the
+                                           first command of any kind therefore
+                                           disables the block.
 ``ENABLE`` cleared while framed            Beats refused after gate 127 of
                                            the current pulse, or at once if
                                            the next beat is gate 0.
@@ -217,7 +221,7 @@ Injection armed while idle                 Stays armed until the target
                                            write-back occurs.
 Double error                               ``ECC_FATAL`` set; a restart starts
                                            at the next pulse boundary with the
-                                           core's current configuration. A
+                                           session's configuration. A
                                            software restart before then takes
                                            its place.
 Two commands while one is outstanding      Merged: the later values, restart

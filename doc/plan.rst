@@ -239,7 +239,8 @@ only at a restart, and setting ``ENABLE`` always starts a restart. A restart
 proceeds as follows:
 
 1. ``sample_ready`` falls in the cycle after the command reaches the core.
-2. Gates already accepted are completed, and their beams are sent.
+2. Gates already accepted are completed, and their beams are sent. The
+   clear waits until the last pair has been taken on the beam link.
 3. The banks are cleared (4.3).
 4. The core takes ``OFFSET``, ``SLOPE`` and ``ENABLE`` from the command, sets
    the pulse count to 0 and waits for framing.

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# ============================================================================
+# merge_copies.py
+# Folds duplicated registers back into their originals
+# ============================================================================
+
+"""Usage: merge_copies.py NETLIST OUT
+
+A register copy made after placement is named ORIGINAL_copyN. Each copy must
+have the original's cell and the same nets on every input but the scan data
+input, whose chain differs. The copy is then removed and its output net is
+joined to the original's, so that the equivalence proof of the rest of the
+netlist covers the copies too. Exits 1 if a copy differs from its original.
+"""
+
+import re
+import sys
+
+# Flop inputs that must match; SCD joins another chain position
+COMPARED_PINS = ("CLK", "D", "RESET_B", "SCE")
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", re.S)
+
+
+def pins_of(body):
+    return {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+
+
+def main():
+    if len(sys.argv) != 3:
+        print(__doc__)
+        return 2
+    source, target = sys.argv[1], sys.argv[2]
+    text = open(source).read()
+
+    instances = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        instances[name.rstrip()] = (cell, pins_of(body), match.span())
+
+    copies = [name for name in instances if re.search(r"_copy\d+$", name)]
+    if not copies:
+        print(f"merge_copies: no register copies in {source}")
+        return 1
+
+    errors = 0
+    renames = {}
+    removed = []
+    for name in sorted(copies):
+        original = re.sub(r"_copy\d+$", "", name)
+        if original not in instances:
+            print(f"merge_copies: {name} has no original {original}")
+            errors += 1
+            continue
+        copy_cell, copy_pins, span = instances[name]
+        original_cell, original_pins, _ = instances[original]
+        if copy_cell != original_cell:
+            print(f"merge_copies: {name} is {copy_cell}, its original {original_cell}")
+            errors += 1
+            continue
+        for pin in COMPARED_PINS:
+            if pin in original_pins and copy_pins.get(pin) != original_pins[pin]:
+                print(f"merge_copies: {name} has {pin} on {copy_pins.get(pin)}, "
+                      f"its original on {original_pins[pin]}")
+                errors += 1
+        renames[copy_pins["Q"]] = original_pins["Q"]
+        removed.append(span)
+        print(f"merge_copies: {name} equals {original} on {', '.join(COMPARED_PINS)}")
+
+    if errors:
+        print(f"merge_copies: FAIL, {errors} differences")
+        return 1
+
+    # Remove the copies from the end, so that earlier spans stay valid
+    for start, end in sorted(removed, reverse=True):
+        text = text[:start] + text[end:]
+
+    # Join each copy's output net to the original's
+    for old, new in renames.items():
+        pattern = re.escape(old) + (r"(?=\s)" if old.startswith("\\") else r"\b")
+        text = re.sub(r"wire\s+" + pattern + r"\s*;\n", "", text)
+        text = re.sub(pattern, lambda _: new, text)
+
+    open(target, "w").write(text)
+    print(f"merge_copies: {len(removed)} copies folded into their originals, written to {target}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
