@@ -88,3 +88,25 @@ was stopped, so the duplicated netlist has no proof yet.
   ``u_steer.stage[2]`` spans 1,900 um with 1.72 ns. They will be copied
   once the tree or the routes take them under 1.0 ns.
 * Hold on the copies' nets and the slack after routing were not checked.
+
+Equivalence with the copies
+===========================
+
+The proof of the placed netlist against the RTL gave no answer once the
+freeze register had copies: the checker found no partner for the three
+copies and, with the resets named, was still searching after 32 minutes.
+The copies are therefore checked and folded before the proof.
+``scripts/merge_copies.py`` requires each copy to have its original's cell
+and the same nets on its clock, data, reset and scan enable (the scan data
+input differs, because each copy sits in its own place in a chain), then
+removes it and joins its output net to the original's. Since a copy has the
+same inputs as its original, the two hold the same value from the reset on,
+so the fold changes no behaviour. The folded netlist was proved equal to the
+RTL in 17 s with ``make eqcheck-placed``::
+
+   merge_copies: 3 copies folded into their originals
+   Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ...
+
+A netlist whose second copy had its data input moved to another net was
+refused by the fold with exit 1 (``copy2 has D on _00001_, its original on
+_24762_``), before any proof ran.

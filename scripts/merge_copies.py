@@ -59,11 +59,15 @@ def main():
             print(f"merge_copies: {name} is {copy_cell}, its original {original_cell}")
             errors += 1
             continue
+        differences = 0
         for pin in COMPARED_PINS:
             if pin in original_pins and copy_pins.get(pin) != original_pins[pin]:
                 print(f"merge_copies: {name} has {pin} on {copy_pins.get(pin)}, "
                       f"its original on {original_pins[pin]}")
-                errors += 1
+                differences += 1
+        if differences:
+            errors += differences
+            continue
         renames[copy_pins["Q"]] = original_pins["Q"]
         removed.append(span)
         print(f"merge_copies: {name} equals {original} on {', '.join(COMPARED_PINS)}")
