@@ -74,8 +74,16 @@ $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.odb
 
 .PHONY: eqcheck-placed
 
-eqcheck-placed: $(PLACED_NETLIST)
-	$(call eqcheck_run,placed,$(PLACED_NETLIST),$(LANES),$(SYNTH_DIR)/stages,scan)
+# The register copies made after placement are checked against their
+# originals and folded into them, because the proof cannot pair a register
+# with several copies; the rest of the netlist is then proved
+PLACED_MERGED = $(LAYOUT_WORK)/placed_merged.v
+
+$(PLACED_MERGED): $(PLACED_NETLIST) scripts/merge_copies.py
+	$(PYTHON) scripts/merge_copies.py $< $@
+
+eqcheck-placed: $(PLACED_MERGED)
+	$(call eqcheck_run,placed,$(PLACED_MERGED),$(LANES),$(SYNTH_DIR)/stages,scan)
 
 # The routed netlist, for the netlist simulations after routing
 ROUTED_NETLIST = $(LAYOUT_WORK)/final.v
