@@ -42,7 +42,11 @@ signoff-function:
 signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF) --out $(BUILD)/signoff/early
 
-signoff-full: final
+# The supply feed points follow the routed straps
+signoff/power_sources.toml: $(LAYOUT_FINAL).def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $< $@
+
+signoff-full: final signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/dbf
 
 # ============================================================================

@@ -3,7 +3,7 @@
 # Sign-off configuration of the beamformer
 # ============================================================================
 
-include = "signoff/dbf.limits.toml"
+include = ["signoff/dbf.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
