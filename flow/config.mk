@@ -29,6 +29,9 @@ export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_ASPECT      = 4
 export OUTLINE_MARGIN      = 10
+
+# Core fixed at RTL freeze (commit a637b50), from the derivation above
+export OUTLINE_CORE        = 4294.56 1073.52
 export PRE_FLOORPLAN_TCL   = $(LAYOUT_DIR)/outline.tcl
 
 # Scan flops replace the plain ones before the grid, whose global_connect

@@ -41,6 +41,13 @@ set core_height [expr {$core_width / $::env(OUTLINE_ASPECT)}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
+# Frozen outline: the derivation still runs, so the log shows the drift
+if {[info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne ""} {
+  puts [format "Outline: derived core %.2f x %.2f um, frozen core %s um" \
+    $core_width $core_height $::env(OUTLINE_CORE)]
+  lassign $::env(OUTLINE_CORE) core_width core_height
+}
+
 # Two SRAM rows and their pin keep-outs must leave a channel between them
 set channel [expr {$core_height - 2 * ($macro_height + $::env(SRAM_KEEPOUT_PINS))}]
 if {$channel < 100.0} {
