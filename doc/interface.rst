@@ -38,7 +38,9 @@ Port                   Dir    Width   Clock      Function
 ``scan_out``           out    8       .          chain outputs
 =====================  =====  ======  =========  ==================================
 
-In functional operation ``scan_en`` and ``scan_mode`` are held low. Until the
+Either clock may run slower than its nominal period, and the two have no
+fixed ratio. Bounds given below in cycles of a clock hold at any such
+periods. In functional operation ``scan_en`` and ``scan_mode`` are held low. Until the
 chains are stitched, ``scan_out`` is tied low.
 
 2 Sample link
