@@ -39,6 +39,7 @@ lint-regs:
 # =============================================================================
 
 $(REGS_BUILD)/verilator/Vdbf_regs_tb: $(REGS_SOURCES)
+	mkdir -p $(REGS_BUILD)/verilator
 	$(VERILATOR) --binary --timing --quiet -j $(REGS_THREADS) --timescale 1ns/1ps -Wno-ZERODLY \
 	  --top-module dbf_regs_tb -Mdir $(REGS_BUILD)/verilator $(REGS_SOURCES)
 
