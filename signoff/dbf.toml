@@ -51,17 +51,20 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through dbf_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "apb_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and shift holds both resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.config_request", "u_regs.config_request_sync", "u_regs.status_request", "u_regs.status_request_sync", "u_regs.reload_request"]
-reason = "four-phase request and acknowledge of the configuration and status handshakes, and the reload request after a core reset"
+from   = ["u_regs.config_request", "u_regs.u_config_request_sync.stage2", "u_regs.status_request", "u_regs.u_status_request_sync.stage2", "u_regs.reload_request"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes (the receiver's synchronized request is the acknowledge), and the reload request after a core reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.config_hold", "u_regs.status_hold"]
 reason = "holding registers without reset, loaded only while no request is outstanding and captured on the synchronized request"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the slave decodes word addresses, so address bits 1:0 are ignored, and no register has a field in write data bits 31:30 (interface, section 4)"
