@@ -63,7 +63,7 @@ names the test or run that covers the case.
        gate.
      - Testbench run ``workload`` (gates back to back).
    * - 6
-     - Truncated twiddles have |W_k| below r, so W_k^64 differs from the
+     - Truncated twiddles have a magnitude of W_k below r, so W_k^64 differs from the
        leaving scale c. A tone on beam 8 held 30,000 pulses read 35.6 times
        its amplitude instead of 64, and still 28 times it 64 pulses after
        it stopped.

@@ -1,6 +1,6 @@
-======================================
+=========================================
 Caminha-DBF Doppler beamformer: interface
-======================================
+=========================================
 
 1 Ports
 =======

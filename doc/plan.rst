@@ -118,7 +118,7 @@ Each lane forms the corrected difference d_k (27 bits signed, Q.8) per beam:
 * ``dkI = dI - rnd(DkR * LI - DkI * LQ, 7)``
 * ``dkQ = dQ - rnd(DkR * LQ + DkI * LI, 7)``
 
-The correction is needed because truncation puts |W_k| below r, so W_k^64
+The correction is needed because truncation puts the magnitude of W_k below r, so W_k^64
 differs from c by up to about 2e-3, and without it the leaving sample does
 not cancel on 60 of the 64 beams.
 
@@ -134,9 +134,9 @@ The accumulator S of beam k (24-bit I and Q) becomes S' as follows:
 Carrying d and d_k with 8 fraction bits into the multiply, and rounding only
 its result, keeps weak steady tones at their level. With d rounded to whole
 LSBs, the difference of a steady tone of amplitude 200 rounds to zero once the
-window is full, the sum decays as |W_k|^n, and the worst beam keeps only 0.17
+window is full, the sum decays as the n-th power of the magnitude of W_k, and the worst beam keeps only 0.17
 of its gain after 30,000 pulses.
-|W_k| < 1 bounds the rounding error. Saturation is never reached while the
+A twiddle magnitude below 1 bounds the rounding error. Saturation is never reached while the
 leaving field carries the sample that was sent 64 pulses earlier. A
 leaving field that disagrees with the stream can drive a sum to the limit.
 
@@ -290,13 +290,13 @@ deliver its difference in time for the lane's next free rotation slot, so the
 gate latency holds for every arrival pattern. The following table gives the
 latency limits, counted without back-pressure.
 
-=========================================  ===========  ==========
-Figure                                     Two lanes    One lane
-=========================================  ===========  ==========
-Accumulator read to write-back (cycles)    7            7
-Beat accepted to gate's last beam sent     at most 80   at most 112
+=========================================  =============  =============
+Figure                                     Two lanes      One lane
+=========================================  =============  =============
+Accumulator read to write-back (cycles)    7              7
+Beat accepted to gate's last beam sent     at most 80     at most 112
 First beat of a pulse to its last beam     at most 4,176  at most 8,272
-=========================================  ===========  ==========
+=========================================  =============  =============
 
 7 Clocks, resets, crossings and test
 ====================================

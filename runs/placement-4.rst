@@ -1,6 +1,6 @@
-===============================================================
+================================================================
 Placement run 4: the one-lane top, placement regions and density
-===============================================================
+================================================================
 
 1 Input
 =======
@@ -43,14 +43,14 @@ spreads over more of the gap.
 The following table gives each step on the same netlist. The routing figures
 come from a trial global route on Metal2 to Metal5, outside the flow.
 
-=================================  =========  ==========  ==========  ===========  ===========
-Figure                             Run 3      APB region  APB, 0.45   Both, 0.60   Both, 0.45
-=================================  =========  ==========  ==========  ===========  ===========
-Placed worst setup slack (ns)      +0.706     +0.582      +0.327      +0.765       +0.758
-Capture to ``A_DOUT``, median/max  95/445 um  79/409 um   102/1521 um 56/86 um     60/96 um
-First-route overflow (tracks)      6,857      1,775       229         3,890        622
-Tightest area of the route         107%       105%        100%        101%         103%
-=================================  =========  ==========  ==========  ===========  ===========
+=================================  =========  ===========  ===========  ===========  ===========
+Figure                             Run 3      APB region   APB, 0.45    Both, 0.60   Both, 0.45
+=================================  =========  ===========  ===========  ===========  ===========
+Placed worst setup slack (ns)      +0.706     +0.582       +0.327       +0.765       +0.758
+Capture to ``A_DOUT``, median/max  95/445     um           79/409       um           102/1521
+First-route overflow (tracks)      6,857      1,775        229          3,890        622
+Tightest area of the route         107%       105%         100%         101%         103%
+=================================  =========  ===========  ===========  ===========  ===========
 
 Both regions at 0.45 were kept. A lower density alone spreads the capture
 registers further from their pins, and the regions alone leave the centre

@@ -42,5 +42,5 @@ Cell area at the freeze                378,464 um2
 SRAM area                              2,111,569 um2
 Core                                   4,294.56 x 1,073.52 um (4.610 mm2)
 Die                                    4,314.72 x 1,096.20 um (4.730 mm2)
-Channel between the SRAM pin keep-outs 320.60 um
+Channel between SRAM keep-outs         320.60 um
 =====================================  ===================================
