@@ -15,7 +15,7 @@ NETLIST       ?=
 NETLIST_LANES ?= $(LANES)
 NETLIST_HINTS ?= $(SYNTH_DIR)/stages
 
-.PHONY: eqcheck-synth eqcheck-netlist
+.PHONY: equiv-synth equiv-netlist
 
 # ============================================================================
 # Job
@@ -56,13 +56,13 @@ endef
 # Targets
 # ============================================================================
 
-eqcheck-synth: $(SYNTH_DIR)/dbf.v
+equiv-synth: $(SYNTH_DIR)/dbf.v
 	$(call eqcheck_run,synth,$(SYNTH_DIR)/dbf.v,$(LANES),$(SYNTH_DIR)/stages,)
 
 # Any later netlist, such as the layout's after global placement:
-#   make eqcheck-netlist NETLIST=path/to/netlist.v
-eqcheck-netlist:
-	@test -n "$(NETLIST)" || { echo "eqcheck-netlist: give NETLIST=path"; exit 1; }
+#   make equiv-netlist NETLIST=path/to/netlist.v
+equiv-netlist:
+	@test -n "$(NETLIST)" || { echo "equiv-netlist: give NETLIST=path"; exit 1; }
 	$(call eqcheck_run,netlist,$(NETLIST),$(NETLIST_LANES),$(NETLIST_HINTS),scan)
 
 # The layout's netlist after global placement, scan flops included
@@ -72,7 +72,7 @@ $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init scripts/write_netlist.tcl > $(LAYOUT_WORK)/write_netlist.log 2>&1 \
 	  || { cat $(LAYOUT_WORK)/write_netlist.log; exit 1; }
 
-.PHONY: eqcheck-placed
+.PHONY: equiv-placed
 
 # The register copies made after placement are checked against their
 # originals and folded into them, because the proof cannot pair a register
@@ -82,7 +82,7 @@ PLACED_MERGED = $(LAYOUT_WORK)/placed_merged.v
 $(PLACED_MERGED): $(PLACED_NETLIST) scripts/merge_copies.py
 	$(PYTHON) scripts/merge_copies.py $< $@
 
-eqcheck-placed: $(PLACED_MERGED)
+equiv-placed: $(PLACED_MERGED)
 	$(call eqcheck_run,placed,$(PLACED_MERGED),$(LANES),$(SYNTH_DIR)/stages,scan)
 
 # The routed netlist, for the netlist simulations after routing
