@@ -84,7 +84,7 @@ signoff:
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = signoff-function model unit synth place-global eqcheck-placed signoff-early floorplan-check checks-placed
+CI_STEPS = signoff-function model unit synth place-global equiv-placed signoff-early floorplan-check checks-placed
 
 ci test:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -82,8 +82,8 @@ was stopped, so the duplicated netlist has no proof yet.
 5 Open
 ======
 
-* The equivalence proof of the duplicated netlist is open, and the job
-  needs the resets named before ``make eqcheck-placed`` can pass again.
+* The equivalence proof of the duplicated netlist, open when this run was
+  made, is closed by folding the copies (section below).
 * The steering phase registers span 1,300 um with 1.76 ns of slack, and
   ``u_steer.stage[2]`` spans 1,900 um with 1.72 ns. They will be copied
   once the tree or the routes take them under 1.0 ns.
@@ -102,7 +102,7 @@ input differs, because each copy sits in its own place in a chain), then
 removes it and joins its output net to the original's. Since a copy has the
 same inputs as its original, the two hold the same value from the reset on,
 so the fold changes no behaviour. The folded netlist was proved equal to the
-RTL in 17 s with ``make eqcheck-placed``::
+RTL in 17 s with ``make equiv-placed``::
 
    merge_copies: 3 copies folded into their originals
    Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free ...

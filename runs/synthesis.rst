@@ -21,7 +21,7 @@ Command                            Result
 ``make synth``                     netlist at ``LANES`` = 2, the main one
 ``make synth-lanes1``              netlist at ``LANES`` = 1
 ``make cell-count``                both counts, tie and hold cells apart
-``make eqcheck-synth``             the main netlist proved equal to the RTL
+``make equiv-synth``             the main netlist proved equal to the RTL
 =================================  ==========================================
 
 2 Cell counts and area
@@ -156,7 +156,7 @@ placement, with the scan flip-flops swapped in, 5,274 tie cells and the repair
 buffers, was proved equal to the RTL in 19 s with ``scan_en`` held low and
 ``scan_out`` taken off both designs::
 
-   make eqcheck-netlist NETLIST=path/to/placed.v
+   make equiv-netlist NETLIST=path/to/placed.v
 
 6 Open points
 =============
