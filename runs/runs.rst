@@ -23,11 +23,13 @@ scan-1                  placement    +0.759    0       --       --              
 duplication-1           placement    +0.759    0       --       --              --     --
 route-1                 routing      +1.023    0       +0.072   0               0      --
 route-2                 routing      +1.069    0       +0.061   0               0      --
+signoff-1               GDS          +1.006    0       +0.071   0               0      477,516
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
 Placement-1 ran on a stand-in netlist to bring the flow up and is kept for
-its checks on bad input. The routing figures of route-2 are the sign-off's
-own, from its extraction. The overflow of the routing runs counts tracks
+its checks on bad input. The routing figures of route-2 and signoff-1 are the
+sign-off's own, from its extraction, and the area of signoff-1 includes the
+clock tree, repair, tie and antenna cells. The overflow of the routing runs counts tracks
 above the router's full capacity; route-2 kept 74 tracks above the reduced
 capacity that it plans with, all on edges with free tracks.

@@ -25,22 +25,26 @@ measured result, with the run and the commit that made it. Run records are in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 9.43 ns | setup slack +1.069 ns | sign-off groups, `runs/route-2.rst`, 85c3692 |
-| Hold, fast corner | >= 0 | +0.061 ns (shift mode +0.069 ns) | `runs/route-2.rst`, 85c3692 |
+| Core clock, slow corner | 9.43 ns | setup slack +1.006 ns | `runs/signoff-1.rst`, e64ee2f |
+| Hold, fast corner | >= 0 | +0.071 ns (shift mode +0.089 ns) | `runs/signoff-1.rst`, e64ee2f |
 | Placed setup slack | >= -0.47 ns | +0.758 ns | `runs/placement-4.rst`, 852a058 |
-| Synthesized cells | about 33,000 | 27,577 (one lane); 41,087 with two | `runs/synthesis.rst`, 4695a56 |
-| Outline | 54% start, about 4:1 | core 4,296.96 x 1,073.52 um, 54.0% | `runs/placement-4.rst`, 852a058 |
-| Read to write-back | 7 cycles, every beam | 7 cycles, 25,280 of 25,280 reads (placed netlist) | `make latency-netlist`, 8f114c6 |
-| Beat to gate's last beam | <= 112 (one lane) | 81 cycles | bench `workload`, 7696af4 |
-| Pulse, gates back to back | 8,192 + fill (one lane) | 8,209 cycles | bench `workload`, 7696af4 |
-| Signals on Metal1 to Metal5, nothing on TopMetal2 | | 0 TopMetal2 shapes | `make gds-check`, 4e55b55 |
-| Router and antenna faults | 0 | 0 and 0 | `runs/route-2.rst`, 85c3692 |
-| Static IR drop | <= 2% per rail | 1.06% (flow estimate, all straps fed) | `runs/route-2.rst`, 85c3692 |
-| Line and branch coverage | 90% | 99.4% and 98.7% | sign-off coverage, 7696af4 |
+| Synthesized cells | about 33,000 | 27,577 with one lane, 41,087 with two (first synthesis) | `runs/synthesis.rst`, 4695a56 |
+| Outline, frozen | 54% start, about 4:1 | core 4,294.56 x 1,073.52 um, die 4,314.72 x 1,096.20 um | `runs/rtl-freeze.rst`, 5a3a47f |
+| Read to write-back | 7 cycles, every beam | 7 cycles for all 25,280 reads (routed netlist) | `runs/signoff-1.rst`, e64ee2f |
+| Beat to gate's last beam | <= 112 with one lane | 81 cycles | `runs/signoff-1.rst`, e64ee2f |
+| Pulse, gates back to back | 8,192 + fill with one lane | 8,209 cycles | `runs/signoff-1.rst`, e64ee2f |
+| Signals on Metal1 to Metal5, nothing on TopMetal2 | | no wire above Metal5, no TopMetal2 shape | `runs/signoff-1.rst`, e64ee2f |
+| DRC, LVS, antennas | clean | 0 markers, LVS pass, 0 antenna faults | `runs/signoff-1.rst`, e64ee2f |
+| Static IR drop | <= 2% per rail | 0.07% at the chip grid's feed points | `runs/signoff-1.rst`, e64ee2f |
+| Line and branch coverage | 90% | 99.6% and 98.8% | `runs/signoff-1.rst`, e64ee2f |
+| Mutants caught, all and control | 85%, 70% | 93%, 70% | `runs/signoff-1.rst`, e64ee2f |
 
 ## Status
 
-The block is not signed off. What is open stands in `signoff/pending`:
+The RTL is frozen at a637b50 (`runs/rtl-freeze.rst`); a later RTL change
+needs a reason from a report, a review or a failing test. The whole sign-off
+on the routed GDS gave SIGNOFF OPEN: every check passed but two goals, so the
+block is not signed off. What is open stands in `signoff/pending`:
 
 - The locked goals `bench_pulse_cycles` (4,176) and `bench_gate_latency`
   (80) are the two-lane figures. The one lane built takes 8,209 and 81
@@ -56,7 +60,7 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off lock, design, bench and mutants; model and unit tests; synthesis; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check |
+| `make ci` | The test command: sign-off lock, design, bench, coverage and mutants; model and unit tests; synthesis; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check |
 | `make model` | Reference model, its accuracy test against floating point, directed cases and vectors |
 | `make unit` | Unit tests of the arithmetic, the register file and the top |
 | `make synth`, `make place`, `make final` | Synthesis, placement, and routing to GDS |
@@ -64,5 +68,14 @@ to a cache folder.
 
 The project's own checks cover what the sign-off does not measure: the
 four-state reset check (`make xprop`), the loop and gate latencies on a
-netlist (`make latency`), the scan shift simulation, the GDS layer check and
-the clock report.
+netlist (`make latency`), the scan shift simulation (`make scan-sim`), the
+GDS layer check (`make gds-check`) and the clock report (`make
+clock-report`). The SDC sets no clock-path slew limit, so no own slew check
+is needed. The register copies made after placement are checked against
+their originals and folded in before the equivalence proof
+(`scripts/merge_copies.py`), because the proof could not pair one register
+with several copies.
+
+The documents are `doc/plan.rst`, `doc/interface.rst` and
+`doc/design_review.rst`; the runs are in `runs/runs.rst`, and the layout
+flow is described in `flow/README.rst`.
