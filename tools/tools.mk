@@ -9,6 +9,7 @@ include $(TOOLS_DIR)sim.mk
 include $(TOOLS_DIR)synth.mk
 include $(TOOLS_DIR)flow.mk
 include $(TOOLS_DIR)eqcheck.mk
+include $(TOOLS_DIR)handoff.mk
 
 TOOLS_NEEDED = signoff verilator openroad klayout gatesyn laypnr eqcheck poppy
 

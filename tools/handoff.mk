@@ -1,0 +1,84 @@
+# ============================================================================
+# handoff.mk
+# Views of the routed block for chip integration
+# ============================================================================
+
+PYTHON       ?= /usr/bin/python3
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+
+HANDOFF_CORNERS   = slow fast typ
+HANDOFF_SRAM      = RM_IHPSG13_1P_1024x64_c2_bm_bist
+HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
+HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
+HANDOFF_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/dbf.gds $(HANDOFF_DIR)/dbf.lef $(HANDOFF_DIR)/dbf.v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dbf_$(corner).lib $(HANDOFF_DIR)/dbf_$(corner).spef) \
+                $(HANDOFF_DIR)/dbf_func.sdc $(HANDOFF_DIR)/dbf_shift.sdc
+
+handoff_check = $(PYTHON) scripts/check_views.py --def $(LAYOUT_FINAL).def \
+  --netlist $(HANDOFF_DIR)/dbf.v --lef $(HANDOFF_DIR)/dbf.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/dbf_$(corner).lib) \
+  $(addprefix --view ,$(filter-out %.v %.lef %.lib,$(HANDOFF_VIEWS)))
+
+.PHONY: handoff handoff-check
+
+# The views depend on the files of a finished layout, not on the final
+# target, so that reading a layout never reruns its flow
+handoff: $(HANDOFF_VIEWS)
+	$(handoff_check)
+
+handoff-check:
+	$(handoff_check)
+
+# ============================================================================
+# Copies
+# ============================================================================
+
+$(HANDOFF_DIR)/dbf.gds: $(LAYOUT_FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dbf.v: $(ROUTED_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dbf_%.sdc: constraints/dbf_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+$(HANDOFF_DIR)/dbf.lef: $(LAYOUT_FINAL).odb scripts/write_abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	ODB_FILE=$< LEF_FILE=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
+
+# ============================================================================
+# Timing views
+# ============================================================================
+
+# The port drive would be counted into every arc from an input, so the
+# models are written from a copy of the constraints without it
+$(HANDOFF_WORK)/views.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -v '^[[:space:]]*#' $@ | grep -q set_driving_cell; then \
+	  echo "handoff: set_driving_cell is left in $@"; rm -f $@; exit 1; fi
+
+# One session a corner, each with its own extraction
+$(HANDOFF_DIR)/dbf_%.lib $(HANDOFF_DIR)/dbf_%.spef: $(LAYOUT_FINAL).odb $(HANDOFF_WORK)/views.sdc scripts/write_timing_view.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries for the corner $*"; exit 1; }
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(HANDOFF_LIBS_$*)" VIEW_SDC_FILE=$(HANDOFF_WORK)/views.sdc \
+	  ODB_FILE=$< RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  SPEF_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$(HANDOFF_DIR)/dbf_$*.lib \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; rm -f $(HANDOFF_DIR)/dbf_$*.lib $(HANDOFF_DIR)/dbf_$*.spef; exit 1; }
