@@ -9,7 +9,7 @@ SIGNOFF_CONFIG ?= signoff/dbf.toml
 
 .PHONY: all ci test unit signoff-function signoff-early signoff-full signoff lock
 
-all: model unit bench synth place floorplan-check layout-picture final
+all: model unit bench synth place floorplan-check layout-picture final handoff
 
 # ============================================================================
 # Fragments

@@ -64,6 +64,7 @@ to a cache folder.
 | `make model` | Reference model, its accuracy test against floating point, directed cases and vectors |
 | `make unit` | Unit tests of the arithmetic, the register file and the top |
 | `make synth`, `make place`, `make final` | Synthesis, placement, and routing to GDS |
+| `make handoff` | The hand-off views from the final layout: GDS, abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist and SDC, with their check |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off and the project's own checks |
 
 The project's own checks cover what the sign-off does not measure: the
