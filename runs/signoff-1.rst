@@ -87,3 +87,19 @@ The two goals are open until the limits are set for the lane count built.
 The density rules of the kit's deck were not run, since the configuration
 leaves them off, and the block has no metal fill drawn. Both stay open for
 the chip's assembly.
+
+6 Rebuild from a clean checkout
+===============================
+
+``make signoff`` was then run in a fresh clone of commit 36a52b1,
+with an empty home folder. It rebuilt the model checks, the unit tests,
+synthesis, the layout to GDS and the own checks, and ran the whole sign-off,
+in 35 minutes on 10 cores::
+
+   SIGNOFF OPEN dbf (not signed off): 29 passed; open: goals; not applicable:
+   frozen, rebuilt, levels, faults
+   ci: 10 passed, 0 failed
+
+The figures equalled those of section 3, so the record check passed against
+``runs/signoff.csv``, and the regenerated feed points equalled the committed
+ones.
