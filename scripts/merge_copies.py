@@ -7,10 +7,13 @@
 """Usage: merge_copies.py NETLIST OUT
 
 A register copy made after placement is named ORIGINAL_copyN. Each copy must
-have the original's cell and the same nets on every input but the scan data
-input, whose chain differs. The copy is then removed and its output net is
-joined to the original's, so that the equivalence proof of the rest of the
-netlist covers the copies too. Exits 1 if a copy differs from its original.
+have the original's cell, and every input but the scan data input, whose
+chain differs, must come from the original's net. Buffers, delay cells and
+pairs of inverters that the clock tree and the repairs add on the way are
+followed back to the net that they copy. The copy is then removed and its
+output net is joined to the original's, so that the equivalence proof of the
+rest of the netlist covers the copies too. Exits 1 if a copy differs from its
+original.
 """
 
 import re
@@ -19,12 +22,32 @@ import sys
 # Flop inputs that must match; SCD joins another chain position
 COMPARED_PINS = ("CLK", "D", "RESET_B", "SCE")
 
+# Cells that pass their input on, with their output pin and polarity
+BUFFER_CELL   = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
+INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", re.S)
 
 
 def pins_of(body):
     return {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+
+
+def describe(source):
+    net, inverted = source
+    return f"{'inverted ' if inverted else ''}{net}"
+
+
+def source_of(net, drivers):
+    """The net and polarity that a net copies through buffers and inverters"""
+    inverted = False
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        net, inverting = drivers[net]
+        inverted ^= inverting
+    return net, inverted
 
 
 def main():
@@ -38,6 +61,13 @@ def main():
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
         instances[name.rstrip()] = (cell, pins_of(body), match.span())
+
+    drivers = {}
+    for cell, pins, _ in instances.values():
+        if BUFFER_CELL.match(cell) and "X" in pins and "A" in pins:
+            drivers[pins["X"]] = (pins["A"], False)
+        elif INVERTER_CELL.match(cell) and "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = (pins["A"], True)
 
     copies = [name for name in instances if re.search(r"_copy\d+$", name)]
     if not copies:
@@ -61,9 +91,13 @@ def main():
             continue
         differences = 0
         for pin in COMPARED_PINS:
-            if pin in original_pins and copy_pins.get(pin) != original_pins[pin]:
-                print(f"merge_copies: {name} has {pin} on {copy_pins.get(pin)}, "
-                      f"its original on {original_pins[pin]}")
+            if pin not in original_pins:
+                continue
+            copy_source = source_of(copy_pins.get(pin), drivers)
+            original_source = source_of(original_pins[pin], drivers)
+            if copy_source != original_source:
+                print(f"merge_copies: {name} has {pin} from {describe(copy_source)}, "
+                      f"its original from {describe(original_source)}")
                 differences += 1
         if differences:
             errors += differences
