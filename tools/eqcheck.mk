@@ -92,6 +92,15 @@ $(ROUTED_NETLIST): $(LAYOUT_WORK)/final.odb
 	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init scripts/write_netlist.tcl > $(LAYOUT_WORK)/write_final_netlist.log 2>&1 \
 	  || { cat $(LAYOUT_WORK)/write_final_netlist.log; exit 1; }
 
-.PHONY: routed-netlist
+.PHONY: routed-netlist equiv-routed
 
 routed-netlist: $(ROUTED_NETLIST)
+
+# The routed netlist, its register copies folded as after placement
+ROUTED_MERGED = $(LAYOUT_WORK)/final_merged.v
+
+$(ROUTED_MERGED): $(ROUTED_NETLIST) scripts/merge_copies.py
+	$(PYTHON) scripts/merge_copies.py $< $@
+
+equiv-routed: $(ROUTED_MERGED)
+	$(call eqcheck_run,routed,$(ROUTED_MERGED),$(LANES),$(SYNTH_DIR)/stages,scan)

@@ -131,7 +131,9 @@ clear_stale_routing = \
 .PHONY: route gds gds-check final clock-report route-picture
 
 # The clock report runs on the tree before routing and again on the final
-# database with its extracted parasitics
+# database with its extracted parasitics. The final files are copied only
+# when their content changed, so that reading a layout again does not make
+# the views and checks that depend on them out of date.
 route: place
 	$(clear_stale_routing)
 	$(ORFS) $(LAYOUT_RESULTS)/4_cts.odb
@@ -139,15 +141,15 @@ route: place
 	$(ORFS) $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_LOGS)/6_report.log
 	$(call run_script,flow/routed_timing.tcl,6_timing)
 	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
-	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL).odb
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL).def
+	cmp -s $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL).odb || cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL).odb
+	cmp -s $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL).def || cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL).def
 
 clock-report:
 	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
 
 gds: route
 	$(ORFS) $(LAYOUT_RESULTS)/6_final.gds
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL).gds
+	cmp -s $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL).gds || cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL).gds
 
 gds-check: gds
 	$(GDS_PYTHON) scripts/check_gds_layers.py --layer-map $(PLATFORM_DIR)/sg13g2.map $(LAYOUT_FINAL).gds
@@ -172,11 +174,26 @@ SCAN_SIM_MODELS   = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 
-.PHONY: duplication-report scan-sim
+.PHONY: duplication-report duplication-report-routed duplication-reference scan-sim
 
 # Slack of each duplicated register and its copies in the placed design
 duplication-report: place
 	$(call run_script,flow/duplication_timing.tcl,3_7_duplication)
+
+# The same after routing, setup at the slow corner and hold at the fast one,
+# each corner in a session of its own
+duplication-report-routed: route
+	$(call run_script,flow/duplication_routed.tcl,6_duplication_slow) DUPLICATION_CORNER=slow
+	$(call run_script,flow/duplication_routed.tcl,6_duplication_fast) DUPLICATION_CORNER=fast
+
+# The layout built with no register copied, as the reference for the copies.
+# The copy settings are not in the stage checksums, so this layout keeps a
+# folder of its own.
+DUPLICATION_REFERENCE_WORK ?= build/flow-nodup
+
+duplication-reference:
+	$(MAKE) --no-print-directory duplication-report-routed LAYOUT_WORK=$(DUPLICATION_REFERENCE_WORK) \
+	  DUPLICATE_REGISTERS= DUPLICATE_SLACK=-100
 
 # The netlist comes from the placed database, or from a later one that
 # SCAN_SIM_ODB names. Cell models run without their timing, from X.
