@@ -56,6 +56,7 @@ module dbf_latency_tb;
   // ==========================================================================
 
   longint cycle;
+  int     loop_cycles = 7;
   int     errors;
   int     reads;
   int     writebacks;
@@ -211,6 +212,9 @@ module dbf_latency_tb;
     if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/model/vectors.txt";
     if (!$value$plusargs("max_beats=%d", max_beats)) max_beats = 400;
 
+    // Other limits than the specified ones serve only to see the checks fail
+    void'($value$plusargs("loop_cycles=%d", loop_cycles));
+
     #1;
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
@@ -223,6 +227,8 @@ module dbf_latency_tb;
     apb_access(1'b0, ID, 32'd0, identity);
     lanes      = identity[7:0];
     gate_limit = lanes == 2 ? 80 : 112;
+    void'($value$plusargs("gate_limit=%d", gate_limit));
+    $display("limits: write-back %0d cycles after its read, gate latency at most %0d", loop_cycles, gate_limit);
 
     replay(vectors, max_beats);
     wait_idle();

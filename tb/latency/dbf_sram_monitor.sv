@@ -13,8 +13,6 @@ module dbf_sram_monitor (
   input logic [9:0] A_ADDR
 );
 
-  localparam int LOOP = 7;
-
   // Core cycle of the last read of each word, -1 if none is open
   longint read_cycle [1024];
 
@@ -41,7 +39,7 @@ module dbf_sram_monitor (
           $display("LATENCY FAIL %m: word %0d written at cycle %0d with no read", A_ADDR, now);
         end
       end else begin
-        if (now - read_cycle[A_ADDR] != LOOP) begin
+        if (now - read_cycle[A_ADDR] != dbf_latency_tb.loop_cycles) begin
           dbf_latency_tb.errors++;
           $display("LATENCY FAIL %m: word %0d written %0d cycles after its read", A_ADDR, now - read_cycle[A_ADDR]);
         end
