@@ -7,23 +7,28 @@ PYTHON       ?= /usr/bin/python3
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 
-HANDOFF_CORNERS   = slow fast typ
-HANDOFF_SRAM      = RM_IHPSG13_1P_1024x64_c2_bm_bist
-HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                    $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
-HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                    $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
-HANDOFF_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                    $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
+HANDOFF_CORNERS       = slow fast typ
+HANDOFF_SHIFT_CORNERS = slow fast
+HANDOFF_SRAM          = RM_IHPSG13_1P_1024x64_c2_bm_bist
+HANDOFF_LIBS_slow     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
+HANDOFF_LIBS_fast     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
+HANDOFF_LIBS_typ      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(PLATFORM_DIR)/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
+HANDOFF_SHIFT_MODELS  = $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/dbf_shift_$(corner).lib)
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/dbf.gds $(HANDOFF_DIR)/dbf.lef $(HANDOFF_DIR)/dbf.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dbf_$(corner).lib $(HANDOFF_DIR)/dbf_$(corner).spef) \
+                $(HANDOFF_SHIFT_MODELS) \
                 $(HANDOFF_DIR)/dbf_func.sdc $(HANDOFF_DIR)/dbf_shift.sdc
 
 handoff_check = $(PYTHON) scripts/check_views.py --def $(LAYOUT_FINAL).def \
   --netlist $(HANDOFF_DIR)/dbf.v --lef $(HANDOFF_DIR)/dbf.lef \
   $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/dbf_$(corner).lib) \
-  $(addprefix --view ,$(filter-out %.v %.lef %.lib,$(HANDOFF_VIEWS)))
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--shift-liberty $(corner)=$(HANDOFF_DIR)/dbf_shift_$(corner).lib) \
+  --func-sdc $(HANDOFF_DIR)/dbf_func.sdc --shift-sdc $(HANDOFF_DIR)/dbf_shift.sdc \
+  $(addprefix --view ,$(filter-out %.v %.lef %.lib %.sdc,$(HANDOFF_VIEWS)))
 
 .PHONY: handoff handoff-check
 
@@ -66,19 +71,35 @@ $(HANDOFF_DIR)/dbf.lef: $(LAYOUT_FINAL).odb scripts/write_abstract.tcl
 # ============================================================================
 
 # The port drive would be counted into every arc from an input, so the
-# models are written from a copy of the constraints without it
+# models are written from copies of the constraints without it
+define strip_driving_cell
+@mkdir -p $(@D)
+sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+@if grep -v '^[[:space:]]*#' $@ | grep -q set_driving_cell; then \
+  echo "handoff: set_driving_cell is left in $@"; rm -f $@; exit 1; fi
+endef
+
 $(HANDOFF_WORK)/views.sdc: $(LAYOUT_SDC)
-	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -v '^[[:space:]]*#' $@ | grep -q set_driving_cell; then \
-	  echo "handoff: set_driving_cell is left in $@"; rm -f $@; exit 1; fi
+	$(strip_driving_cell)
+
+$(HANDOFF_WORK)/views_shift.sdc: constraints/dbf_shift.sdc
+	$(strip_driving_cell)
 
 # One session a corner, each with its own extraction
 $(HANDOFF_DIR)/dbf_%.lib $(HANDOFF_DIR)/dbf_%.spef: $(LAYOUT_FINAL).odb $(HANDOFF_WORK)/views.sdc scripts/write_timing_view.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries for the corner $*"; exit 1; }
-	VIEW_CORNER=$* VIEW_LIB_FILES="$(HANDOFF_LIBS_$*)" VIEW_SDC_FILE=$(HANDOFF_WORK)/views.sdc \
+	VIEW_LIBRARY=dbf_$* VIEW_LIB_FILES="$(HANDOFF_LIBS_$*)" VIEW_SDC_FILE=$(HANDOFF_WORK)/views.sdc \
 	  ODB_FILE=$< RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  SPEF_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$(HANDOFF_DIR)/dbf_$*.lib \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; rm -f $(HANDOFF_DIR)/dbf_$*.lib $(HANDOFF_DIR)/dbf_$*.spef; exit 1; }
+
+# Scan shift, in a session of its own a corner, on the parasitics that the
+# functional session of the same corner extracted
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/dbf_shift_%.lib: $(LAYOUT_FINAL).odb $(HANDOFF_DIR)/dbf_%.spef $(HANDOFF_WORK)/views_shift.sdc scripts/write_timing_view.tcl
+	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries for the corner $*"; exit 1; }
+	VIEW_LIBRARY=dbf_shift_$* VIEW_LIB_FILES="$(HANDOFF_LIBS_$*)" VIEW_SDC_FILE=$(HANDOFF_WORK)/views_shift.sdc \
+	  ODB_FILE=$< SPEF_IN_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_shift_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/timing_shift_$*.log; rm -f $@; exit 1; }
