@@ -14,9 +14,15 @@ read_db $::env(ODB_FILE)
 # Parasitics
 # ============================================================================
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF_FILE)
-read_spef $::env(SPEF_FILE)
+# A shift session reads the SPEF that the functional session of its corner
+# wrote, so that both modes carry the same parasitics
+if {[info exists ::env(SPEF_IN_FILE)]} {
+  read_spef $::env(SPEF_IN_FILE)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SPEF_FILE)
+  read_spef $::env(SPEF_FILE)
+}
 
 # ============================================================================
 # Constraints
@@ -32,5 +38,5 @@ set_clock_latency -source 0 [all_clocks]
 # Model
 # ============================================================================
 
-write_timing_model -library_name dbf_$::env(VIEW_CORNER) -cell_name dbf $::env(LIBERTY_FILE)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name dbf $::env(LIBERTY_FILE)
 report_checks -path_delay min_max -digits 3
