@@ -25,6 +25,7 @@ include mk/bench.mk
 include tools/tools.mk
 include mk/xprop.mk
 include mk/latency.mk
+include mk/doc.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 

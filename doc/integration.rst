@@ -1,0 +1,410 @@
+===========================================
+Caminha-DBF Doppler beamformer: integration
+===========================================
+
+1 Design
+========
+
+``dbf`` is the Doppler beamformer of the radar altimeter, delivered as a flat
+hard macro on IHP SG13G2. It takes one beat per range gate and pulse on the
+sample link, forms 64 Doppler beams per gate and sends them in pairs on the
+beam link, with configuration and status on an APB slave. The macro holds
+33,804 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
+``core_clk`` runs at 106 MHz (9.43 ns) and ``apb_clk`` at 50 MHz (20 ns), and
+the two are asynchronous. Function, ports and registers are specified in the
+Caminha-DBF plan and the Caminha-DBF interface.
+
+Every figure in this datasheet is taken from the release 1.0 layout and its
+sign-off run, unless the text names another source. That run passed 30
+checks, and four did not apply.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The macro is a rectangle of 4,314.72 x 1,096.20 um (4.730 mm2) with its origin
+at the lower left corner, ``FOREIGN dbf 0 0`` and ``CLASS BLOCK``. The core
+of 4,294.56 x 1,073.52 um starts at (10.08, 11.34) um. The SRAMs stand in two
+rows of four along the north and south core edges, and the centre channel
+between them runs east to west at y = 347.80 to 748.40 um.
+
+The pin and supply positions below hold for placement in R0, with the sample
+link on the north edge and the beam link on the south edge. In any other
+orientation the chip's supply straps of section 3 move with the macro.
+
+2.2 Pins and obstructions
+-------------------------
+
+.. include:: integration_pins.rst
+
+The whole outline is blocked on Metal1 to Metal5, which the macro uses for
+its signals, so the chip reaches each pin from outside the outline. TopMetal1
+carries only the supply straps of section 3, and nothing is drawn on
+TopMetal2. The chip can therefore route over the macro on TopMetal2 and
+between the straps on TopMetal1. The pins carry the antenna areas of their
+nets inside the macro, for the chip's own antenna check.
+
+3 Supplies
+==========
+
+3.1 Supply pins
+---------------
+
+The supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the
+grid. Inside the macro they feed the Metal1 rails (0.44 um) of the cells and
+the Metal5 straps (4.0 um wide at 40.0 um pitch) over the SRAMs, which reach
+the SRAMs' Metal4 supply pins. The straps start 13.60 um from the core's west
+edge, at 37.80 um pitch per net, with ``VSS`` half a pitch (18.90 um) east of
+``VDD``. The pitch is half the kit's usual one, because the rails between the
+straps carried most of the drop in the dense lane clusters.
+
+The following table gives the straps of each net, as shapes of the abstract
+and of the routed layout.
+
+=======  ======  =====  ==============================  ==========  ==========================
+Net      Straps  Width  Centres in x (um)               Pitch (um)  Extent in y (um)
+=======  ======  =====  ==============================  ==========  ==========================
+``VDD``  114     2.20   23.68 to 4,295.08               37.80       11.12 to 1,085.08
+``VDD``  2 x 2   2.20   806.30 and 3,508.10             --          11.12 to 355.95 and
+                                                                    740.25 to 1,085.08
+``VSS``  113     2.20   42.58 to 4,276.18               37.80       11.12 to 1,085.08 (1)
+``VSS``  1 x 2   2.20   3,512.66                        --          10.71 to 355.54 and
+                                                                    740.66 to 1,085.49
+=======  ======  =====  ==============================  ==========  ==========================
+
+(1) The 30 ``VSS`` straps at x = 798.58 um and from 1,630.18 to 2,688.58 um
+run from 10.71 to 1,085.49 um.
+
+The short straps stand in the gaps between SRAM columns and stop at the edge
+of the centre channel. In all, ``VDD`` has 118 shapes and ``VSS`` 115.
+
+3.2 Chip supply straps
+----------------------
+
+The block's static drop was computed with the supplies fed from horizontal
+TopMetal2 straps of the chip, one quarter of the die height (274.05 um) apart
+and alternating between the nets. The following table gives their centre
+lines.
+
+=======  =================  ==================  ==============
+Net      Centre in y (um)   Fraction of height  Feed points
+=======  =================  ==================  ==============
+``VDD``  137.025            1/8                 116
+``VSS``  411.075            3/8                 113
+``VDD``  685.125            5/8                 114
+``VSS``  959.175            7/8                 114
+=======  =================  ==================  ==============
+
+A feed point is each crossing of a chip strap with a TopMetal1 strap of the
+same net, 230 for ``VDD`` and 227 for ``VSS``. The sign-off fed each of them
+as an ideal source, so the figure assumes no strap width, via array or grid
+resistance of the chip. The chip must connect its straps to the macro's by
+TopVia2 at each of these crossings.
+
+The following table gives the drop against the specification's limit of 2%
+of the 1.20 V supply on each rail.
+
+=======  ==================  ================  ==========================
+Net      Worst drop          Average drop      Left for the chip's grid
+=======  ==================  ================  ==========================
+``VDD``  0.831 mV (0.069%)   0.196 mV          23.17 mV (1.931%)
+``VSS``  0.737 mV (0.061%)   0.212 mV          23.26 mV (1.939%)
+=======  ==================  ================  ==========================
+
+4 Clocks and crossings
+======================
+
+4.1 Insertion delay
+-------------------
+
+Both clocks enter on the west edge. ``apb_clk`` serves only the register file
+at the west end, and ``core_clk`` the rest of the strip. The two trees hold
+610 buffers and inverters.
+
+The following table gives the insertion delay from each clock port to the
+sinks, with the parasitics extracted from the final layout. The times are late
+arrivals of the rising edge, and include the functional constraints' late
+derate of 1.05, so the delay without derate is the figure divided by 1.05.
+
+============  =====================  =====  ======  =====  =====  =====  =====
+Clock         Sinks                  Count  Corner  Min    Mean   Max    Skew
+                                                    (ns)   (ns)   (ns)   (ns)
+============  =====================  =====  ======  =====  =====  =====  =====
+``core_clk``  registers              2,806  slow    1.918  1.971  2.029  0.112
+``core_clk``  registers              2,806  fast    0.828  0.863  0.888  0.060
+``core_clk``  SRAMs                  8      slow    1.690  1.775  1.813  0.122
+``core_clk``  SRAMs                  8      fast    0.752  0.787  0.800  0.048
+``apb_clk``   registers              258    slow    0.485  0.493  0.499  0.014
+``apb_clk``   registers              258    fast    0.209  0.213  0.216  0.007
+============  =====================  =====  ======  =====  =====  =====  =====
+
+The worst clock-pin slew over both corners is 0.100 ns.
+
+The port budgets of the constraints count from the mean clock arrival at the
+registers, midway between early and late arrival. The sign-off's timer, with
+its own extraction, puts that mean at 1.993 ns (slow) and 0.838 ns (fast) for
+``core_clk`` and at 0.492 ns and 0.212 ns for ``apb_clk``. The chip's tree must
+therefore deliver each clock to the macro's port that much ahead of the chip
+registers that exchange data with the macro. At the slow corner the port
+registers lie within 0.054 ns (``core_clk``) and 0.008 ns (``apb_clk``) of
+that mean. The Liberty models also carry minimum and maximum clock-tree-path
+arcs of both clocks for the chip's clock tree synthesis.
+
+The following table gives the port budgets of the functional constraints,
+which hold with a ``sg13g2_buf_4`` driving each input and 20 fF on each
+output. Every minimum delay is 0 ns.
+
+===========================================  ============  ============================
+Ports                                        Clock         Input and output delay, max
+===========================================  ============  ============================
+``sample_*``                                 ``core_clk``  3.5 ns
+``beam_*``                                   ``core_clk``  3.8 ns
+``apb_*``                                    ``apb_clk``   9.0 ns
+``scan_en``, ``scan_mode``, chains 1 to 7    ``core_clk``  3.5 ns
+``scan_in[0]``, ``scan_out[0]``              ``apb_clk``   3.5 ns
+===========================================  ============  ============================
+
+4.2 Lane clock gate
+-------------------
+
+The lane's branch of ``core_clk`` starts at ``gen_lane[0].u_clock_gate``, one
+``sg13g2_slgcp_1`` cell. Behind it are the lane's 1,229 registers, the bank
+registers among them, and the clock pins of all eight SRAMs. The gate is open
+while a gate is issued or the lane holds work, and while the bank clear runs,
+and it closes while the pipeline is frozen by back-pressure. ``scan_en``
+drives its test enable and forces it open. The gate's own clock pin sits at
+0.614 ns (slow) and 0.275 ns (fast) on the tree, well ahead of the registers,
+so a skew report that pairs the gate with the registers shows 1.623 ns
+(slow). That check lies inside the macro and is part of its sign-off timing.
+
+4.3 Crossings
+-------------
+
+The two clocks have no fixed ratio, and either may run slower than its
+nominal period. Every crossing is closed inside the macro, so the chip must
+treat ``core_clk`` and ``apb_clk`` as asynchronous at the macro's ports. The
+following table gives the crossings and their constraints.
+
+=========================  =====================  ================================  ==================================
+Crossing                   Direction              Structure                         Constraint
+=========================  =====================  ================================  ==================================
+Configuration              ``apb_clk`` to         four-phase request and            data bounded to 9.43 ns without
+                           ``core_clk``           acknowledge through ``dbf_sync``  clock latency, no hold check
+                                                  two-flop synchronizers, data
+                                                  from holding registers
+                                                  ``u_regs.config_hold``
+Status                     ``core_clk`` to        the same, data from               the same
+                           ``apb_clk``            ``u_regs.status_hold``
+Reload after a core reset  ``core_clk`` to        ``u_regs.u_reload_sync``          the same
+                           ``apb_clk``
+Reset release              port to each domain    ``dbf_reset_sync``, two stages    9.43 ns from the port without
+                                                                                    clock latency, no hold check
+=========================  =====================  ================================  ==================================
+
+The holding registers have no reset and are loaded only while no request is
+outstanding, so their data is stable whenever the receiver can capture it,
+even if the sending domain is reset in mid-transfer. The sign-off's crossing
+check lists the synchronizers, the holding registers as qualified data and
+the two resets.
+
+5 Resets
+========
+
+``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
+asynchronously and released through its own two-stage synchronizer, so the
+chip can drive them from any source. Each reset must be held low for at least
+4 periods of ``apb_clk`` and 4 periods of ``core_clk``, which is 80 ns with
+the functional clocks. Both clocks must run while a reset is held, because
+the handshakes between the domains return to idle only on clock edges.
+
+The following table gives what each reset does when it is asserted alone.
+
+================  =============================================================
+Reset             Effect
+================  =============================================================
+``core_rst_n``    Clears the pipeline, framing, pulse count, status and error
+                  counters, then clears the SRAMs in 1,024 cycles with
+                  ``sample_ready`` low. The APB registers are kept, and the
+                  core reloads its configuration from them. Pairs in flight are
+                  lost. If ``ENABLE`` is set, the block frames on the next
+                  ``sample_first``.
+``apb_rst_n``     Returns the APB registers to their defaults. The core keeps
+                  streaming on its own copy, and the defaults reach it at the
+                  next restart. An APB access waits with ``apb_pready`` low
+                  until the synchronizer releases.
+================  =============================================================
+
+6 Scan
+======
+
+Every flip-flop is a scan flip-flop, stitched by location into eight chains of
+one clock each. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
+following table gives the chains as traced in the routed netlist of the
+release 1.0 layout by its shift simulation.
+
+=====  ============  =====
+Chain  Clock         Flops
+=====  ============  =====
+0      ``apb_clk``   258
+1      ``core_clk``  401
+2      ``core_clk``  401
+3      ``core_clk``  401
+4      ``core_clk``  400
+5      ``core_clk``  401
+6      ``core_clk``  401
+7      ``core_clk``  401
+=====  ============  =====
+
+In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high,
+and both clocks run in phase at 40 ns (25 MHz), as in the shift constraints
+(``dbf_shift.sdc``), so a load of the longest chain takes 16.04 us. The
+controls act as follows:
+
+* ``scan_en`` selects the scan input of every flip-flop, forces the lane clock
+  gate open and holds the SRAMs' ``A_MEN`` low, so shift leaves the SRAM
+  contents unchanged.
+* ``scan_mode`` bypasses both reset synchronizers, so the reset ports reach
+  the flip-flops' asynchronous resets directly.
+
+In functional operation the chip must hold ``scan_en`` and ``scan_mode`` low.
+No synchronizer's first stage ends a chain. The shift simulation of the routed
+netlist passed 834 bits through every chain with no mismatch and no unknown
+value. In sign-off the shift mode kept +7.846 ns of setup slack at the slow
+corner and +0.089 ns of hold slack at the fast corner.
+
+The SRAMs are not in the chains, and their BIST ports are tied inactive inside
+the macro, so the chip has no test access to the memories. Capture timing
+(``scan_mode`` high, ``scan_en`` low) is not constrained, and no test
+patterns were generated.
+
+7 Hand-off views
+================
+
+7.1 Views
+---------
+
+``make handoff`` writes the views of the following table into
+``build/handoff/`` from the final layout, without running the layout flow
+again.
+
+========================  ======================================================
+File                      Content and origin
+========================  ======================================================
+``dbf.gds``               The final GDS, copied from the layout
+``dbf.lef``               Abstract, written by ``write_abstract_lef`` with the
+                          occupied layers blocked, after the TopMetal1 straps
+                          and their vias are taken out of the database so that
+                          TopMetal1 shows the supply pins only
+``dbf.v``                 The routed netlist, fill cells included
+``dbf_slow.lib``          Timing model at 1.08 V and 125 C
+``dbf_typ.lib``           Timing model at 1.20 V and 25 C
+``dbf_fast.lib``          Timing model at 1.32 V and -40 C (the SRAM's view at
+                          -55 C)
+``dbf_slow.spef``,        Parasitics, extracted with the platform's rules for
+``dbf_typ.spef``,         each corner
+``dbf_fast.spef``
+``dbf_shift_slow.lib``,   Shift-mode timing models at the slow and fast
+``dbf_shift_fast.lib``    corners, written from the shift constraints
+``dbf_func.sdc``          Functional constraints
+``dbf_shift.sdc``         Scan shift constraints
+========================  ======================================================
+
+The functional timing models are written by ``write_timing_model``, one corner
+to a run of the layout tool with only that corner's libraries loaded and its
+own extraction, because a model written with several corners loaded can take
+some of the slow corner's figures. They hold the functional mode and are
+written from a copy of the functional constraints without
+``set_driving_cell``, which would otherwise add the port driver's delay to
+every arc from an input. Their clock-to-output delays are measured from the
+clock port, with the insertion delay inside.
+
+.. Shift-mode models: adjust this paragraph if their hand-off changes.
+
+The shift-mode models ``dbf_shift_slow.lib`` and ``dbf_shift_fast.lib`` are
+timing models at the slow and fast corners, written in the same way from the
+shift constraints, on the parasitics that the functional run of the same
+corner extracted. They have no arcs on the two resets, which shift holds
+high, and none on ``apb_pready``.
+
+The platform's extraction rules hold a single, nominal RC model, so the three
+SPEF files carry the same parasitics (ten of about 1.65 million values differ,
+by less than 0.02%), and the timing models differ by their cell libraries
+alone. The spread of the RC corners is therefore in no view, and paths
+dominated by wire delay are not timed at maximum or minimum RC. The block's
+sign-off only approximated that spread, with the nominal capacitance scaled
+by 1.12 at the slow corner and 0.88 at the fast one.
+
+7.2 Checks
+----------
+
+The target ends with the views' check. It fails on a missing or empty view,
+an abstract size that differs from the die by more than 0.001 um, a netlist
+port that the abstract lacks, a model whose pins or names disagree with the
+netlist, a signal pin or obstruction off Metal1 to Metal5, a supply pin off
+TopMetal1, an arc on a port that the model's mode holds, a scan port without
+its arcs in a shift model, or a fast model whose clock-to-output or minimum
+period is not below the slow model's. The following table gives its result
+on the release 1.0 views of Hand-off run 1, where all 19 checks passed.
+
+=============================  ==========================  ==================  ==================
+Model                          Clock-to-output (ns)        Min. period,        Min. period,
+                                                           ``core_clk`` (ns)   ``apb_clk`` (ns)
+=============================  ==========================  ==================  ==================
+``dbf_slow.lib``               0.942 to 4.247              8.420               3.419
+``dbf_typ.lib``                0.596 to 2.697              5.310               2.254
+``dbf_fast.lib``               0.402 to 1.795              3.610               1.580
+``dbf_shift_slow.lib``         0.942 to 4.247              8.420               3.419
+``dbf_shift_fast.lib``         0.402 to 1.795              3.610               1.580
+=============================  ==========================  ==================  ==================
+
+The abstract measures 4,314.720 x 1,096.200 um, equal to the die, and has a
+pin for each of the netlist's 248 port bits. Its signal pins equal those of
+the routed DEF in layer, shape and direction, and its 233 supply shapes equal
+the DEF's TopMetal1 straps.
+
+8 Chip assembly
+===============
+
+The macro's own sign-off state is given in the following table.
+
+=================================  ==========================================
+Check                              Result
+=================================  ==========================================
+Setup slack, slow, typical, fast   +1.006, +3.482, +4.275 ns
+Hold slack, slow, typical, fast    +0.288, +0.158, +0.071 ns
+Power on the workload, typical     53.1 mW, of which the SRAMs 22.2 mW
+DRC, the kit's deck                0 markers from 862 rules, density rules
+                                   not run, SRAMs as black boxes
+LVS                                pass, 170,377 instances, 34,426 nets and
+                                   250 ports, SRAMs as black boxes
+Antenna rules                      0 nets over a limit
+Routing                            0 violations, no wire above Metal5
+GDS                                no shape on TopMetal2
+=================================  ==========================================
+
+The following remains for the chip:
+
+* Metal fill and the density rules. The macro contains filler cells but no
+  metal fill, and the density rules of the kit's deck were not run on it. The
+  chip's fill must bring every layer inside the macro within the density
+  rules.
+* The chip's antenna check, with the antenna areas that the abstract gives on
+  the pins.
+* The chip's supply straps on TopMetal2 at the crossings of section 3.2, and
+  the drop of the chip's own grid within the share left in that section.
+* Timing of the ports with the chip's real drivers and loads. The models and
+  budgets assume an ``sg13g2_buf_4`` driver and a 20 fF load.
+
+The SRAM's ``A_DLY`` input is tied high and its byte mask, BIST inputs and
+BIST clock are tied inside the macro, so no SRAM pin reaches the macro's
+ports. The single-port macro has no ``B_DLY`` input.
+
+The following were not run on the macro: the kit's density rules, DRC and LVS
+inside the SRAMs, timing at extracted RC corners, capture-mode timing, test
+pattern generation and fault grading, a memory test, dynamic voltage drop,
+electromigration, and a comparison of the timing models with a flat timing of
+the block. The layout tool leaves exceptions given with ``-through`` or
+``-to`` out of the models, so the models can be tighter than the constraints
+on the crossings between the clocks.
