@@ -9,7 +9,8 @@ SIGNOFF_CONFIG ?= signoff/dbf.toml
 
 .PHONY: all ci test unit signoff-function signoff-early signoff-full signoff lock
 
-all: model unit bench synth place floorplan-check layout-picture final handoff
+all: model unit bench synth place floorplan-check layout-picture final handoff \
+     duplication-report-routed duplication-reference
 
 # ============================================================================
 # Fragments
@@ -76,7 +77,8 @@ latency-routed: final
 
 # Every stage from the RTL to the GDS, then the sign-off and the project's own
 # checks of what it does not measure
-SIGNOFF_STEPS = model unit synth final gds-check clock-report scan-sim-routed xprop-routed latency-routed signoff-full
+SIGNOFF_STEPS = model unit synth final gds-check clock-report equiv-routed scan-sim-routed xprop-routed \
+                latency-routed signoff-full
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
