@@ -21,22 +21,7 @@ read_spef $spef
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Loads through the buffers, inverters and delay cells of the repairs
-proc tree_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
-      lappend loads {*}[tree_loads [[$inst getFirstOutput] getNet]]
-    } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source [file dirname [info script]]/copy_loads.tcl
 
 # Worst slack through a register's data input and output
 proc register_slack {inst delay} {
@@ -55,12 +40,7 @@ proc register_slack {inst delay} {
 # Candidates and their copies
 # ============================================================================
 
-set registers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
-    dict set registers [string map {\\ {}} [$inst getName]] $inst
-  }
-}
+set registers [registers_by_name $block]
 
 set listing [open $::env(REPORTS_DIR)/3_3_duplication.tsv]
 gets $listing

@@ -14,29 +14,8 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc tree_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      lappend loads {*}[tree_loads [[$inst getFirstOutput] getNet]]
-    } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Registers by name without escapes, as the hook's report lists them
-set registers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
-    dict set registers [string map {\\ {}} [$inst getName]] $inst
-  }
-}
+source [file dirname [info script]]/copy_loads.tcl
+set registers [registers_by_name $block]
 
 set listing [open $::env(REPORTS_DIR)/3_3_duplication.tsv]
 gets $listing
