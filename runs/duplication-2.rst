@@ -113,9 +113,12 @@ and one whose clock was moved behind the lane clock gate (``copy2 has CLK
 from _00514_, its original from core_clk``), both with exit 1. A copy moved
 to another leaf of the ungated core clock folds, as it should.
 
-The sign-off's own equivalence and RTL checks ran on the routed layout with
-the copies in the full run recorded in release-1.0 and passed (equiv 6 of 6,
-rtl 7 of 7, both with scan_en held at 0 and scan_out left out).
+The sign-off's own equivalence check compares the netlist of the routed
+layout, copies included, with the synthesized netlist. In the release 1.0
+run (Release 1.0, section 2) it passed with "3065 of 3065 registers' next
+states proved equal to the synthesised netlist" and all 112 outputs, the
+three copies among those registers, with scan_en held at 0 and scan_out left
+out. Its RTL check of the same layout passed as well.
 
 5 Open
 ======

@@ -24,6 +24,10 @@ duplication-1           placement    +0.759    0       --       --              
 route-1                 routing      +1.023    0       +0.072   0               0      --
 route-2                 routing      +1.069    0       +0.061   0               0      --
 signoff-1               GDS          +1.006    0       +0.071   0               0      477,516
+duplication-2, no copy  routing      +1.084    0       +0.091   --              --     477,093
+duplication-2           routing      +1.010    0       +0.091   --              --     477,407
+handoff-1               views        --        --      --       --              --     --
+release-1.0             GDS          +1.006    0       +0.071   0               0      477,516
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -32,4 +36,7 @@ its checks on bad input. The routing figures of route-2 and signoff-1 are the
 sign-off's own, from its extraction, and the area of signoff-1 includes the
 clock tree, repair, tie and antenna cells. The overflow of the routing runs counts tracks
 above the router's full capacity; route-2 kept 74 tracks above the reduced
-capacity that it plans with, all on edges with free tracks.
+capacity that it plans with, all on edges with free tracks. The figures of
+duplication-2 are the flow's own, from its extraction, for the final layout
+and for the reference layout built without register copies. Release-1.0 is
+the sign-off of a clean checkout, whose figures equal those of signoff-1.
