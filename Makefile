@@ -4,8 +4,45 @@
 # ============================================================================
 
 PYTHON ?= /usr/bin/python3
-BUILD  ?= build
-SIGNOFF_CONFIG ?= signoff/dbf.toml
+
+# ============================================================================
+# Level
+# ============================================================================
+
+# dbf is the released one-lane block and dbf2 the two-lane derivative. Both
+# build the top module dbf from the same RTL. Each level has its own design
+# description, whose define sets the lane count, and its own layout settings,
+# sign-off configuration and build folder.
+LEVEL ?= dbf
+
+ifeq ($(LEVEL),dbf)
+DESIGN_DESCRIPTION ?= design.json
+BUILD              ?= build
+FLOW_CONFIG        ?= flow/config.mk
+POWER_SOURCES      ?= signoff/power_sources.toml
+LAYOUT_PICTURE     ?= runs/placed.png
+ROUTE_PICTURE      ?= runs/routed.png
+else ifeq ($(LEVEL),dbf2)
+DESIGN_DESCRIPTION ?= designs/dbf2.json
+BUILD              ?= build/dbf2
+FLOW_CONFIG        ?= flow/dbf2.mk
+POWER_SOURCES      ?= signoff/dbf2_power_sources.toml
+LAYOUT_PICTURE     ?= runs/dbf2-placed.png
+ROUTE_PICTURE      ?= runs/dbf2-routed.png
+else
+$(error LEVEL is dbf or dbf2, not $(LEVEL))
+endif
+
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+
+# The lane count is the one that the design description's define gives
+LANES := $(shell $(PYTHON) scripts/design_lanes.py $(DESIGN_DESCRIPTION))
+ifeq ($(LANES),)
+$(error no lane count in $(DESIGN_DESCRIPTION))
+endif
+RTL_DEFINE = +define+DBF_LANES=$(LANES)
+
+export LEVEL
 
 .PHONY: all ci test unit signoff-function signoff-early signoff-full signoff lock
 
@@ -45,11 +82,11 @@ signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF) --out $(BUILD)/signoff/early
 
 # The supply feed points follow the routed straps
-signoff/power_sources.toml: $(LAYOUT_FINAL).def scripts/power_sources.py
+$(POWER_SOURCES): $(LAYOUT_FINAL).def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $< $@
 
-signoff-full: final signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/dbf
+signoff-full: final $(POWER_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL)
 
 # ============================================================================
 # Own checks on the placed and the routed netlists

@@ -21,6 +21,9 @@
     "rtl/dbf.sv"
   ],
   "inc": [],
+  "defines": [
+    "DBF_LANES=1"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -17,21 +17,21 @@ MODEL_VECTORS ?= $(BUILD)/model/vectors.txt
 .PHONY: bench bench-build model-check
 
 # The build takes the options that sign-off gives, and no others
-$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) sim/rtl.f
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) sim/rtl.f $(DESIGN_DESCRIPTION)
 	mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module dbf_tb \
-	  -Mdir $(@D) -f sim/rtl.f $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  -Mdir $(@D) $(RTL_DEFINE) -f sim/rtl.f $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -E '%Error' $(BENCH_BUILD)/build.log; exit 1; }
 
 bench-build: $(BENCH_BINARY)
 
-# Runs every plusargs entry of design.json with the core period appended, as
+# Runs every plusargs entry of the design description with the core period appended, as
 # sign-off does. A run passes when its last line, ahead of the simulator's
 # closing report, is BENCH PASS.
 bench: $(BENCH_BINARY)
 	@mkdir -p $(BENCH_BUILD)/logs
-	@period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@period=$$($(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])'); \
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["plusargs"]))' \
 	  > $(BENCH_BUILD)/runs.txt; \
 	failed=0; total_start=$$(date +%s.%N); \
 	while read -r args; do \

@@ -4,7 +4,8 @@
 # ============================================================================
 
 PYTHON      ?= /usr/bin/python3
-HANDOFF_DIR ?= build/handoff
+BUILD       ?= build
+HANDOFF_DIR ?= $(BUILD)/handoff
 
 INTEGRATION_PINS = doc/integration_pins.rst
 

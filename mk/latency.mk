@@ -21,7 +21,7 @@ endef
 
 latency-rtl: $(MODEL_VECTORS)
 	@mkdir -p $(LATENCY_BUILD)
-	$(call SIM_RUN,-f sim/rtl.f $(LATENCY_BENCH),dbf_latency_tb,1,+vectors=$(MODEL_VECTORS) +max_beats=$(LATENCY_BEATS) $(LATENCY_LIMITS)) > $(LATENCY_BUILD)/rtl.log 2>&1 || true
+	$(call SIM_RUN,$(RTL_DEFINE) -f sim/rtl.f $(LATENCY_BENCH),dbf_latency_tb,1,+vectors=$(MODEL_VECTORS) +max_beats=$(LATENCY_BEATS) $(LATENCY_LIMITS)) > $(LATENCY_BUILD)/rtl.log 2>&1 || true
 	@$(call latency_verdict,$(LATENCY_BUILD)/rtl.log)
 	@grep -E '^(limits|lanes|FIGURE)' $(LATENCY_BUILD)/rtl.log
 

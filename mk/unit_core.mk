@@ -58,7 +58,7 @@ endef
 # core_run NAME LANES PLUSARGS
 define core_run
 	@mkdir -p $(CORE_BUILD)
-	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=$(2) -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),$(3)) \
+	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=$(2) +define+DBF_LANES=$(2) -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),$(3)) \
 	  > $(CORE_BUILD)/$(1).log 2>&1; \
 	$(call core_check,$(1))
 endef
@@ -88,7 +88,7 @@ core-lanes1-vectors: $(CORE_VECTORS)
 	$(call core_run,$@,1,+vectors=$(CORE_VECTORS) +expect_single=2 +expect_double=1)
 
 core-lanes2-corrupt: $(CORE_BUILD)/corrupt.txt
-	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=2 -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),+vectors=$<) \
+	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=2 +define+DBF_LANES=2 -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),+vectors=$<) \
 	  > $(CORE_BUILD)/$@.log 2>&1; \
 	grep -q 'BENCH FAIL' $(CORE_BUILD)/$@.log && ! grep -q '^BENCH PASS' $(CORE_BUILD)/$@.log \
 	  || { echo "$@: the bench passed an altered pair"; exit 1; }
@@ -103,7 +103,7 @@ $(CORE_BUILD)/verilator/Vdbf_smoke_tb: $(CORE_ROOT)/$(CORE_BENCH) $(CORE_RTL) $(
 	mkdir -p $(@D)
 	cd $(CORE_ROOT) && $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --quiet -j $(CORE_THREADS) \
-	  --top-module dbf_smoke_tb -Mdir $(@D) -f $(CORE_FILES) $(CORE_BENCH) \
+	  --top-module dbf_smoke_tb -Mdir $(@D) +define+DBF_LANES=2 -f $(CORE_FILES) $(CORE_BENCH) \
 	  > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log; exit 1; }
 
 core-lanes2-verilator: $(CORE_BUILD)/verilator/Vdbf_smoke_tb $(CORE_VECTORS)

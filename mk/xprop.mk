@@ -24,7 +24,7 @@ endef
 
 xprop-rtl:
 	@mkdir -p $(XPROP_BUILD)
-	$(call SIM_RUN,-f sim/rtl.f $(XPROP_BENCH),dbf_xprop_tb,1,) > $(XPROP_BUILD)/rtl.log 2>&1 || true
+	$(call SIM_RUN,$(RTL_DEFINE) -f sim/rtl.f $(XPROP_BENCH),dbf_xprop_tb,1,) > $(XPROP_BUILD)/rtl.log 2>&1 || true
 	@$(call xprop_verdict,$(XPROP_BUILD)/rtl.log)
 	@echo "xprop: RTL passed"
 

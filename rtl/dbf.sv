@@ -3,8 +3,9 @@
 // Doppler beamformer top level
 // ============================================================================
 
+// Lane count from the level's design description
 module dbf #(
-  parameter int LANES = 1
+  parameter int LANES = `DBF_LANES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
