@@ -7,7 +7,8 @@ ifndef SYNTH_INPUTS
 include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
 endif
 
-EQ_DIR        ?= build/eqcheck
+BUILD         ?= build
+EQ_DIR        ?= $(BUILD)/eqcheck
 EQ_THREADS    ?= 4
 EQ_BUDGET_S   ?= 3600
 EQ_MODE       ?= replace
@@ -33,7 +34,7 @@ define eqcheck_run
 	@mkdir -p $(EQ_DIR)
 	@dir=$$(realpath $(EQ_DIR))/$(1); \
 	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
-	gatesyn ref --top dbf -G LANES=$(3) --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads $(EQ_THREADS) \
+	gatesyn ref --top dbf -D DBF_LANES=$(3) --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads $(EQ_THREADS) \
 	  $(if $(5),--remove-port scan_out) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
 	  $(SYNTH_SOURCES) > $$dir/ref.log 2>&1 || { cat $$dir/ref.log; exit 1; }; \
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case|stop) ' $$dir/in/ref.findings; \

@@ -10,8 +10,10 @@ endif
 FLOW_HOME      ?= /opt/orfs/flow
 LAYPNR         ?= /usr/local/bin/laypnr
 OPENROAD       ?= openroad
-LAYOUT_WORK    ?= build/flow
-LAYOUT_NETLIST ?= build/synth/dbf.v
+BUILD          ?= build
+FLOW_CONFIG    ?= flow/config.mk
+LAYOUT_WORK    ?= $(BUILD)/flow
+LAYOUT_NETLIST ?= $(BUILD)/synth/dbf.v
 LAYOUT_SDC     ?= constraints/dbf_func.sdc
 LAYOUT_THREADS ?= 4
 LAYOUT_DEF     ?= $(LAYOUT_WORK)/placed.def
@@ -26,7 +28,7 @@ LEF_FILES       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 # marked old (-o) and never run. A stage reruns only when its database is
 # missing, and the staging rule below clears them all for a new netlist.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(LAYPNR) \
@@ -46,7 +48,7 @@ write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
 # The flow's own rules miss these settings and hooks. When the content of a
 # stage's inputs differs from the checksum kept with its databases, that
 # database and all later ones are removed, so dates alone rerun nothing.
-FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl \
+FLOORPLAN_INPUTS = flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACEMENT_INPUTS = flow/regions.tcl flow/supplies.tcl flow/global_place_hooks.tcl \
                    flow/duplicate.tcl flow/scan_stitch.tcl
@@ -189,7 +191,7 @@ duplication-report-routed: route
 # The layout built with no register copied, as the reference for the copies.
 # The copy settings are not in the stage checksums, so this layout keeps a
 # folder of its own.
-DUPLICATION_REFERENCE_WORK ?= build/flow-nodup
+DUPLICATION_REFERENCE_WORK ?= $(BUILD)/flow-nodup
 
 duplication-reference:
 	$(MAKE) --no-print-directory duplication-report-routed LAYOUT_WORK=$(DUPLICATION_REFERENCE_WORK) \

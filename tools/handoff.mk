@@ -4,8 +4,9 @@
 # ============================================================================
 
 PYTHON       ?= /usr/bin/python3
-HANDOFF_DIR  ?= build/handoff
-HANDOFF_WORK ?= build/handoff-work
+BUILD        ?= build
+HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff-work
 
 HANDOFF_CORNERS       = slow fast typ
 HANDOFF_SHIFT_CORNERS = slow fast

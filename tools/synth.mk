@@ -16,16 +16,16 @@ SRAM_LIB      ?= $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_sl
 RTL_LIST      ?= sim/rtl.f
 SYNTH_SOURCES ?= $(filter rtl/%,$(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_LIST) 2>/dev/null))
 SYNTH_INPUTS  := tools/synth.tcl constraints/dbf_func.sdc $(RTL_LIST) $(SYNTH_SOURCES)
-SYNTH_DIR     ?= build/synth
-LANES2_DIR    ?= build/synth-lanes2
+BUILD         ?= build
+SYNTH_DIR     ?= $(BUILD)/synth
 
-# The lane count chosen at the first synthesis, and the other one for the count
+# The level's lane count, which the top makefile takes from its design
+# description
 LANES         ?= 1
 
-.PHONY: synth synth-lanes2 cell-count
+.PHONY: synth cell-count
 
 synth: $(SYNTH_DIR)/dbf.v
-synth-lanes2: $(LANES2_DIR)/dbf.v
 
 # Synthesis reruns when the content of its inputs changes, not their dates
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_INPUTS)))
@@ -45,11 +45,14 @@ define synth_run
 	exit $$status
 endef
 
-$(SYNTH_DIR)/dbf.v: $(SYNTH_DIR)/inputs.sha256
-	$(call synth_run,$(SYNTH_DIR),$(LANES))
+# The lane count is kept beside the netlist and rewritten only when it
+# changes, so a level never takes another level's netlist
+$(SYNTH_DIR)/lanes.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(LANES) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(LANES2_DIR)/dbf.v: $(SYNTH_DIR)/inputs.sha256
-	$(call synth_run,$(LANES2_DIR),2)
+$(SYNTH_DIR)/dbf.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/lanes.txt
+	$(call synth_run,$(SYNTH_DIR),$(LANES))
 
 # ============================================================================
 # Cell counts
@@ -66,7 +69,7 @@ CELL_CLASSES = '\
         printf "%-28s %7d cells %11.1f um2   tie %5d   hold %4d   SRAM %d\n", \
                name, cells, area, ties, holds, macros }'
 
-cell-count: $(SYNTH_DIR)/dbf.v $(LANES2_DIR)/dbf.v
+cell-count: $(SYNTH_DIR)/dbf.v
 	@for netlist in $^; do \
 	  gatesyn counts --lib $(STDCELL_LIB) --macro-lib $(SRAM_LIB) --top dbf $$netlist 2>/dev/null \
 	    | awk -v name=$$netlist $(CELL_CLASSES) || { echo "cell-count: cannot count $$netlist"; exit 1; }; \

@@ -42,7 +42,7 @@ set_design_rules -same_polarity
 # Design
 # ============================================================================
 
-read_rtl -top dbf -parameter LANES=$lanes $sources
+read_rtl -top dbf -define DBF_LANES=$lanes $sources
 read_sdc -read_dir /opt/signoff constraints/dbf_func.sdc
 
 # The lane clock gates are instantiated in dbf_clock_gate and must stay as
