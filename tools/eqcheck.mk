@@ -105,3 +105,70 @@ $(ROUTED_MERGED): $(ROUTED_NETLIST) scripts/merge_copies.py
 
 equiv-routed: $(ROUTED_MERGED)
 	$(call eqcheck_run,routed,$(ROUTED_MERGED),$(LANES),$(SYNTH_DIR)/stages,scan)
+
+# ============================================================================
+# Release 1.0
+# ============================================================================
+
+RELEASE_COMMIT    ?= ae167b0
+RELEASE_LANES     ?= 1
+RELEASE_DIR       ?= build/release-1.0
+RELEASE_NETLIST   := $(RELEASE_DIR)/synth/dbf.v
+RELEASE_CANDIDATE ?= $(SYNTH_DIR)/dbf.v
+
+.PHONY: release-synth release-level equiv-release
+
+# The release is synthesized again on every call from its committed RTL,
+# constraints and script, never from a kept netlist. Its script takes the
+# lane count as a parameter, not as a define.
+release-synth:
+	@git rev-parse -q --verify "$(RELEASE_COMMIT)^{commit}" > /dev/null \
+	  || { echo "release-synth: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/src
+	@git archive -o $(RELEASE_DIR)/src.tar $(RELEASE_COMMIT) rtl sim tools constraints \
+	  && tar -xf $(RELEASE_DIR)/src.tar -C $(RELEASE_DIR)/src \
+	  || { echo "release-synth: cannot extract $(RELEASE_COMMIT)"; exit 1; }
+	@cd $(RELEASE_DIR)/src && \
+	sources=$$(sed -e 's://.*::' -e 's:#.*::' sim/rtl.f | grep '^rtl/'); \
+	test -n "$$sources" || { echo "release-synth: no rtl/ sources in the release's sim/rtl.f"; exit 1; }; \
+	start=$$(date +%s); \
+	gatesyn tools/synth.tcl $(RELEASE_LANES) ../synth $$sources > ../synth.log 2>&1; status=$$?; \
+	echo "release-synth: $(RELEASE_COMMIT), LANES = $(RELEASE_LANES), $$(($$(date +%s) - start)) s, exit $$status, log in $(RELEASE_DIR)/synth.log"; \
+	grep -E 'ERROR|FLOW-04[0-2]' ../synth.log; \
+	test $$status -eq 0 && test -s ../synth/dbf.v
+
+release-level:
+	@test "$(LEVEL)" = dbf \
+	  || { echo "equiv-release: release 1.0 is the one-lane level dbf, not $(LEVEL)"; exit 1; }
+
+# Both netlists are compared register by register, because both keep the
+# register names of the RTL, and nothing may be dropped or guessed. Equal
+# bytes are reported as well but do not count as the proof.
+equiv-release: release-level release-synth $(RELEASE_CANDIDATE)
+	@test -f "$(RELEASE_CANDIDATE)" || { echo "equiv-release: no netlist $(RELEASE_CANDIDATE)"; exit 1; }
+	@mkdir -p $(EQ_DIR)
+	@dir=$$(realpath $(EQ_DIR))/release; \
+	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
+	cp $(RELEASE_NETLIST) $$dir/in/release.v && cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v || exit 1; \
+	{ echo "input_paths: ['in/release.v', 'in/dbf.v']"; \
+	  echo "verilog_design1_top: 'dbf'"; \
+	  echo "verilog_design2_top: 'dbf'"; \
+	  echo "liberty_files: ['$(STDCELL_LIB)', '$(SRAM_LIB)']"; \
+	  echo "mode: strict"; \
+	  echo "no_guess: true"; \
+	  echo "clock: ['core_clk', 'apb_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(EQ_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $$dir/job.yaml || exit 1; \
+	start=$$(date +%s); \
+	(cd $$dir && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \
+	grep -E 'Verdict|diagnosis' $$dir/run.log; \
+	echo "equiv-release: $(RELEASE_CANDIDATE) against $(RELEASE_COMMIT), $$(($$(date +%s) - start)) s, exit $$status, log in $$dir/run.log"; \
+	if cmp -s $(RELEASE_NETLIST) $(RELEASE_CANDIDATE); then \
+	  echo "equiv-release: the two netlists are byte-identical"; \
+	else \
+	  echo "equiv-release: the two netlists differ in their bytes"; \
+	fi; \
+	exit $$status
