@@ -63,6 +63,7 @@ include mk/bench.mk
 include tools/tools.mk
 include mk/xprop.mk
 include mk/latency.mk
+include mk/lanes.mk
 include mk/doc.mk
 
 unit: unit-arith unit-regs unit-core tables-check
@@ -113,8 +114,11 @@ latency-routed: final
 # ============================================================================
 
 # Every stage from the RTL to the GDS, then the sign-off and the project's own
-# checks of what it does not measure
-SIGNOFF_STEPS = model unit synth final gds-check clock-report equiv-routed scan-sim-routed xprop-routed \
+# checks of what it does not measure. The one-lane level is also proved equal
+# to release 1.0. make signoff builds the level dbf, and make signoff
+# LEVEL=dbf2 the derivative.
+SIGNOFF_STEPS = model unit synth lane-check $(if $(filter dbf,$(LEVEL)),equiv-release) \
+                final gds-check clock-report equiv-routed scan-sim-routed xprop-routed \
                 latency-routed signoff-full
 
 signoff:
@@ -124,7 +128,11 @@ signoff:
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = signoff-function model unit synth place-global equiv-placed signoff-early floorplan-check checks-placed
+# The early stages of both levels
+CI_STEPS = signoff-function model unit synth lane-check equiv-release place-global equiv-placed \
+           signoff-early floorplan-check checks-placed \
+           signoff-function@dbf2 synth@dbf2 lane-check@dbf2 place-global@dbf2 equiv-placed@dbf2 \
+           signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2
 
 ci test:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -11,18 +11,24 @@ passed=0
 failed=0
 failed_steps=""
 
-for target in "$@"; do
+# A step is a make target, or TARGET@LEVEL for a target of another level
+for step in "$@"; do
+  target=${step%@*}
+  level=
+  if [ "$target" != "$step" ]; then
+    level="LEVEL=${step#*@}"
+  fi
   start=$(date +%s)
-  echo "=== step $target"
-  if make --no-print-directory "$target"; then
+  echo "=== step $step"
+  if make --no-print-directory $level "$target"; then
     passed=$((passed + 1))
     verdict=PASS
   else
     failed=$((failed + 1))
-    failed_steps="$failed_steps $target"
+    failed_steps="$failed_steps $step"
     verdict=FAIL
   fi
-  echo "=== step $target: $verdict in $(( $(date +%s) - start )) s"
+  echo "=== step $step: $verdict in $(( $(date +%s) - start )) s"
 done
 
 if [ "$failed" -gt 0 ]; then
