@@ -8,6 +8,7 @@ LATENCY_BENCH   := tb/latency/dbf_sram_monitor.sv tb/latency/dbf_latency_tb.sv
 LATENCY_BEATS   ?= 400
 LATENCY_NETLIST ?= $(LAYOUT_WORK)/placed.v
 LATENCY_LIMITS  ?=
+LATENCY_LEVEL   ?= +lanes=$(LANES)
 
 .PHONY: latency latency-rtl latency-netlist
 
@@ -21,12 +22,12 @@ endef
 
 latency-rtl: $(MODEL_VECTORS)
 	@mkdir -p $(LATENCY_BUILD)
-	$(call SIM_RUN,$(RTL_DEFINE) -f sim/rtl.f $(LATENCY_BENCH),dbf_latency_tb,1,+vectors=$(MODEL_VECTORS) +max_beats=$(LATENCY_BEATS) $(LATENCY_LIMITS)) > $(LATENCY_BUILD)/rtl.log 2>&1 || true
+	$(call SIM_RUN,$(RTL_DEFINE) -f sim/rtl.f $(LATENCY_BENCH),dbf_latency_tb,1,+vectors=$(MODEL_VECTORS) +max_beats=$(LATENCY_BEATS) $(LATENCY_LIMITS) $(LATENCY_LEVEL)) > $(LATENCY_BUILD)/rtl.log 2>&1 || true
 	@$(call latency_verdict,$(LATENCY_BUILD)/rtl.log)
 	@grep -E '^(limits|lanes|FIGURE)' $(LATENCY_BUILD)/rtl.log
 
 latency-netlist: $(MODEL_VECTORS) $(LATENCY_NETLIST)
 	@mkdir -p $(LATENCY_BUILD)
-	$(call SIM_RUN,-nospecify +define+FUNCTIONAL $(XPROP_MODELS) $(LATENCY_NETLIST) $(LATENCY_BENCH),dbf_latency_tb,1,+vectors=$(MODEL_VECTORS) +max_beats=$(LATENCY_BEATS) $(LATENCY_LIMITS)) > $(LATENCY_BUILD)/netlist.log 2>&1 || true
+	$(call SIM_RUN,-nospecify +define+FUNCTIONAL $(XPROP_MODELS) $(LATENCY_NETLIST) $(LATENCY_BENCH),dbf_latency_tb,1,+vectors=$(MODEL_VECTORS) +max_beats=$(LATENCY_BEATS) $(LATENCY_LIMITS) $(LATENCY_LEVEL)) > $(LATENCY_BUILD)/netlist.log 2>&1 || true
 	@$(call latency_verdict,$(LATENCY_BUILD)/netlist.log)
 	@grep -E '^(limits|lanes|FIGURE)' $(LATENCY_BUILD)/netlist.log

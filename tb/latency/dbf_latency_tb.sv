@@ -207,7 +207,9 @@ module dbf_latency_tb;
     int          max_beats;
     logic [31:0] identity;
     int          lanes;
+    int          lanes_expected;
     int          gate_limit;
+    int          pulse_limit;
 
     if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/model/vectors.txt";
     if (!$value$plusargs("max_beats=%d", max_beats)) max_beats = 400;
@@ -225,10 +227,18 @@ module dbf_latency_tb;
     running = 1'b1;
 
     apb_access(1'b0, ID, 32'd0, identity);
-    lanes      = identity[7:0];
-    gate_limit = lanes == 2 ? 80 : 112;
+    lanes       = identity[7:0];
+    gate_limit  = lanes == 2 ? 80 : 112;
+    pulse_limit = lanes == 2 ? 4176 : 8272;
     void'($value$plusargs("gate_limit=%d", gate_limit));
-    $display("limits: write-back %0d cycles after its read, gate latency at most %0d", loop_cycles, gate_limit);
+    void'($value$plusargs("pulse_limit=%d", pulse_limit));
+    $display("limits: write-back %0d cycles after its read, gate latency at most %0d, pulse at most %0d",
+             loop_cycles, gate_limit, pulse_limit);
+
+    // The level names its lane count, because the limits above follow the
+    // count that the ID register reports
+    if ($value$plusargs("lanes=%d", lanes_expected) && lanes_expected != lanes)
+      fail($sformatf("ID register reports %0d lanes, the level has %0d", lanes, lanes_expected));
 
     replay(vectors, max_beats);
     wait_idle();
@@ -239,6 +249,8 @@ module dbf_latency_tb;
     if (reads != framed_beats * 64) fail($sformatf("%0d SRAM reads for %0d framed gates", reads, framed_beats));
     if (writebacks != reads) fail($sformatf("%0d write-backs for %0d reads", writebacks, reads));
     if (worst_gate > gate_limit) fail($sformatf("gate latency %0d over %0d", worst_gate, gate_limit));
+    if (worst_pulse <= 0) fail("no whole pulse was sent");
+    if (worst_pulse > pulse_limit) fail($sformatf("pulse %0d cycles over %0d", worst_pulse, pulse_limit));
 
     $display("lanes %0d, framed gates %0d, reads %0d, write-backs %0d", lanes, framed_beats, reads, writebacks);
     $display("FIGURE gate_latency %0d", worst_gate);
