@@ -32,11 +32,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the target utilization and aspect ratio
+# Core at the target utilization, at an aspect ratio or at a given height
 set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area * $::env(OUTLINE_ASPECT))}]
-set core_height [expr {$core_width / $::env(OUTLINE_ASPECT)}]
+if {[info exists ::env(OUTLINE_HEIGHT)] && $::env(OUTLINE_HEIGHT) ne ""} {
+  set core_height $::env(OUTLINE_HEIGHT)
+  set core_width  [expr {$core_area / $core_height}]
+} else {
+  set core_width  [expr {sqrt($core_area * $::env(OUTLINE_ASPECT))}]
+  set core_height [expr {$core_width / $::env(OUTLINE_ASPECT)}]
+}
 
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]

@@ -1,0 +1,76 @@
+# ============================================================================
+# dbf2.toml
+# Sign-off configuration of the two-lane beamformer
+# ============================================================================
+
+include = ["signoff/dbf2.limits.toml", "signoff/dbf2_power_sources.toml"]
+design  = "designs/dbf2.json"
+
+# Outline fixed at the first floorplan: die 4,592.64 x 1,096.20 um, 54%
+# utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max    = 5034452
+
+[files]
+synth = "build/dbf2/synth/dbf.v"
+def   = "build/dbf2/flow/final.def"
+gds   = "build/dbf2/flow/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dbf_shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through dbf_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.config_request", "u_regs.u_config_request_sync.stage2", "u_regs.status_request", "u_regs.u_status_request_sync.stage2", "u_regs.reload_request"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes (the receiver's synchronized request is the acknowledge), and the reload request after a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.config_hold", "u_regs.status_hold"]
+reason = "holding registers without reset, loaded only while no request is outstanding and captured on the synchronized request"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the slave decodes word addresses, so address bits 1:0 are ignored, and no register has a field in write data bits 31:30 (interface, section 4)"
