@@ -130,7 +130,7 @@ clear_stale_routing = \
   $(call guard_stage,clock_tree,$(CLOCK_TREE_INPUTS),$(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*); \
   $(call guard_stage,routing,$(ROUTING_INPUTS),$(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*)
 
-.PHONY: route gds gds-check final clock-report route-picture
+.PHONY: route gds gds-check final clock-report shared-nets-report route-picture
 
 # The clock report runs on the tree before routing and again on the final
 # database with its extracted parasitics. The final files are copied only
@@ -148,6 +148,10 @@ route: place
 
 clock-report:
 	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
+
+# Where the nets that both lanes share start and how much slack they keep
+shared-nets-report: route
+	$(call run_script,flow/shared_nets.tcl,6_shared_nets)
 
 gds: route
 	$(ORFS) $(LAYOUT_RESULTS)/6_final.gds
