@@ -166,3 +166,43 @@ was not looked at, as synthesis does not time it. The trial layout ran with
 ideal clocks, so the placed slacks hold no clock skew. The shift-mode
 constraints were checked only on the early sign-off run of a stand-in
 netlist, not on this one.
+
+7 Two-lane derivative
+=====================
+
+The derivative ``dbf2`` was synthesized at commit fca8b56, with the lane
+count set by the define of its design description, by ``make synth
+LEVEL=dbf2``. The one-lane netlist of the same commit (``make synth``) is
+byte for byte the one of release 1.0 and was proved equal to it (``make
+equiv-release``). The following table gives both, from ``make cell-count``
+and the synthesis log. Synthesized cells leave out tie cells and SRAMs, and
+the area leaves out the SRAMs.
+
+=====================================  ==================  ==================
+Figure                                 ``dbf`` (1 lane)    ``dbf2`` (2 lanes)
+=====================================  ==================  ==================
+Synthesized cells                      27,490              41,133
+Flip-flops                             3,061               3,833
+Lane clock gates                       1                   2
+Tie cells                              10                  10
+Cell area (um2)                        378,236             538,900
+Worst slack without repair (ns)        -1.65               -1.91
+Total negative slack (ns)              -299                -592
+Estimate with layout repair (ns)       +0.02               +0.08
+Run time, wall (s)                     6                   9
+=====================================  ==================  ==================
+
+Without repair the latest path of ``dbf2`` runs from the window's trailing
+beam (``u_window.trail[0]``) through the edge-beam select into the skid
+buffer entry (``u_beam_out.entry[1][22]``), and in ``dbf`` from the steering
+unit's gate index (``u_steer.capture_gate``) into the phase accumulator
+(``u_steer.phase[9]``). With the repair that layout does, the estimate puts
+the latest path of ``dbf2`` in the twiddle product of the second lane
+(``gen_lane[1].u_lane.sum_twiddle_re[1]`` to ``u_cmul.product_ri[48]``) and
+that of ``dbf`` in the window's path into the skid buffer. Placement met both
+with margin (runs/dbf2-layout-1.rst, runs/placement-4.rst).
+
+The two-lane netlist was proved equal to its RTL in 19 s (``make equiv-synth
+LEVEL=dbf2``), and both netlists hold the lane count that their level names
+(``make lane-check``: one lane gate and 789 lane registers in ``dbf``, two
+gates and 781 registers a lane in ``dbf2``).

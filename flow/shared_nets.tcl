@@ -1,0 +1,130 @@
+# ============================================================================
+# shared_nets.tcl
+# Placement and routed slack of the nets both lanes share
+# ============================================================================
+
+# Slow corner only, where the long nets bind
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC_FILE)
+read_spef $spef
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+source [file dirname [info script]]/copy_loads.tcl
+
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc lane_of_name {name} {
+  if {[regexp {^gen_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
+proc lane_of {inst} {
+  return [lane_of_name [$inst getName]]
+}
+
+# ============================================================================
+# Lane extents
+# ============================================================================
+
+set lane_x {}
+foreach inst [$block getInsts] {
+  set lane [lane_of $inst]
+  if {$lane ne "" && [[$inst getMaster] isSequential]} {
+    dict lappend lane_x $lane [lindex [centre_um $inst] 0]
+  }
+}
+set output [open $::env(REPORTS_DIR)/6_shared_nets.tsv w]
+puts $output "kind\tname\tx_um\ty_um\tlanes\tfanout\tsetup_slack_ns"
+foreach lane [lsort [dict keys $lane_x]] {
+  set xs [lsort -real [dict get $lane_x $lane]]
+  set count [llength $xs]
+  puts [format "Lane %s: %d registers, x from %.0f to %.0f um, median %.0f um (10th to 90th percentile)" \
+    $lane $count [lindex $xs [expr {$count / 10}]] [lindex $xs [expr {9 * $count / 10}]] [lindex $xs [expr {$count / 2}]]]
+}
+
+# ============================================================================
+# Steering outputs
+# ============================================================================
+
+# Every steering register whose output cone ends in registers of more than
+# one lane
+set sources 0
+set worst inf
+set source_x {}
+foreach inst [$block getInsts] {
+  if {![string match u_steer.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set q [get_pins -quiet [$inst getName]/Q]
+  if {$q eq ""} {
+    continue
+  }
+  set lanes {}
+  set loads [get_fanout -from $q -flat -endpoints_only -only_cells]
+  foreach load $loads {
+    set lane [lane_of_name [get_full_name $load]]
+    if {$lane ne ""} {
+      lappend lanes $lane
+    }
+  }
+  set lanes [lsort -unique $lanes]
+  if {[llength $lanes] < 2} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+  lassign [centre_um $inst] x y
+  lappend source_x $x
+  set worst [expr {min($worst, $slack)}]
+  incr sources
+  puts $output [format "steering\t%s\t%.1f\t%.1f\t%s\t%d\t%.3f" \
+    [string map {\\ {}} [$inst getName]] $x $y [join $lanes ,] [llength $loads] $slack]
+}
+if {$sources == 0} {
+  utl::error FLW 961 "No steering register reaches more than one lane."
+}
+set source_x [lsort -real $source_x]
+puts [format "Steering outputs: %d registers into both lanes, x from %.0f to %.0f um, worst setup slack %.3f ns" \
+  $sources [lindex $source_x 0] [lindex $source_x end] $worst]
+
+# ============================================================================
+# Beam link ready and the freeze
+# ============================================================================
+
+set ready_slack [get_property [get_ports beam_ready] slack_max]
+puts [format "Beam link ready: worst setup slack from the port %.3f ns" $ready_slack]
+foreach inst [$block getInsts] {
+  if {![string match u_seq.freeze* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set loads [tree_loads [[$inst findITerm Q] getNet]]
+  set lanes {}
+  foreach end [get_fanout -from [get_pins [$inst getName]/Q] -flat -endpoints_only -only_cells] {
+    set lane [lane_of_name [get_full_name $end]]
+    if {$lane ne ""} {
+      lappend lanes $lane
+    }
+  }
+  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+  lassign [centre_um $inst] x y
+  puts $output [format "freeze\t%s\t%.1f\t%.1f\t%s\t%d\t%.3f" \
+    [string map {\\ {}} [$inst getName]] $x $y [join [lsort -unique $lanes] ,] [llength $loads] $slack]
+  puts [format "Freeze %s at (%.0f, %.0f) um: %d loads, lanes {%s}, setup slack %.3f ns" \
+    [string map {\\ {}} [$inst getName]] $x $y [llength $loads] [join [lsort -unique $lanes] ,] $slack]
+}
+close $output
