@@ -173,3 +173,76 @@ built.
        the same cycle takes priority.
      - Testbench run ``ecc``, which re-arms at every distance from 0 to 23
        cycles behind the previous target.
+
+4 Two-lane derivative
+=====================
+
+The following findings were made when the two-lane derivative ``dbf2`` was
+set up from the RTL of release 1.0. Its plan is section 10 of the
+Caminha-DBF plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The testbench passes at either lane count, and nothing else read the
+       count, so a design description with the wrong define went unseen. A
+       two-lane ``dbf`` meets the one-lane pulse and latency goals, and a
+       one-lane ``dbf2`` shows only as missed throughput goals.
+     - serious
+     - Each level states the lane count it expects, apart from its define,
+       and the count is read from the RTL and from the synthesized netlist
+       (plan, section 10.1).
+     - ``make lane-check`` at each level: the ``ID`` register in a short
+       simulation and the lanes of the synthesized netlist, seen to fail on
+       the wrong count. The ``dbf2`` pulse goal of 4,176 cycles, met at
+       4,113 in ``make bench LEVEL=dbf2``.
+   * - 16
+     - The plan fixes the outline at RTL freeze, which had already happened
+       for release 1.0 when the derivative was started. Every resynthesis
+       of ``dbf2`` would have moved its die, pins and supply positions.
+     - moderate
+     - The outline is fixed at the first ``dbf2`` floorplan: core 4,572.48
+       x 1,073.52 um, die 4,592.64 x 1,096.20 um, 54.0% at the start (plan,
+       section 10.3).
+     - ``make floorplan-check LEVEL=dbf2`` at 54%; the die-area goal of
+       5,034,452 um2 in the ``dbf2`` sign-off configuration
+       (``signoff/dbf2.toml``).
+   * - 17
+     - The size target of 33,000 cells is exceeded by 8,133 cells at two
+       lanes before layout adds its tie cells and hold buffers, so a ceiling
+       at the target fails ``dbf2`` and a level without one grows unchecked.
+     - moderate
+     - Both levels' limits cap the placed count at 66,000 cells, twice the
+       target, and the plan gives the estimate and the measured counts for
+       each lane count (plan, section 9).
+     - The cell ceiling of 66,000 in both limits files; the measured placed
+       count (33,804 for ``dbf`` in the release 1.0 sign-off run, the
+       ``dbf2`` count from its layout).
+   * - 18
+     - ``dbf2`` shares its RTL with the released block. A change made in the
+       common RTL for the derivative changes ``dbf`` without a new release.
+     - serious
+     - The RTL stays frozen, and the lane count comes only from the define
+       of each level's design description.
+     - ``make equiv-release``: the one-lane synthesized netlist proved
+       equivalent to release 1.0's.
+   * - 19
+     - With two lanes, beams 2j and 2j+1 are read in the same cycle, so
+       both lanes can report an ECC error at once. The interface did not
+       say how the counters and ``ECC_LAST`` take two reports, and
+       ``ECC_INJECT`` cannot place errors in both words of one read.
+     - moderate
+     - The interface states the RTL's outcome (interface, section 4.3).
+       Every word counts, and ``ECC_LAST`` keeps lane 1's word, as one lane
+       reading 2j before 2j+1 would.
+     - Unit test run ``core-lanes2-ecc-pair``, with faults planted in the
+       SRAM models (two singles, a double beside a single, two doubles),
+       its one-lane twin, and ``core-lanes2-ecc-pair-lane0``, which must
+       fail.

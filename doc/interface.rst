@@ -164,9 +164,41 @@ Bit    Name              Access   Meaning
 4.3 ECC_LAST
 ------------
 
-Both error counters saturate at 0xFFFF. ``ECC_LAST`` holds the place of the last single or double error: the word in
-bits 9:0, the bank in bits 12:10, and in bit 16 a 1 for a double error.
-``COUNT_CLEAR`` does not clear it. Only a core reset does.
+Both error counters saturate at 0xFFFF. ``ECC_LAST`` holds the place of the
+last single or double error: the word in bits 9:0, the bank in bits 12:10,
+and in bit 16 a 1 for a double error. ``COUNT_CLEAR`` does not clear it.
+Only a core reset does.
+
+With two lanes, lane 0 reads beam 2j and lane 1 beam 2j+1 of the same gate in
+the same cycle, from banks 2j mod 8 and 2j+1 mod 8 at the same word, so both
+lanes can report an error at once. Each counter then counts every word that
+held its kind of error, and ``ECC_LAST`` keeps lane 1's word, the higher
+beam. This is the outcome that one lane gives, which reads beam 2j just
+before beam 2j+1. The following table gives the outcome for each pair of
+errors in one cycle.
+
+===============  ===============  ==============  ==============  ===========================
+Lane 0, 2j       Lane 1, 2j+1     ``ECC_SINGLE``  ``ECC_DOUBLE``  ``ECC_LAST``
+===============  ===============  ==============  ==============  ===========================
+single           single           plus 2          unchanged       lane 1's word, bit 16 = 0
+double           single           plus 1          plus 1          lane 1's word, bit 16 = 0
+single           double           plus 1          plus 1          lane 1's word, bit 16 = 1
+double           double           unchanged       plus 2          lane 1's word, bit 16 = 1
+===============  ===============  ==============  ==============  ===========================
+
+Note that bit 16 of ``ECC_LAST`` shows only lane 1's kind of error, so after
+a double error on lane 0 beside a single on lane 1 it reads 0 while
+``ECC_FATAL`` is set. A double error on either lane or both sets
+``ECC_FATAL`` and starts one restart. A counter at 0xFFFE that gains 2 reads
+0xFFFF.
+
+``ECC_INJECT`` cannot produce this case. An injection flips bits of one
+write-back of one lane (section 4.4), and beam 2j+1 of a gate is written
+back in the same cycle as beam 2j. An arming that follows therefore fires at
+the partner word's next write-back at the earliest, which comes after the
+faulty word has been read and written back clean, so two injected errors are
+always read in different pulses. Errors on both lanes in one cycle arise
+only from faults in the SRAMs.
 
 4.4 ECC_INJECT
 --------------
@@ -174,8 +206,10 @@ bits 9:0, the bank in bits 12:10, and in bit 16 a 1 for a double error.
 A write to ``ECC_INJECT`` with ``ARM`` set arms one injection in the core.
 The injection flips bit ``BIT_A`` of the data written to the SRAM, and also
 bit ``BIT_B`` if ``BOTH`` is set, at the next update write-back of beam
-``BEAM`` of gate ``GATE``. Bit indices 0 to 54 lie in the codeword, so one
-flip reads back as a single error and two distinct flips as a double error.
+``BEAM`` of gate ``GATE``. That write-back belongs to lane ``BEAM`` mod
+``LANES``, and no other lane's write is changed. Bit indices 0 to 54 lie in
+the codeword, so one flip reads back as a single error and two distinct flips
+as a double error.
 Indices 55 to 63 lie in the unused bits and have no effect. The flips form one
 mask, so equal indices flip one bit. A flip of a check bit (48 to 54) reads
 back as a corrected single error and is counted. The clear's writes

@@ -17,13 +17,14 @@ beams and sends two tagged beams per cycle to the stack builder. Configuration
 and status are on an APB slave. Ports and registers are specified in the
 interface datasheet (Caminha-DBF interface).
 
-The block is one flat level, ``dbf``, hardened on IHP SG13G2 at 106 MHz
-(9.43 ns) at the slow corner (1.08 V, 125 C). With two lanes a pulse takes
-4,096 core cycles plus the pipeline fill, about 39 us against the 55 us
-shortest pulse interval at 18 kHz. With one lane a pulse takes 8,192 cycles,
-which holds pulsing to 13 kHz. The first synthesis gave 27,577 cells with one
-lane and 41,087 with two, so the block is built with one lane, the count
-nearest the 33,000 cells of the size target (section 9).
+The block is hardened as one flat module on IHP SG13G2 at 106 MHz (9.43 ns)
+at the slow corner (1.08 V, 125 C). The same RTL builds two levels. ``dbf``
+has one update lane, the count nearest the 33,000 cells of the size target
+(section 9), and is released as release 1.0. Its pulse takes 8,192 core
+cycles plus at most 80 of fill, which limits pulsing to about 13 kHz. The
+derivative ``dbf2`` has two lanes for pulsing at 18 kHz. Its pulse takes
+4,096 cycles plus at most 80 of fill, 39.4 us against the 55.6 us pulse
+interval (section 10).
 
 2 Names and parameters
 ======================
@@ -34,14 +35,15 @@ floorplan scripts refer to them.
 ==========================  ==============================================
 Item                        Name
 ==========================  ==============================================
-Level and top module        ``dbf``
+Levels                      ``dbf`` (one lane), ``dbf2`` (two lanes)
+Top module                  ``dbf`` at both levels
 Core clock                  ``core_clk``, 9.43 ns
 APB clock                   ``apb_clk``, 20 ns, asynchronous to ``core_clk``
 Resets                      ``core_rst_n``, ``apb_rst_n``, active low
 Modes                       ``func``; ``shift`` (both clocks 40 ns)
 Port prefixes               ``sample_``, ``beam_``, ``apb_``, ``scan_``
 Module prefix               ``dbf_``, one module per file under rtl/
-Lane count                  ``LANES`` on ``dbf``: 1 (built), or 2
+Lane count                  ``LANES`` on ``dbf``, from ``DBF_LANES``
 Scan chains                 ``SCAN_CHAINS`` = 8
 ==========================  ==============================================
 
@@ -364,7 +366,8 @@ low until the chains are stitched.
 The core is sized so that the synthesized cells and the eight SRAMs fill 54%
 of it, at an aspect ratio of about 4:1. The SRAM is 784.48 x 336.46 um, so the
 eight take 2.112 mm2. With 0.52 mm2 of cells this gives a core of about 4,410
-x 1,105 um, which the first synthesis corrects.
+x 1,105 um, which the first synthesis corrects. The outline of ``dbf2`` is
+derived in section 10.3.
 
 * The SRAMs stand in two rows along the north and south core edges, with their
   pin edges facing the centre channel. The macro's pins are on its bottom
@@ -397,39 +400,156 @@ access time of 7.6 ns, before clock skew.
 9 Size
 ======
 
-The estimate in the following table is for two lanes. The multipliers map to
-gates, because the kit has no full-adder cell.
+The estimate in the following table is given for each lane count. The update
+lanes scale with the count, and the other units are the same at both. The
+multipliers map to gates, because the kit has no full-adder cell.
 
-=============================  ====================================  ========
-Unit                           Modules                               Cells
-=============================  ====================================  ========
-Two update lanes               ``dbf_lane``, ``dbf_cmul``,           24,000
+=============================  ==================================  =========  =========
+Unit                           Modules                             One lane   Two lanes
+=============================  ==================================  =========  =========
+Update lanes                   ``dbf_lane``, ``dbf_cmul``,         12,000     24,000
                                ``dbf_secded_*``, ``dbf_twiddle``
-Steering                       ``dbf_steer``, ``dbf_sincos``         5,000
-Window and beam output         ``dbf_window``, ``dbf_beam_out``      2,500
-Banks                          ``dbf_bank``, ``dbf_sram``            700
-Sample input, sequencer        ``dbf_sample_in``, ``dbf_seq``        1,000
-APB and crossings              ``dbf_regs``, ``dbf_sync``,           1,800
+Steering                       ``dbf_steer``, ``dbf_sincos``       5,000      5,000
+Window and beam output         ``dbf_window``, ``dbf_beam_out``    2,500      2,500
+Banks                          ``dbf_bank``, ``dbf_sram``          700        700
+Sample input, sequencer        ``dbf_sample_in``, ``dbf_seq``      1,000      1,000
+APB and crossings              ``dbf_regs``, ``dbf_sync``,         1,800      1,800
                                ``dbf_reset_sync``
-Total                                                                35,000
-=============================  ====================================  ========
+Total                                                              23,000     35,000
+=============================  ==================================  =========  =========
 
 The layout adds tie cells for the 217 constant inputs of each bank and for
 the reset pins of flip-flops without a reset (every flip-flop of the kit has
 one), and one hold buffer on each of the 544 live SRAM inputs, whose hold
 times reach 1.05 ns at the slow corner. These are counted apart from the
-synthesized cells. The lane count is the value whose synthesized count lies
-nearest 33,000 cells.
+synthesized cells.
 
-The following table gives the first synthesis at both lane counts, at the
-slow corner.
+The following table sets the estimate beside the measured counts, at the
+slow corner. Synthesized counts leave out the 10 tie cells that synthesis
+places, while the sign-off counts them among the synthesized cells, so its
+27,500 is the 27,490 of ``make cell-count`` plus 10.
 
-==========================  ============  ============
-Figure                      One lane      Two lanes
-==========================  ============  ============
-Synthesized cells           27,577        41,087
-Flip-flops                  3,058         3,831
-Cell area (um2)             379,463       539,214
-==========================  ============  ============
+================================  ==========  ==========  ================================
+Figure                            One lane    Two lanes   Run
+================================  ==========  ==========  ================================
+Estimate (cells)                  23,000      35,000      estimate above
+First synthesis (cells)           27,577      41,087      first synthesis, RTL 085ac34
+Synthesized cells                 27,490      41,133      ``make cell-count``, frozen RTL
+Cell area (um2)                   378,236     538,900     ``make cell-count``, frozen RTL
+Synthesized cells, sign-off       27,500      not run     release 1.0 sign-off run
+Placed cells                      33,804      PLACED2     release 1.0 sign-off run (one
+                                                          lane), dbf2 layout (two lanes)
+================================  ==========  ==========  ================================
 
-One lane is built. Its pulse takes 8,192 cycles plus at most 112 of fill.
+Both levels' limits cap the placed and the synthesized count at 66,000
+cells, twice the size target. For ``dbf`` the lane count is the one whose synthesized count lies
+nearest 33,000 cells, so it has one lane, 5,510 cells below the target, and
+its pulse takes 8,192 cycles plus at most 80 of fill (section 6). ``dbf2``
+takes two lanes for the pulse rate of section 10, 8,133 cells above the
+target.
+
+10 Two-lane derivative
+======================
+
+``dbf2`` is the derivative of ``dbf`` with two update lanes, for pulsing at
+18 kHz. Its RTL is that of release 1.0 without change and only ``LANES``
+differs, so sections 1 to 9 hold for it with their two-lane figures.
+
+10.1 Levels
+-----------
+
+The two levels are given in the following table.
+
+=========================  ===========================  ===========================
+Item                       ``dbf``                      ``dbf2``
+=========================  ===========================  ===========================
+Lanes                      1                            2
+Design description         ``design.json``              ``designs/dbf2.json``
+Define                     ``DBF_LANES=1``              ``DBF_LANES=2``
+Make selection             ``LEVEL=dbf``, the default   ``LEVEL=dbf2``
+Build folder               ``build/``                   ``build/dbf2/``
+``ID`` register            0xDBF0_0101                  0xDBF0_0102
+State                      release 1.0                  not released
+=========================  ===========================  ===========================
+
+``LANES`` defaults to the define ``DBF_LANES``, so an RTL compile without
+the define fails. Every compile of a level gets the define of its own design
+description. Because the testbench passes at either lane count, the count is
+checked apart from the define by ``make lane-check``, which reads ``ID`` in a
+short simulation and counts the lanes of the synthesized netlist against the
+count that the level expects.
+
+10.2 Throughput
+---------------
+
+Each lane updates one beam per cycle, so two lanes finish a gate in 32 cycles
+and a pulse in 4,096. The following table gives the pulse figures at 9.43 ns.
+The measured figures are those of the testbench at each level (``make
+bench``), whose 11 runs all pass.
+
+=========================================  ==========  ==========
+Figure                                     ``dbf``     ``dbf2``
+=========================================  ==========  ==========
+Pulse without fill (cycles)                8,192       4,096
+Pulse limit (cycles)                       8,272       4,176
+Pulse limit (us)                           78.0        39.4
+Highest pulse rate (kHz)                   12.8        25.4
+Pulse measured (cycles)                    8,209       4,113
+Gate latency limit (cycles)                112         80
+Gate latency measured (cycles)             81          49
+=========================================  ==========  ==========
+
+At 18 kHz the pulse interval is 55.6 us, which ``dbf2`` meets with 16.2 us
+(29%) to spare.
+
+10.3 Outline
+------------
+
+``dbf`` fixed its outline at RTL freeze. The RTL was already frozen when the
+derivative was started, so ``dbf2`` fixed its outline at its first floorplan
+instead, and every later run keeps it. The core keeps the height of
+``dbf``'s core (1,073.52 um) and is 277.92 um longer. At 54% of 539,203 um2
+of cells and 2,111,569 um2 of SRAM it needs 4,908,837 um2, which at that
+height takes a length of 4,572.67 um, or 4,572.48 um on the 0.48 um site
+grid. The following table gives the outline.
+
+==================================  ==========================
+Figure                              ``dbf2``
+==================================  ==========================
+Core (um)                           4,572.48 x 1,073.52
+Die (um)                            4,592.64 x 1,096.20
+Die area (um2)                      5,034,452
+Aspect ratio, core and die          4.26:1 and 4.19:1
+Utilization at the start            54.0%
+Centre gap between SRAM columns     1,394.56 um
+Channel between the pin keep-outs   320.60 um
+==================================  ==========================
+
+The die area is held by a goal of at most 5,034,452 um2 in the ``dbf2``
+sign-off configuration, and the floorplan check holds the utilization at the
+start within one point of 54%.
+
+10.4 Floorplan
+--------------
+
+The SRAM rows, orientations, keep-outs, supply straps and pins are those of
+section 8. The banks keep their places by index, so each lane's banks stand
+together: the even banks (0, 2, 4, 6) in the two west columns belong to lane
+0, and the odd banks (1, 3, 5, 7) in the two east columns to lane 1.
+
+* Each lane is placed in the centre gap beside its own banks, lane 0 on the
+  west side and lane 1 on the east side. Its transport (edges 1 to 2) and
+  write-back (edges 6 to 7) therefore reach only its own two columns.
+* The steering unit, the sequencer with the freeze, and the window and beam
+  output lie between the lanes, under the sample pins and over the beam pins.
+* The steering unit's outputs, 86 bits (26 bits each of dI and dQ, 17 bits
+  each of LI and LQ), go to the edge-1 stage of both lanes, so they are
+  driven to both sides of the gap.
+* The beam link's registered ready sets the freeze, which stops the steering
+  unit, both lanes and the window (section 5.3) and so spans both lanes.
+  After global placement its loads are grouped along the strip, and each
+  group gets its own copy of the register.
+
+The first ``dbf2`` placement at the slow corner gave a worst setup slack of
++0.757 ns with no failing path (TNS 0). The freeze register, with a fanout of
+403 over 3,018 um, was copied 3 times, so four registers drive its loads.

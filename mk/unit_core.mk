@@ -18,8 +18,9 @@ CORE_BENCH   := tb/unit/dbf_smoke_tb.sv
 CORE_RTL     := $(addprefix $(CORE_ROOT)/,$(shell sed -e 's://.*::' $(CORE_ROOT)/sim/rtl.f | grep '^rtl/'))
 
 CORE_RUNS := core-lanes2-directed core-lanes2-vectors core-lanes2-stall core-lanes2-corrupt \
-             core-lanes2-core-reset core-lanes2-disable \
-             core-lanes1-directed core-lanes1-vectors core-lanes1-core-reset core-lanes2-verilator
+             core-lanes2-core-reset core-lanes2-disable core-lanes2-ecc-pair core-lanes2-ecc-pair-lane0 \
+             core-lanes1-directed core-lanes1-vectors core-lanes1-core-reset core-lanes1-ecc-pair \
+             core-lanes2-verilator
 
 .PHONY: unit-core $(CORE_RUNS)
 
@@ -78,6 +79,9 @@ core-lanes2-core-reset:
 core-lanes2-disable:
 	$(call core_run,$@,2,+test=disable)
 
+core-lanes2-ecc-pair:
+	$(call core_run,$@,2,+test=ecc_pair)
+
 core-lanes1-directed:
 	$(call core_run,$@,1,)
 
@@ -87,12 +91,26 @@ core-lanes1-core-reset:
 core-lanes1-vectors: $(CORE_VECTORS)
 	$(call core_run,$@,1,+vectors=$(CORE_VECTORS) +expect_single=2 +expect_double=1)
 
+# One lane meets the same faults a cycle apart and must end the same way
+core-lanes1-ecc-pair:
+	$(call core_run,$@,1,+test=ecc_pair)
+
 core-lanes2-corrupt: $(CORE_BUILD)/corrupt.txt
 	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=2 +define+DBF_LANES=2 -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),+vectors=$<) \
 	  > $(CORE_BUILD)/$@.log 2>&1; \
 	grep -q 'BENCH FAIL' $(CORE_BUILD)/$@.log && ! grep -q '^BENCH PASS' $(CORE_BUILD)/$@.log \
 	  || { echo "$@: the bench passed an altered pair"; exit 1; }
 	@echo "$@: altered pair rejected"
+
+# ECC_LAST keeps lane 1's word, so the bench must fail when told lane 0's
+core-lanes2-ecc-pair-lane0:
+	@mkdir -p $(CORE_BUILD)
+	cd $(CORE_ROOT) && $(call SIM_RUN,-G LANES=2 +define+DBF_LANES=2 -f $(CORE_FILES) $(CORE_BENCH),dbf_smoke_tb,$(CORE_SEED),+test=ecc_pair +kept_lane=0) \
+	  > $(CORE_BUILD)/$@.log 2>&1; \
+	grep 'BENCH FAIL' $(CORE_BUILD)/$@.log; \
+	grep -q 'BENCH FAIL.*ECC_LAST' $(CORE_BUILD)/$@.log && ! grep -q '^BENCH PASS' $(CORE_BUILD)/$@.log \
+	  || { echo "$@: the bench passed lane 0's word in ECC_LAST"; exit 1; }
+	@echo "$@: lane 0's word rejected"
 
 # =============================================================================
 # Two-state build

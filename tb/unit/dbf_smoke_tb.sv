@@ -422,6 +422,95 @@ module dbf_smoke_tb;
   endtask
 
   // ==========================================================================
+  // Errors on both lanes in one cycle
+  // ==========================================================================
+
+  // ECC_INJECT cannot reach this case (Caminha-DBF interface, section 4.3),
+  // so the faults are planted in the SRAM models while the block is idle, as
+  // a memory fault would leave them.
+  task automatic flip(input int bank, input logic [9:0] word, input logic [54:0] mask);
+    case (bank)
+      0: dut.gen_bank[0].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      1: dut.gen_bank[1].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      2: dut.gen_bank[2].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      3: dut.gen_bank[3].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      4: dut.gen_bank[4].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      5: dut.gen_bank[5].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      6: dut.gen_bank[6].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      7: dut.gen_bank[7].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] ^= 64'(mask);
+      default: fail($sformatf("no bank %0d", bank));
+    endcase
+  endtask
+
+  // Cycles in which the sequencer takes an error report from two lanes
+  int unsigned both_lanes;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && !dut.freeze && $countones(dut.error_single | dut.error_double) == 2) begin
+      both_lanes++;
+    end
+  end
+
+  // A restart's clear would overwrite the planted faults
+  task automatic wait_running();
+    logic [31:0] status;
+    repeat (64) @(posedge core_clk);
+    do begin
+      apb_read(STATUS, status);
+    end while (status[1:0] != 2'b01);
+  endtask
+
+  // Beams 2j and 2j+1 of a gate share a word address, and lanes 0 and 1 read
+  // them in the same cycle. ECC_LAST is expected to keep the word of lane
+  // kept_lane, which +kept_lane=0 sets wrong to see the check fail.
+  int unsigned kept_lane = 1;
+
+  task automatic fault_pair(input logic [6:0] gate, input logic [5:0] beam,
+                            input logic [54:0] even_flips, input logic [54:0] odd_flips,
+                            input int singles, input int doubles);
+    logic [9:0] word;
+    logic [2:0] bank;
+    logic       kept_double;
+    word        = {gate, beam[5:3]};
+    bank        = beam[2:0] + 3'(kept_lane);
+    kept_double = $countones(kept_lane == 1 ? odd_flips : even_flips) == 2;
+
+    wait_running();
+    apb_write(STATUS, 32'h0001_0010);
+    command_done();
+    flip(beam[2:0], word, even_flips);
+    flip(beam[2:0] + 1, word, odd_flips);
+    send_pulse(1'b1);
+    wait_idle();
+
+    expect_register(ECC_SINGLE, 32'hFFFF_FFFF, 32'(singles), "ECC_SINGLE");
+    expect_register(ECC_DOUBLE, 32'hFFFF_FFFF, 32'(doubles), "ECC_DOUBLE");
+    expect_register(ECC_LAST, 32'hFFFF_FFFF, {15'd0, kept_double, 3'd0, bank, word}, "ECC_LAST");
+    expect_register(STATUS, 32'h0000_0010, doubles != 0 ? 32'h0000_0010 : 32'h0, "ECC_FATAL");
+  endtask
+
+  // Two singles, a double beside a single, and two doubles. A double
+  // restarts the block at the end of its pulse, which clears the banks.
+  task automatic ecc_pair();
+    void'($value$plusargs("kept_lane=%d", kept_lane));
+    configure(24'h003141, 24'h000593);
+    send_pulse(1'b1);
+    wait_idle();
+
+    fault_pair(7'd5, 6'd20, 55'h1 << 3, 55'h1 << 50, 2, 0);
+    fault_pair(7'd9, 6'd2, (55'h1 << 3) | (55'h1 << 40), 55'h1 << 17, 1, 1);
+    fault_pair(7'd100, 6'd62, (55'h1 << 0) | (55'h1 << 54), (55'h1 << 23) | (55'h1 << 24), 0, 2);
+
+    // Two lanes meet the faults in one cycle each time, one lane never
+    if (both_lanes != (LANES == 2 ? 3 : 0)) begin
+      fail($sformatf("%0d cycles with reports from both lanes, expected %0d",
+                     both_lanes, LANES == 2 ? 3 : 0));
+    end
+    wait_running();
+    expect_register(STATUS, 32'h0000_0007, 32'h0000_0001, "STATUS after the restarts");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -462,6 +551,8 @@ module dbf_smoke_tb;
       core_reset();
     end else if (test == "disable") begin
       disable_enable();
+    end else if (test == "ecc_pair") begin
+      ecc_pair();
     end else begin
       fail($sformatf("unknown test %s", test));
     end
