@@ -53,7 +53,12 @@ $(HANDOFF_DIR)/dbf.v: $(ROUTED_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/dbf_%.sdc: constraints/dbf_%.sdc
+# The hand-off carries constraints that stand alone, with numbers and object
+# names only, so that they read without the project's own files. Their
+# reference registers belong to one layout, so a derivative has its own.
+HANDOFF_SDC_DIR ?= constraints/handoff$(if $(filter dbf,$(or $(LEVEL),dbf)),,/$(LEVEL))
+
+$(HANDOFF_DIR)/dbf_%.sdc: $(HANDOFF_SDC_DIR)/dbf_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
