@@ -46,8 +46,8 @@ export LEVEL
 
 .PHONY: all ci test unit signoff-function signoff-early signoff-full signoff lock
 
-all: model unit bench synth place floorplan-check layout-picture final handoff \
-     duplication-report-routed duplication-reference
+all: model unit bench synth place floorplan-check layout-picture final handoff handoff-checks \
+     duplication-report-routed duplication-reference shared-nets-report
 
 # ============================================================================
 # Fragments
@@ -64,6 +64,7 @@ include tools/tools.mk
 include mk/xprop.mk
 include mk/latency.mk
 include mk/lanes.mk
+include mk/handoff_checks.mk
 include mk/doc.mk
 
 unit: unit-arith unit-regs unit-core tables-check
@@ -119,7 +120,7 @@ latency-routed: final
 # LEVEL=dbf2 the derivative.
 SIGNOFF_STEPS = model unit synth lane-check $(if $(filter dbf,$(LEVEL)),equiv-release) \
                 final gds-check clock-report equiv-routed scan-sim-routed xprop-routed \
-                latency-routed signoff-full
+                latency-routed signoff-full handoff handoff-checks
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -1,0 +1,51 @@
+# ============================================================================
+# handoff_checks.mk
+# Hand-off constraints and timing models against flat timing
+# ============================================================================
+
+PYTHON      ?= /usr/bin/python3
+BUILD       ?= build
+HANDOFF_DIR ?= $(BUILD)/handoff
+STA         ?= sta
+
+HANDOFF_CHECK_WORK    ?= $(BUILD)/handoff-checks
+HANDOFF_CHECK_THREADS ?= 4
+HANDOFF_CHECK_SDC     ?= $(HANDOFF_DIR)/dbf_func.sdc $(HANDOFF_DIR)/dbf_shift.sdc
+SIGNOFF_OUT           ?= $(BUILD)/signoff/$(or $(LEVEL),dbf)
+
+# The sign-off's names of the kit's corners
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ  = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+
+# Each corner's cell and SRAM Liberty and the views' SPEF
+handoff_check_corners = $(foreach corner,$(HANDOFF_CORNERS), \
+  --corner $(corner)="$(strip $(HANDOFF_LIBS_$(corner)))" --spef $(corner)=$(HANDOFF_DIR)/dbf_$(corner).spef)
+handoff_check_modes = $(foreach file,$(HANDOFF_CHECK_SDC),--sdc $(patsubst dbf_%.sdc,%,$(notdir $(file)))=$(file))
+
+# run_report SCRIPT ARGUMENTS REPORT, printed and kept, with the script's status
+define run_report
+@mkdir -p $(HANDOFF_CHECK_WORK)
+$(PYTHON) $(1) $(2) > $(3) 2>&1; status=$$?; cat $(3); exit $$status
+endef
+
+.PHONY: handoff-sdc-check handoff-model-check handoff-checks
+
+handoff-checks: handoff-sdc-check handoff-model-check
+
+# The stand-alone SDC of each mode with the views, against the sign-off's
+# endpoint slacks: on the sign-off's own parasitics first, then on the views'
+handoff-sdc-check: $(HANDOFF_CHECK_SDC)
+	$(call run_report,scripts/check_handoff_sdc.py,--sta $(STA) --threads $(HANDOFF_CHECK_THREADS) \
+	  --netlist $(HANDOFF_DIR)/dbf.v $(handoff_check_corners) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--signoff-corner $(corner)=$(SIGNOFF_CORNER_$(corner))) \
+	  --signoff $(SIGNOFF_OUT) $(handoff_check_modes) --work $(HANDOFF_CHECK_WORK)/sdc,$(HANDOFF_CHECK_WORK)/sdc.txt)
+
+# Each timing model in a wrapper against the flat netlist with its SPEF, both
+# under the stand-alone SDC of the model's mode
+handoff-model-check: $(HANDOFF_CHECK_SDC)
+	$(call run_report,scripts/compare_timing_models.py,--sta $(STA) --threads $(HANDOFF_CHECK_THREADS) \
+	  --netlist $(HANDOFF_DIR)/dbf.v $(handoff_check_corners) $(handoff_check_modes) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--model func:$(corner)=$(HANDOFF_DIR)/dbf_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--model shift:$(corner)=$(HANDOFF_DIR)/dbf_shift_$(corner).lib) \
+	  --work $(HANDOFF_CHECK_WORK)/models,$(HANDOFF_CHECK_WORK)/models.txt)
