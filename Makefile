@@ -60,6 +60,7 @@ include mk/unit_arith.mk
 include mk/unit_regs.mk
 include mk/unit_core.mk
 include mk/bench.mk
+include mk/extra_bench.mk
 include tools/tools.mk
 include mk/xprop.mk
 include mk/latency.mk

@@ -68,3 +68,12 @@ reason = "holding registers without reset, loaded only while no request is outst
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the slave decodes word addresses, so address bits 1:0 are ignored, and no register has a field in write data bits 31:30 (interface, section 4)"
+
+# ============================================================================
+# Extra bench
+# ============================================================================
+
+[[extra_bench]]
+top      = "dbf_extra_tb"
+files    = ["tb/dbf_ref_pkg.sv", "tb/extra/dbf_extra_tb.sv"]
+plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_reset +seed=1"]
