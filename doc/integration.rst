@@ -12,7 +12,8 @@ beam link, with configuration and status on an APB slave. The macro holds
 33,804 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
 ``core_clk`` runs at 106 MHz (9.43 ns) and ``apb_clk`` at 50 MHz (20 ns), and
 the two are asynchronous. Function, ports and registers are specified in the
-Caminha-DBF plan and the Caminha-DBF interface.
+Caminha-DBF plan and the Caminha-DBF interface. The two-lane derivative
+``dbf2`` has its own datasheet, Caminha-DBF integration of dbf2.
 
 Every figure in this datasheet is taken from the release 1.0 layout and its
 sign-off run, unless the text names another source. That run passed 30

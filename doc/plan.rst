@@ -427,7 +427,8 @@ synthesized cells.
 The following table sets the estimate beside the measured counts, at the
 slow corner. Synthesized counts leave out the 10 tie cells that synthesis
 places, while the sign-off counts them among the synthesized cells, so its
-27,500 is the 27,490 of ``make cell-count`` plus 10.
+27,500 is the 27,490 of ``make cell-count`` plus 10, and its 41,143 the
+41,133 plus 10.
 
 ================================  ==========  ==========  ================================
 Figure                            One lane    Two lanes   Run
@@ -436,14 +437,15 @@ Estimate (cells)                  23,000      35,000      estimate above
 First synthesis (cells)           27,577      41,087      first synthesis, RTL 085ac34
 Synthesized cells                 27,490      41,133      ``make cell-count``, frozen RTL
 Cell area (um2)                   378,236     538,900     ``make cell-count``, frozen RTL
-Synthesized cells, sign-off       27,500      not run     release 1.0 sign-off run
-Placed cells                      33,804      PLACED2     release 1.0 sign-off run (one
-                                                          lane), dbf2 layout (two lanes)
+Synthesized cells, sign-off       27,500      41,143      release 1.0 sign-off run (one
+                                                          lane), first dbf2 sign-off run
+                                                          at 7194a26 (two lanes)
+Placed cells                      33,804      48,165      the same two runs
 ================================  ==========  ==========  ================================
 
 Both levels' limits cap the placed and the synthesized count at 66,000
-cells, twice the size target. For ``dbf`` the lane count is the one whose synthesized count lies
-nearest 33,000 cells, so it has one lane, 5,510 cells below the target, and
+cells, twice the size target. For ``dbf`` the lane count is the one whose
+synthesized count lies nearest 33,000 cells, so it has one lane, 5,510 cells below the target, and
 its pulse takes 8,192 cycles plus at most 80 of fill (section 6). ``dbf2``
 takes two lanes for the pulse rate of section 10, 8,133 cells above the
 target.

@@ -1,13 +1,14 @@
 # ============================================================================
 # doc.mk
-# Generated tables of the integration datasheet
+# Generated tables of the integration datasheets
 # ============================================================================
 
 PYTHON      ?= /usr/bin/python3
 BUILD       ?= build
 HANDOFF_DIR ?= $(BUILD)/handoff
 
-INTEGRATION_PINS = doc/integration_pins.rst
+# The released level keeps the plain name, and a derivative adds its own
+INTEGRATION_PINS = doc/integration_pins$(if $(filter dbf,$(LEVEL)),,_$(LEVEL)).rst
 
 .PHONY: integration-tables
 
