@@ -28,6 +28,11 @@ duplication-2, no copy  routing      +1.084    0       +0.091   --              
 duplication-2           routing      +1.010    0       +0.091   --              --     477,407
 handoff-1               views        --        --      --       --              --     --
 release-1.0             GDS          +1.006    0       +0.071   0               0      477,516
+synthesis, dbf2         synthesis    -1.91     -592    --       --              --     538,900
+dbf2-layout-1           placement    +0.757    0       --       --              --     --
+dbf2-layout-1           routing      +0.930    0       +0.048   0               0      --
+dbf2-duplication-1, no  routing      +0.908    0       +0.072   --              --     --
+dbf2-signoff-1          GDS          +0.926    0       +0.030   0               0      655,113
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -40,3 +45,9 @@ capacity that it plans with, all on edges with free tracks. The figures of
 duplication-2 are the flow's own, from its extraction, for the final layout
 and for the reference layout built without register copies. Release-1.0 is
 the sign-off of a clean checkout, whose figures equal those of signoff-1.
+
+The rows from "synthesis, dbf2" on are those of the two-lane derivative
+``dbf2``. Its synthesis row is section 7 of the synthesis record. The
+routing figures of dbf2-layout-1 and dbf2-duplication-1 are the flow's own,
+and "no" marks the reference layout built without register copies. The
+figures of dbf2-signoff-1 are the sign-off's own.
