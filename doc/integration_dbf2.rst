@@ -14,17 +14,18 @@ from the value of the ``ID`` register (section 7.1), as specified in the
 Caminha-DBF plan, section 10, and the Caminha-DBF interface. The macro holds
 48,165 placed cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 SRAMs, of which lane 0 owns the even banks and lane 1 the odd banks.
-``dbf2`` is not released.
+``dbf2`` is released as release 2.0 (commit ed1dbf2).
 
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbf2``
 unchanged, it is cited and not repeated. Every figure is taken from the
 layout of commit 7194a26 and from the sign-off run of that layout (the dbf2
-sign-off run), unless the text names another source. That run passed 29
-checks, and four did not apply. Its verdict is a fail, because the record
-check found no recorded figures for ``dbf2`` in the project's table of
-sign-off figures. The run was made without recording them, and every check
-of the design and the layout passed.
+sign-off run), unless the text names another source. The release 2.0 run
+rebuilt the same layout byte for byte from a clean checkout of ed1dbf2 and
+gave the same figures, with the verdict SIGNOFF PASS (30 checks passed, four
+not applicable), and its release run passed as well. The first dbf2
+sign-off run had failed only its record check, for want of recorded
+figures, which were then recorded.
 
 2 Outline and pins
 ==================
@@ -335,7 +336,8 @@ GDS                                no shape on TopMetal2, in the GDS check
 Goals                              pulse 4,113 cycles (at most 4,176), gate
                                    latency 49 cycles (at most 80), die area
                                    5,034,452 um2 (at most 5,034,452 um2)
-Record of figures                  failed, no recorded figures for ``dbf2``
+Record of figures                  17 of 17 within 2% of the recorded
+                                   figures, in the release 2.0 run
 =================================  ==========================================
 
 The chip must still do what section 8 of Caminha-DBF integration lists for

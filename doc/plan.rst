@@ -471,7 +471,7 @@ Define                     ``DBF_LANES=1``              ``DBF_LANES=2``
 Make selection             ``LEVEL=dbf``, the default   ``LEVEL=dbf2``
 Build folder               ``build/``                   ``build/dbf2/``
 ``ID`` register            0xDBF0_0101                  0xDBF0_0102
-State                      release 1.0                  not released
+State                      release 1.0                  release 2.0
 =========================  ===========================  ===========================
 
 ``LANES`` defaults to the define ``DBF_LANES``, so an RTL compile without

@@ -33,6 +33,8 @@ dbf2-layout-1           placement    +0.757    0       --       --              
 dbf2-layout-1           routing      +0.930    0       +0.048   0               0      --
 dbf2-duplication-1, no  routing      +0.908    0       +0.072   --              --     --
 dbf2-signoff-1          GDS          +0.926    0       +0.030   0               0      655,113
+release-2.0, dbf        GDS          +1.006    0       +0.071   0               0      477,516
+release-2.0, dbf2       GDS          +0.926    0       +0.030   0               0      655,113
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -50,4 +52,6 @@ The rows from "synthesis, dbf2" on are those of the two-lane derivative
 ``dbf2``. Its synthesis row is section 7 of the synthesis record. The
 routing figures of dbf2-layout-1 and dbf2-duplication-1 are the flow's own,
 and "no" marks the reference layout built without register copies. The
-figures of dbf2-signoff-1 are the sign-off's own.
+figures of dbf2-signoff-1 are the sign-off's own. Release-2.0 is the
+sign-off of both levels from clean checkouts, whose figures equal those of
+release-1.0 and dbf2-signoff-1.
