@@ -223,8 +223,8 @@ Caminha-DBF plan.
        target, and the plan gives the estimate and the measured counts for
        each lane count (plan, section 9).
      - The cell ceiling of 66,000 in both limits files; the measured placed
-       count (33,804 for ``dbf`` in the release 1.0 sign-off run, the
-       ``dbf2`` count from its layout).
+       count (33,804 for ``dbf`` in the release 1.0 sign-off run, 48,165
+       for ``dbf2`` in the release 2.0 sign-off run).
    * - 18
      - ``dbf2`` shares its RTL with the released block. A change made in the
        common RTL for the derivative changes ``dbf`` without a new release.
