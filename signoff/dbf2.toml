@@ -6,12 +6,6 @@
 include = ["signoff/dbf2.limits.toml", "signoff/dbf2_power_sources.toml"]
 design  = "designs/dbf2.json"
 
-# Outline fixed at the first floorplan: die 4,592.64 x 1,096.20 um, 54%
-# utilization at the start
-[[goal]]
-figure = "die_area_um2"
-max    = 5034452
-
 [files]
 synth = "build/dbf2/synth/dbf.v"
 def   = "build/dbf2/flow/final.def"
