@@ -4,6 +4,7 @@
     "rtl/dbf_reset_sync.sv",
     "rtl/dbf_sync.sv",
     "rtl/dbf_clock_gate.sv",
+    "rtl/dbf_revision.sv",
     "rtl/dbf_sram.sv",
     "rtl/dbf_sincos.sv",
     "rtl/dbf_twiddle.sv",

@@ -92,7 +92,8 @@ module dbf_regs #(
   localparam logic [9:0] WORD_ECC_LAST   = 10'h007;
   localparam logic [9:0] WORD_ECC_INJECT = 10'h008;
 
-  localparam logic [31:0] ID_VALUE = 32'hDBF0_0100 | 32'(LANES);
+  localparam logic [15:0] ID_PART     = 16'hDBF0;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
 
   // ==========================================================================
   // APB domain
@@ -288,6 +289,7 @@ module dbf_regs #(
 
   // Read data
   logic        config_busy;
+  logic [7:0]  revision;
   logic [31:0] read_value;
   logic [31:0] read_data;
   logic        read_error;
@@ -295,11 +297,17 @@ module dbf_regs #(
   assign config_busy = pending_command || config_load || config_launch || config_request
                        || config_ack_sync;
 
+  dbf_revision #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     read_value = '0;
     case (word)
       WORD_ID: begin
-        read_value = ID_VALUE;
+        read_value = {ID_PART, revision, 8'(LANES)};
       end
       WORD_CTRL: begin
         read_value[0] = ctrl_enable;
