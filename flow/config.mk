@@ -32,7 +32,7 @@ export OUTLINE_MARGIN      = 10
 
 # Core fixed at RTL freeze (commit a637b50), from the derivation above
 export OUTLINE_CORE        = 4294.56 1073.52
-export PRE_FLOORPLAN_TCL   = $(LAYOUT_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL   = $(LAYOUT_DIR)/floorplan_hooks.tcl
 
 # Scan flops replace the plain ones before the grid, whose global_connect
 # then gives them their supplies
@@ -74,6 +74,20 @@ export DUPLICATE_MAX_GROUPS   = 4
 export SCAN_CHAINS            = 8
 export SCAN_SHARED_CLOCK      = apb_clk
 export SCAN_CORE_CLOCK        = core_clk
+
+# Spare clusters after the copies and chains: a column every SPARE_PITCH_X,
+# each free stretch of it split near SPARE_PITCH_Y, and half that pitch over
+# the control logic. The mix and its reasons are in the plan.
+export SPARE_PITCH_X       = 440
+export SPARE_PITCH_Y       = 270
+export SPARE_CLUSTER_WIDTH = 24
+export SPARE_CONTROL       = u_regs.* u_seq.* u_sample_in.* u_beam_out.*
+export SPARE_MIX           = sg13g2_sdfrbpq_1:2 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_nand3_1:1 \
+                             sg13g2_xor2_1:1 sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_mux2_1:1 \
+                             sg13g2_inv_2:2 sg13g2_buf_2:1 sg13g2_buf_4:1 sg13g2_dlygate4sd3_1:1 \
+                             sg13g2_tiehi:1
+export SPARE_TIE_CELL      = sg13g2_tielo
+export SPARE_TIE_LOADS     = 8
 
 # Port and repair buffers get their supplies at the end of each step
 export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/global_place_hooks.tcl
