@@ -107,49 +107,54 @@ equiv-routed: $(ROUTED_MERGED)
 	$(call eqcheck_run,routed,$(ROUTED_MERGED),$(LANES),$(SYNTH_DIR)/stages,scan)
 
 # ============================================================================
-# Release 1.0
+# Releases
 # ============================================================================
 
-RELEASE_COMMIT    ?= ae167b0
-RELEASE_LANES     ?= 1
-RELEASE_DIR       ?= build/release-1.0
-RELEASE_NETLIST   := $(RELEASE_DIR)/synth/dbf.v
+# Release 1.0 is the one-lane block, and release 2.0 holds both levels. A
+# level's netlist is proved equal to that of each release that has it.
+RELEASE_1_0  ?= ae167b0
+RELEASE_2_0  ?= ed1dbf2
+RELEASE_ROOT ?= $(BUILD)/releases
 RELEASE_CANDIDATE ?= $(SYNTH_DIR)/dbf.v
+RELEASES     = $(if $(filter dbf,$(LEVEL)),1.0) 2.0
 
-.PHONY: release-synth release-level equiv-release
+.PHONY: equiv-release $(addprefix equiv-release-,1.0 2.0)
 
+equiv-release: $(addprefix equiv-release-,$(RELEASES))
+
+# release_synth NAME COMMIT
+#
 # The release is synthesized again on every call from its committed RTL,
-# constraints and script, never from a kept netlist. Its script takes the
-# lane count as a parameter, not as a define.
-release-synth:
-	@git rev-parse -q --verify "$(RELEASE_COMMIT)^{commit}" > /dev/null \
-	  || { echo "release-synth: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
-	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/src
-	@git archive -o $(RELEASE_DIR)/src.tar $(RELEASE_COMMIT) rtl sim tools constraints \
-	  && tar -xf $(RELEASE_DIR)/src.tar -C $(RELEASE_DIR)/src \
-	  || { echo "release-synth: cannot extract $(RELEASE_COMMIT)"; exit 1; }
-	@cd $(RELEASE_DIR)/src && \
+# constraints and script, never from a kept netlist, and its registers are
+# then named as the RTL names them, like those of the candidate.
+define release_synth
+	@git rev-parse -q --verify "$(2)^{commit}" > /dev/null \
+	  || { echo "equiv-release: commit $(2) is not in this clone"; exit 1; }
+	@dir=$(RELEASE_ROOT)/$(1); rm -rf $$dir && mkdir -p $$dir/src; \
+	git archive -o $$dir/src.tar $(2) rtl sim tools constraints \
+	  && tar -xf $$dir/src.tar -C $$dir/src \
+	  || { echo "equiv-release: cannot extract $(2)"; exit 1; }; \
+	cd $$dir/src && \
 	sources=$$(sed -e 's://.*::' -e 's:#.*::' sim/rtl.f | grep '^rtl/'); \
-	test -n "$$sources" || { echo "release-synth: no rtl/ sources in the release's sim/rtl.f"; exit 1; }; \
+	test -n "$$sources" || { echo "equiv-release: no rtl/ sources in the release's sim/rtl.f"; exit 1; }; \
 	start=$$(date +%s); \
-	gatesyn tools/synth.tcl $(RELEASE_LANES) ../synth $$sources > ../synth.log 2>&1; status=$$?; \
-	echo "release-synth: $(RELEASE_COMMIT), LANES = $(RELEASE_LANES), $$(($$(date +%s) - start)) s, exit $$status, log in $(RELEASE_DIR)/synth.log"; \
+	gatesyn tools/synth.tcl $(LANES) ../synth $$sources > ../synth.log 2>&1; status=$$?; \
+	echo "equiv-release: synthesized $(1) ($(2)), LANES = $(LANES), $$(($$(date +%s) - start)) s, exit $$status, log in $$dir/synth.log"; \
 	grep -E 'ERROR|FLOW-04[0-2]' ../synth.log; \
-	test $$status -eq 0 && test -s ../synth/dbf.v
+	test $$status -eq 0 && test -s ../synth/dbf.v || exit 1; \
+	cd $(CURDIR) && python3 tools/register_names.py $$dir/synth/dbf.v $$dir/synth/named.v
+endef
 
-release-level:
-	@test "$(LEVEL)" = dbf \
-	  || { echo "equiv-release: release 1.0 is the one-lane level dbf, not $(LEVEL)"; exit 1; }
-
+# release_compare NAME
+#
 # Both netlists are compared register by register, because both keep the
-# register names of the RTL, and nothing may be dropped or guessed. Equal
-# bytes are reported as well but do not count as the proof.
-equiv-release: release-level release-synth $(RELEASE_CANDIDATE)
+# register names of the RTL, and nothing may be dropped or guessed.
+define release_compare
 	@test -f "$(RELEASE_CANDIDATE)" || { echo "equiv-release: no netlist $(RELEASE_CANDIDATE)"; exit 1; }
 	@mkdir -p $(EQ_DIR)
-	@dir=$$(realpath $(EQ_DIR))/release; \
+	@dir=$$(realpath $(EQ_DIR))/release-$(1); \
 	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
-	cp $(RELEASE_NETLIST) $$dir/in/release.v && cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v || exit 1; \
+	cp $(RELEASE_ROOT)/$(1)/synth/named.v $$dir/in/release.v && cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v || exit 1; \
 	{ echo "input_paths: ['in/release.v', 'in/dbf.v']"; \
 	  echo "verilog_design1_top: 'dbf'"; \
 	  echo "verilog_design2_top: 'dbf'"; \
@@ -165,10 +170,16 @@ equiv-release: release-level release-synth $(RELEASE_CANDIDATE)
 	start=$$(date +%s); \
 	(cd $$dir && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \
 	grep -E 'Verdict|diagnosis' $$dir/run.log; \
-	echo "equiv-release: $(RELEASE_CANDIDATE) against $(RELEASE_COMMIT), $$(($$(date +%s) - start)) s, exit $$status, log in $$dir/run.log"; \
-	if cmp -s $(RELEASE_NETLIST) $(RELEASE_CANDIDATE); then \
-	  echo "equiv-release: the two netlists are byte-identical"; \
-	else \
-	  echo "equiv-release: the two netlists differ in their bytes"; \
-	fi; \
+	echo "equiv-release: $(RELEASE_CANDIDATE) against release $(1), $$(($$(date +%s) - start)) s, exit $$status, log in $$dir/run.log"; \
 	exit $$status
+endef
+
+equiv-release-1.0: $(RELEASE_CANDIDATE)
+	@test "$(LEVEL)" = dbf \
+	  || { echo "equiv-release: release 1.0 is the one-lane level dbf, not $(LEVEL)"; exit 1; }
+	$(call release_synth,1.0,$(RELEASE_1_0))
+	$(call release_compare,1.0)
+
+equiv-release-2.0: $(RELEASE_CANDIDATE)
+	$(call release_synth,2.0,$(RELEASE_2_0))
+	$(call release_compare,2.0)

@@ -48,10 +48,10 @@ write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
 # The flow's own rules miss these settings and hooks. When the content of a
 # stage's inputs differs from the checksum kept with its databases, that
 # database and all later ones are removed, so dates alone rerun nothing.
-FLOORPLAN_INPUTS = flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl \
+FLOORPLAN_INPUTS = flow/config.mk $(FLOW_CONFIG) flow/floorplan_hooks.tcl flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACEMENT_INPUTS = flow/regions.tcl flow/supplies.tcl flow/global_place_hooks.tcl \
-                   flow/duplicate.tcl flow/scan_stitch.tcl
+                   flow/duplicate.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 # guard_stage NAME, INPUTS, DATABASES
 guard_stage = \
@@ -152,6 +152,18 @@ clock-report:
 # Where the nets that both lanes share start and how much slack they keep
 shared-nets-report: route
 	$(call run_script,flow/shared_nets.tcl,6_shared_nets)
+
+# Spare cells by type and cluster, and each register's distance to the
+# nearest cluster, on the final database
+SPARE_REPORT ?= $(LAYOUT_WORK)/reports/spares.txt
+
+.PHONY: spare-report
+
+spare-report: route
+	mkdir -p $(dir $(SPARE_REPORT))
+	$(call run_script,flow/spare_report.tcl,6_spare_report) \
+	  SPARE_REPORT_ODB=$(abspath $(LAYOUT_FINAL)).odb SPARE_REPORT_FILE=$(abspath $(SPARE_REPORT))
+	cat $(SPARE_REPORT)
 
 gds: route
 	$(ORFS) $(LAYOUT_RESULTS)/6_final.gds

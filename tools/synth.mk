@@ -15,7 +15,7 @@ SRAM_LIB      ?= $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_sl
 # must not read, so only the files under rtl/ are taken
 RTL_LIST      ?= sim/rtl.f
 SYNTH_SOURCES ?= $(filter rtl/%,$(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_LIST) 2>/dev/null))
-SYNTH_INPUTS  := tools/synth.tcl constraints/dbf_func.sdc $(RTL_LIST) $(SYNTH_SOURCES)
+SYNTH_INPUTS  := tools/synth.tcl tools/register_names.py constraints/dbf_func.sdc $(RTL_LIST) $(SYNTH_SOURCES)
 BUILD         ?= build
 SYNTH_DIR     ?= $(BUILD)/synth
 
@@ -42,7 +42,8 @@ define synth_run
 	gatesyn tools/synth.tcl $(2) $(1) $(SYNTH_SOURCES) > $(1)/synth.log 2>&1; status=$$?; \
 	echo "synth: LANES = $(2), $$(($$(date +%s) - start)) s, exit $$status, log in $(1)/synth.log"; \
 	grep -E 'ERROR|FLOW-04[0-2]|PROOF-001' $(1)/synth.log; \
-	exit $$status
+	test $$status -eq 0 || exit $$status; \
+	python3 tools/register_names.py $(1)/mapped.v $(1)/dbf.v
 endef
 
 # The lane count is kept beside the netlist and rewritten only when it

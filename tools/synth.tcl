@@ -51,13 +51,20 @@ set clock_gates [get_cells -hierarchical *.u_cell]
 if {![llength $clock_gates]} { error "no dbf_clock_gate cell found" }
 set_dont_touch $clock_gates
 
+# The revision ties stay as cells, the open twin of each bit too, so that a
+# metal-only change finds both values at every bit
+set revision_ties [get_cells -hierarchical {*.u_revision.*.u_high *.u_revision.*.u_low}]
+if {[llength $revision_ties] != 16} { error "expected 16 revision tie cells, found [llength $revision_ties]" }
+set_dont_touch $revision_ties
+
 # ============================================================================
 # Synthesis
 # ============================================================================
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/dbf.v
+# Registers carry a tag of their inferred kind, which the make step takes off
+write_netlist $out_dir/mapped.v
 
 # ============================================================================
 # Reports
