@@ -6,8 +6,9 @@
 """Synthesis names each flip-flop after its RTL register and appends the kind
 of register it inferred ($_DFFE_PP_, $_DFF_P_ and the like). The tag is taken
 off, so that constraints, reports and later edits name registers as the RTL
-does. Exits 1 if a register name would be taken twice or no register was
-found."""
+does. A net and a cell may not share a name in every reader, so the net that
+the register drives, which bore the same name, becomes NAME_q. Exits 1 if a
+name would be taken twice or no register was found."""
 
 import re
 import sys
@@ -15,6 +16,8 @@ from collections import Counter
 
 DECLARATION = re.compile(r"^(\s*\w+\s+)\\(\S+?)\$_[A-Z0-9_]+(\s+\()", re.M)
 INSTANCE = re.compile(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", re.M)
+WIRE = re.compile(r"^\s*wire\s+\\(\S+)\s*;", re.M)
+NET_USE = re.compile(r"\\(\S+) (?!\s*\()")
 
 
 def main():
@@ -38,6 +41,16 @@ def main():
     clashes = sorted(name for name in counts if name in taken or counts[name] > 1)
     if clashes:
         sys.exit(f"register_names: {len(clashes)} names would be taken twice, first {clashes[0]}")
+
+    # Escaped names end at white space, so each use of a net is its name
+    # followed by a blank
+    wires = set(WIRE.findall(text))
+    moved = [name for name in renamed if name in wires]
+    clashes = sorted(name for name in moved if f"{name}_q" in wires or f"{name}_q" in taken)
+    if clashes:
+        sys.exit(f"register_names: {len(clashes)} nets would be taken twice, first {clashes[0]}_q")
+    moved = set(moved)
+    text = NET_USE.sub(lambda match: f"\\{match.group(1)}_q " if match.group(1) in moved and not match.group(0).endswith("(") else match.group(0), text)
 
     with open(target, "w") as out:
         out.write(text)
