@@ -47,7 +47,7 @@ export LEVEL
 .PHONY: all ci test unit signoff-function signoff-early signoff-full signoff lock
 
 all: model unit bench synth place floorplan-check layout-picture final handoff handoff-checks \
-     duplication-report-routed duplication-reference shared-nets-report
+     duplication-report-routed duplication-reference shared-nets-report spare-report floorplan-picture
 
 # ============================================================================
 # Fragments
@@ -67,6 +67,8 @@ include mk/latency.mk
 include mk/lanes.mk
 include mk/handoff_checks.mk
 include mk/doc.mk
+include mk/correlation.mk
+include mk/pictures.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 
@@ -116,12 +118,12 @@ latency-routed: final
 # ============================================================================
 
 # Every stage from the RTL to the GDS, then the sign-off and the project's own
-# checks of what it does not measure. The one-lane level is also proved equal
-# to release 1.0. make signoff builds the level dbf, and make signoff
-# LEVEL=dbf2 the derivative.
-SIGNOFF_STEPS = model unit synth lane-check $(if $(filter dbf,$(LEVEL)),equiv-release) \
-                final gds-check clock-report equiv-routed scan-sim-routed xprop-routed \
-                latency-routed signoff-full handoff handoff-checks
+# checks of what it does not measure. Each level is proved equal to release
+# 2.0, and the one-lane level also to release 1.0. make signoff builds the
+# level dbf, and make signoff LEVEL=dbf2 the derivative.
+SIGNOFF_STEPS = model unit synth lane-check equiv-release \
+                final gds-check clock-report spare-report equiv-routed scan-sim-routed xprop-routed \
+                latency-routed signoff-full timing-correlation handoff handoff-checks
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -133,7 +135,7 @@ signoff:
 # The early stages of both levels
 CI_STEPS = signoff-function model unit synth lane-check equiv-release place-global equiv-placed \
            signoff-early floorplan-check checks-placed \
-           signoff-function@dbf2 synth@dbf2 lane-check@dbf2 place-global@dbf2 equiv-placed@dbf2 \
+           signoff-function@dbf2 synth@dbf2 lane-check@dbf2 equiv-release@dbf2 place-global@dbf2 equiv-placed@dbf2 \
            signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2
 
 ci test:

@@ -106,8 +106,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNCTIONAL_SDC_FILE    = $(SDC_FILE)
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_repair.tcl
 
-# SRAM inputs ask up to 1.05 ns of hold at the slow corner
-export HOLD_SLACK_MARGIN      = 0.1
+# SRAM inputs ask up to 1.05 ns of hold at the slow corner. The worst fast
+# hold lost up to 0.08 ns from the last repair at global route to the
+# sign-off's extraction, whose fast corner has 12% less wire capacitance, so
+# the repair aims that far above the plan's margin of 0.05 ns.
+export HOLD_SLACK_MARGIN      = 0.13
 
 # ============================================================================
 # Routing

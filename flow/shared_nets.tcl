@@ -27,6 +27,22 @@ proc centre_um {inst} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# Synthesis may append the inferred kind ($_DFFE_PP_ and the like) to a
+# register's name, so names are compared without it and without escapes
+proc register_name {inst} {
+  regsub {\$_[A-Z]+_[A-Z0-9]+_} [string map {\\ {}} [$inst getName]] {} name
+  return $name
+}
+
+# The timing pin of a register's Q, found without parsing its name
+proc output_pin {inst} {
+  set iterm [$inst findITerm Q]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    return ""
+  }
+  return [sta::db_to_sta_pin $iterm]
+}
+
 proc lane_of_name {name} {
   if {[regexp {^gen_lane\\?\[(\d+)\\?\]} $name -> lane]} {
     return $lane
@@ -67,11 +83,13 @@ foreach lane [lsort [dict keys $lane_x]] {
 set sources 0
 set worst inf
 set source_x {}
+set groups {}
 foreach inst [$block getInsts] {
-  if {![string match u_steer.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+  set name [register_name $inst]
+  if {![string match u_steer.* $name] || ![[$inst getMaster] isSequential]} {
     continue
   }
-  set q [get_pins -quiet [$inst getName]/Q]
+  set q [output_pin $inst]
   if {$q eq ""} {
     continue
   }
@@ -87,13 +105,14 @@ foreach inst [$block getInsts] {
   if {[llength $lanes] < 2} {
     continue
   }
-  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+  set slack [get_property $q slack_max]
   lassign [centre_um $inst] x y
   lappend source_x $x
   set worst [expr {min($worst, $slack)}]
   incr sources
+  dict incr groups [regsub {\[\d+\]$} [regsub {^u_steer\.} $name {}] {}]
   puts $output [format "steering\t%s\t%.1f\t%.1f\t%s\t%d\t%.3f" \
-    [string map {\\ {}} [$inst getName]] $x $y [join $lanes ,] [llength $loads] $slack]
+    $name $x $y [join $lanes ,] [llength $loads] $slack]
 }
 if {$sources == 0} {
   utl::error FLW 961 "No steering register reaches more than one lane."
@@ -102,6 +121,14 @@ set source_x [lsort -real $source_x]
 puts [format "Steering outputs: %d registers into both lanes, x from %.0f to %.0f um, worst setup slack %.3f ns" \
   $sources [lindex $source_x 0] [lindex $source_x end] $worst]
 
+# The low byte of each difference is wired from bits 8 to 1 of the leaving
+# sample's register, so those output bits add no register of their own
+set counts {}
+foreach group [lsort [dict keys $groups]] {
+  lappend counts "$group [dict get $groups $group]"
+}
+puts "Steering outputs by register: [join $counts {, }]"
+
 # ============================================================================
 # Beam link ready and the freeze
 # ============================================================================
@@ -109,22 +136,24 @@ puts [format "Steering outputs: %d registers into both lanes, x from %.0f to %.0
 set ready_slack [get_property [get_ports beam_ready] slack_max]
 puts [format "Beam link ready: worst setup slack from the port %.3f ns" $ready_slack]
 foreach inst [$block getInsts] {
-  if {![string match u_seq.freeze* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+  set name [register_name $inst]
+  if {![regexp {^u_seq\.freeze(_copy\d+)?$} $name] || ![[$inst getMaster] isSequential]} {
     continue
   }
+  set q [output_pin $inst]
   set loads [tree_loads [[$inst findITerm Q] getNet]]
   set lanes {}
-  foreach end [get_fanout -from [get_pins [$inst getName]/Q] -flat -endpoints_only -only_cells] {
+  foreach end [get_fanout -from $q -flat -endpoints_only -only_cells] {
     set lane [lane_of_name [get_full_name $end]]
     if {$lane ne ""} {
       lappend lanes $lane
     }
   }
-  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+  set lanes [join [lsort -unique $lanes] ,]
+  set slack [get_property $q slack_max]
   lassign [centre_um $inst] x y
-  puts $output [format "freeze\t%s\t%.1f\t%.1f\t%s\t%d\t%.3f" \
-    [string map {\\ {}} [$inst getName]] $x $y [join [lsort -unique $lanes] ,] [llength $loads] $slack]
+  puts $output [format "freeze\t%s\t%.1f\t%.1f\t%s\t%d\t%.3f" $name $x $y $lanes [llength $loads] $slack]
   puts [format "Freeze %s at (%.0f, %.0f) um: %d loads, lanes {%s}, setup slack %.3f ns" \
-    [string map {\\ {}} [$inst getName]] $x $y [llength $loads] [join [lsort -unique $lanes] ,] $slack]
+    $name $x $y [llength $loads] $lanes $slack]
 }
 close $output

@@ -1,0 +1,56 @@
+# ============================================================================
+# timing_correlation.tcl
+# Routed endpoint slacks of one corner and mode
+# ============================================================================
+
+# One corner a session, since corners timed together mix clock latencies
+set corner $::env(CORRELATION_CORNER)
+set mode   $::env(CORRELATION_MODE)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The flow's own extraction, unless a test names another SPEF. It is read
+# again behind the constraints, since a load set after it is timed wrongly.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {[info exists ::env(CORRELATION_SPEF)] && $::env(CORRELATION_SPEF) ne ""} {
+  set spef $::env(CORRELATION_SPEF)
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(CORRELATION_SDC)
+read_spef $spef
+
+# ============================================================================
+# Endpoint slacks
+# ============================================================================
+
+proc pin_name {pin} {
+  return [string map {\\ {}} [get_full_name $pin]]
+}
+
+# Written under a temporary name, so that a session that stops early leaves
+# no file that looks whole
+set output_file $::env(CORRELATION_OUTPUT)
+set output [open $output_file.part w]
+puts $output [join [list corner $corner mode $mode spef $spef] \t]
+
+foreach delay {max min} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000000 \
+      -endpoint_path_count 1] {
+    puts $output [join [list slack $delay [$path_end check_role] \
+      [pin_name [$path_end pin]] [format %.6f [expr {[$path_end slack] * 1e9}]] \
+      [pin_name [get_property $path_end startpoint]]] \t]
+    incr count
+  }
+  set worst [expr {[sta::worst_slack_cmd $delay] * 1e9}]
+  puts $output [join [list worst $delay [format %.6f $worst]] \t]
+  puts [format "%s %s %s: %d endpoints, worst %.3f ns" $corner $mode $delay $count $worst]
+}
+
+puts $output end
+close $output
+file rename -force $output_file.part $output_file

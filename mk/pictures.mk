@@ -1,0 +1,17 @@
+# ============================================================================
+# pictures.mk
+# Floorplan picture of each level, unit by unit
+# ============================================================================
+
+FLOORPLAN_DEF     ?= $(LAYOUT_FINAL).def
+FLOORPLAN_PICTURE ?= runs/$(if $(filter dbf,$(LEVEL)),,$(LEVEL)-)floorplan.png
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(FLOORPLAN_PICTURE)
+
+# The picture is drawn from the routed DEF as it stands, so that a picture
+# never starts the layout again. Run make route first for a new layout.
+$(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/floorplan_picture.tcl
