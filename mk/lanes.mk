@@ -52,3 +52,19 @@ lane-check-netlist: $(SYNTH_DIR)/dbf.v scripts/check_lanes.py
 	cat $(LANES_BUILD)/netlist.log; \
 	test $$status -eq 0 || { echo "lane-check: FAIL, the netlist count stopped, exit $$status"; exit 1; }
 	@$(call lanes_verdict,NETLIST,$(LANES_BUILD)/netlist.log)
+
+# ============================================================================
+# Revision field
+# ============================================================================
+
+# The value that the base layers hold; a metal-only change sets its own
+REVISION_EXPECTED ?= 0x01
+
+.PHONY: revision-check revision-check-routed
+
+revision-check: $(SYNTH_DIR)/dbf.v scripts/check_revision.py
+	$(PYTHON) scripts/check_revision.py $< --expect $(REVISION_EXPECTED)
+
+revision-check-routed: final scripts/check_revision.py
+	$(MAKE) --no-print-directory routed-netlist
+	$(PYTHON) scripts/check_revision.py $(ROUTED_NETLIST) --expect $(REVISION_EXPECTED)
