@@ -269,7 +269,7 @@ foreach site $sites {
   for {set i 0} {$i < [llength $tied]} {incr i $tie_loads} {
     set inst [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie]
     lappend kept $inst
-    set net [odb::dbNet_create $block ${prefix}_tie_$tie]
+    set net [odb::dbNet_create $block ${prefix}_tied_$tie]
     [$inst findITerm $tie_pin] connect $net
     foreach iterm [lrange $tied $i [expr {$i + $tie_loads - 1}]] {
       $iterm connect $net
