@@ -49,3 +49,18 @@ handoff-model-check: $(HANDOFF_CHECK_SDC)
 	  $(foreach corner,$(HANDOFF_CORNERS),--model func:$(corner)=$(HANDOFF_DIR)/dbf_$(corner).lib) \
 	  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),--model shift:$(corner)=$(HANDOFF_DIR)/dbf_shift_$(corner).lib) \
 	  --work $(HANDOFF_CHECK_WORK)/models,$(HANDOFF_CHECK_WORK)/models.txt)
+
+# ============================================================================
+# Reference registers
+# ============================================================================
+
+.PHONY: handoff-reference
+
+# The register of each clock whose arrival lies nearest the sign-off's budget
+# reference, which the stand-alone SDC names; run again for each new layout
+handoff-reference: $(HANDOFF_DIR)/dbf.v
+	$(call run_report,scripts/handoff_reference.py,--sta $(STA) --netlist $(HANDOFF_DIR)/dbf.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)="$(strip $(HANDOFF_LIBS_$(corner)))" \
+	    --spef $(corner)=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	    --signoff-corner $(corner)=$(SIGNOFF_CORNER_$(corner))) \
+	  --signoff $(SIGNOFF_OUT) --work $(HANDOFF_CHECK_WORK)/reference,$(HANDOFF_CHECK_WORK)/reference.txt)
