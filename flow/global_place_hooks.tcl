@@ -10,3 +10,4 @@ source $hook_dir/duplicate.tcl
 source $hook_dir/scan_stitch.tcl
 source $hook_dir/spares.tcl
 source $hook_dir/supplies.tcl
+source $hook_dir/port_buffers.tcl

@@ -86,11 +86,12 @@ foreach inst $flops {
 # The first stage of a synchronizer must be followed in its chain by its own
 # second stage. Otherwise the first stage would end a chain or feed a flop
 # other than the second stage, and the crossing check would fail it. Both
-# synchronizer modules name their flops stage1 and stage2.
+# synchronizer modules name their flops stage1 and stage2, which synthesis
+# may follow with a tag of the register's kind.
 set second_of {}
 foreach inst $flops {
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^(.+)\.stage1\$} $name -> owner]} {
+  if {![regexp {^(.+)\.stage1(\$.*)?$} $name -> owner]} {
     continue
   }
   set q_net [[$inst findITerm Q] getNet]
@@ -98,7 +99,8 @@ foreach inst $flops {
   foreach iterm [$q_net getITerms] {
     set load [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "D" &&
-        [string match "$owner.stage2\$*" [string map {\\ {}} [$load getName]]]} {
+        [regexp {^(.+)\.stage2(\$.*)?$} [string map {\\ {}} [$load getName]] -> load_owner]
+        && $load_owner eq $owner} {
       set partner $load
     }
   }
@@ -109,6 +111,9 @@ foreach inst $flops {
     utl::error FLW 974 "The stages of $owner are on different clocks."
   }
   dict set second_of [$inst getName] $partner
+}
+if {[dict size $second_of] == 0} {
+  utl::error FLW 975 "No synchronizer found among the scan flops."
 }
 
 # A unit is one flop, or a synchronizer's two stages, which are never split

@@ -16,6 +16,9 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_LO", "L_HI"}
 
+# Synchronizer stages, with or without the tag of the register's kind
+STAGE = re.compile(r"\\?(.+)\.stage([12])(\$\S*)?$")
+
 
 def fail(message):
     print(f"scan shift: FAIL {message}")
@@ -71,6 +74,7 @@ def trace(args):
     lengths = []
     with open(args.chains, "w") as listing:
         listing.write("chain\tlength\tfirst\tlast\n")
+        synchronizers = 0
         for chain in range(CHAINS):
             net = f"scan_in[{chain}]"
             visited = []
@@ -80,10 +84,12 @@ def trace(args):
                     fail(f"chain {chain} inverts after {len(visited)} flops")
                 # A synchronizer's first stage must be followed by its own
                 # second stage, which also keeps it off the chain's end
-                first = re.match(r"\\?(.+)\.stage1\$", visited[-1]) if visited else None
-                if first and not (len(flops) == 1 and not reached and
-                                  flops[0].lstrip("\\").startswith(first.group(1) + ".stage2$")):
-                    fail(f"chain {chain}: {visited[-1]} is not followed by its second stage")
+                first = STAGE.match(visited[-1]) if visited else None
+                if first and first.group(2) == "1":
+                    second = STAGE.match(flops[0]) if len(flops) == 1 and not reached else None
+                    if not (second and second.group(1) == first.group(1) and second.group(2) == "2"):
+                        fail(f"chain {chain}: {visited[-1]} is not followed by its second stage")
+                    synchronizers += 1
                 if reached:
                     break
                 if len(flops) != 1:
@@ -99,10 +105,13 @@ def trace(args):
             lengths.append(len(visited))
             listing.write(f"{chain}\t{len(visited)}\t{visited[0] if visited else '-'}\t"
                           f"{visited[-1] if visited else '-'}\n")
+    if synchronizers == 0:
+        fail("no synchronizer first stage found in any chain")
     with open(args.plusargs, "w") as plusargs:
         plusargs.write(" ".join(f"+chain_length{chain}={length}"
                                 for chain, length in enumerate(lengths)) + "\n")
-    print(f"scan shift: chains traced in the netlist, lengths {', '.join(map(str, lengths))}")
+    print(f"scan shift: chains traced in the netlist, lengths {', '.join(map(str, lengths))}, "
+          f"{synchronizers} synchronizers each followed by its second stage")
 
 
 def check(args):
