@@ -338,10 +338,10 @@ proc draw_picture {} {
     label {*}[centre $inst] center #c0c0c0 $text
   }
 
-  # Spare clusters
+  # Spare clusters, each marked at its centre, since their cells are small
   foreach cluster $::clusters {
     lassign $cluster count sum_x sum_y top
-    label [expr {$sum_x / $count}] [expr {$top + 0.3 * $::line_height}] "bottom center" #00ff00 "spare $count"
+    label [expr {$sum_x / $count}] [expr {$sum_y / $count}] center #00ff00 "+"
   }
 
   # Edge labels, stacked two links to a line at the west and east edges
