@@ -136,6 +136,32 @@ puts $report ""
 puts $report [format "Register to nearest cluster over %d registers: median %.0f um, 90%% %.0f um, worst %.0f um (%s)" \
   $count [expr {[lindex $distances [expr {$count / 2}]] * $um}] \
   [expr {[lindex $distances [expr {$count * 9 / 10}]] * $um}] [expr {$worst * $um}] $worst_name]
+# ============================================================================
+# Revision tie pairs
+# ============================================================================
+
+# The cell that drives a load sets the bit; its twin stands open beside it
+puts $report ""
+puts $report [format "%-4s %-44s %9s %9s %s" "Bit" "Cell" "x (um)" "y (um)" "State"]
+set pairs 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {u_revision\.gen_bit\[(\d)\]\.u_(high|low)$} $name -> bit side]} {
+    continue
+  }
+  set state open
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set state drives
+    }
+  }
+  set box [$inst getBBox]
+  puts $report [format "%-4s %-44s %9.2f %9.2f %s" $bit $name [expr {[$box xMin] * $um}] [expr {[$box yMin] * $um}] $state]
+  incr pairs
+}
+if {$pairs != 16} {
+  utl::error FLW 972 "Expected 16 revision tie cells, found $pairs."
+}
 close $report
 
 puts "Spare report: $::env(SPARE_REPORT_FILE)"
