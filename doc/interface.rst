@@ -128,7 +128,7 @@ not give read as zero.
 =======  ==============  ======  ===========  ==================================
 Offset   Name            Access  Reset        Content
 =======  ==============  ======  ===========  ==================================
-0x000    ``ID``          RO      0xDBF0_01LL  LL is ``LANES``
+0x000    ``ID``          RO      0xDBF0_01LL  see 4.6
 0x004    ``CTRL``        RW      0x0000_0000  bit 0 ``ENABLE``; bit 1
                                               ``RESTART`` (write 1, reads 0)
 0x008    ``STATUS``      RO/W1C  0x0000_0000  see 4.2
@@ -270,6 +270,23 @@ Core reset during a transfer               The command may still be applied
 APB reset during a transfer                The command arrives whole or not
                                            at all.
 =========================================  ====================================
+
+4.6 ID
+------
+
+The fields of ``ID`` are given in the following table. ``REVISION`` is set
+in metal. Each of its bits is read from its own tie-high or tie-low cell,
+and the other cell of the pair stands beside it unconnected, so a metal-only
+change of the block can set any value, which software then reads here.
+
+=====  ============  ======  =====  ==============================================
+Bits   Name          Access  Value  Meaning
+=====  ============  ======  =====  ==============================================
+31:16  ``PART``      RO      0xDBF0 block identifier
+15:8   ``REVISION``  RO      0x01   metal revision, 0x01 in the base layers
+7:0    ``LANES``     RO      LL     lane count, 0x01 for ``dbf`` and 0x02 for
+                                    ``dbf2``
+=====  ============  ======  =====  ==============================================
 
 5 Resets
 ========

@@ -397,6 +397,150 @@ The read path sets the clock. 9.43 - 0.30 - 1.05 x 7.35 - 0.35 leaves 1.06 ns
 for the capture register's setup and the wire, and 0.82 ns at the highest
 access time of 7.6 ns, before clock skew.
 
+8.2 Hold margin
+---------------
+
+The sign-off's worst hold slack must be at least 0.05 ns at every corner and
+in both modes, on top of the 0.05 ns hold uncertainty of the constraints. The
+flow's own timer reads the fast corner up to 0.08 ns more optimistic than the
+sign-off, because its extraction keeps the nominal wire capacitance at every
+corner while the sign-off takes 0.88 of it at the fast corner, so the flow's
+hold repair aims at 0.13 ns (runs/timing-correlation.rst).
+
+8.3 Spare cells
+---------------
+
+Both levels carry spare cells in their base layers, so that a fix found
+after the first masks can be made in metal only. The likely late changes,
+and the cells each needs, are these:
+
+* Decode and status logic of the APB register file: a wrong field mask, a
+  read-back bit or a sticky status condition, which takes NAND, NOR and
+  AND-OR-INVERT gates, a multiplexer for a read-data bit and a flip-flop for
+  a new flag.
+* Control in the sequencer, the lanes and the beam output: a missing term in
+  an enable, a handshake or a state condition, which takes NAND3, AOI21 and
+  OAI21 gates, an XOR to turn a polarity and a flip-flop to delay a flag by
+  one cycle.
+* One bit of the window or steering datapath: a wrong carry or constant bit,
+  which takes an XOR, a multiplexer and inverters.
+* Timing of the changed path: a buffer of each of two strengths for drive
+  and a delay cell for hold.
+
+Each cluster holds the following cells, which make 22 with its ties.
+
+========================  =====  ===========================================
+Cell                      Count  Use
+========================  =====  ===========================================
+``sg13g2_sdfrbpq_1``      2      scan flip-flop with reset, as in the design
+``sg13g2_nand2_1``        2      decode, enables
+``sg13g2_nor2_1``         2      decode, enables
+``sg13g2_nand3_1``        1      three-term conditions
+``sg13g2_a21oi_1``        1      set and hold terms
+``sg13g2_o21ai_1``        1      set and hold terms
+``sg13g2_xor2_1``         1      polarity, one datapath bit
+``sg13g2_mux2_1``         1      read-data or datapath select
+``sg13g2_inv_2``          2      inversion, small drive
+``sg13g2_buf_2``          1      drive
+``sg13g2_buf_4``          1      drive of a long new net
+``sg13g2_dlygate4sd3_1``  1      hold delay
+``sg13g2_tiehi``          1      constant 1 for a changed input
+``sg13g2_tielo``          5      the cluster's tied inputs, 8 at most each
+========================  =====  ===========================================
+
+Every input of a spare goes to one of the cluster's tie-low cells, which
+drive at most 8 inputs each (the kit's fanout limit), and every output is left
+open. The gates and ties are kept from repair and removal. The flip-flops
+are not (the tree builder stops at a kept flip-flop). Their clock pin is
+joined to the clock of their place when they are inserted, ``apb_clk`` in the
+APB region and ``core_clk`` elsewhere, so that each is a sink of the clock
+tree and a change that uses one needs no new clock wire. ``D``, ``SCD``,
+``SCE`` and ``RESET_B`` are tied low, which holds each spare flip-flop in
+reset, and none of them joins a scan chain, so the chains keep their lengths.
+A change that uses a spare flip-flop connects its data and reset by metal and
+leaves it outside the chains, which its test coverage then lacks.
+
+The clusters lie on a grid over the standard-cell area. A column stands every
+440 um along the strip, and each free stretch of a column gets clusters at
+about 270 um spacing, at least one, so the channel between the SRAM rows
+holds one row of clusters and the centre gap four. Over the registers of the
+APB register file, the sequencer, the sample input and the beam output the
+grid is laid again at half the pitch, because most late fixes land in that
+control logic. Sites that touch an SRAM, its pin keep-out or a read capture
+band are left out, so that neither the capture timing nor the routing at the
+SRAM pins changes. The following table gives the counts.
+
+==========================================  ============  ============
+Figure                                      ``dbf``       ``dbf2``
+==========================================  ============  ============
+Clusters (on the grid, over control)        23 (16, 7)    26 (19, 7)
+Spare cells                                 506           572
+Share of the placed standard cells          1.5%          1.2%
+Spare flip-flops (clock tree sinks)         46            52
+Register to nearest cluster, median         153 um        157 um
+Register to nearest cluster, worst          372 um        436 um
+==========================================  ============  ============
+
+The share lies within the 1 to 2% usual for a block of this kind. It is
+lower at ``dbf2`` because its two lanes fill the same grid more densely. The
+worst distances belong to read capture registers at the outer SRAMs, which
+the grid keeps away from their bands.
+
+The spares are inserted by the flow's stage after global placement, behind
+the register copies and the scan stitching. The stage finds the SRAM keep-outs,
+the capture bands and the APB region by query of the placed database, and
+the control areas as the middle 80% of each unit's registers. The cells are
+then legalized with the rest of the design. ``make spare-report`` lists the
+spares by type, the place, size and clock of each cluster and the distance
+from every register to its nearest cluster.
+
+8.4 Revision field
+------------------
+
+Bits 15:8 of ``ID`` are the ``REVISION`` field (Caminha-DBF interface,
+section 4.6), 0x01 in the base layers. Each bit is read from its own tie
+cell inside ``dbf_revision``, which instantiates a tie-high and a tie-low
+cell for every bit, as ``dbf_sram`` and ``dbf_clock_gate`` instantiate their
+cells. The bit reads the cell that the value selects, and the other stands
+beside it with its output open. Synthesis and the flow keep all 16 cells
+under their names, ``u_regs.u_revision.gen_bit[b].u_high`` and ``.u_low``,
+and the flow puts each pair side by side after global placement, so a
+metal-only change moves one connection within the pair.
+
+8.5 Metal-only changes
+----------------------
+
+A later fix on this base starts from the released routed database of its
+level and changes only Metal1 to Metal5 and Via1 to Via4. The base layers,
+from the wells to the contacts, stay as released, and so do TopVia1,
+TopMetal1 and the block's pins.
+
+1. The changed RTL is synthesized, and the changed registers and their input
+   cones are found by proving the new netlist against the released one.
+2. Each new gate is mapped onto an unused spare of the same function in the
+   nearest cluster, or built from NAND, NOR and inverter spares. A spare's
+   inputs are taken off its tie, and gates that the change leaves unused
+   keep their places with their inputs tied. A new flip-flop is a spare
+   flip-flop, already on its clock tree, with its data and reset connected.
+   A new revision value moves the bits concerned to the other cell of their
+   pair.
+3. The changed nets lose their wires and are routed again incrementally
+   (global route with ``-start_incremental`` and ``-end_incremental``, then
+   detailed route), and the result is written as a new flow variant before
+   the final report and the GDS.
+4. The sign-off runs with a ``[frozen]`` section whose ``start`` is the
+   released DEF, ``keep`` holds ``base_layers``, ``pins``, ``pin_order`` and
+   ``outline``, and ``layers`` names the metal and via layers above. Its
+   ``equiv`` check then compares the final netlist with the new synthesis,
+   and ``rtl`` with the new RTL.
+5. The project's own checks run as for a release: the locked testbench and
+   the unit tests on the new RTL, the latency, scan-shift and four-state
+   checks on the routed netlist, the lane-count check, which also reads
+   ``ID``, and the hand-off views and their checks. The release equivalence
+   is replaced by the proof of step 1. Timing is repaired with the flow's
+   timer reading the sign-off's parasitics of each corner, which agree with
+   the sign-off within 0.005 ns at the worst fast hold.
+
 9 Size
 ======
 
@@ -545,8 +689,12 @@ together: the even banks (0, 2, 4, 6) in the two west columns belong to lane
 * The steering unit, the sequencer with the freeze, and the window and beam
   output lie between the lanes, under the sample pins and over the beam pins.
 * The steering unit's outputs, 86 bits (26 bits each of dI and dQ, 17 bits
-  each of LI and LQ), go to the edge-1 stage of both lanes, so they are
-  driven to both sides of the gap.
+  each of LI and LQ), go to the edge-1 stage of both lanes. Because
+  d = 256 (N - L) + floor(L / 2), the low 8 bits of dI and dQ are bits 8 to 1
+  of LI and LQ, and the steering unit stores only the upper 18 bits of each
+  difference. The 86 bits therefore come from 70 registers (18 each for dI
+  and dQ, 17 each for LI and LQ), and each of the 70 is driven to both sides
+  of the gap, as the shared-net report of the layout lists.
 * The beam link's registered ready sets the freeze, which stops the steering
   unit, both lanes and the window (section 5.3) and so spans both lanes.
   After global placement its loads are grouped along the strip, and each
