@@ -355,3 +355,22 @@ The chip must still do what section 8 of Caminha-DBF integration lists for
 The SRAM pins are tied inside the macro as in ``dbf``. The checks that were
 not run on ``dbf`` (Caminha-DBF integration, section 8) were not run on
 ``dbf2`` either.
+
+9 Spare cells and revision
+==========================
+
+The macro's base layers hold spare cells in clusters over its standard-cell
+area, so that a fix found after the chip's first masks can be made in metal
+only, by the block's team or by the chip's. A change takes an unused spare
+of the cluster nearest the logic it mends, removes the spare's inputs from
+their tie cell and wires it in on Metal1 to Metal5. A spare flip-flop is
+already on its clock tree and needs its data and reset connected. The plan
+gives the mix and the steps of such a change (Caminha-DBF plan, sections
+8.3 to 8.5).
+
+.. include:: integration_spares_dbf2.rst
+
+A metal-only change that the chip makes to the macro must also move the
+``REVISION`` bits to a new value, by reconnecting each changed bit to the
+open cell of its pair, so that software can tell the revisions apart. The
+macro's views must then be written again from the changed layout.
