@@ -3,7 +3,7 @@
 # Sign-off configuration of the beamformer
 # ============================================================================
 
-include = ["signoff/dbf.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/dbf.limits.toml", "signoff/power_sources.toml", "signoff/dbf_faults.toml"]
 design  = "design.json"
 
 [files]

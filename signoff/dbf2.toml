@@ -3,7 +3,7 @@
 # Sign-off configuration of the two-lane beamformer
 # ============================================================================
 
-include = ["signoff/dbf2.limits.toml", "signoff/dbf2_power_sources.toml"]
+include = ["signoff/dbf2.limits.toml", "signoff/dbf2_power_sources.toml", "signoff/dbf2_faults.toml"]
 design  = "designs/dbf2.json"
 
 [files]

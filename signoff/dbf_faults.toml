@@ -1,0 +1,110 @@
+# ============================================================================
+# dbf_faults.toml
+# Faults planted in the beamformer's own checks
+# ============================================================================
+
+# Each build damages a built file of the sign-off's copy in place, so that the
+# clean copy runs the same command on the good file. The -o options keep make
+# from writing the damaged netlist again from a database or from sources that
+# are newer than the build, or that the copy lacks.
+
+# ============================================================================
+# Lane count
+# ============================================================================
+
+[[fault]]
+name    = "lane_gate_dropped"
+build   = "python3 tests/faults/drop_lane_gate.py build/synth/dbf.v"
+command = "make -o build/synth/dbf.v lane-check-netlist"
+says    = "no lane clock gate"
+needs   = ["build/synth/dbf.v"]
+
+# ============================================================================
+# Revision field
+# ============================================================================
+
+[[fault]]
+name    = "revision_bit_moved"
+build   = "python3 tests/faults/move_revision_bit.py build/synth/dbf.v"
+command = "make -o build/synth/dbf.v revision-check"
+says    = "expected 0x01"
+needs   = ["build/synth/dbf.v"]
+
+# ============================================================================
+# Release equivalence
+# ============================================================================
+
+[[fault]]
+name    = "release_nand_to_nor"
+build   = "python3 tests/faults/nand_to_nor.py build/synth/dbf.v"
+command = "make -o build/synth/dbf.v equiv-release"
+says    = "exit 1, log in"
+needs   = ["build/synth/dbf.v"]
+
+# ============================================================================
+# Routed netlist
+# ============================================================================
+
+[[fault]]
+name    = "late_write_back"
+build   = "python3 tests/faults/late_write_back.py build/flow/final.v"
+command = "make -o build/flow/final.odb latency-netlist LATENCY_NETLIST=build/flow/final.v"
+says    = "written 9 cycles after its read"
+needs   = ["build/flow/final.v", "build/model/vectors.txt"]
+
+[[fault]]
+name    = "scan_enable_cut"
+build   = "python3 tests/faults/scan_enable_cut.py build/flow/final.v"
+command = "make -o build/flow/final.odb scan-sim SCAN_SIM_NETLIST=build/flow/final.v SCAN_SIM_DIR=build/flow/scan-sim-routed"
+says    = "scan shift: FAIL"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "unreset_beam_valid"
+build   = "python3 tests/faults/unreset_port_cone.py build/flow/final.v beam_valid"
+command = "make -o build/flow/final.odb xprop-netlist XPROP_NETLIST=build/flow/final.v"
+says    = "beam_valid x"
+needs   = ["build/flow/final.v"]
+
+# The merged netlist is left out of needs, so that the copy folds it again
+# from the damaged one
+[[fault]]
+name    = "inverted_beam_valid"
+build   = "python3 tests/faults/invert_port_buffer.py build/flow/final.v beam_valid"
+command = "make -o build/flow/final.odb equiv-routed"
+says    = "exit 1, log in"
+needs   = ["build/flow/final.v", "build/synth/stages/*"]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+[[fault]]
+name    = "lef_pin_dropped"
+build   = "python3 tests/faults/drop_lef_pin.py build/handoff/dbf.lef"
+command = "make handoff-check"
+says    = "FAIL LEF pins"
+needs   = ["build/handoff/*", "build/flow/final.def"]
+
+# ============================================================================
+# Hand-off timing models
+# ============================================================================
+
+# Only the slow functional model is damaged, so only that case is compared
+[[fault]]
+name    = "fast_model_as_slow"
+build   = "bash tests/faults/fast_model_as_slow.sh build/handoff"
+command = "make handoff-model-check HANDOFF_CORNERS=slow HANDOFF_SHIFT_CORNERS= HANDOFF_CHECK_SDC=build/handoff/dbf_func.sdc"
+says    = "FAIL func slow"
+needs   = ["build/handoff/dbf.v", "build/handoff/dbf_slow.spef", "build/handoff/dbf_slow.lib", "build/handoff/dbf_fast.lib"]
+
+# ============================================================================
+# GDS layers
+# ============================================================================
+
+[[fault]]
+name    = "top_metal2_shape"
+build   = "python3 tests/faults/top_metal2_shape.py build/flow/final.gds"
+command = "make -o gds gds-check"
+says    = "FAIL: 1 shapes on TopMetal2"
+needs   = ["build/flow/final.gds"]
