@@ -64,10 +64,13 @@ def main():
             if len(names) != 1 or next(iter(names)) not in pins:
                 sys.exit(f"handoff_reference: FAIL, {sdc} names {sorted(names)} as the {clock} reference")
             targets[corner] = pins[next(iter(names))][corner]
-        best = min(pins, key=lambda pin: max(abs(pins[pin][c] - targets[c]) for c in libraries))
+        # A spare flip-flop may serve the sign-off, but a metal change can
+        # take it, so the stand-alone SDC names a design register
+        candidates = [pin for pin in pins if not pin.startswith("spare_")]
+        best = min(candidates, key=lambda pin: max(abs(pins[pin][c] - targets[c]) for c in libraries))
         offsets = ", ".join(f"{c} {1000 * (pins[best][c] - targets[c]):+.1f} ps" for c in libraries)
         targets_text = ", ".join(f"{c} {targets[c]:.3f} ns" for c in libraries)
-        print(f"{clock}: {len(pins)} registers, arrival of the sign-off's references {targets_text}")
+        print(f"{clock}: {len(candidates)} registers, arrival of the sign-off's references {targets_text}")
         print(f"{clock}: reference {best} ({offsets} from it)")
 
 if __name__ == "__main__":

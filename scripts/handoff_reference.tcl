@@ -29,9 +29,6 @@ set out [open $::env(ARRIVAL_FILE) w]
 foreach clock {core_clk apb_clk} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set name [get_full_name $pin]
-    if {[string match spare_* $name]} {
-      continue
-    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
       continue
