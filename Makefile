@@ -44,7 +44,7 @@ RTL_DEFINE = +define+DBF_LANES=$(LANES)
 
 export LEVEL
 
-.PHONY: all ci test unit signoff-function signoff-early signoff-full signoff lock
+.PHONY: all ci test unit signoff-function signoff-early signoff-full signoff-timing signoff lock
 
 all: model unit bench synth place floorplan-check layout-picture final handoff handoff-checks \
      duplication-report-routed duplication-reference shared-nets-report spare-report floorplan-picture
@@ -93,6 +93,12 @@ $(POWER_SOURCES): $(LAYOUT_FINAL).def scripts/power_sources.py
 signoff-full: final $(POWER_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL)
 
+# The sign-off's timing alone, for the hand-off checks, which compare with its
+# slacks. They run ahead of the full sign-off, whose faults damage the checked
+# views.
+signoff-timing: final
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(BUILD)/signoff/timing
+
 # ============================================================================
 # Own checks on the placed and the routed netlists
 # ============================================================================
@@ -123,7 +129,7 @@ latency-routed: final
 # level dbf, and make signoff LEVEL=dbf2 the derivative.
 SIGNOFF_STEPS = model unit synth lane-check revision-check equiv-release \
                 final gds-check clock-report spare-report revision-check-routed equiv-routed scan-sim-routed xprop-routed \
-                latency-routed signoff-full timing-correlation handoff handoff-checks
+                latency-routed signoff-timing handoff handoff-checks signoff-full timing-correlation
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -11,7 +11,7 @@ STA         ?= sta
 HANDOFF_CHECK_WORK    ?= $(BUILD)/handoff-checks
 HANDOFF_CHECK_THREADS ?= 4
 HANDOFF_CHECK_SDC     ?= $(HANDOFF_DIR)/dbf_func.sdc $(HANDOFF_DIR)/dbf_shift.sdc
-SIGNOFF_OUT           ?= $(BUILD)/signoff/$(or $(LEVEL),dbf)
+SIGNOFF_OUT           ?= $(BUILD)/signoff/timing
 
 # The sign-off's names of the kit's corners
 SIGNOFF_CORNER_slow = slow_1p08V_125C
@@ -33,13 +33,27 @@ endef
 
 handoff-checks: handoff-sdc-check handoff-model-check
 
+# The sign-off's endpoint slacks and parasitics, which the constraint check
+# compares with, are kept beside it, because a sign-off run empties its own
+# folder and a copy of the project keeps only the report of that folder
+HANDOFF_SIGNOFF_COPY ?= $(HANDOFF_CHECK_WORK)/signoff
+
+$(HANDOFF_SIGNOFF_COPY)/copied: $(SIGNOFF_OUT)/report.json
+	@rm -rf $(@D) && mkdir -p $(@D)/parasitics
+	for mode in func shift; do for corner in $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_CORNER_$(corner))); do \
+	  mkdir -p $(@D)/timing/$$mode/$$corner && \
+	  cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/sta.tsv $(@D)/timing/$$mode/$$corner/ || exit 1; \
+	done; done
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) $(@D)/parasitics/
+	touch $@
+
 # The stand-alone SDC of each mode with the views, against the sign-off's
 # endpoint slacks: on the sign-off's own parasitics first, then on the views'
-handoff-sdc-check: $(HANDOFF_CHECK_SDC)
+handoff-sdc-check: $(HANDOFF_CHECK_SDC) $(HANDOFF_SIGNOFF_COPY)/copied
 	$(call run_report,scripts/check_handoff_sdc.py,--sta $(STA) --threads $(HANDOFF_CHECK_THREADS) \
 	  --netlist $(HANDOFF_DIR)/dbf.v $(handoff_check_corners) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--signoff-corner $(corner)=$(SIGNOFF_CORNER_$(corner))) \
-	  --signoff $(SIGNOFF_OUT) $(handoff_check_modes) --work $(HANDOFF_CHECK_WORK)/sdc,$(HANDOFF_CHECK_WORK)/sdc.txt)
+	  --signoff $(HANDOFF_SIGNOFF_COPY) $(handoff_check_modes) --work $(HANDOFF_CHECK_WORK)/sdc,$(HANDOFF_CHECK_WORK)/sdc.txt)
 
 # Each timing model in a wrapper against the flat netlist with its SPEF, both
 # under the stand-alone SDC of the model's mode

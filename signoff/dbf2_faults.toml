@@ -90,6 +90,15 @@ needs   = ["build/dbf2/handoff/*", "build/dbf2/flow/final.def"]
 # Hand-off timing models
 # ============================================================================
 
+# The slow functional case alone is compared, on a copy of the sign-off's
+# slacks and parasitics that the hand-off checks keep
+[[fault]]
+name    = "clock_uncertainty_dropped"
+build   = "python3 tests/faults/drop_clock_uncertainty.py build/dbf2/handoff/dbf_func.sdc"
+command = "make -o build/dbf2/handoff/dbf_func.sdc -o build/dbf2/handoff-checks/signoff/copied handoff-sdc-check LEVEL=dbf2 HANDOFF_CORNERS=slow HANDOFF_CHECK_SDC=build/dbf2/handoff/dbf_func.sdc"
+says    = "FAIL func slow"
+needs   = ["build/dbf2/handoff/dbf.v", "build/dbf2/handoff/dbf_slow.spef", "build/dbf2/handoff-checks/signoff/parasitics/slow_1p08V_125C.spef", "build/dbf2/handoff-checks/signoff/timing/func/slow_1p08V_125C/sta.tsv"]
+
 # Only the slow functional model is damaged, so only that case is compared
 [[fault]]
 name    = "fast_model_as_slow"

@@ -90,6 +90,15 @@ needs   = ["build/handoff/*", "build/flow/final.def"]
 # Hand-off timing models
 # ============================================================================
 
+# The slow functional case alone is compared, on a copy of the sign-off's
+# slacks and parasitics that the hand-off checks keep
+[[fault]]
+name    = "clock_uncertainty_dropped"
+build   = "python3 tests/faults/drop_clock_uncertainty.py build/handoff/dbf_func.sdc"
+command = "make -o build/handoff/dbf_func.sdc -o build/handoff-checks/signoff/copied handoff-sdc-check HANDOFF_CORNERS=slow HANDOFF_CHECK_SDC=build/handoff/dbf_func.sdc"
+says    = "FAIL func slow"
+needs   = ["build/handoff/dbf.v", "build/handoff/dbf_slow.spef", "build/handoff-checks/signoff/parasitics/slow_1p08V_125C.spef", "build/handoff-checks/signoff/timing/func/slow_1p08V_125C/sta.tsv"]
+
 # Only the slow functional model is damaged, so only that case is compared
 [[fault]]
 name    = "fast_model_as_slow"
