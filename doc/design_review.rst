@@ -246,3 +246,72 @@ Caminha-DBF plan.
        SRAM models (two singles, a double beside a single, two doubles),
        its one-lane twin, and ``core-lanes2-ecc-pair-lane0``, which must
        fail.
+
+5 Spare cells and release 2.1
+=============================
+
+The following findings were made in the review of release 2.0 and while the
+spare cells and the revision field of release 2.1 were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The plan counted 86 steering output bits that feed both lanes, and
+       the shared-net report found 70 registers.
+     - minor
+     - The low 8 bits of dI and dQ are bits 8 to 1 of LI and LQ, so 70
+       registers drive the 86 bits. The plan says so (plan, section 10.4),
+       and the report names registers as the RTL does.
+     - ``make shared-nets-report LEVEL=dbf2``, which lists the registers by
+       name.
+   * - 21
+     - The flow read the fast-corner hold of ``dbf2`` 18 ps better than the
+       sign-off (+0.048 against +0.030 ns), and the plan stated no hold
+       margin.
+     - moderate
+     - The sign-off scales its capacitance by 0.88 at the fast corner and
+       the flow does not. The plan states a margin of 0.05 ns (plan,
+       section 8.2) and the hold repair aims at 0.13 ns.
+     - ``make timing-correlation`` at both levels (runs/timing-correlation.rst).
+   * - 22
+     - Constraints and reports named registers with synthesis tags
+       (``u_seq.restart_slope[7]$_DFFE_PP_``).
+     - minor
+     - Synthesis output is renamed to the RTL's register names, and the
+       driven net becomes ``NAME_q``, since the sign-off's reader refuses a
+       cell and a net of one name.
+     - ``make equiv-release`` against releases 1.0 and 2.0, and the
+       sign-off's ``equiv`` and ``rtl`` checks.
+   * - 23
+     - With the tags gone, the scan stitching no longer recognized the
+       synchronizers, so a chain of ``dbf`` ended on a first stage, and the
+       scan-shift check would not have noticed.
+     - major
+     - Both match the stage names with or without a tag, and both fail
+       when they find no synchronizer at all.
+     - The sign-off's ``crossings`` check, and ``make scan-sim``, which
+       fails on the layout of that stitching.
+   * - 24
+     - Timing-driven placement removed the input buffer of
+       ``sample_first``, and the sign-off's electrical check failed on a
+       port that meets logic.
+     - moderate
+     - A port that lost its buffer gets a new one at its pin, and every
+       port buffer is kept from timing repair.
+     - The flow's placement hook, which stops on a port left without a
+       buffer, and the sign-off's ``electrical`` check.
+   * - 25
+     - Neither build had a spare cell, so a fix after the first masks
+       would have needed a new base.
+     - major
+     - Spare clusters and a metal-programmable revision field (plan,
+       sections 8.3 to 8.5).
+     - ``make spare-report``, ``make revision-check`` and its sign-off
+       fault.
