@@ -305,8 +305,8 @@ spare cells and the revision field of release 2.1 were added.
      - moderate
      - A port that lost its buffer gets a new one at its pin, and every
        port buffer is kept from timing repair.
-     - The flow's placement hook, which stops on a port left without a
-       buffer, and the sign-off's ``electrical`` check.
+     - The flow's placement log, which names each buffer added, and the
+       sign-off's ``electrical`` check.
    * - 25
      - Neither build had a spare cell, so a fix after the first masks
        would have needed a new base.
