@@ -405,7 +405,7 @@ in both modes, on top of the 0.05 ns hold uncertainty of the constraints. The
 flow's own timer reads the fast corner up to 0.08 ns more optimistic than the
 sign-off, because its extraction keeps the nominal wire capacitance at every
 corner while the sign-off takes 0.88 of it at the fast corner, so the flow's
-hold repair aims at 0.13 ns (runs/timing-correlation.rst).
+hold repair aims at 0.13 ns (Timing correlation, section 2).
 
 8.3 Spare cells
 ---------------
@@ -477,14 +477,20 @@ Clusters (on the grid, over control)        23 (16, 7)    26 (19, 7)
 Spare cells                                 506           572
 Share of the placed standard cells          1.5%          1.2%
 Spare flip-flops (clock tree sinks)         46            52
-Register to nearest cluster, median         153 um        157 um
-Register to nearest cluster, worst          372 um        436 um
+Register to nearest cluster, median         154 um        156 um
+Register to nearest cluster, worst          374 um        437 um
 ==========================================  ============  ============
 
 The share lies within the 1 to 2% usual for a block of this kind. It is
 lower at ``dbf2`` because its two lanes fill the same grid more densely. The
 worst distances belong to read capture registers at the outer SRAMs, which
 the grid keeps away from their bands.
+
+A change that uses spare flip-flops adds no clock sink, because the 46 and
+52 spare flip-flops already hang on the trees. At ``dbf`` they raise the
+sinks of ``core_clk`` from 2,813 to 2,855 and those of ``apb_clk`` from 258
+to 262. The two spare clusters in the APB region carry the only spare
+flip-flops on ``apb_clk``.
 
 The spares are inserted by the flow's stage after global placement, behind
 the register copies and the scan stitching. The stage finds the SRAM keep-outs,
