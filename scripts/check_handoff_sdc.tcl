@@ -54,7 +54,11 @@ foreach line [lrange [split $text \n] 1 end] {
     emit unannotated $label unknown
     continue
   }
-  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+  # An open output, such as a spare cell's, has no net at all
+  set loads 0
+  if {[llength $net] && $net ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  }
   emit unannotated [name $pin] $loads
 }
 if {$listed != $count} {
