@@ -61,6 +61,7 @@ include mk/unit_regs.mk
 include mk/unit_core.mk
 include mk/bench.mk
 include mk/extra_bench.mk
+include mk/formal.mk
 include tools/tools.mk
 include mk/xprop.mk
 include mk/latency.mk
@@ -127,7 +128,7 @@ latency-routed: final
 # checks of what it does not measure. Each level is proved equal to release
 # 2.0, and the one-lane level also to release 1.0. make signoff builds the
 # level dbf, and make signoff LEVEL=dbf2 the derivative.
-SIGNOFF_STEPS = model unit synth lane-check revision-check equiv-release \
+SIGNOFF_STEPS = model unit mutant-proofs synth lane-check revision-check equiv-release \
                 final gds-check clock-report spare-report revision-check-routed equiv-routed scan-sim-routed xprop-routed \
                 latency-routed signoff-timing handoff handoff-checks signoff-full timing-correlation
 
@@ -139,7 +140,7 @@ signoff:
 # ============================================================================
 
 # The early stages of both levels
-CI_STEPS = signoff-function model unit synth lane-check revision-check equiv-release place-global equiv-placed \
+CI_STEPS = signoff-function model unit mutant-proofs synth lane-check revision-check equiv-release place-global equiv-placed \
            signoff-early floorplan-check checks-placed \
            signoff-function@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-release@dbf2 place-global@dbf2 equiv-placed@dbf2 \
            signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2

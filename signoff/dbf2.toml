@@ -76,4 +76,4 @@ reason = "the slave decodes word addresses, so address bits 1:0 are ignored, and
 [[extra_bench]]
 top      = "dbf_extra_tb"
 files    = ["tb/dbf_ref_pkg.sv", "tb/extra/dbf_extra_tb.sv"]
-plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_reset +seed=1"]
+plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_reset +seed=1", "+test=late_disable +seed=1"]
