@@ -315,3 +315,25 @@ spare cells and the revision field of release 2.1 were added.
        sections 8.3 to 8.5).
      - ``make spare-report``, ``make revision-check`` and its sign-off
        fault.
+   * - 26
+     - Found by reading the RTL while the mutants were answered, and not
+       simulated: if a command that clears ``ENABLE`` reaches the core in
+       the cycle in which a double error starts its restart at a pulse
+       boundary, the restart stages the old ``ENABLE``, and the block would
+       run again after the clear, against the Caminha-DBF interface,
+       section 4.5.
+     - open
+     - None in this release, whose function is held as released. The case
+       is to be confirmed by a test and, if it holds, mended by the next
+       metal-only change.
+     - Nothing yet. The extra bench's ``late_disable`` run covers the
+       neighbouring cases, a disable after the restart is staged.
+   * - 27
+     - The reference model restarts after a double error read in gate 127
+       at that gate's pulse boundary, while the block restarts at the next
+       one, so a testbench that offers beats in between sees the model and
+       the block disagree.
+     - minor
+     - None: the reference model is locked with the testbench. The extra
+       bench offers no beat in that gap.
+     - The extra bench's ``late_disable`` run, which avoids the gap.
