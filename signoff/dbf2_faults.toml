@@ -99,13 +99,16 @@ command = "make -o build/dbf2/handoff/dbf_func.sdc -o build/dbf2/handoff-checks/
 says    = "FAIL func slow"
 needs   = ["build/dbf2/handoff/dbf.v", "build/dbf2/handoff/dbf_slow.spef", "build/dbf2/handoff-checks/signoff/parasitics/slow_1p08V_125C.spef", "build/dbf2/handoff-checks/signoff/timing/func/slow_1p08V_125C/sta.tsv"]
 
-# Only the slow functional model is damaged, so only that case is compared
+# Only the fast functional model is damaged, so only that case is compared.
+# The slow case is not used, because it fails without a fault: its falling
+# hold arc at beam_ready lies 0.106 ns above flat timing at dbf, a listed
+# miss of the release.
 [[fault]]
-name    = "fast_model_as_slow"
-build   = "bash tests/faults/fast_model_as_slow.sh build/dbf2/handoff"
-command = "make LEVEL=dbf2 handoff-model-check HANDOFF_CORNERS=slow HANDOFF_SHIFT_CORNERS= HANDOFF_CHECK_SDC=build/dbf2/handoff/dbf_func.sdc"
-says    = "FAIL func slow"
-needs   = ["build/dbf2/handoff/dbf.v", "build/dbf2/handoff/dbf_slow.spef", "build/dbf2/handoff/dbf_slow.lib", "build/dbf2/handoff/dbf_fast.lib"]
+name    = "slow_model_as_fast"
+build   = "bash tests/faults/slow_model_as_fast.sh build/dbf2/handoff"
+command = "make LEVEL=dbf2 handoff-model-check HANDOFF_CORNERS=fast HANDOFF_SHIFT_CORNERS= HANDOFF_CHECK_SDC=build/dbf2/handoff/dbf_func.sdc"
+says    = "FAIL func fast"
+needs   = ["build/dbf2/handoff/dbf.v", "build/dbf2/handoff/dbf_fast.spef", "build/dbf2/handoff/dbf_slow.lib", "build/dbf2/handoff/dbf_fast.lib"]
 
 # ============================================================================
 # GDS layers
