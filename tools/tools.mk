@@ -11,7 +11,7 @@ include $(TOOLS_DIR)flow.mk
 include $(TOOLS_DIR)eqcheck.mk
 include $(TOOLS_DIR)handoff.mk
 
-TOOLS_NEEDED = signoff verilator openroad sta klayout gatesyn laypnr eqcheck poppy
+TOOLS_NEEDED = signoff verilator openroad sta klayout sby yosys yosys-abc yices-smt2 gatesyn laypnr eqcheck poppy
 
 .PHONY: tools-check
 
