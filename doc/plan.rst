@@ -575,7 +575,10 @@ times reach 1.05 ns at the slow corner. These are counted apart from the
 synthesized cells.
 
 The following table sets the estimate beside the measured counts, at the
-slow corner. Synthesized counts leave out the 10 tie cells that synthesis
+slow corner. Release 2.1 reads 16 tie cells of the revision field where
+release 2.0 read constants, and a change of the RTL text draws the mapping
+anew, so its synthesized counts differ a little from those of 2.0 while both
+netlists are proved equal. Synthesized counts leave out the 10 tie cells that synthesis
 places, while the sign-off counts them among the synthesized cells, so its
 27,500 is the 27,490 of ``make cell-count`` plus 10, and its 41,143 the
 41,133 plus 10.
@@ -591,6 +594,10 @@ Synthesized cells, sign-off       27,500      41,143      release 1.0 sign-off r
                                                           lane), first dbf2 sign-off run
                                                           at 7194a26 (two lanes)
 Placed cells                      33,804      48,165      the same two runs
+Synthesized cells, sign-off       27,703      41,139      release 2.1 runs, revision
+                                                          field and register names
+Placed cells, spares included     34,413      48,623      release 2.1 runs
+Spare cells                       506         572         release 2.1 runs (section 8.3)
 ================================  ==========  ==========  ================================
 
 Both levels' limits cap the placed and the synthesized count at 66,000
@@ -694,6 +701,9 @@ together: the even banks (0, 2, 4, 6) in the two west columns belong to lane
   write-back (edges 6 to 7) therefore reach only its own two columns.
 * The steering unit, the sequencer with the freeze, and the window and beam
   output lie between the lanes, under the sample pins and over the beam pins.
+  In the layout the configuration registers of the sequencer and of the
+  steering unit (``config_*``, ``new_base``, ``new_step``, ``phase``) stand
+  at the west end beside the APB crossings that load them.
 * The steering unit's outputs, 86 bits (26 bits each of dI and dQ, 17 bits
   each of LI and LQ), go to the edge-1 stage of both lanes. Because
   d = 256 (N - L) + floor(L / 2), the low 8 bits of dI and dQ are bits 8 to 1

@@ -35,6 +35,9 @@ dbf2-duplication-1, no  routing      +0.908    0       +0.072   --              
 dbf2-signoff-1          GDS          +0.926    0       +0.030   0               0      655,113
 release-2.0, dbf        GDS          +1.006    0       +0.071   0               0      477,516
 release-2.0, dbf2       GDS          +0.926    0       +0.030   0               0      655,113
+timing-correlation      routing      +1.030    0       +0.109   --              --     --
+release-2.1, dbf        GDS          +1.030    0       +0.109   0               0      487,400
+release-2.1, dbf2       GDS          +0.773    0       +0.090   0               0      665,045
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -55,3 +58,9 @@ and "no" marks the reference layout built without register copies. The
 figures of dbf2-signoff-1 are the sign-off's own. Release-2.0 is the
 sign-off of both levels from clean checkouts, whose figures equal those of
 release-1.0 and dbf2-signoff-1.
+
+Timing-correlation sets the flow's routed timing beside the sign-off's on
+both levels. Its row gives the sign-off's figures of the one-lane release
+2.1 layout, and its record gives those of both levels and of release 2.0.
+Release-2.1 is the sign-off of both levels from clean checkouts, with the
+spare cells, the revision field and the register names of the RTL.
