@@ -357,17 +357,35 @@ report_check "routing and supply layers" $problems
 # ============================================================================
 
 set problems {}
+# Spare flip-flops stay off the chains, with their scan enable tied low
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^sg13g2_dfrbp} $master_name]} {
     lappend problems "[$inst getName] is a plain flop ($master_name)"
+  } elseif {[regexp {^sg13g2_sdf} $master_name] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
   } elseif {[regexp {^sg13g2_sdf} $master_name]} {
     lappend scan_flops $inst
   }
 }
 if {[llength $scan_flops] == 0} {
   lappend problems "no scan flops"
+}
+foreach inst $spare_flops {
+  set enable [[$inst findITerm SCE] getNet]
+  set driver "NULL"
+  if {$enable ne "NULL"} {
+    foreach iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne "sg13g2_tielo"} {
+    lappend problems "spare [$inst getName] has its scan enable on no tie-low cell"
+  }
 }
 
 # Driver of a net, looking back through buffers that layout may have added
@@ -464,7 +482,7 @@ if {$unstitched < [llength $scan_flops]} {
     lappend problems "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops are on no chain"
   }
 }
-report_check "scan flops" $problems " ([llength $scan_flops]$chain_note)"
+report_check "scan flops" $problems " ([llength $scan_flops]$chain_note, [llength $spare_flops] spares off the chains)"
 
 puts "checks: $passed passed, $failed failed"
 if {$failed > 0} {
