@@ -1,9 +1,11 @@
 // ============================================================================
-// config_ack_reset_harness.sv
-// Miter inputs for the configuration acknowledge reset mutant
+// ack_harness.sv
+// Miter inputs for the acknowledge reset mutants
 // ============================================================================
 
-module config_ack_reset_harness (
+module ack_harness #(
+  parameter bit HOLD_RESETS = 1'b0
+) (
   input logic        core_clk,
   input logic        core_rst_n,
   input logic        apb_clk,
@@ -56,8 +58,8 @@ module config_ack_reset_harness (
 
   always @* assume (!scan_mode);
 
-  // Each reset port is held low for at least 4 rising edges of each clock
-  // (Caminha-DBF interface, section 5). The edges are counted on the global
+  // With HOLD_RESETS, each reset port is held low for at least 4 rising
+  // edges of each clock (Caminha-DBF interface, section 5). The edges are counted on the global
   // step, and a port may rise only once both of its counts have reached 4.
   logic       core_clk_before;
   logic       apb_clk_before;
@@ -108,8 +110,10 @@ module config_ack_reset_harness (
   end
 
   always @* begin
-    if (!core_rst_n_before && (core_reset_core_edges != 3'd4 || core_reset_apb_edges != 3'd4)) assume (!core_rst_n);
-    if (!apb_rst_n_before && (apb_reset_core_edges != 3'd4 || apb_reset_apb_edges != 3'd4)) assume (!apb_rst_n);
+    if (HOLD_RESETS) begin
+      if (!core_rst_n_before && (core_reset_core_edges != 3'd4 || core_reset_apb_edges != 3'd4)) assume (!core_rst_n);
+      if (!apb_rst_n_before && (apb_reset_core_edges != 3'd4 || apb_reset_apb_edges != 3'd4)) assume (!apb_rst_n);
+    end
   end
 
 endmodule
