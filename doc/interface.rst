@@ -279,14 +279,14 @@ in metal. Each of its bits is read from its own tie-high or tie-low cell,
 and the other cell of the pair stands beside it unconnected, so a metal-only
 change of the block can set any value, which software then reads here.
 
-=====  ============  ======  =====  ==============================================
-Bits   Name          Access  Value  Meaning
-=====  ============  ======  =====  ==============================================
-31:16  ``PART``      RO      0xDBF0 block identifier
-15:8   ``REVISION``  RO      0x01   metal revision, 0x01 in the base layers
-7:0    ``LANES``     RO      LL     lane count, 0x01 for ``dbf`` and 0x02 for
-                                    ``dbf2``
-=====  ============  ======  =====  ==============================================
+=====  ============  ======  ======  ==============================================
+Bits   Name          Access  Value   Meaning
+=====  ============  ======  ======  ==============================================
+31:16  ``PART``      RO      0xDBF0  block identifier
+15:8   ``REVISION``  RO      0x01    metal revision, 0x01 in the base layers
+7:0    ``LANES``     RO      LL      lane count, 0x01 for ``dbf`` and 0x02 for
+                                     ``dbf2``
+=====  ============  ======  ======  ==============================================
 
 5 Resets
 ========
