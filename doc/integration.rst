@@ -9,15 +9,17 @@ Caminha-DBF Doppler beamformer: integration
 hard macro on IHP SG13G2. It takes one beat per range gate and pulse on the
 sample link, forms 64 Doppler beams per gate and sends them in pairs on the
 beam link, with configuration and status on an APB slave. The macro holds
-33,804 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
+34,413 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
 ``core_clk`` runs at 106 MHz (9.43 ns) and ``apb_clk`` at 50 MHz (20 ns), and
 the two are asynchronous. Function, ports and registers are specified in the
 Caminha-DBF plan and the Caminha-DBF interface. The two-lane derivative
 ``dbf2`` has its own datasheet, Caminha-DBF integration of dbf2.
 
-Every figure in this datasheet is taken from the release 1.0 layout and its
-sign-off run, unless the text names another source. That run passed 30
-checks, and four did not apply.
+Every figure in this datasheet is taken from the release 2.1 layout, built
+from a clean clone of commit c799091, and from the sign-off run of that
+layout (Release 2.1: spare cells and a revision field, section 1), unless the
+text names another source. That run passed 31 checks, and three did not
+apply.
 
 2 Outline and pins
 ==================
@@ -110,8 +112,8 @@ of the 1.20 V supply on each rail.
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.831 mV (0.069%)   0.196 mV          23.17 mV (1.931%)
-``VSS``  0.737 mV (0.061%)   0.212 mV          23.26 mV (1.939%)
+``VDD``  0.870 mV (0.072%)   0.200 mV          23.13 mV (1.928%)
+``VSS``  0.692 mV (0.058%)   0.210 mV          23.31 mV (1.942%)
 =======  ==================  ================  ==========================
 
 4 Clocks and crossings
@@ -122,7 +124,7 @@ Net      Worst drop          Average drop      Left for the chip's grid
 
 Both clocks enter on the west edge. ``apb_clk`` serves only the register file
 at the west end, and ``core_clk`` the rest of the strip. The two trees hold
-610 buffers and inverters.
+519 buffers and inverters.
 
 The following table gives the insertion delay from each clock port to the
 sinks, with the parasitics extracted from the final layout. The times are late
@@ -133,23 +135,25 @@ derate of 1.05, so the delay without derate is the figure divided by 1.05.
 Clock         Sinks                  Count  Corner  Min    Mean   Max    Skew
                                                     (ns)   (ns)   (ns)   (ns)
 ============  =====================  =====  ======  =====  =====  =====  =====
-``core_clk``  registers              2,806  slow    1.918  1.971  2.029  0.112
-``core_clk``  registers              2,806  fast    0.828  0.863  0.888  0.060
-``core_clk``  SRAMs                  8      slow    1.690  1.775  1.813  0.122
-``core_clk``  SRAMs                  8      fast    0.752  0.787  0.800  0.048
-``apb_clk``   registers              258    slow    0.485  0.493  0.499  0.014
-``apb_clk``   registers              258    fast    0.209  0.213  0.216  0.007
+``core_clk``  registers              2,847  slow    1.959  2.062  2.141  0.182
+``core_clk``  registers              2,847  fast    0.876  0.905  0.934  0.059
+``core_clk``  SRAMs                  8      slow    1.692  1.842  1.924  0.232
+``core_clk``  SRAMs                  8      fast    0.751  0.796  0.815  0.064
+``apb_clk``   registers              262    slow    0.484  0.491  0.502  0.018
+``apb_clk``   registers              262    fast    0.208  0.212  0.217  0.009
 ============  =====================  =====  ======  =====  =====  =====  =====
 
-The worst clock-pin slew over both corners is 0.100 ns.
+The register counts include the 46 spare flip-flops of section 9, 42 on
+``core_clk`` and 4 on ``apb_clk``, all on the ungated part of each tree. The
+worst clock-pin slew over both corners is 0.089 ns.
 
 The port budgets of the constraints count from the mean clock arrival at the
 registers, midway between early and late arrival. The sign-off's timer, with
-its own extraction, puts that mean at 1.993 ns (slow) and 0.838 ns (fast) for
-``core_clk`` and at 0.492 ns and 0.212 ns for ``apb_clk``. The chip's tree must
+its own extraction, puts that mean at 2.093 ns (slow) and 0.888 ns (fast) for
+``core_clk`` and at 0.488 ns and 0.209 ns for ``apb_clk``. The chip's tree must
 therefore deliver each clock to the macro's port that much ahead of the chip
 registers that exchange data with the macro. At the slow corner the port
-registers lie within 0.054 ns (``core_clk``) and 0.008 ns (``apb_clk``) of
+registers lie within 0.095 ns (``core_clk``) and 0.013 ns (``apb_clk``) of
 that mean. The Liberty models also carry minimum and maximum clock-tree-path
 arcs of both clocks for the chip's clock tree synthesis.
 
@@ -176,8 +180,8 @@ registers among them, and the clock pins of all eight SRAMs. The gate is open
 while a gate is issued or the lane holds work, and while the bank clear runs,
 and it closes while the pipeline is frozen by back-pressure. ``scan_en``
 drives its test enable and forces it open. The gate's own clock pin sits at
-0.614 ns (slow) and 0.275 ns (fast) on the tree, well ahead of the registers,
-so a skew report that pairs the gate with the registers shows 1.623 ns
+0.685 ns (slow) and 0.301 ns (fast) on the tree, well ahead of the registers,
+so a skew report that pairs the gate with the registers shows 1.653 ns
 (slow). That check lies inside the macro and is part of its sign-off timing.
 
 4.3 Crossings
@@ -240,23 +244,27 @@ Reset             Effect
 6 Scan
 ======
 
-Every flip-flop is a scan flip-flop, stitched by location into eight chains of
-one clock each. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
-following table gives the chains as traced in the routed netlist of the
-release 1.0 layout by its shift simulation.
+Every flip-flop of the design is a scan flip-flop, stitched by location into
+eight chains of one clock each. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The following table gives the chains as traced in the routed
+netlist of the release 2.1 layout by its shift simulation.
 
 =====  ============  =====
 Chain  Clock         Flops
 =====  ============  =====
 0      ``apb_clk``   258
 1      ``core_clk``  401
-2      ``core_clk``  401
+2      ``core_clk``  400
 3      ``core_clk``  401
-4      ``core_clk``  400
+4      ``core_clk``  401
 5      ``core_clk``  401
-6      ``core_clk``  401
+6      ``core_clk``  400
 7      ``core_clk``  401
 =====  ============  =====
+
+The 46 spare flip-flops of section 9 are scan flip-flops as well, but they
+are in no chain. Their data, scan data, scan enable and reset inputs are tied
+low until a metal change connects them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high,
 and both clocks run in phase at 40 ns (25 MHz), as in the shift constraints
@@ -272,8 +280,8 @@ controls act as follows:
 In functional operation the chip must hold ``scan_en`` and ``scan_mode`` low.
 No synchronizer's first stage ends a chain. The shift simulation of the routed
 netlist passed 834 bits through every chain with no mismatch and no unknown
-value. In sign-off the shift mode kept +7.846 ns of setup slack at the slow
-corner and +0.089 ns of hold slack at the fast corner.
+value. In sign-off the shift mode kept +7.802 ns of setup slack at the slow
+corner and +0.111 ns of hold slack at the fast corner.
 
 The SRAMs are not in the chains, and their BIST ports are tied inactive inside
 the macro, so the chip has no test access to the memories. Capture timing
@@ -330,12 +338,11 @@ corner extracted. They have no arcs on the two resets, which shift holds
 high, and none on ``apb_pready``.
 
 The platform's extraction rules hold a single, nominal RC model, so the three
-SPEF files carry the same parasitics (ten of about 1.65 million values differ,
-by less than 0.02%), and the timing models differ by their cell libraries
-alone. The spread of the RC corners is therefore in no view, and paths
-dominated by wire delay are not timed at maximum or minimum RC. The block's
-sign-off only approximated that spread, with the nominal capacitance scaled
-by 1.12 at the slow corner and 0.88 at the fast one.
+SPEF files are identical, and the timing models differ by their cell
+libraries alone. The spread of the RC corners is therefore in no view, and
+paths dominated by wire delay are not timed at maximum or minimum RC. The
+block's sign-off only approximated that spread, with the nominal capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one.
 
 7.2 Checks
 ----------
@@ -347,17 +354,17 @@ netlist, a signal pin or obstruction off Metal1 to Metal5, a supply pin off
 TopMetal1, an arc on a port that the model's mode holds, a scan port without
 its arcs in a shift model, or a fast model whose clock-to-output or minimum
 period is not below the slow model's. The following table gives its result
-on the release 1.0 views of Hand-off run 1, where all 19 checks passed.
+on the release 2.1 views, where all 19 checks passed.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               0.942 to 4.247              8.420               3.419
-``dbf_typ.lib``                0.596 to 2.697              5.310               2.254
-``dbf_fast.lib``               0.402 to 1.795              3.610               1.580
-``dbf_shift_slow.lib``         0.942 to 4.247              8.420               3.419
-``dbf_shift_fast.lib``         0.402 to 1.795              3.610               1.580
+``dbf_slow.lib``               0.925 to 4.719              8.361               3.521
+``dbf_typ.lib``                0.585 to 3.016              5.323               2.305
+``dbf_fast.lib``               0.395 to 2.010              3.581               1.599
+``dbf_shift_slow.lib``         0.925 to 4.719              8.361               3.521
+``dbf_shift_fast.lib``         0.395 to 2.010              3.581               1.599
 =============================  ==========================  ==================  ==================
 
 The abstract measures 4,314.720 x 1,096.200 um, equal to the die, and has a
@@ -373,17 +380,27 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +1.006, +3.482, +4.275 ns
-Hold slack, slow, typical, fast    +0.288, +0.158, +0.071 ns
-Power on the workload, typical     53.1 mW, of which the SRAMs 22.2 mW
+Setup slack, slow, typical, fast   +1.030, +3.307, +4.088 ns
+Hold slack, slow, typical, fast    +0.323, +0.193, +0.109 ns
+Power on the workload, typical     53.6 mW, of which the SRAMs 22.2 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
                                    not run, SRAMs as black boxes
-LVS                                pass, 170,377 instances, 34,426 nets and
+LVS                                pass, 170,471 instances, 35,036 nets and
                                    250 ports, SRAMs as black boxes
 Antenna rules                      0 nets over a limit
 Routing                            0 violations, no wire above Metal5
 GDS                                no shape on TopMetal2
 =================================  ==========================================
+
+The timing models were compared with a flat timing of the routed netlist at
+each corner and mode. The project's model check allows a model arc or minimum
+period to be pessimistic by up to 0.100 ns and optimistic by up to 0.010 ns.
+The typical and fast models pass. The slow functional and shift models fail
+the check by 0.006 ns, because their falling hold arc at ``beam_ready`` lies
+0.106 ns above the flat timing, while the rising arc of the same port agrees
+within 0.001 ns. The slow models are therefore pessimistic at that port, and
+a chip path that meets their hold arc at ``beam_ready`` also meets it on the
+flat block.
 
 The following remains for the chip:
 
@@ -404,11 +421,10 @@ ports. The single-port macro has no ``B_DLY`` input.
 
 The following were not run on the macro: the kit's density rules, DRC and LVS
 inside the SRAMs, timing at extracted RC corners, capture-mode timing, test
-pattern generation and fault grading, a memory test, dynamic voltage drop,
-electromigration, and a comparison of the timing models with a flat timing of
-the block. The layout tool leaves exceptions given with ``-through`` or
-``-to`` out of the models, so the models can be tighter than the constraints
-on the crossings between the clocks.
+pattern generation and fault grading, a memory test, dynamic voltage drop
+and electromigration. The layout tool leaves exceptions given with
+``-through`` or ``-to`` out of the models, so the models can be tighter than
+the constraints on the crossings between the clocks.
 
 9 Spare cells and revision
 ==========================

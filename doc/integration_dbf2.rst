@@ -7,25 +7,22 @@ Caminha-DBF Doppler beamformer: integration of dbf2
 
 ``dbf2`` is the two-lane derivative of the Doppler beamformer ``dbf``,
 delivered as a flat hard macro on IHP SG13G2. It is built from the RTL of
-release 1.0 with the lane count set to two (``DBF_LANES=2``), so it updates
+release 2.1 with the lane count set to two (``DBF_LANES=2``), so it updates
 two beams per cycle and takes 4,113 cycles a pulse against 8,209 for
 ``dbf``. Function, ports, registers and clocks are those of ``dbf``, apart
 from the value of the ``ID`` register (section 7.1), as specified in the
 Caminha-DBF plan, section 10, and the Caminha-DBF interface. The macro holds
-48,165 placed cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+48,623 placed cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 SRAMs, of which lane 0 owns the even banks and lane 1 the odd banks.
-``dbf2`` is released as release 2.0 (commit ed1dbf2).
+``dbf2`` is released as release 2.1 (commit c799091).
 
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbf2``
 unchanged, it is cited and not repeated. Every figure is taken from the
-layout of commit 7194a26 and from the sign-off run of that layout (the dbf2
-sign-off run), unless the text names another source. The release 2.0 run
-rebuilt the same layout byte for byte from a clean checkout of ed1dbf2 and
-gave the same figures, with the verdict SIGNOFF PASS (30 checks passed, four
-not applicable), and its release run passed as well. The first dbf2
-sign-off run had failed only its record check, for want of recorded
-figures, which were then recorded.
+release 2.1 layout of ``dbf2``, built from a clean clone of commit c799091,
+and from the sign-off run of that layout (Release 2.1: spare cells and a
+revision field, section 1), unless the text names another source. That run
+passed 31 checks, and three did not apply.
 
 2 Outline and pins
 ==================
@@ -119,14 +116,14 @@ as an ideal source, so the figure assumes no strap width, via array or grid
 resistance of the chip. The chip must connect its straps to the macro's by
 TopVia2 at each of these crossings.
 
-The following table gives the drop in the dbf2 sign-off run against the
+The following table gives the drop in the sign-off run against the
 specification's limit of 2% of the 1.20 V supply on each rail.
 
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.664 mV (0.055%)   0.181 mV          23.34 mV (1.945%)
-``VSS``  0.752 mV (0.063%)   0.189 mV          23.25 mV (1.937%)
+``VDD``  0.578 mV (0.048%)   0.185 mV          23.42 mV (1.952%)
+``VSS``  0.815 mV (0.068%)   0.195 mV          23.19 mV (1.932%)
 =======  ==================  ================  ==========================
 
 4 Clocks and crossings
@@ -137,58 +134,59 @@ Net      Worst drop          Average drop      Left for the chip's grid
 
 Both clocks enter on the west edge, as in ``dbf``. ``core_clk`` has a branch
 behind each lane's clock gate and an ungated part for the rest of the strip.
-The two trees hold 759 buffers and inverters.
+The two trees hold 649 buffers and inverters.
 
 The following table gives the insertion delay from each clock port to the
-sinks in the clock report of the routed ``dbf2`` layout at commit 7194a26,
-with the parasitics extracted from that layout. The times are late arrivals
-of the rising edge and include the late derate of 1.05, as in section 4.1 of
+sinks in the clock report of the routed release 2.1 layout, with the
+parasitics extracted from that layout. The times are late arrivals of the
+rising edge and include the late derate of 1.05, as in section 4.1 of
 Caminha-DBF integration.
 
 ============  ===============  =====  ======  =====  =====  =====  =====
 Clock         Sinks            Count  Corner  Min    Mean   Max    Skew
                                               (ns)   (ns)   (ns)   (ns)
 ============  ===============  =====  ======  =====  =====  =====  =====
-``core_clk``  registers, all   3,578  slow    2.014  2.090  2.157  0.143
-``core_clk``  registers, all   3,578  fast    0.894  0.923  0.949  0.055
-``core_clk``  lane 0 gate      1,001  slow    2.052  2.104  2.155  0.103
-``core_clk``  lane 0 gate      1,001  fast    0.916  0.932  0.949  0.033
-``core_clk``  lane 1 gate      1,001  slow    2.050  2.116  2.157  0.107
-``core_clk``  lane 1 gate      1,001  fast    0.895  0.927  0.947  0.052
-``core_clk``  ungated          1,576  slow    2.014  2.064  2.111  0.097
-``core_clk``  ungated          1,576  fast    0.894  0.915  0.935  0.041
-``core_clk``  SRAMs, all       8      slow    1.626  1.923  2.049  0.422
-``core_clk``  SRAMs, all       8      fast    0.723  0.850  0.895  0.172
-``core_clk``  SRAMs, lane 0    4      slow    1.626  1.840  1.919  0.292
-``core_clk``  SRAMs, lane 0    4      fast    0.723  0.822  0.858  0.134
-``core_clk``  SRAMs, lane 1    4      slow    1.909  2.006  2.049  0.140
-``core_clk``  SRAMs, lane 1    4      fast    0.837  0.879  0.895  0.058
-``apb_clk``   registers        258    slow    0.487  0.496  0.503  0.016
-``apb_clk``   registers        258    fast    0.210  0.214  0.217  0.008
+``core_clk``  registers, all   3,626  slow    1.861  1.941  2.019  0.158
+``core_clk``  registers, all   3,626  fast    0.819  0.850  0.880  0.061
+``core_clk``  lane 0 gate      1,001  slow    1.948  1.975  2.006  0.058
+``core_clk``  lane 0 gate      1,001  fast    0.845  0.858  0.875  0.030
+``core_clk``  lane 1 gate      1,001  slow    1.926  1.962  2.019  0.093
+``core_clk``  lane 1 gate      1,001  fast    0.845  0.860  0.880  0.036
+``core_clk``  ungated          1,624  slow    1.861  1.908  1.937  0.076
+``core_clk``  ungated          1,624  fast    0.819  0.839  0.856  0.037
+``core_clk``  SRAMs, all       8      slow    1.696  1.837  1.935  0.239
+``core_clk``  SRAMs, all       8      fast    0.739  0.799  0.848  0.109
+``core_clk``  SRAMs, lane 0    4      slow    1.728  1.823  1.918  0.190
+``core_clk``  SRAMs, lane 0    4      fast    0.739  0.787  0.836  0.097
+``core_clk``  SRAMs, lane 1    4      slow    1.696  1.850  1.935  0.239
+``core_clk``  SRAMs, lane 1    4      fast    0.744  0.810  0.848  0.104
+``apb_clk``   registers        262    slow    0.493  0.500  0.511  0.018
+``apb_clk``   registers        262    fast    0.212  0.216  0.220  0.008
 ============  ===============  =====  ======  =====  =====  =====  =====
 
-The worst clock-pin slew over both corners is 0.081 ns in the same report.
-The SRAM clocks spread further than in ``dbf`` (0.422 ns against 0.122 ns at
-the slow corner), most of it among the four SRAMs of lane 0. The paths to
+The register counts include the 52 spare flip-flops of section 9, 48 on
+``core_clk`` and 4 on ``apb_clk``, all on the ungated part of each tree. The
+worst clock-pin slew over both corners is 0.095 ns in the same report. The
+SRAM clocks spread about as far as in ``dbf`` (0.239 ns against 0.232 ns at
+the slow corner), most of it among the four SRAMs of lane 1. The paths to
 and from the SRAMs lie inside the macro and are part of its sign-off timing.
 
 The port budgets count from the mean clock arrival at the registers, as in
-``dbf``. The dbf2 sign-off run puts that mean at 2.129 ns (slow) and
-0.903 ns (fast) for ``core_clk`` and at 0.494 ns and 0.211 ns for
-``apb_clk``. The chip's tree must therefore deliver each clock to the
-macro's port that much ahead of the chip registers that exchange data with
-the macro. At the slow corner the port registers lie within 0.055 ns
-(``core_clk``) and 0.009 ns (``apb_clk``) of that mean. The constraints,
-port budgets, driver and load are those of section 4.1 of Caminha-DBF
-integration.
+``dbf``. The sign-off puts that mean at 1.976 ns (slow) and 0.837 ns (fast)
+for ``core_clk`` and at 0.501 ns and 0.215 ns for ``apb_clk``. The chip's
+tree must therefore deliver each clock to the macro's port that much ahead
+of the chip registers that exchange data with the macro. At the slow corner
+the port registers lie within 0.063 ns (``core_clk``) and 0.011 ns
+(``apb_clk``) of that mean. The constraints, port budgets, driver and load
+are those of section 4.1 of Caminha-DBF integration.
 
 4.2 Lane clock gates
 --------------------
 
 Each lane's branch of ``core_clk`` starts at its own clock gate, one
 ``sg13g2_slgcp_1`` cell. The following table gives the sinks behind each
-gate, from the clock report of the routed ``dbf2`` layout at commit 7194a26
-and the lane that owns each bank.
+gate, from the clock report of the routed release 2.1 layout and the lane
+that owns each bank.
 
 ==============================  ==========  ==========================
 Gate                            Registers   SRAM clock pins
@@ -202,12 +200,13 @@ four banks. Both gates open and close together, under the conditions of
 section 4.2 of Caminha-DBF integration, and ``scan_en`` forces both open.
 
 The gates' own clock pins are clocked well ahead of the registers. The
-clock report puts the lane 1 gate's pin at 0.856 ns at the slow corner,
-against a mean of 2.116 ns at its registers.
+clock report puts the lane 1 gate's pin at 0.730 ns at the slow corner,
+against a mean of 1.962 ns at its registers.
 
 A skew report that pairs a gate with the registers therefore shows a large
 skew. In the clock report of the routed layout it pairs the lane 1 gate with
-``u_seq.state[1]`` and shows 1.434 ns (slow) and 0.800 ns (fast). That check
+``u_seq.work_count[0]`` at the slow corner and with ``u_seq.state[0]`` at the
+fast corner, and shows 1.431 ns (slow) and 0.799 ns (fast). That check
 lies inside the macro and is part of its sign-off timing.
 
 4.3 Crossings
@@ -216,10 +215,9 @@ lies inside the macro and is part of its sign-off timing.
 The crossings are those of ``dbf``, with the same structures and
 constraints (Caminha-DBF integration, section 4.3). The chip must treat
 ``core_clk`` and ``apb_clk`` as asynchronous at the macro's ports. In the
-dbf2 sign-off run the crossing check found the 141 crossings of ``dbf``
-(4 of the core reset, 5 through the request synchronizers and 132 of
-qualified data from the holding registers) and no crossing without an
-entry.
+sign-off run the crossing check found the 141 crossings of ``dbf`` (4 of the
+core reset, 5 through the request synchronizers and 132 of qualified data
+from the holding registers) and no crossing without an entry.
 
 5 Resets
 ========
@@ -231,11 +229,10 @@ lanes' banks are cleared at once.
 6 Scan
 ======
 
-Every flip-flop is a scan flip-flop, stitched by location into eight chains
-of one clock each, as in ``dbf``. The following table gives the chains as
-they were stitched in the global placement of the ``dbf2`` layout at commit
-7194a26. The shift simulation of the routed netlist of that layout traced
-the same lengths.
+Every flip-flop of the design is a scan flip-flop, stitched by location into
+eight chains of one clock each, as in ``dbf``. The following table gives
+the chains as traced in the routed netlist of the release 2.1 layout by its
+shift simulation.
 
 =====  ============  =====
 Chain  Clock         Flops
@@ -250,11 +247,12 @@ Chain  Clock         Flops
 7      ``core_clk``  511
 =====  ============  =====
 
-The chains hold 3,836 flops in all. With the shift clocks at 40 ns, a load of
-the longest chain takes 20.48 us. The shift simulation passed 1,056 bits
-through every chain with no mismatch and no unknown value. In the dbf2
-sign-off run the shift mode kept +7.752 ns of setup slack at the slow
-corner and +0.111 ns of hold slack at the fast corner.
+The chains hold 3,836 flops in all. The 52 spare flip-flops of section 9
+are in no chain and have their inputs tied low, as in ``dbf``. With the
+shift clocks at 40 ns, a load of the longest chain takes 20.48 us. The shift
+simulation passed 1,056 bits through every chain with no mismatch and no
+unknown value. In the sign-off run the shift mode kept +7.553 ns of setup
+slack at the slow corner and +0.108 ns of hold slack at the fast corner.
 
 Shift, its controls, the functional levels of ``scan_en`` and ``scan_mode``
 and the missing test access to the SRAMs are as in section 6 of Caminha-DBF
@@ -285,29 +283,28 @@ Views                    ``build/handoff/``           ``build/dbf2/handoff/``
 =======================  ===========================  ===========================
 
 The low byte of ``ID`` is the lane count (Caminha-DBF interface, section
-4.1). Software and the chip's testbench can read it to confirm which build
+4.6). Software and the chip's testbench can read it to confirm which build
 they work with.
 
 The functional and shift-mode models are written and limited as in
-``dbf``, and the three SPEF files again carry the same nominal parasitics,
-apart from rounding.
+``dbf``, and the three SPEF files are again identical.
 
 7.2 Checks
 ----------
 
 The views' check (``make handoff-check LEVEL=dbf2``) was run on the
-``dbf2`` views of the layout at commit 7194a26, and all 19 checks passed.
+``dbf2`` views of release 2.1, and all 19 checks passed.
 The following table gives its figures for the models.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               0.946 to 4.355              8.500               3.169
-``dbf_typ.lib``                0.598 to 2.767              5.408               2.085
-``dbf_fast.lib``               0.404 to 1.854              3.677               1.459
-``dbf_shift_slow.lib``         0.947 to 4.355              8.500               3.169
-``dbf_shift_fast.lib``         0.404 to 1.854              3.677               1.459
+``dbf_slow.lib``               0.959 to 4.629              8.645               4.430
+``dbf_typ.lib``                0.607 to 2.951              5.461               2.889
+``dbf_fast.lib``               0.409 to 1.958              3.681               1.976
+``dbf_shift_slow.lib``         0.959 to 4.629              8.645               4.430
+``dbf_shift_fast.lib``         0.409 to 1.958              3.681               1.976
 =============================  ==========================  ==================  ==================
 
 The abstract measures 4,592.640 x 1,096.200 um, equal to the die, and has a
@@ -316,18 +313,17 @@ pin for each of the netlist's 248 port bits.
 8 Chip assembly
 ===============
 
-The macro's own sign-off state in the dbf2 sign-off run is given in the
-following table.
+The macro's own sign-off state is given in the following table.
 
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +0.926, +3.293, +4.162 ns
-Hold slack, slow, typical, fast    +0.164, +0.085, +0.030 ns
-Power on the workload, typical     54.7 mW, of which the SRAMs 20.2 mW
+Setup slack, slow, typical, fast   +0.773, +3.384, +4.103 ns
+Hold slack, slow, typical, fast    +0.290, +0.165, +0.090 ns
+Power on the workload, typical     55.7 mW, of which the SRAMs 20.2 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
                                    not run, SRAMs as black boxes
-LVS                                pass, 199,237 instances, 48,777 nets and
+LVS                                pass, 199,099 instances, 49,232 nets and
                                    250 ports, SRAMs as black boxes
 Antenna rules                      0 nets over a limit
 Routing                            0 violations, no wire above Metal5
@@ -335,10 +331,13 @@ GDS                                no shape on TopMetal2, in the GDS check
                                    of the layout run
 Goals                              pulse 4,113 cycles (at most 4,176), gate
                                    latency 49 cycles (at most 80), die area
-                                   5,034,452 um2 (at most 5,034,452 um2)
-Record of figures                  17 of 17 within 2% of the recorded
-                                   figures, in the release 2.0 run
+                                   5,034,452 um2 (at most 5,034,500 um2)
+Record of figures                  17 of 17 items passed, each of the 15
+                                   figures within its tolerance
 =================================  ==========================================
+
+The timing models of ``dbf2`` pass the model check of section 8 of
+Caminha-DBF integration at every corner and mode.
 
 The chip must still do what section 8 of Caminha-DBF integration lists for
 ``dbf``, with the figures of this datasheet:
