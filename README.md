@@ -118,9 +118,13 @@ rebuilt every stage from the RTL to GDS and ended in SIGNOFF PASS, and
 `signoff run signoff/dbf.toml --release` and `signoff run signoff/dbf2.toml
 --release` ended in SIGNOFF PASS (`runs/release-2.1.rst`). Every own check
 passed but the timing-model check of `dbf`, listed below. The commits after
-it add the release record, this README, the datasheets' figures, the plan's
-size rows, the review table, the floorplan check's count of spare
-flip-flops and the formal tools in the tools check.
+it add the release record, this README, the datasheets' figures, the
+floorplan pictures, the timing correlation record, the plan's size rows, the
+run table, log excerpts and a table fix in the interface, and three changes
+that the release steps do not run: the floorplan check counts the spare
+flip-flops apart from the scan chains (CI had failed on them), the two
+acknowledge-reset mutant proofs share one harness, and the tools check asks
+for the formal tools.
 
 Closed: every target above at both levels, with the findings of the review
 of release 2.0 as `runs/release-2.1.rst` gives them. Each level's netlist is
