@@ -265,3 +265,17 @@ No.     Outcome
   port registers from 0.054 to 0.095 ns at ``dbf`` (section 4).
 * No metal fill and no density rules, one RC model, and the other items of
   release 2.0 that the README lists.
+
+7 Commits after the release
+===========================
+
+The commits after c799091 add this record, the README's figures, the
+datasheets' figures, the floorplan pictures, the timing correlation record,
+the plan's size rows, the run table, log excerpts and a table fix in the
+interface. Three change checks, and each was run again on its own: the
+floorplan check counts the spare flip-flops apart from the scan chains,
+which CI had failed on (both levels then passed, and it failed on a spare
+cut loose from its tie), the two acknowledge-reset mutant proofs share one
+harness (all six tasks ended as required), and the tools check asks for the
+formal tools. ``bash .ci/run`` on a clean clone of the main branch with
+these changes ended with 23 passed, 0 failed.

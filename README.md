@@ -121,10 +121,10 @@ passed but the timing-model check of `dbf`, listed below. The commits after
 it add the release record, this README, the datasheets' figures, the
 floorplan pictures, the timing correlation record, the plan's size rows, the
 run table, log excerpts and a table fix in the interface, and three changes
-that the release steps do not run: the floorplan check counts the spare
+to checks, each run again on its own: the floorplan check counts the spare
 flip-flops apart from the scan chains (CI had failed on them), the two
-acknowledge-reset mutant proofs share one harness, and the tools check asks
-for the formal tools.
+acknowledge-reset mutant proofs share one harness (all six tasks end as
+required), and the tools check asks for the formal tools.
 
 Closed: every target above at both levels, with the findings of the review
 of release 2.0 as `runs/release-2.1.rst` gives them. Each level's netlist is
