@@ -128,7 +128,7 @@ not give read as zero.
 =======  ==============  ======  ===========  ==================================
 Offset   Name            Access  Reset        Content
 =======  ==============  ======  ===========  ==================================
-0x000    ``ID``          RO      0xDBF0_01LL  see 4.6
+0x000    ``ID``          RO      0xDBF0_02LL  see 4.6
 0x004    ``CTRL``        RW      0x0000_0000  bit 0 ``ENABLE``; bit 1
                                               ``RESTART`` (write 1, reads 0)
 0x008    ``STATUS``      RO/W1C  0x0000_0000  see 4.2
@@ -157,9 +157,36 @@ Bit    Name              Access   Meaning
 3      ``FRAME_ERROR``   W1C      a framed beat disagreed with the count
 4      ``ECC_FATAL``     W1C      a double error forced a restart
 5      ``INJECT_ARMED``  RO       the core holds an armed injection
+6      ``BEAM_STALL``    W1C      the beam link held a pair
 8      ``CONFIG_BUSY``   RO       a configuration transfer is outstanding
 16     ``COUNT_CLEAR``   W        write 1 to clear both error counters
 =====  ================  =======  ===========================================
+
+``BEAM_STALL`` is set by every rising edge of ``core_clk`` at which
+``beam_valid`` is high and ``beam_ready`` low. The core's flag rises at the
+next edge after that one, and ``STATUS`` shows it after the next status
+refresh. The flag is taken from the beam output's read pointer and an
+expected-pointer flip-flop, so ``beam_ready`` gains no load. It is cleared as
+``FRAME_ERROR`` is, by a W1C write whose command reaches the core, and reads 0
+after a core reset. The following table gives its outcome where it meets
+other events.
+
+===========================================  ==================================
+Case                                         Outcome
+===========================================  ==================================
+Stall at the edge at which the W1C command   Set wins: the flag stays set.
+is applied in the core, or later
+Stall that ended before that edge            Cleared.
+Core reset                                   The core's flag clears at once,
+                                             and ``STATUS`` reads 0 after the
+                                             next refresh.
+APB reset                                    ``STATUS`` reads 0 until the next
+                                             refresh shows the core's flag,
+                                             which the APB reset leaves as it
+                                             is. A W1C write not yet sent is
+                                             lost.
+Core or APB reset during the W1C transfer    As for any command (section 4.5).
+===========================================  ==================================
 
 4.3 ECC_LAST
 ------------
@@ -260,6 +287,16 @@ Double error                               ``ECC_FATAL`` set; a restart starts
                                            session's configuration. A
                                            software restart before then takes
                                            its place.
+Double error read after the pulse's        The restart starts at the first
+gate-127 beat was taken (late beams of     gate-127 beat taken after the error
+gate 126 and gate 127)                     reaches the sequencer, so the next
+                                           pulse is processed whole first. A
+                                           block that is unframed or disabled
+                                           restarts at once.
+Command with ``ENABLE`` clear that reaches  The restart runs with ``ENABLE``
+the core before or in the cycle in which   clear, and the block ends disabled.
+a double-error restart is staged           ``ECC_FATAL`` stays set until
+                                           cleared.
 Two commands while one is outstanding      Merged: the later values, restart
                                            and clear flags OR-ed.
 W1C write to a status flag                 The flag reads 1 until the core's
@@ -278,12 +315,14 @@ The fields of ``ID`` are given in the following table. ``REVISION`` is set
 in metal. Each of its bits is read from its own tie-high or tie-low cell,
 and the other cell of the pair stands beside it unconnected, so a metal-only
 change of the block can set any value, which software then reads here.
+Release 2.1 reads 0x01, the value of the base layers. Release 2.2, a change in
+metal only, reads 0x02 and adds ``BEAM_STALL`` (section 4.2).
 
 =====  ============  ======  ======  ==============================================
 Bits   Name          Access  Value   Meaning
 =====  ============  ======  ======  ==============================================
 31:16  ``PART``      RO      0xDBF0  block identifier
-15:8   ``REVISION``  RO      0x01    metal revision, 0x01 in the base layers
+15:8   ``REVISION``  RO      0x02    metal revision, 0x01 in the base layers
 7:0    ``LANES``     RO      LL      lane count, 0x01 for ``dbf`` and 0x02 for
                                      ``dbf2``
 =====  ============  ======  ======  ==============================================

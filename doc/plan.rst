@@ -547,6 +547,45 @@ TopMetal1 and the block's pins.
    timer reading the sign-off's parasitics of each corner, which agree with
    the sign-off within 0.005 ns at the worst fast hold.
 
+8.6 Release 2.2
+---------------
+
+Release 2.2 is the first change made by the procedure of section 8.5, on the
+base layers of release 2.1 at both levels. It holds the following items,
+each with its outcome in the interface specification (Caminha-DBF interface,
+sections 4.2, 4.5 and 4.6).
+
+====  =====================================  ==========================================
+Item  Change                                 Logic
+====  =====================================  ==========================================
+A     A command with ``ENABLE`` clear that   The staged ENABLE of a restart is
+      reaches the core in the cycle in       cleared by every command that arrives
+      which a double-error restart is        with ``ENABLE`` clear. Only the next
+      staged disables the block              state of ``restart_enable`` changes.
+B     Restart after a double error read      None. The interface states the rule and
+      after the gate-127 beat                the reference model follows it.
+C     ``STATUS`` bit 6, ``BEAM_STALL``,      Seven flip-flops: the expected read
+      W1C                                    pointer bit and the flag at the beam
+                                             output, the clear bit of the command
+                                             at both ends and its pending bit, and
+                                             the flag in the status holding
+                                             register and its copy.
+D     ``REVISION`` reads 0x02                Bits 0 and 1 move to the other cell
+                                             of their tie pair.
+====  =====================================  ==========================================
+
+The stall is found without a new load on ``beam_ready``, whose net already
+spans the block. The expected-pointer flip-flop loads bit 0 of the beam
+output's read pointer, inverted when ``beam_valid`` is high, which is the
+value that the bit takes if the pair is taken. At the next edge the pointer
+differs from it exactly when the pair was held, and that sets the flag. The
+flag therefore rises one edge later than a flag sampled at the port would.
+
+The new flip-flops follow the registers of ``FRAME_ERROR`` and its clear,
+so the crossings stay those of section 7.3. Four are on ``core_clk`` and
+three on ``apb_clk``, and the base has 42 and 4 spare flip-flops on those
+clocks at ``dbf``.
+
 9 Size
 ======
 
