@@ -92,20 +92,20 @@ $(HANDOFF_WORK)/views_shift.sdc: constraints/dbf_shift.sdc
 	$(strip_driving_cell)
 
 # One session a corner, each with its own extraction
-$(HANDOFF_DIR)/dbf_%.lib $(HANDOFF_DIR)/dbf_%.spef: $(LAYOUT_FINAL).odb $(HANDOFF_WORK)/views.sdc scripts/write_timing_view.tcl
+$(HANDOFF_DIR)/dbf_%.lib $(HANDOFF_DIR)/dbf_%.spef: $(LAYOUT_FINAL).odb $(HANDOFF_WORK)/views.sdc scripts/write_timing_view.tcl tools/view_timing.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries for the corner $*"; exit 1; }
 	VIEW_LIBRARY=dbf_$* VIEW_LIB_FILES="$(HANDOFF_LIBS_$*)" VIEW_SDC_FILE=$(HANDOFF_WORK)/views.sdc \
-	  ODB_FILE=$< RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  VIEW_TIMER_SETTINGS=tools/view_timing.tcl ODB_FILE=$< RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  SPEF_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$(HANDOFF_DIR)/dbf_$*.lib \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; rm -f $(HANDOFF_DIR)/dbf_$*.lib $(HANDOFF_DIR)/dbf_$*.spef; exit 1; }
 
 # Scan shift, in a session of its own a corner, on the parasitics that the
 # functional session of the same corner extracted
-$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/dbf_shift_%.lib: $(LAYOUT_FINAL).odb $(HANDOFF_DIR)/dbf_%.spef $(HANDOFF_WORK)/views_shift.sdc scripts/write_timing_view.tcl
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/dbf_shift_%.lib: $(LAYOUT_FINAL).odb $(HANDOFF_DIR)/dbf_%.spef $(HANDOFF_WORK)/views_shift.sdc scripts/write_timing_view.tcl tools/view_timing.tcl
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries for the corner $*"; exit 1; }
 	VIEW_LIBRARY=dbf_shift_$* VIEW_LIB_FILES="$(HANDOFF_LIBS_$*)" VIEW_SDC_FILE=$(HANDOFF_WORK)/views_shift.sdc \
-	  ODB_FILE=$< SPEF_IN_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$@ \
+	  VIEW_TIMER_SETTINGS=tools/view_timing.tcl ODB_FILE=$< SPEF_IN_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$@ \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_shift_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_shift_$*.log; rm -f $@; exit 1; }
