@@ -34,6 +34,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
 set_clock_latency -source 0 [all_clocks]
 
+# The timer's own settings that make it time gates as the sign-off does
+source $::env(VIEW_TIMER_SETTINGS)
+
 # ============================================================================
 # Model
 # ============================================================================
