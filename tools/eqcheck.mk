@@ -114,6 +114,7 @@ equiv-routed: $(ROUTED_MERGED)
 # level's netlist is proved equal to that of each release that has it.
 RELEASE_1_0  ?= ae167b0
 RELEASE_2_0  ?= ed1dbf2
+RELEASE_2_1  ?= c799091
 RELEASE_ROOT ?= $(BUILD)/releases
 RELEASE_CANDIDATE ?= $(SYNTH_DIR)/dbf.v
 RELEASES     = $(if $(filter dbf,$(LEVEL)),1.0) 2.0
@@ -126,7 +127,8 @@ equiv-release: $(addprefix equiv-release-,$(RELEASES))
 #
 # The release is synthesized again on every call from its committed RTL,
 # constraints and script, never from a kept netlist, and its registers are
-# then named as the RTL names them, like those of the candidate.
+# then named as the RTL names them, like those of the candidate. Since
+# release 2.1 the script writes the netlist before naming as mapped.v.
 define release_synth
 	@git rev-parse -q --verify "$(2)^{commit}" > /dev/null \
 	  || { echo "equiv-release: commit $(2) is not in this clone"; exit 1; }
@@ -141,14 +143,16 @@ define release_synth
 	gatesyn tools/synth.tcl $(LANES) ../synth $$sources > ../synth.log 2>&1; status=$$?; \
 	echo "equiv-release: synthesized $(1) ($(2)), LANES = $(LANES), $$(($$(date +%s) - start)) s, exit $$status, log in $$dir/synth.log"; \
 	grep -E 'ERROR|FLOW-04[0-2]' ../synth.log; \
-	test $$status -eq 0 && test -s ../synth/dbf.v || exit 1; \
-	cd $(CURDIR) && python3 tools/register_names.py $$dir/synth/dbf.v $$dir/synth/named.v
+	netlist=mapped.v; test -f ../synth/$$netlist || netlist=dbf.v; \
+	test $$status -eq 0 && test -s ../synth/$$netlist || exit 1; \
+	cd $(CURDIR) && python3 tools/register_names.py $$dir/synth/$$netlist $$dir/synth/named.v
 endef
 
-# release_compare NAME
+# release_compare NAME [JUDGED]
 #
 # Both netlists are compared register by register, because both keep the
-# register names of the RTL, and nothing may be dropped or guessed.
+# register names of the RTL, and nothing may be dropped or guessed. With
+# JUDGED, an unequal verdict is left to the caller, which reads the report.
 define release_compare
 	@test -f "$(RELEASE_CANDIDATE)" || { echo "equiv-release: no netlist $(RELEASE_CANDIDATE)"; exit 1; }
 	@mkdir -p $(EQ_DIR)
@@ -171,7 +175,7 @@ define release_compare
 	(cd $$dir && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \
 	grep -E 'Verdict|diagnosis' $$dir/run.log; \
 	echo "equiv-release: $(RELEASE_CANDIDATE) against release $(1), $$(($$(date +%s) - start)) s, exit $$status, log in $$dir/run.log"; \
-	exit $$status
+	$(if $(2),test -s $$dir/report.json,exit $$status)
 endef
 
 equiv-release-1.0: $(RELEASE_CANDIDATE)
@@ -183,3 +187,15 @@ equiv-release-1.0: $(RELEASE_CANDIDATE)
 equiv-release-2.0: $(RELEASE_CANDIDATE)
 	$(call release_synth,2.0,$(RELEASE_2_0))
 	$(call release_compare,2.0)
+
+# Release 2.2 changes the function, so its netlist is compared with that of
+# release 2.1 and must differ exactly at the points that the change lists.
+# The comparison itself then ends unequal, and its report is judged instead.
+CHANGE_POINTS ?= flow/eco/points.txt
+
+.PHONY: equiv-change
+
+equiv-change: $(RELEASE_CANDIDATE)
+	$(call release_synth,2.1,$(RELEASE_2_1))
+	$(call release_compare,2.1,judged)
+	$(PYTHON) scripts/check_change_points.py $(EQ_DIR)/release-2.1/report.json --expect $(CHANGE_POINTS)

@@ -41,6 +41,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # run_script SCRIPT LOG_NAME, in the flow's environment
 run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
+# The finished layout is the metal-only change on the released base
+# (LAYOUT_FROM = change, flow variant eco), or the flow's own from the RTL
+# (LAYOUT_FROM = rtl, variant base). Scripts that read the finished
+# layout run in its variant.
+LAYOUT_FROM   ?= change
+FINAL_VARIANT  = $(if $(filter change,$(LAYOUT_FROM)),eco,base)
+FINAL_RESULTS  = $(abspath $(LAYOUT_WORK))/results/ihp-sg13g2/dbf/$(FINAL_VARIANT)
+run_final_script = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
 # write_def DATABASE, into the placed DEF
 write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
   $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl
@@ -119,6 +128,10 @@ layout-picture: place
 
 LAYOUT_LOGS    = $(abspath $(LAYOUT_WORK))/logs/ihp-sg13g2/dbf/base
 LAYOUT_FINAL  ?= $(LAYOUT_WORK)/final
+
+# Where the flow's own routed layout is copied: the finished layout, or a
+# folder of its own while the finished layout is the change
+ROUTE_FINAL   ?= $(if $(filter change,$(LAYOUT_FROM)),$(LAYOUT_WORK)/rtl-final,$(LAYOUT_FINAL))
 ROUTE_PICTURE ?= runs/routed.png
 GDS_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
@@ -143,15 +156,15 @@ route: place
 	$(ORFS) $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_LOGS)/6_report.log
 	$(call run_script,flow/routed_timing.tcl,6_timing)
 	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
-	cmp -s $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL).odb || cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FINAL).odb
-	cmp -s $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL).def || cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL).def
+	cmp -s $(LAYOUT_RESULTS)/6_final.odb $(ROUTE_FINAL).odb || cp $(LAYOUT_RESULTS)/6_final.odb $(ROUTE_FINAL).odb
+	cmp -s $(LAYOUT_RESULTS)/6_final.def $(ROUTE_FINAL).def || cp $(LAYOUT_RESULTS)/6_final.def $(ROUTE_FINAL).def
 
 clock-report:
-	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
+	$(call run_final_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
 
 # Where the nets that both lanes share start and how much slack they keep
-shared-nets-report: route
-	$(call run_script,flow/shared_nets.tcl,6_shared_nets)
+shared-nets-report: final
+	$(call run_final_script,flow/shared_nets.tcl,6_shared_nets)
 
 # Spare cells by type and cluster, and each register's distance to the
 # nearest cluster, on the final database
@@ -159,22 +172,26 @@ SPARE_REPORT ?= $(LAYOUT_WORK)/reports/spares.txt
 
 .PHONY: spare-report
 
-spare-report: route
+spare-report: final
 	mkdir -p $(dir $(SPARE_REPORT))
-	$(call run_script,flow/spare_report.tcl,6_spare_report) \
+	$(call run_final_script,flow/spare_report.tcl,6_spare_report) \
 	  SPARE_REPORT_ODB=$(abspath $(LAYOUT_FINAL)).odb SPARE_REPORT_FILE=$(abspath $(SPARE_REPORT))
 	cat $(SPARE_REPORT)
 
 gds: route
 	$(ORFS) $(LAYOUT_RESULTS)/6_final.gds
-	cmp -s $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL).gds || cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL).gds
+	cmp -s $(LAYOUT_RESULTS)/6_final.gds $(ROUTE_FINAL).gds || cp $(LAYOUT_RESULTS)/6_final.gds $(ROUTE_FINAL).gds
 
-gds-check: gds
+ifeq ($(LAYOUT_FROM),change)
+final: change
+else
+final: route gds
+endif
 	$(GDS_PYTHON) scripts/check_gds_layers.py --layer-map $(PLATFORM_DIR)/sg13g2.map $(LAYOUT_FINAL).gds
 
-final: route gds gds-check
+gds-check: final
 
-route-picture: route
+route-picture: final
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_FINAL).def \
 	  PICTURE_FILE=$(ROUTE_PICTURE) PICTURE_ROUTING=1 PICTURE_WIDTH=1000 \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl

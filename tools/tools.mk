@@ -10,6 +10,7 @@ include $(TOOLS_DIR)synth.mk
 include $(TOOLS_DIR)flow.mk
 include $(TOOLS_DIR)eqcheck.mk
 include $(TOOLS_DIR)handoff.mk
+include $(TOOLS_DIR)eco.mk
 
 TOOLS_NEEDED = signoff verilator openroad sta klayout sby yosys yosys-abc yices-smt2 gatesyn laypnr eqcheck poppy
 

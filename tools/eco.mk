@@ -1,0 +1,56 @@
+# ============================================================================
+# eco.mk
+# Metal-only change on the released base with laypnr
+# ============================================================================
+
+# The change starts from the base, the released routed layout rebuilt from
+# the release commit (mk/base.mk). Base nets that the change reuses are found
+# by their function in the base netlist, the new logic is mapped onto spare
+# cells, and the changed nets are routed again in a flow variant of its own,
+# whose final report and GDS merge are the flow's.
+BASE_DIR      ?= $(BUILD)/base
+BASE_ODB      ?= $(BASE_DIR)/final.odb
+BASE_SDC      ?= $(BASE_DIR)/final.sdc
+ECO_DIR        = flow/eco
+ECO_INPUTS     = $(ECO_DIR)/change.tcl $(ECO_DIR)/apply.tcl $(ECO_DIR)/route.tcl flow/route_layers.tcl
+ECO_LIBERTY   ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_WORK       = $(LAYOUT_WORK)/eco
+ECO_RESULTS    = $(abspath $(LAYOUT_WORK))/results/ihp-sg13g2/dbf/eco
+ECO_REPORT    ?= $(LAYOUT_WORK)/reports/eco_change.txt
+BASE_NETLIST   = $(ECO_WORK)/base.v
+ECO_FUNCTIONS  = $(ECO_WORK)/functions.tcl
+
+.PHONY: change
+
+$(BASE_NETLIST): $(BASE_ODB)
+	mkdir -p $(@D)
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init scripts/write_netlist.tcl > $(ECO_WORK)/base_netlist.log 2>&1 \
+	  || { cat $(ECO_WORK)/base_netlist.log; rm -f $@; exit 1; }
+
+$(ECO_FUNCTIONS): $(BASE_NETLIST) $(ECO_DIR)/functions.txt scripts/eco_nets.py
+	$(PYTHON) scripts/eco_nets.py --netlist $(BASE_NETLIST) --liberty $(ECO_LIBERTY) \
+	  --targets $(ECO_DIR)/functions.txt --out $@ > $(ECO_WORK)/functions.txt || { rm -f $@; cat $(ECO_WORK)/functions.txt; exit 1; }
+
+# The change reruns when the content of the base or of its own scripts
+# changes, and always from the base
+$(eval $(call content_stamp,$(ECO_WORK)/inputs.sha256,$(BASE_ODB) $(BASE_SDC) $(ECO_FUNCTIONS) $(ECO_INPUTS)))
+$(ECO_WORK)/inputs.sha256: $(BASE_ODB) $(BASE_SDC) $(ECO_FUNCTIONS)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/inputs.sha256
+	rm -rf $(ECO_RESULTS) $(abspath $(LAYOUT_WORK))/logs/ihp-sg13g2/dbf/eco $(abspath $(LAYOUT_WORK))/reports/ihp-sg13g2/dbf/eco
+	mkdir -p $(ECO_RESULTS) $(dir $(ECO_REPORT))
+	cp $(BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE_ODB=$(abspath $(BASE_ODB)) ECO_FUNCTIONS_TCL=$(abspath $(ECO_FUNCTIONS)) \
+	  ECO_CHANGE=$(CURDIR)/$(ECO_DIR)/change.tcl ECO_REPORT=$(abspath $(ECO_REPORT))
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# The finished layout, copied only when its content changed
+change: $(ECO_RESULTS)/6_final.gds
+	cat $(ECO_REPORT)
+	$(foreach kind,odb def gds,cmp -s $(ECO_RESULTS)/6_final.$(kind) $(LAYOUT_FINAL).$(kind) \
+	  || cp $(ECO_RESULTS)/6_final.$(kind) $(LAYOUT_FINAL).$(kind);)
