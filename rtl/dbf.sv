@@ -81,6 +81,7 @@ module dbf #(
   logic        command_clear_frame_error;
   logic        command_clear_ecc_fatal;
   logic        command_clear_counts;
+  logic        command_clear_beam_stall;
   logic        command_inject_arm;
   logic [5:0]  command_inject_bit_a;
   logic [5:0]  command_inject_bit_b;
@@ -94,6 +95,7 @@ module dbf #(
   logic        status_frame_error;
   logic        status_ecc_fatal;
   logic        status_inject_armed;
+  logic        status_beam_stall;
   logic [15:0] status_ecc_single;
   logic [15:0] status_ecc_double;
   logic [13:0] status_ecc_last;
@@ -121,6 +123,7 @@ module dbf #(
     .command_clear_frame_error (command_clear_frame_error),
     .command_clear_ecc_fatal   (command_clear_ecc_fatal),
     .command_clear_counts      (command_clear_counts),
+    .command_clear_beam_stall  (command_clear_beam_stall),
     .command_inject_arm        (command_inject_arm),
     .command_inject_bit_a      (command_inject_bit_a),
     .command_inject_bit_b      (command_inject_bit_b),
@@ -134,6 +137,7 @@ module dbf #(
     .status_frame_error        (status_frame_error),
     .status_ecc_fatal          (status_ecc_fatal),
     .status_inject_armed       (status_inject_armed),
+    .status_beam_stall         (status_beam_stall),
     .status_ecc_single         (status_ecc_single),
     .status_ecc_double         (status_ecc_double),
     .status_ecc_last           (status_ecc_last)
@@ -406,6 +410,8 @@ module dbf #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .freeze         (freeze),
+    .stall_clear    (command_valid && command_clear_beam_stall),
+    .stall          (status_beam_stall),
     .pair_valid     (pair_valid),
     .pair_data      (pair_data),
     .pair_gate      (pair_gate),

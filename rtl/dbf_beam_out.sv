@@ -7,6 +7,8 @@ module dbf_beam_out (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        freeze,
+  input  logic        stall_clear,
+  output logic        stall,
 
   // Window
   input  logic        pair_valid,
@@ -64,6 +66,32 @@ module dbf_beam_out (
   assign beam_valid                        = count != 3'd0;
   assign {beam_gate, beam_pair, beam_data} = entry[read_pointer];
   assign empty                             = count == 3'd0;
+
+  // ==========================================================================
+  // Stall flag
+  // ==========================================================================
+
+  // A held pair is seen from the read pointer, so that beam_ready, whose net
+  // spans the block, gains no load. The expected bit is the value that bit 0
+  // of the pointer takes if this cycle's pair is taken.
+  logic take_expect;
+  logic held;
+
+  assign held = read_pointer[0] ^ take_expect;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_expect <= 1'b0;
+      stall       <= 1'b0;
+    end else begin
+      take_expect <= read_pointer[0] ^ beam_valid;
+      if (held) begin
+        stall <= 1'b1;
+      end else if (stall_clear) begin
+        stall <= 1'b0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Freeze request

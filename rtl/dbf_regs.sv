@@ -32,6 +32,7 @@ module dbf_regs #(
   output logic        command_clear_frame_error,
   output logic        command_clear_ecc_fatal,
   output logic        command_clear_counts,
+  output logic        command_clear_beam_stall,
   output logic        command_inject_arm,
   output logic [5:0]  command_inject_bit_a,
   output logic [5:0]  command_inject_bit_b,
@@ -45,6 +46,7 @@ module dbf_regs #(
   input  logic        status_frame_error,
   input  logic        status_ecc_fatal,
   input  logic        status_inject_armed,
+  input  logic        status_beam_stall,
   input  logic [15:0] status_ecc_single,
   input  logic [15:0] status_ecc_double,
   input  logic [13:0] status_ecc_last
@@ -54,7 +56,10 @@ module dbf_regs #(
   // Types and offsets
   // ==========================================================================
 
+  // Fields added after release 2.1 lead, so that the released fields keep
+  // their bit positions and their registers keep their names
   typedef struct packed {
+    logic        clear_beam_stall;
     logic        restart;
     logic        enable;
     logic [23:0] offset;
@@ -71,6 +76,7 @@ module dbf_regs #(
   } command_t;
 
   typedef struct packed {
+    logic        beam_stall;
     logic        running;
     logic        clearing;
     logic        framed;
@@ -93,7 +99,7 @@ module dbf_regs #(
   localparam logic [9:0] WORD_ECC_INJECT = 10'h008;
 
   localparam logic [15:0] ID_PART     = 16'hDBF0;
-  localparam logic [7:0]  ID_REVISION = 8'h01;
+  localparam logic [7:0]  ID_REVISION = 8'h02;
 
   // ==========================================================================
   // APB domain
@@ -167,6 +173,7 @@ module dbf_regs #(
   logic new_clear_frame_error;
   logic new_clear_ecc_fatal;
   logic new_clear_counts;
+  logic new_clear_beam_stall;
   logic new_inject_arm;
   logic new_command;
 
@@ -174,9 +181,10 @@ module dbf_regs #(
   assign new_clear_frame_error = write_status && apb_pwdata[3];
   assign new_clear_ecc_fatal   = write_status && apb_pwdata[4];
   assign new_clear_counts      = write_status && apb_pwdata[16];
+  assign new_clear_beam_stall  = write_status && apb_pwdata[6];
   assign new_inject_arm        = write_inject && apb_pwdata[15];
   assign new_command           = write_ctrl || new_clear_frame_error || new_clear_ecc_fatal
-                                 || new_clear_counts || new_inject_arm;
+                                 || new_clear_counts || new_clear_beam_stall || new_inject_arm;
 
   // Pending command, merged until the holding register takes it
   logic config_load;
@@ -185,6 +193,7 @@ module dbf_regs #(
   logic pending_clear_frame_error;
   logic pending_clear_ecc_fatal;
   logic pending_clear_counts;
+  logic pending_clear_beam_stall;
   logic pending_inject_arm;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
@@ -194,6 +203,7 @@ module dbf_regs #(
       pending_clear_frame_error <= 1'b0;
       pending_clear_ecc_fatal   <= 1'b0;
       pending_clear_counts      <= 1'b0;
+      pending_clear_beam_stall  <= 1'b0;
       pending_inject_arm        <= 1'b0;
     end else if (config_load) begin
       pending_command           <= new_command;
@@ -201,6 +211,7 @@ module dbf_regs #(
       pending_clear_frame_error <= new_clear_frame_error;
       pending_clear_ecc_fatal   <= new_clear_ecc_fatal;
       pending_clear_counts      <= new_clear_counts;
+      pending_clear_beam_stall  <= new_clear_beam_stall;
       pending_inject_arm        <= new_inject_arm;
     end else begin
       pending_command           <= pending_command || new_command;
@@ -208,6 +219,7 @@ module dbf_regs #(
       pending_clear_frame_error <= pending_clear_frame_error || new_clear_frame_error;
       pending_clear_ecc_fatal   <= pending_clear_ecc_fatal || new_clear_ecc_fatal;
       pending_clear_counts      <= pending_clear_counts || new_clear_counts;
+      pending_clear_beam_stall  <= pending_clear_beam_stall || new_clear_beam_stall;
       pending_inject_arm        <= pending_inject_arm || new_inject_arm;
     end
   end
@@ -249,6 +261,7 @@ module dbf_regs #(
       config_hold.clear_frame_error <= pending_clear_frame_error;
       config_hold.clear_ecc_fatal   <= pending_clear_ecc_fatal;
       config_hold.clear_counts      <= pending_clear_counts;
+      config_hold.clear_beam_stall  <= pending_clear_beam_stall;
       config_hold.inject_arm        <= pending_inject_arm;
       config_hold.inject_bit_a      <= inject_bit_a;
       config_hold.inject_bit_b      <= inject_bit_b;
@@ -319,6 +332,7 @@ module dbf_regs #(
         read_value[3] = status_copy.frame_error;
         read_value[4] = status_copy.ecc_fatal;
         read_value[5] = status_copy.inject_armed;
+        read_value[6] = status_copy.beam_stall;
         read_value[8] = config_busy;
       end
       WORD_OFFSET: begin
@@ -415,6 +429,7 @@ module dbf_regs #(
   assign command_clear_frame_error = command.clear_frame_error;
   assign command_clear_ecc_fatal   = command.clear_ecc_fatal;
   assign command_clear_counts      = command.clear_counts;
+  assign command_clear_beam_stall  = command.clear_beam_stall;
   assign command_inject_arm        = command.inject_arm;
   assign command_inject_bit_a      = command.inject_bit_a;
   assign command_inject_bit_b      = command.inject_bit_b;
@@ -485,6 +500,7 @@ module dbf_regs #(
       status_hold.frame_error  <= status_frame_error;
       status_hold.ecc_fatal    <= status_ecc_fatal;
       status_hold.inject_armed <= status_inject_armed;
+      status_hold.beam_stall   <= status_beam_stall;
       status_hold.ecc_single   <= status_ecc_single;
       status_hold.ecc_double   <= status_ecc_double;
       status_hold.ecc_last     <= status_ecc_last;

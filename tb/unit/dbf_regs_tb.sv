@@ -32,7 +32,7 @@ module dbf_regs_tb;
   localparam logic [9:0] WORD_ECC_LAST   = 10'h007;
   localparam logic [9:0] WORD_ECC_INJECT = 10'h008;
 
-  localparam logic [31:0] ID_VALUE    = 32'hDBF0_0100 | 32'(LANES);
+  localparam logic [31:0] ID_VALUE    = 32'hDBF0_0200 | 32'(LANES);
   localparam logic [31:0] STATUS_MASK = 32'hFFFF_FEFF;
 
   // ==========================================================================
@@ -55,6 +55,7 @@ module dbf_regs_tb;
     logic clear_frame_error;
     logic clear_ecc_fatal;
     logic clear_counts;
+    logic clear_beam_stall;
     logic inject_arm;
   } flags_t;
 
@@ -66,7 +67,7 @@ module dbf_regs_tb;
     logic    core_reset;
   } event_t;
 
-  localparam flags_t RESTART_ONLY = flags_t'(5'b10000);
+  localparam flags_t RESTART_ONLY = flags_t'(6'b100000);
 
   // ==========================================================================
   // Clocks, resets and the design
@@ -97,6 +98,7 @@ module dbf_regs_tb;
   logic        command_clear_frame_error;
   logic        command_clear_ecc_fatal;
   logic        command_clear_counts;
+  logic        command_clear_beam_stall;
   logic        command_inject_arm;
   logic [5:0]  command_inject_bit_a;
   logic [5:0]  command_inject_bit_b;
@@ -111,6 +113,7 @@ module dbf_regs_tb;
   logic        status_frame_error = 1'b0;
   logic        status_ecc_fatal = 1'b0;
   logic        status_inject_armed = 1'b0;
+  logic        status_beam_stall = 1'b0;
   logic [15:0] status_ecc_single = '0;
   logic [15:0] status_ecc_double = '0;
   logic [13:0] status_ecc_last = '0;
@@ -152,6 +155,7 @@ module dbf_regs_tb;
     .command_clear_frame_error (command_clear_frame_error),
     .command_clear_ecc_fatal   (command_clear_ecc_fatal),
     .command_clear_counts      (command_clear_counts),
+    .command_clear_beam_stall  (command_clear_beam_stall),
     .command_inject_arm        (command_inject_arm),
     .command_inject_bit_a      (command_inject_bit_a),
     .command_inject_bit_b      (command_inject_bit_b),
@@ -165,6 +169,7 @@ module dbf_regs_tb;
     .status_frame_error        (status_frame_error),
     .status_ecc_fatal          (status_ecc_fatal),
     .status_inject_armed       (status_inject_armed),
+    .status_beam_stall         (status_beam_stall),
     .status_ecc_single         (status_ecc_single),
     .status_ecc_double         (status_ecc_double),
     .status_ecc_last           (status_ecc_last)
@@ -300,7 +305,8 @@ module dbf_regs_tb;
         flags.clear_frame_error = data[3];
         flags.clear_ecc_fatal   = data[4];
         flags.clear_counts      = data[16];
-        command                 = data[3] || data[4] || data[16];
+        flags.clear_beam_stall  = data[6];
+        command                 = data[3] || data[4] || data[6] || data[16];
       end
       WORD_OFFSET: begin
         mirror.offset = data[23:0];
@@ -505,6 +511,7 @@ module dbf_regs_tb;
       status_frame_error  <= 1'b0;
       status_ecc_fatal    <= 1'b0;
       status_inject_armed <= 1'b0;
+      status_beam_stall   <= 1'b0;
       status_ecc_single   <= '0;
       status_ecc_double   <= '0;
       status_ecc_last     <= '0;
@@ -523,7 +530,7 @@ module dbf_regs_tb;
                        command_inject_bit_b, command_inject_both, command_inject_gate,
                        command_inject_beam},
                       {command_restart, command_clear_frame_error, command_clear_ecc_fatal,
-                       command_clear_counts, command_inject_arm});
+                       command_clear_counts, command_clear_beam_stall, command_inject_arm});
         if (command_clear_frame_error) begin
           status_frame_error <= 1'b0;
         end
@@ -533,6 +540,9 @@ module dbf_regs_tb;
         if (command_clear_counts) begin
           status_ecc_single <= '0;
           status_ecc_double <= '0;
+        end
+        if (command_clear_beam_stall) begin
+          status_beam_stall <= 1'b0;
         end
         if (command_inject_arm) begin
           status_inject_armed <= 1'b1;
@@ -576,8 +586,8 @@ module dbf_regs_tb;
         value[0] = mirror.enable;
       end
       WORD_STATUS: begin
-        value[5:0] = {status_inject_armed, status_ecc_fatal, status_frame_error, status_framed,
-                      status_clearing, status_running};
+        value[6:0] = {status_beam_stall, status_inject_armed, status_ecc_fatal, status_frame_error,
+                      status_framed, status_clearing, status_running};
       end
       WORD_OFFSET: begin
         value[23:0] = mirror.offset;
@@ -725,7 +735,7 @@ module dbf_regs_tb;
     change_time = $realtime;
     do begin
       {status_running, status_clearing, status_framed, status_frame_error, status_ecc_fatal,
-       status_inject_armed} = 6'(random_word());
+       status_inject_armed, status_beam_stall} = 7'(random_word());
       status_ecc_single = 16'(random_word());
       status_ecc_double = 16'(random_word());
       status_ecc_last   = 14'(random_word());
@@ -801,6 +811,7 @@ module dbf_regs_tb;
     #0.003;
     status_frame_error = 1'b1;
     status_ecc_fatal   = 1'b1;
+    status_beam_stall  = 1'b1;
     status_running     = 1'b1;
     status_framed      = 1'b1;
     status_ecc_single  = 16'd5;
@@ -814,6 +825,9 @@ module dbf_regs_tb;
     check_all_registers();
     if (!status_frame_error || !status_ecc_fatal) begin
       fail("a write of zero to a W1C bit cleared it");
+    end
+    if (status_beam_stall) begin
+      fail("BEAM_STALL not cleared");
     end
     apb_write({WORD_STATUS, 2'b00}, 32'h0000_0008);
     settle();
