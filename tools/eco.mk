@@ -22,6 +22,10 @@ ECO_FUNCTIONS  = $(ECO_WORK)/functions.tcl
 
 .PHONY: change
 
+# The base is built by make base, which also checks its sums
+$(BASE_ODB) $(BASE_SDC):
+	@echo "change: no base $@, run make base first"; exit 1
+
 $(BASE_NETLIST): $(BASE_ODB)
 	mkdir -p $(@D)
 	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init scripts/write_netlist.tcl > $(ECO_WORK)/base_netlist.log 2>&1 \
@@ -54,3 +58,36 @@ change: $(ECO_RESULTS)/6_final.gds
 	cat $(ECO_REPORT)
 	$(foreach kind,odb def gds,cmp -s $(ECO_RESULTS)/6_final.$(kind) $(LAYOUT_FINAL).$(kind) \
 	  || cp $(ECO_RESULTS)/6_final.$(kind) $(LAYOUT_FINAL).$(kind);)
+
+# Wire length and slack of each net that the change made, setup at the slow
+# corner and hold at the fast one, each in a session of its own
+ECO_REGISTERS = $(shell awk '$$1 == "new" { print $$2 }' $(ECO_DIR)/points.txt)
+
+.PHONY: change-report
+
+change-report: final
+	$(call run_final_script,$(ECO_DIR)/report.tcl,6_eco_timing_slow) ECO_TIMING_CORNER=slow \
+	  ECO_TIMING_SDC=$(CURDIR)/constraints/dbf_func.sdc ECO_REGISTERS="$(ECO_REGISTERS)" \
+	  ECO_TIMING_OUTPUT=$(abspath $(LAYOUT_WORK))/reports/eco_timing_slow.tsv
+	$(call run_final_script,$(ECO_DIR)/report.tcl,6_eco_timing_fast) ECO_TIMING_CORNER=fast \
+	  ECO_TIMING_SDC=$(CURDIR)/constraints/dbf_func.sdc ECO_REGISTERS="$(ECO_REGISTERS)" \
+	  ECO_TIMING_OUTPUT=$(abspath $(LAYOUT_WORK))/reports/eco_timing_fast.tsv
+	$(PYTHON) scripts/change_report.py --change $(ECO_REPORT) --setup $(LAYOUT_WORK)/reports/eco_timing_slow.tsv \
+	  --hold $(LAYOUT_WORK)/reports/eco_timing_fast.tsv --level $(LEVEL) --output $(LAYOUT_WORK)/reports/change.rst
+
+# A metal-only change must leave the abstract as released, so the base's is
+# written the same way and the two must be equal
+BASE_LEF = $(BASE_DIR)/dbf.lef
+
+$(BASE_LEF): $(BASE_ODB) scripts/write_abstract.tcl
+	ODB_FILE=$< LEF_FILE=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_abstract.tcl > $(BASE_DIR)/abstract.log 2>&1 \
+	  || { tail -n 20 $(BASE_DIR)/abstract.log; rm -f $@; exit 1; }
+
+.PHONY: handoff-lef-check
+
+handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(BASE_LEF)
+	@if cmp -s $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef; then \
+	  echo "handoff-lef-check: PASS, $(HANDOFF_DIR)/dbf.lef equals the base's $(BASE_LEF)"; \
+	else diff $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef | head -n 20; \
+	  echo "handoff-lef-check: FAIL, the LEF differs from the base's"; exit 1; fi
