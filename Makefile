@@ -70,6 +70,7 @@ include mk/handoff_checks.mk
 include mk/doc.mk
 include mk/correlation.mk
 include mk/pictures.mk
+include mk/base.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 

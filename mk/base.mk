@@ -1,0 +1,79 @@
+# ============================================================================
+# base.mk
+# Release 2.1 layout rebuilt as the base of metal changes
+# ============================================================================
+
+# A metal-only change starts from the routed database of release 2.1, built
+# again from the release commit's own files, never from a layout of the
+# current RTL. The release's build folder lies inside its extracted tree.
+BASE_COMMIT ?= c799091
+BASE_DIR    ?= $(BUILD)/base
+BASE_SOURCE  = $(BASE_DIR)/src
+BASE_SUMS   ?= flow/base.sha256
+BASE_FILES   = $(BASE_DIR)/final.def $(BASE_DIR)/final.gds
+BASE_MAKE   := $(MAKE)
+
+# The release's own build folder of the level, as its Makefile sets it, and
+# the constraints that its flow wrote with the routed database
+BASE_LAYOUT  = $(BASE_SOURCE)/$(if $(filter dbf2,$(LEVEL)),build/dbf2,build)/flow/final
+BASE_FLOW_SDC = $(BASE_SOURCE)/$(if $(filter dbf2,$(LEVEL)),build/dbf2,build)/flow/results/ihp-sg13g2/dbf/base/6_1_fill.sdc
+
+.PHONY: base base-source base-check base-check-fault
+
+# The release's make gets neither MAKEFLAGS nor the variables given on this
+# command line, because make hands both on to the commands it runs and BUILD
+# would then move the release's build out of its tree. BASE_MAKE keeps make
+# -n from running it.
+BASE_UNSET = MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES \
+             $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+
+base: base-source
+	@start=$$(date +%s); \
+	env $(addprefix -u ,$(BASE_UNSET)) \
+	  $(BASE_MAKE) --no-print-directory -C $(BASE_SOURCE) final LEVEL=$(LEVEL) LAYOUT_THREADS=4 \
+	  > $(BASE_DIR)/final.log 2>&1; status=$$?; \
+	echo "base: release $(BASE_COMMIT), LEVEL = $(LEVEL), $$(($$(date +%s) - start)) s, exit $$status, log in $(BASE_DIR)/final.log"; \
+	test $$status -eq 0 || { tail -n 20 $(BASE_DIR)/final.log; exit $$status; }
+	@for suffix in odb def gds; do \
+	  cmp -s $(BASE_LAYOUT).$$suffix $(BASE_DIR)/final.$$suffix \
+	    || cp $(BASE_LAYOUT).$$suffix $(BASE_DIR)/final.$$suffix || exit 1; \
+	done
+	@cmp -s $(BASE_FLOW_SDC) $(BASE_DIR)/final.sdc || cp $(BASE_FLOW_SDC) $(BASE_DIR)/final.sdc
+	$(PYTHON) scripts/base_checksum.py check --level $(LEVEL) --expect $(BASE_SUMS) $(BASE_FILES)
+
+# The commit is extracted afresh on every call, and only files whose content
+# differs are written into the tree, so that the release's content stamps
+# decide what is built again
+base-source:
+	@git rev-parse -q --verify "$(BASE_COMMIT)^{commit}" > /dev/null \
+	  || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf $(BASE_DIR)/src.new && mkdir -p $(BASE_DIR)/src.new
+	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src.new \
+	  || { echo "base: cannot extract $(BASE_COMMIT)"; exit 1; }
+	@mkdir -p $(BASE_SOURCE)
+	@rsync -rlpc --delete --exclude=/build --out-format='%n' $(BASE_DIR)/src.new/ $(BASE_SOURCE)/ > $(BASE_DIR)/src.changes
+	@echo "base: $(BASE_SOURCE) at $(BASE_COMMIT), $$(grep -cv '/$$' $(BASE_DIR)/src.changes) files changed"
+	@rm -rf $(BASE_DIR)/src.new
+
+base-check:
+	$(PYTHON) scripts/base_checksum.py check --level $(LEVEL) --expect $(BASE_SUMS) $(BASE_FILES)
+
+# ============================================================================
+# Fault
+# ============================================================================
+
+# A copy of the base with one cell moved by a site must fail the check with
+# the mismatch of its DEF
+BASE_FAULT_DIR = $(BASE_DIR)/fault
+
+base-check-fault:
+	@rm -rf $(BASE_FAULT_DIR) && mkdir -p $(BASE_FAULT_DIR)
+	@cp $(BASE_FILES) $(BASE_FAULT_DIR)/
+	@$(PYTHON) tests/faults/move_base_cell.py $(BASE_FAULT_DIR)/final.def
+	@$(PYTHON) scripts/base_checksum.py check --level $(LEVEL) --expect $(BASE_SUMS) \
+	  $(BASE_FAULT_DIR)/final.def $(BASE_FAULT_DIR)/final.gds > $(BASE_FAULT_DIR)/check.log; status=$$?; \
+	cat $(BASE_FAULT_DIR)/check.log; \
+	if [ $$status -eq 0 ]; then echo "base-check-fault: FAIL, the moved cell passed"; exit 1; fi; \
+	grep -q "FAIL $(LEVEL) final.def .*: expected" $(BASE_FAULT_DIR)/check.log \
+	  || { echo "base-check-fault: FAIL, exit $$status without the DEF mismatch"; exit 1; }; \
+	echo "base-check-fault: PASS, the moved cell fails the check"
