@@ -33,6 +33,7 @@ def main():
         report = json.load(open(arguments.report))
         diagnosis = report['diagnosis']
         failing = diagnosis['failing']
+        failing_found = diagnosis['failing_found']
         unmatched = diagnosis['unmatched']
         undecided = diagnosis['undecided']
         still_open = diagnosis['open']
@@ -50,6 +51,8 @@ def main():
         problems.append('the netlists are equal, so the change is missing')
     if compared != comparable:
         problems.append(f'{comparable - compared} comparable points were not compared')
+    if failing_found != len(failing):
+        problems.append(f'the report lists {len(failing)} of {failing_found} differing points')
     if undecided or still_open:
         problems.append(f'{undecided} undecided and {len(still_open)} open points')
     for label, found, listed in (('differs', found_differs, expected['differs']),

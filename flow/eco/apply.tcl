@@ -481,9 +481,30 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # ============================================================================
 
 puts $report "Spares left"
-dict for {master insts} $spares {
-  puts $report [format "  %-22s %4d" $master [llength $insts]]
+set masters [lsort [dict keys $spares]]
+set header [format "  %-8s" cluster]
+foreach master $masters {
+  append header [format " %7s" [string range [regsub {_1$} [regsub {^sg13g2_} $master {}] {}] 0 6]]
 }
+puts $report $header
+foreach cluster [lsort [dict keys $clusters]] {
+  set line [format "  %-8s" $cluster]
+  foreach master $masters {
+    set count 0
+    foreach inst [dict get $spares $master] {
+      if {[cluster_of $inst] eq $cluster} {
+        incr count
+      }
+    }
+    append line [format " %7d" $count]
+  }
+  puts $report $line
+}
+set line [format "  %-8s" all]
+foreach master $masters {
+  append line [format " %7d" [llength [dict get $spares $master]]]
+}
+puts $report $line
 puts $report "Nets changed: [dict size $touched]"
 dict for {name net} $touched {
   puts $report "  [plain $name]"
