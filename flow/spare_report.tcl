@@ -15,6 +15,7 @@ set um    [expr {1.0 / $dbu}]
 
 set clusters [dict create]
 set kinds    [dict create]
+set free_kinds [dict create]
 set placed   0
 set registers {}
 foreach inst [$block getInsts] {
@@ -30,8 +31,16 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[regexp {^(spare_\d+)_} $name -> cluster]} {
-    dict lappend clusters $cluster [list $x $y $cell]
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+          && [llength [[$iterm getNet] getITerms]] > 1 && ![regexp {_tie_\d+$} $name]} {
+        set free 0
+      }
+    }
+    dict lappend clusters $cluster [list $x $y $cell $free]
     dict incr kinds $cell
+    dict incr free_kinds $cell $free
   } elseif {[$master isSequential]} {
     lappend registers [list [string map {\\ {}} $name] $x $y]
   }
@@ -48,9 +57,12 @@ dict for {cell count} $kinds {
 puts $report [format "Spare cells: %d in %d clusters, %.2f%% of %d placed standard cells (fill and taps left out)" \
   $spares [dict size $clusters] [expr {100.0 * $spares / $placed}] $placed]
 puts $report ""
-puts $report [format "%-24s %6s" "Cell" "Count"]
+puts $report "Flip-flops that a change takes are renamed as the RTL names them and leave"
+puts $report "these counts. Other cells count as free while their output drives nothing."
+puts $report ""
+puts $report [format "%-24s %6s %6s" "Cell" "Count" "Free"]
 foreach cell [lsort [dict keys $kinds]] {
-  puts $report [format "%-24s %6d" $cell [dict get $kinds $cell]]
+  puts $report [format "%-24s %6d %6d" $cell [dict get $kinds $cell] [dict get $free_kinds $cell]]
 }
 
 # The clock port behind a flip-flop's clock pin, through the tree's buffers
@@ -81,7 +93,7 @@ proc clock_root {net} {
 
 # Each cluster's centre is the mean of its cells' centres after legalization
 puts $report ""
-puts $report [format "%-10s %9s %9s %9s %6s %s" "Cluster" "x (um)" "y (um)" "Span (um)" "Cells" "Clock"]
+puts $report [format "%-10s %9s %9s %9s %6s %6s %s" "Cluster" "x (um)" "y (um)" "Span (um)" "Cells" "Free" "Clock"]
 set centres {}
 foreach cluster [lsort [dict keys $clusters]] {
   set cells [dict get $clusters $cluster]
@@ -95,18 +107,22 @@ foreach cluster [lsort [dict keys $clusters]] {
   set cx [expr {$sx / [llength $cells]}]
   set cy [expr {$sy / [llength $cells]}]
   set span 0
+  set free 0
   foreach entry $cells {
-    lassign $entry x y
+    lassign $entry x y cell cell_free
     set span [expr {max($span, abs($x - $cx) + abs($y - $cy))}]
+    incr free $cell_free
   }
   set clock "-"
-  set flop [$block findInst ${cluster}_sdfrbpq_1_0]
-  if {$flop ne "NULL"} {
-    set clock [clock_root [[$flop findITerm CLK] getNet]]
+  foreach flop_name [list ${cluster}_sdfrbpq_1_0 ${cluster}_sdfrbpq_1_1] {
+    set flop [$block findInst $flop_name]
+    if {$flop ne "NULL"} {
+      set clock [clock_root [[$flop findITerm CLK] getNet]]
+    }
   }
   lappend centres [list $cluster $cx $cy]
-  puts $report [format "%-10s %9.1f %9.1f %9.1f %6d %s" $cluster [expr {$cx * $um}] [expr {$cy * $um}] \
-    [expr {$span * $um}] [llength $cells] $clock]
+  puts $report [format "%-10s %9.1f %9.1f %9.1f %6d %6d %s" $cluster [expr {$cx * $um}] [expr {$cy * $um}] \
+    [expr {$span * $um}] [llength $cells] $free $clock]
 }
 
 # ============================================================================

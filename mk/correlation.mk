@@ -24,7 +24,7 @@ CORRELATION_SPEF_fast ?=
 
 # correlation_session MODE, CORNER
 define correlation_session
-$(call run_script,flow/timing_correlation.tcl,$(1)_$(2)) \
+$(call run_final_script,flow/timing_correlation.tcl,$(1)_$(2)) \
   LOG_DIR=$(abspath $(CORRELATION_DIR)) CORRELATION_MODE=$(1) CORRELATION_CORNER=$(2) \
   CORRELATION_SDC=$(abspath $(CORRELATION_SDC_$(1))) CORRELATION_SPEF=$(abspath $(CORRELATION_SPEF_$(2))) \
   CORRELATION_OUTPUT=$(abspath $(CORRELATION_DIR))/$(1)_$(2).tsv
@@ -36,8 +36,8 @@ endef
 # Each corner and mode is timed in a session of its own. The finished layout
 # is read as it stands and never rebuilt here, so make final must come first.
 timing-correlation:
-	@test -f $(LAYOUT_RESULTS)/6_final.odb && test -f $(LAYOUT_RESULTS)/6_final.spef \
-	  || { echo "timing-correlation: FAIL, no finished layout in $(LAYOUT_RESULTS)"; exit 1; }
+	@test -f $(FINAL_RESULTS)/6_final.odb && test -f $(FINAL_RESULTS)/6_final.spef \
+	  || { echo "timing-correlation: FAIL, no finished layout in $(FINAL_RESULTS)"; exit 1; }
 	mkdir -p $(CORRELATION_DIR)
 	rm -f $(CORRELATION_DIR)/*.tsv $(CORRELATION_REPORT)
 	$(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS), \
