@@ -125,13 +125,15 @@ latency-routed: final
 # Sign-off from a clean checkout
 # ============================================================================
 
-# Every stage from the RTL to the GDS, then the sign-off and the project's own
-# checks of what it does not measure. Each level is proved equal to release
-# 2.0, and the one-lane level also to release 1.0. make signoff builds the
-# level dbf, and make signoff LEVEL=dbf2 the derivative.
-SIGNOFF_STEPS = model unit mutant-proofs synth lane-check revision-check equiv-release \
-                final gds-check clock-report spare-report revision-check-routed equiv-routed scan-sim-routed xprop-routed \
-                latency-routed signoff-timing handoff handoff-checks signoff-full timing-correlation
+# The RTL checks and synthesis, the release 2.1 base rebuilt and checked, the
+# metal-only change on it, then the sign-off and the project's own checks of
+# what it does not measure. The new synthesis differs from release 2.1's at
+# the listed points only. make signoff builds the level dbf, and make signoff
+# LEVEL=dbf2 the derivative.
+SIGNOFF_STEPS = model unit mutant-proofs synth lane-check revision-check equiv-change \
+                base final gds-check clock-report spare-report change-report revision-check-routed equiv-routed \
+                scan-sim-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
+                signoff-full timing-correlation
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -141,9 +143,9 @@ signoff:
 # ============================================================================
 
 # The early stages of both levels
-CI_STEPS = signoff-function model unit mutant-proofs synth lane-check revision-check equiv-release place-global equiv-placed \
+CI_STEPS = signoff-function model unit mutant-proofs synth lane-check revision-check equiv-change place-global equiv-placed \
            signoff-early floorplan-check checks-placed \
-           signoff-function@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-release@dbf2 place-global@dbf2 equiv-placed@dbf2 \
+           signoff-function@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-change@dbf2 place-global@dbf2 equiv-placed@dbf2 \
            signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2
 
 ci test:

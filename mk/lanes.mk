@@ -57,8 +57,8 @@ lane-check-netlist: $(SYNTH_DIR)/dbf.v scripts/check_lanes.py
 # Revision field
 # ============================================================================
 
-# The value that the base layers hold; a metal-only change sets its own
-REVISION_EXPECTED ?= 0x01
+# The base layers hold 0x01, and release 2.2 sets 0x02 in metal
+REVISION_EXPECTED ?= 0x02
 
 .PHONY: revision-check revision-check-routed
 

@@ -77,3 +77,16 @@ reason = "the slave decodes word addresses, so address bits 1:0 are ignored, and
 top      = "dbf_extra_tb"
 files    = ["tb/dbf_ref_pkg.sv", "tb/extra/dbf_extra_tb.sv"]
 plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_reset +seed=1", "+test=late_disable +seed=1"]
+
+# ============================================================================
+# Metal-only change
+# ============================================================================
+
+# Release 2.2 changes Metal1 to Metal5 and Via1 to Via4 of the release 2.1
+# layout, rebuilt from its commit as the base. The layers named here are
+# those that must not change, the ones above Metal5.
+[frozen]
+start  = "build/base/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.2 changes the function through spare cells and the revision ties, in Metal1 to Metal5 and Via1 to Via4 only"

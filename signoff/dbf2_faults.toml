@@ -27,18 +27,18 @@ needs   = ["build/dbf2/synth/dbf.v"]
 name    = "revision_bit_moved"
 build   = "python3 tests/faults/move_revision_bit.py build/dbf2/synth/dbf.v"
 command = "make -o build/dbf2/synth/dbf.v revision-check LEVEL=dbf2"
-says    = "expected 0x01"
+says    = "expected 0x02"
 needs   = ["build/dbf2/synth/dbf.v"]
 
 # ============================================================================
-# Release equivalence
+# Change against release 2.1
 # ============================================================================
 
 [[fault]]
-name    = "release_nand_to_nor"
+name    = "change_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/dbf2/synth/dbf.v"
-command = "make LEVEL=dbf2 -o build/dbf2/synth/dbf.v equiv-release"
-says    = "exit 1, log in"
+command = "make LEVEL=dbf2 -o build/dbf2/synth/dbf.v equiv-change"
+says    = "but not listed"
 needs   = ["build/dbf2/synth/dbf.v"]
 
 # ============================================================================

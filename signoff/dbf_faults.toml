@@ -27,18 +27,18 @@ needs   = ["build/synth/dbf.v"]
 name    = "revision_bit_moved"
 build   = "python3 tests/faults/move_revision_bit.py build/synth/dbf.v"
 command = "make -o build/synth/dbf.v revision-check"
-says    = "expected 0x01"
+says    = "expected 0x02"
 needs   = ["build/synth/dbf.v"]
 
 # ============================================================================
-# Release equivalence
+# Change against release 2.1
 # ============================================================================
 
 [[fault]]
-name    = "release_nand_to_nor"
+name    = "change_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/synth/dbf.v"
-command = "make -o build/synth/dbf.v equiv-release"
-says    = "exit 1, log in"
+command = "make -o build/synth/dbf.v equiv-change"
+says    = "but not listed"
 needs   = ["build/synth/dbf.v"]
 
 # ============================================================================
