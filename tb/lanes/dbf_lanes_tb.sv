@@ -11,7 +11,7 @@ module dbf_lanes_tb;
   localparam real APB_PERIOD  = 20.0;
 
   localparam logic [11:0] ID      = 12'h000;
-  localparam logic [23:0] ID_BASE = 24'hDBF001;
+  localparam logic [23:0] ID_BASE = 24'hDBF002;
 
   // An access that waits this long for PREADY has hung
   localparam int unsigned READY_LIMIT = 64;

@@ -92,7 +92,7 @@ module dbf_xprop_tb;
     apb_penable = 1'b1;
     do @(posedge apb_clk); while (apb_pready !== 1'b1 && !$isunknown(apb_pready));
     identity = apb_prdata;
-    if ($isunknown(identity) || identity[31:8] !== 24'hDBF001) begin
+    if ($isunknown(identity) || identity[31:8] !== 24'hDBF002) begin
       errors++;
       $display("XPROP FAIL ID read %h", identity);
     end
