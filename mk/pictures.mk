@@ -15,3 +15,14 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 $(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/floorplan_picture.tcl
+
+# The change on the finished layout: used spares, changed nets, free spares
+CHANGE_PICTURE ?= runs/$(if $(filter dbf,$(LEVEL)),,$(LEVEL)-)change.png
+
+.PHONY: change-picture
+
+change-picture: $(CHANGE_PICTURE)
+
+$(CHANGE_PICTURE): $(LAYOUT_FINAL).def $(ECO_REPORT) scripts/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ CHANGE_REPORT=$(ECO_REPORT) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/change_picture.tcl
