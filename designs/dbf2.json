@@ -69,7 +69,10 @@
       "+test=ecc",
       "+test=framing",
       "+test=fullscale",
-      "+test=regs"
+      "+test=regs",
+      "+test=fatal_disable",
+      "+test=late_fatal",
+      "+test=beam_stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -294,6 +294,7 @@ class Dbf:
         self.gate = 0
         self.pulse = 0
         self.fatal_pending = False
+        self.fatal_late = False
         self.disable_pending = False
 
     def _pulse_boundary(self):
@@ -302,9 +303,17 @@ class Dbf:
         if self.fatal_pending:
             self._restart(self.offset, self.slope, self.enable
                           and not self.disable_pending)
-        elif self.disable_pending:
+            return
+        if self.disable_pending:
             self.enable = False
             self.disable_pending = False
+
+        # An error read after the gate-127 beat waits for the next one, or
+        # restarts a block that has just stopped at once.
+        self.fatal_pending = self.fatal_late
+        self.fatal_late = False
+        if self.fatal_pending and not self.enable:
+            self._restart(self.offset, self.slope, False)
 
     def beat(self, first, data):
         """Take one beat, return its gate's pairs in sent order, or None."""
@@ -401,6 +410,12 @@ class Dbf:
         bank, word = memory_place(gate, beam)
         self.ecc_last = word | bank << 10 | int(double.flat[last]) << 16
 
+        # Every read of gate 127 comes after its own beat. The model has no
+        # timing, so gate 126 counts as read before the gate-127 beat.
         if doubles:
             self.ecc_fatal = True
-            self.fatal_pending = True
+            late = int(double[gates == GATES - 1].sum())
+            if late:
+                self.fatal_late = True
+            if doubles > late:
+                self.fatal_pending = True

@@ -423,6 +423,39 @@ def test_double_error():
     check(not hit.ecc_fatal and hit.ecc_double == 0, "status clear")
 
 
+def test_late_double_error():
+    rng = np.random.default_rng(13)
+    data = random_pulses(rng, 8)
+    gate, beam = GATES - 1, 9
+
+    # read in pulse 4, after its gate-127 beat, so pulse 5 runs whole
+    for whole in (False, True):
+        hit, clean, outputs = run_pair(
+            data, 3, lambda m: m.arm_injection(gate, beam, 4, 20, True), 5)
+        check(hit.ecc_fatal and hit.ecc_double == 1, "double error in gate 127")
+        check(hit.framed and hit.pulse == 5, "restart at the gate-127 beat of "
+              "the error's own pulse")
+        if whole:
+            out_re, out_im = hit.run_pulse(*(data[5][:, i] for i in range(4)))
+            got = pairs_of(out_re, out_im)
+        else:
+            got = feed(hit, data[5])
+        check(all(g is not None for g in got), "pulse after the error cut")
+        check(not hit.framed and hit.pulse == 0, "no restart at the next "
+              "gate-127 beat")
+
+    # a block that stops at that boundary restarts at once
+    hit, clean, outputs = run_pair(
+        data, 3, lambda m: m.arm_injection(gate, beam, 4, 20, True), 4)
+    words_4 = words(data[4])
+    for g in range(GATES):
+        if g == 100:
+            hit.write_ctrl(False)
+        hit.beat(g == 0, words_4[g])
+    check(not hit.enable and not hit.framed and not hit.fatal_pending,
+          "stopped block not restarted at once")
+
+
 def test_injection_lifecycle():
     rng = np.random.default_rng(12)
     data = random_pulses(rng, 4)
