@@ -259,8 +259,10 @@ module dbf_seq #(
     end
   end
 
+  // A command that clears ENABLE also clears the staged ENABLE, which covers
+  // one that arrives in the cycle in which a double error stages its restart
   always_ff @(posedge clk) begin
-    restart_enable <= staged_enable_next;
+    restart_enable <= staged_enable_next && !(command_valid && !command_enable);
     restart_offset <= staged_offset_next;
     restart_slope  <= staged_slope_next;
     if (clear_done && staged_next) begin
