@@ -521,31 +521,55 @@ level and changes only Metal1 to Metal5 and Via1 to Via4. The base layers,
 from the wells to the contacts, stay as released, and so do TopVia1,
 TopMetal1 and the block's pins.
 
-1. The changed RTL is synthesized, and the changed registers and their input
-   cones are found by proving the new netlist against the released one.
-2. Each new gate is mapped onto an unused spare of the same function in the
-   nearest cluster, or built from NAND, NOR and inverter spares. A spare's
-   inputs are taken off its tie, and gates that the change leaves unused
-   keep their places with their inputs tied. A new flip-flop is a spare
-   flip-flop, already on its clock tree, with its data and reset connected.
-   A new revision value moves the bits concerned to the other cell of their
-   pair.
+The base is the routed database of release 2.1, built again by ``make base``
+from the files of the release commit (c799091) at 4 threads, in a tree
+extracted from that commit and never from the current RTL. Every rebuild is
+checked against the sums in ``flow/base.sha256`` of the routed DEF without
+its date line and of the GDS with the times of its BGNLIB and BGNSTR records
+set to zero. The sums were taken from two rebuilds of each level that agreed
+with each other and with the release runs. ``make base-check-fault`` moves
+one cell of a copy by a site and passes only when the check refuses it.
+
+1. The changed RTL is synthesized, and ``make equiv-change`` compares the
+   new netlist with release 2.1's, register by register. The points that
+   differ and the new registers must be exactly those that
+   ``flow/eco/points.txt`` lists.
+2. The new logic is written as spare cells in ``flow/eco/change.tcl``, with
+   each input named as a register's output, the net that fed a register's D
+   pin in the base, or a base net found by its function
+   (``flow/eco/functions.txt``). The functions are simulated on random
+   patterns over the base netlist's registers and ports, so decode and
+   handshake terms that synthesis already built are reused. Each gate goes
+   onto a free spare of its type in the nearest cluster, or is built from
+   NAND, NOR and inverter spares. A spare's inputs are taken off its tie,
+   and the spares that the change leaves unused keep their places with their
+   inputs tied. A new flip-flop is a spare flip-flop of its clock's region,
+   already on its clock tree, with its data connected, its reset on the
+   domain's reset tree where the RTL resets it and on a spare tie-high where
+   it does not, and its name changed to the RTL's. It joins the scan chain
+   of its clock after the nearest register. A load never goes onto a net
+   that already has 8. A new revision value moves the bits concerned to
+   the other cell of their pair.
 3. The changed nets lose their wires and are routed again incrementally
    (global route with ``-start_incremental`` and ``-end_incremental``, then
-   detailed route), and the result is written as a new flow variant before
-   the final report and the GDS.
-4. The sign-off runs with a ``[frozen]`` section whose ``start`` is the
-   released DEF, ``keep`` holds ``base_layers``, ``pins``, ``pin_order`` and
-   ``outline``, and ``layers`` names the metal and via layers above. Its
+   detailed route), and the result is written as the flow variant ``eco``
+   before the flow's final report and GDS merge. No cell is added, moved or
+   resized.
+4. The sign-off runs with a ``[frozen]`` section whose ``start`` is the base
+   DEF and whose ``keep`` holds ``base_layers``, ``pins``, ``pin_order`` and
+   ``outline``. Its ``layers`` list names the layers that must not change at
+   all, TopVia1 to TopMetal2, because a layer named there may not gain or
+   lose a shape, which Metal1 to Metal5 must do for the change. Its
    ``equiv`` check then compares the final netlist with the new synthesis,
    and ``rtl`` with the new RTL.
-5. The project's own checks run as for a release: the locked testbench and
-   the unit tests on the new RTL, the latency, scan-shift and four-state
-   checks on the routed netlist, the lane-count check, which also reads
-   ``ID``, and the hand-off views and their checks. The release equivalence
-   is replaced by the proof of step 1. Timing is repaired with the flow's
-   timer reading the sign-off's parasitics of each corner, which agree with
-   the sign-off within 0.005 ns at the worst fast hold.
+5. The project's own checks run as for a release: the testbench and the
+   unit tests on the new RTL, the latency, scan-shift and four-state checks
+   on the routed netlist, the lane-count check, which also reads ``ID``, and
+   the hand-off views and their checks, with the abstract compared with the
+   base's (``make handoff-lef-check``). ``make change-report`` gives each
+   used spare, the spares left, the new nets with their length and slack and
+   the rerouted nets. Timing is read with the flow's timer on its own
+   extraction, one corner a session, and the sign-off judges it.
 
 8.6 Release 2.2
 ---------------
