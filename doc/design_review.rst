@@ -316,24 +316,65 @@ spare cells and the revision field of release 2.1 were added.
      - ``make spare-report``, ``make revision-check`` and its sign-off
        fault.
    * - 26
-     - Found by reading the RTL while the mutants were answered, and not
-       simulated: if a command that clears ``ENABLE`` reaches the core in
-       the cycle in which a double error starts its restart at a pulse
-       boundary, the restart stages the old ``ENABLE``, and the block would
-       run again after the clear, against the Caminha-DBF interface,
-       section 4.5.
-     - open
-     - None in this release, whose function is held as released. The case
-       is to be confirmed by a test and, if it holds, mended by the next
-       metal-only change.
-     - Nothing yet. The extra bench's ``late_disable`` run covers the
-       neighbouring cases, a disable after the restart is staged.
+     - Found by reading the RTL while the mutants were answered: if a
+       command that clears ``ENABLE`` reaches the core in the cycle in which
+       a double error starts its restart at a pulse boundary, the restart
+       stages the old ``ENABLE``, and the block runs again after the clear,
+       against the Caminha-DBF interface, section 4.5. The bench run
+       ``fatal_disable`` confirmed it on the release 2.1 RTL at both lane
+       counts, in the staging cycle only.
+     - major
+     - Release 2.2: every command that arrives with ``ENABLE`` clear also
+       clears the staged ``ENABLE`` (plan, section 8.6, item A), made in
+       metal.
+     - ``fatal_disable``, which sweeps the disable over 44 core cycles up
+       to and including the staging, at both lane counts.
    * - 27
-     - The reference model restarts after a double error read in gate 127
+     - The reference model restarted after a double error read in gate 127
        at that gate's pulse boundary, while the block restarts at the next
-       one, so a testbench that offers beats in between sees the model and
-       the block disagree.
+       gate-127 beat, so a testbench that offered beats in between saw the
+       model and the block disagree.
      - minor
-     - None: the reference model is locked with the testbench. The extra
-       bench offers no beat in that gap.
-     - The extra bench's ``late_disable`` run, which avoids the gap.
+     - The interface states the block's rule (section 4.5), and both
+       reference models follow it since release 2.2.
+     - The bench run ``late_fatal``, which offers beats in that gap for
+       the late beams of gate 126 and for gate 127, at both lane counts.
+   * - 28
+     - The plan and the change's first draft put Metal1 to Metal5 and Via1
+       to Via4 in the ``layers`` list of the sign-off's ``[frozen]``
+       section. That list names the layers that must not change at all, so
+       it failed on every new wire of the change.
+     - minor
+     - ``layers`` names TopVia1 to TopMetal2, and ``base_layers`` keeps
+       every cell in place (plan, section 8.5).
+     - The sign-off's ``frozen`` check, which failed with the first list
+       and passes with the second.
+   * - 29
+     - The slow timing models of ``dbf`` 2.1 lay 0.106 ns above flat
+       timing at ``beam_ready`` hold. The views were written with the
+       timer's joint-input delay calculation on, which the sign-off and the
+       flat timing of the model check do not use, and which shortened the
+       early delay of one a221oi of the beam output's counter that
+       ``beam_ready`` reaches on three inputs.
+     - moderate
+     - The views are written with that calculation off. The model then
+       agrees with flat timing within 0.001 ns at that port.
+     - ``make handoff-checks``, whose model check failed on release 2.1
+       and passes at both levels since.
+   * - 30
+     - The release equivalence cannot hold across a functional change.
+     - minor
+     - ``make equiv-change`` compares the new synthesis with release 2.1's
+       and requires the differing points and new registers to be exactly
+       those listed, and the comparison to list every differing point it
+       found.
+     - The check's fault, a NAND turned into a NOR, which adds points that
+       are not listed.
+   * - 31
+     - Bit 0 of the beam output's read pointer already drives 7 loads, so
+       the change could add only one under the cells' fanout limit of 8.
+     - minor
+     - A spare ``buf_2`` takes that load and drives the change's two uses
+       of the bit.
+     - The mapping refuses any new load on a net with 8, and the
+       sign-off's ``electrical`` check.
