@@ -293,9 +293,9 @@ gate 126 and gate 127)                     reaches the sequencer, so the next
                                            pulse is processed whole first. A
                                            block that is unframed or disabled
                                            restarts at once.
-Command with ``ENABLE`` clear that reaches  The restart runs with ``ENABLE``
-the core before or in the cycle in which   clear, and the block ends disabled.
-a double-error restart is staged           ``ECC_FATAL`` stays set until
+Command with ``ENABLE`` clear that         The restart runs with ``ENABLE``
+reaches the core before or in the cycle    clear, and the block ends disabled.
+in which a double-error restart is staged  ``ECC_FATAL`` stays set until
                                            cleared.
 Two commands while one is outstanding      Merged: the later values, restart
                                            and clear flags OR-ed.
