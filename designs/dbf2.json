@@ -70,8 +70,6 @@
       "+test=framing",
       "+test=fullscale",
       "+test=regs",
-      "+test=fatal_disable",
-      "+test=late_fatal",
       "+test=beam_stall"
     ]
   },

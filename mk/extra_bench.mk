@@ -17,20 +17,26 @@ $(EXTRA_BINARY): $(EXTRA_SOURCES) $(BENCH_RTL) sim/rtl.f $(DESIGN_DESCRIPTION)
 	  || { grep -E '%Error' $(EXTRA_BUILD)/build.log; exit 1; }
 
 # The runs are the [[extra_bench]] plusargs of the level's sign-off
-# configuration, each with the core period appended as sign-off does. A run
-# that does not end in BENCH PASS fails the target.
-extra-bench: $(EXTRA_BINARY)
+# configuration, each on the build of its entry's top and with the core
+# period appended as sign-off does. A run that does not end in BENCH PASS
+# fails the target.
+extra-bench: $(EXTRA_BINARY) $(BENCH_BINARY)
 	@mkdir -p $(EXTRA_BUILD)/logs
 	@$(PYTHON) -c 'import tomllib; c = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
-	  print("\n".join(a for b in c["extra_bench"] for a in b["plusargs"]))' > $(EXTRA_BUILD)/runs.txt
+	  print("\n".join(b["top"] + " " + a for b in c["extra_bench"] for a in b["plusargs"]))' > $(EXTRA_BUILD)/runs.txt
 	@test -s $(EXTRA_BUILD)/runs.txt || { echo "extra-bench: no [[extra_bench]] runs in $(SIGNOFF_CONFIG)"; exit 1; }
 	@period=$$($(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])'); \
 	failed=0; \
-	while read -r args; do \
+	while read -r top args; do \
+	  case $$top in \
+	    dbf_extra_tb) binary=$(EXTRA_BINARY) ;; \
+	    dbf_tb)       binary=$(BENCH_BINARY) ;; \
+	    *) echo "extra-bench: no build for the top $$top"; exit 1 ;; \
+	  esac; \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(EXTRA_BUILD)/logs/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(EXTRA_BINARY) $$args +period_ns=$$period > $$log 2>&1 < /dev/null; \
+	  $$binary $$args +period_ns=$$period > $$log 2>&1 < /dev/null; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \

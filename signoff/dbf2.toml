@@ -73,6 +73,13 @@ reason = "the slave decodes word addresses, so address bits 1:0 are ignored, and
 # Extra bench
 # ============================================================================
 
+# The design description holds at most 12 runs of the top bench, so its
+# runs of release 2.2 that do not fit there run as an extra bench of their own
+[[extra_bench]]
+top      = "dbf_tb"
+files    = ["tb/dbf_ref_pkg.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=fatal_disable", "+test=late_fatal"]
+
 [[extra_bench]]
 top      = "dbf_extra_tb"
 files    = ["tb/dbf_ref_pkg.sv", "tb/extra/dbf_extra_tb.sv"]
