@@ -23,6 +23,7 @@ module ack_harness #(
   input logic        status_frame_error,
   input logic        status_ecc_fatal,
   input logic        status_inject_armed,
+  input logic        status_beam_stall,
   input logic [15:0] status_ecc_single,
   input logic [15:0] status_ecc_double,
   input logic [13:0] status_ecc_last
@@ -46,6 +47,7 @@ module ack_harness #(
     .in_status_frame_error  (status_frame_error),
     .in_status_ecc_fatal    (status_ecc_fatal),
     .in_status_inject_armed (status_inject_armed),
+    .in_status_beam_stall   (status_beam_stall),
     .in_status_ecc_single   (status_ecc_single),
     .in_status_ecc_double   (status_ecc_double),
     .in_status_ecc_last     (status_ecc_last),

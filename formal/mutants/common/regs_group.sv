@@ -25,6 +25,7 @@ module regs_group (
   output logic        command_clear_frame_error,
   output logic        command_clear_ecc_fatal,
   output logic        command_clear_counts,
+  output logic        command_clear_beam_stall,
   output logic        command_inject_arm,
   output logic [5:0]  command_inject_bit_a,
   output logic [5:0]  command_inject_bit_b,
@@ -38,6 +39,7 @@ module regs_group (
   input  logic        status_frame_error,
   input  logic        status_ecc_fatal,
   input  logic        status_inject_armed,
+  input  logic        status_beam_stall,
   input  logic [15:0] status_ecc_single,
   input  logic [15:0] status_ecc_double,
   input  logic [13:0] status_ecc_last
@@ -83,6 +85,7 @@ module regs_group (
     .command_clear_frame_error (command_clear_frame_error),
     .command_clear_ecc_fatal   (command_clear_ecc_fatal),
     .command_clear_counts      (command_clear_counts),
+    .command_clear_beam_stall  (command_clear_beam_stall),
     .command_inject_arm        (command_inject_arm),
     .command_inject_bit_a      (command_inject_bit_a),
     .command_inject_bit_b      (command_inject_bit_b),
@@ -96,6 +99,7 @@ module regs_group (
     .status_frame_error        (status_frame_error),
     .status_ecc_fatal          (status_ecc_fatal),
     .status_inject_armed       (status_inject_armed),
+    .status_beam_stall         (status_beam_stall),
     .status_ecc_single         (status_ecc_single),
     .status_ecc_double         (status_ecc_double),
     .status_ecc_last           (status_ecc_last)
