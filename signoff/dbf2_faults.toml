@@ -31,6 +31,17 @@ says    = "expected 0x02"
 needs   = ["build/dbf2/synth/dbf.v"]
 
 # ============================================================================
+# Base of the change
+# ============================================================================
+
+[[fault]]
+name    = "base_cell_moved"
+build   = "python3 tests/faults/move_base_cell.py build/dbf2/base/final.def"
+command = "make LEVEL=dbf2 base-check"
+says    = "FAIL dbf2 final.def"
+needs   = ["build/dbf2/base/final.def", "build/dbf2/base/final.gds"]
+
+# ============================================================================
 # Change against release 2.1
 # ============================================================================
 
@@ -85,6 +96,13 @@ build   = "python3 tests/faults/drop_lef_pin.py build/dbf2/handoff/dbf.lef"
 command = "make LEVEL=dbf2 handoff-check"
 says    = "FAIL LEF pins"
 needs   = ["build/dbf2/handoff/*", "build/dbf2/flow/final.def"]
+
+[[fault]]
+name    = "lef_pin_dropped_against_base"
+build   = "python3 tests/faults/drop_lef_pin.py build/dbf2/handoff/dbf.lef"
+command = "make LEVEL=dbf2 -o build/dbf2/handoff/dbf.lef -o build/dbf2/base/dbf.lef handoff-lef-check"
+says    = "differs from the base"
+needs   = ["build/dbf2/handoff/dbf.lef", "build/dbf2/base/dbf.lef"]
 
 # ============================================================================
 # Hand-off timing models

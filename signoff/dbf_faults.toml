@@ -31,6 +31,17 @@ says    = "expected 0x02"
 needs   = ["build/synth/dbf.v"]
 
 # ============================================================================
+# Base of the change
+# ============================================================================
+
+[[fault]]
+name    = "base_cell_moved"
+build   = "python3 tests/faults/move_base_cell.py build/base/final.def"
+command = "make base-check"
+says    = "FAIL dbf final.def"
+needs   = ["build/base/final.def", "build/base/final.gds"]
+
+# ============================================================================
 # Change against release 2.1
 # ============================================================================
 
@@ -85,6 +96,13 @@ build   = "python3 tests/faults/drop_lef_pin.py build/handoff/dbf.lef"
 command = "make handoff-check"
 says    = "FAIL LEF pins"
 needs   = ["build/handoff/*", "build/flow/final.def"]
+
+[[fault]]
+name    = "lef_pin_dropped_against_base"
+build   = "python3 tests/faults/drop_lef_pin.py build/handoff/dbf.lef"
+command = "make -o build/handoff/dbf.lef -o build/base/dbf.lef handoff-lef-check"
+says    = "differs from the base"
+needs   = ["build/handoff/dbf.lef", "build/base/dbf.lef"]
 
 # ============================================================================
 # Hand-off timing models
