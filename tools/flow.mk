@@ -183,13 +183,15 @@ gds: route
 	cmp -s $(LAYOUT_RESULTS)/6_final.gds $(ROUTE_FINAL).gds || cp $(LAYOUT_RESULTS)/6_final.gds $(ROUTE_FINAL).gds
 
 ifeq ($(LAYOUT_FROM),change)
-final: change
+LAYOUT_STEPS = change
 else
-final: route gds
+LAYOUT_STEPS = route gds
 endif
+
+gds-check: $(LAYOUT_STEPS)
 	$(GDS_PYTHON) scripts/check_gds_layers.py --layer-map $(PLATFORM_DIR)/sg13g2.map $(LAYOUT_FINAL).gds
 
-gds-check: final
+final: gds-check
 
 route-picture: final
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(LAYOUT_FINAL).def \
