@@ -135,6 +135,6 @@ needs   = ["build/dbf2/handoff/dbf.v", "build/dbf2/handoff/dbf_fast.spef", "buil
 [[fault]]
 name    = "top_metal2_shape"
 build   = "python3 tests/faults/top_metal2_shape.py build/dbf2/flow/final.gds"
-command = "make LEVEL=dbf2 -o gds gds-check"
+command = "make LEVEL=dbf2 -o gds -o change gds-check"
 says    = "FAIL: 1 shapes on TopMetal2"
 needs   = ["build/dbf2/flow/final.gds"]

@@ -135,6 +135,6 @@ needs   = ["build/handoff/dbf.v", "build/handoff/dbf_fast.spef", "build/handoff/
 [[fault]]
 name    = "top_metal2_shape"
 build   = "python3 tests/faults/top_metal2_shape.py build/flow/final.gds"
-command = "make -o gds gds-check"
+command = "make -o gds -o change gds-check"
 says    = "FAIL: 1 shapes on TopMetal2"
 needs   = ["build/flow/final.gds"]
