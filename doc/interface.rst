@@ -174,9 +174,11 @@ other events.
 ===========================================  ==================================
 Case                                         Outcome
 ===========================================  ==================================
-Stall at the edge at which the W1C command   Set wins: the flag stays set.
-is applied in the core, or later
-Stall that ended before that edge            Cleared.
+Stall at the edge before the one at which    Set wins: the flag is set after
+the W1C command is applied in the core, or   the clear, since a stall sets it
+later                                        one edge late.
+Stall that ended two or more edges before    Cleared.
+that edge
 Core reset                                   The core's flag clears at once,
                                              and ``STATUS`` reads 0 after the
                                              next refresh.
