@@ -6,17 +6,9 @@
 # One corner a session, so that the fast corner's hold is not timed against
 # slow clock arrivals
 set corner $::env(DUPLICATION_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-set spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-read_spef $spef
+set sdc    $::env(FUNCTIONAL_SDC_FILE)
+set spef   $::env(RESULTS_DIR)/6_final.spef
+source [file dirname [info script]]/routed_session.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -4,17 +4,10 @@
 # ============================================================================
 
 # Slow corner only, where the long nets bind
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-set spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-read_spef $spef
+set corner slow
+set sdc    $::env(FUNCTIONAL_SDC_FILE)
+set spef   $::env(RESULTS_DIR)/6_final.spef
+source [file dirname [info script]]/routed_session.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -3,25 +3,16 @@
 # Routed endpoint slacks of one corner and mode
 # ============================================================================
 
-# One corner a session, since corners timed together mix clock latencies
 set corner $::env(CORRELATION_CORNER)
 set mode   $::env(CORRELATION_MODE)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+set sdc    $::env(CORRELATION_SDC)
 
-# The flow's own extraction, unless a test names another SPEF. It is read
-# again behind the constraints, since a load set after it is timed wrongly.
+# The flow's own extraction, unless a test names another SPEF
 set spef $::env(RESULTS_DIR)/6_final.spef
 if {[info exists ::env(CORRELATION_SPEF)] && $::env(CORRELATION_SPEF) ne ""} {
   set spef $::env(CORRELATION_SPEF)
 }
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(CORRELATION_SDC)
-read_spef $spef
+source [file dirname [info script]]/routed_session.tcl
 
 # ============================================================================
 # Endpoint slacks

@@ -3,18 +3,10 @@
 # Wire length and slack of the nets a change made
 # ============================================================================
 
-# One corner a session, as in the timing correlation record
 set corner $::env(ECO_TIMING_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(ECO_TIMING_SDC)
-read_spef $spef
+set sdc    $::env(ECO_TIMING_SDC)
+set spef   $::env(RESULTS_DIR)/6_final.spef
+source [file join [file dirname [info script]] .. routed_session.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
