@@ -84,7 +84,8 @@ plusargs = ["+test=fatal_disable", "+test=late_fatal"]
 top      = "dbf_extra_tb"
 files    = ["tb/dbf_ref_pkg.sv", "tb/extra/dbf_extra_tb.sv"]
 plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_reset +seed=1", "+test=late_disable +seed=1",
-            "+test=stall_flag +seed=1", "+test=clear_disable +seed=1", "+test=stop_disable +seed=1"]
+            "+test=stall_flag +seed=1", "+test=clear_disable +seed=1", "+test=stop_disable +seed=1",
+            "+test=ecc_high +seed=1", "+test=update_floor +seed=1"]
 
 # ============================================================================
 # Metal-only change
