@@ -32,7 +32,12 @@ foreach line [split [read [open $::env(CHANGE_REPORT)]] "\n"] {
   }
   set line [string trim $line]
   switch $section {
-    "Flip-flops" { lappend used [lindex $line 0] }
+    "Flip-flops" {
+      lappend used [lindex $line 0]
+      if {[regexp {tie-high (spare_\S+)} $line -> tie]} {
+        lappend used $tie
+      }
+    }
     "Gates"      { lappend used [lindex $line 1] }
     "Nets changed" { lappend nets $line }
   }

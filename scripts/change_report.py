@@ -82,6 +82,9 @@ def main():
             else:
                 what = name
             used.append((spare, cluster, cell, place, what))
+            tie = re.search(r'tie-high (spare_(\d+)_(tiehi)_\d+)', text)
+            if tie:
+                used.append((tie.group(1), tie.group(2), tie.group(3), '', f'reset of register {name}'))
 
     nets = []
     for net in sorted(set(setup) | set(hold)):
