@@ -608,7 +608,9 @@ flag therefore rises one edge later than a flag sampled at the port would.
 The new flip-flops follow the registers of ``FRAME_ERROR`` and its clear,
 so the crossings stay those of section 7.3. Four are on ``core_clk`` and
 three on ``apb_clk``, and the base has 42 and 4 spare flip-flops on those
-clocks at ``dbf``.
+clocks at ``dbf``. The change took 35 spare cells at each level, 7
+flip-flops, 25 gates and 3 tie-highs, and the placed cell count did not
+move (Release 2.2 record, section 5).
 
 9 Size
 ======
@@ -661,6 +663,8 @@ Synthesized cells, sign-off       27,703      41,139      release 2.1 runs, revi
                                                           field and register names
 Placed cells, spares included     34,413      48,623      release 2.1 runs
 Spare cells                       506         572         release 2.1 runs (section 8.3)
+Synthesized cells, sign-off       27,655      41,156      release 2.2 runs, the changed RTL
+Spare cells used                  35          35          release 2.2 runs (section 8.6)
 ================================  ==========  ==========  ================================
 
 Both levels' limits cap the placed and the synthesized count at 66,000
