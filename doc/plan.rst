@@ -610,7 +610,7 @@ so the crossings stay those of section 7.3. Four are on ``core_clk`` and
 three on ``apb_clk``, and the base has 42 and 4 spare flip-flops on those
 clocks at ``dbf``. The change took 35 spare cells at each level, 7
 flip-flops, 25 gates and 3 tie-highs, and the placed cell count did not
-move (Release 2.2 record, section 5).
+move (Release 2.2: a functional change in metal only, section 5).
 
 9 Size
 ======
