@@ -15,11 +15,13 @@ the two are asynchronous. Function, ports and registers are specified in the
 Caminha-DBF plan and the Caminha-DBF interface. The two-lane derivative
 ``dbf2`` has its own datasheet, Caminha-DBF integration of dbf2.
 
-Every figure in this datasheet is taken from the release 2.1 layout, built
-from a clean clone of commit c799091, and from the sign-off run of that
-layout (Release 2.1: spare cells and a revision field, section 1), unless the
-text names another source. That run passed 31 checks, and three did not
-apply.
+Every figure in this datasheet is taken from the release 2.2 layout, built
+from a clean clone of commit 1462faf, and from the sign-off run of that
+layout (Release 2.2: a functional change in metal only, section 1), unless the text
+names another source. Release 2.2 changes only Metal1 to Metal5 and Via1 to
+Via4 of the release 2.1 layout, which that run rebuilt from its own commit,
+so the outline, pins, supply grid, cell placement and clock trees are those
+of release 2.1. That run passed 32 checks, and two did not apply.
 
 2 Outline and pins
 ==================
@@ -112,7 +114,7 @@ of the 1.20 V supply on each rail.
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.870 mV (0.072%)   0.200 mV          23.13 mV (1.928%)
+``VDD``  0.871 mV (0.073%)   0.200 mV          23.13 mV (1.927%)
 ``VSS``  0.692 mV (0.058%)   0.210 mV          23.31 mV (1.942%)
 =======  ==================  ================  ==========================
 
@@ -135,16 +137,18 @@ derate of 1.05, so the delay without derate is the figure divided by 1.05.
 Clock         Sinks                  Count  Corner  Min    Mean   Max    Skew
                                                     (ns)   (ns)   (ns)   (ns)
 ============  =====================  =====  ======  =====  =====  =====  =====
-``core_clk``  registers              2,847  slow    1.959  2.062  2.141  0.182
-``core_clk``  registers              2,847  fast    0.876  0.905  0.934  0.059
+``core_clk``  registers              2,847  slow    1.959  2.063  2.142  0.182
+``core_clk``  registers              2,847  fast    0.876  0.905  0.934  0.058
 ``core_clk``  SRAMs                  8      slow    1.692  1.842  1.924  0.232
 ``core_clk``  SRAMs                  8      fast    0.751  0.796  0.815  0.064
-``apb_clk``   registers              262    slow    0.484  0.491  0.502  0.018
+``apb_clk``   registers              262    slow    0.484  0.492  0.503  0.019
 ``apb_clk``   registers              262    fast    0.208  0.212  0.217  0.009
 ============  =====================  =====  ======  =====  =====  =====  =====
 
 The register counts include the 46 spare flip-flops of section 9, 42 on
-``core_clk`` and 4 on ``apb_clk``, all on the ungated part of each tree. The
+``core_clk`` and 4 on ``apb_clk``, all on the ungated part of each tree.
+Seven of them implement registers since release 2.2, four on ``core_clk``
+and three on ``apb_clk``. The
 worst clock-pin slew over both corners is 0.089 ns.
 
 The port budgets of the constraints count from the mean clock arrival at the
@@ -247,28 +251,30 @@ Reset             Effect
 Every flip-flop of the design is a scan flip-flop, stitched by location into
 eight chains of one clock each. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The following table gives the chains as traced in the routed
-netlist of the release 2.1 layout by its shift simulation.
+netlist of the release 2.2 layout by its shift simulation, with the lengths
+of release 2.1 beside them. The seven spare flip-flops that release 2.2 uses
+joined the chain of their clock after the nearest register.
 
-=====  ============  =====
-Chain  Clock         Flops
-=====  ============  =====
-0      ``apb_clk``   258
-1      ``core_clk``  401
-2      ``core_clk``  400
-3      ``core_clk``  401
-4      ``core_clk``  401
-5      ``core_clk``  401
-6      ``core_clk``  400
-7      ``core_clk``  401
-=====  ============  =====
+=====  ============  =====  ===========
+Chain  Clock         Flops  Release 2.1
+=====  ============  =====  ===========
+0      ``apb_clk``   261    258
+1      ``core_clk``  402    401
+2      ``core_clk``  402    400
+3      ``core_clk``  401    401
+4      ``core_clk``  401    401
+5      ``core_clk``  401    401
+6      ``core_clk``  401    400
+7      ``core_clk``  401    401
+=====  ============  =====  ===========
 
-The 46 spare flip-flops of section 9 are scan flip-flops as well, but they
-are in no chain. Their data, scan data, scan enable and reset inputs are tied
+The 39 spare flip-flops left free are scan flip-flops as well, but they are
+in no chain. Their data, scan data, scan enable and reset inputs are tied
 low until a metal change connects them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high,
 and both clocks run in phase at 40 ns (25 MHz), as in the shift constraints
-(``dbf_shift.sdc``), so a load of the longest chain takes 16.04 us. The
+(``dbf_shift.sdc``), so a load of the longest chain takes 16.08 us. The
 controls act as follows:
 
 * ``scan_en`` selects the scan input of every flip-flop, forces the lane clock
@@ -279,7 +285,7 @@ controls act as follows:
 
 In functional operation the chip must hold ``scan_en`` and ``scan_mode`` low.
 No synchronizer's first stage ends a chain. The shift simulation of the routed
-netlist passed 834 bits through every chain with no mismatch and no unknown
+netlist passed 836 bits through every chain with no mismatch and no unknown
 value. In sign-off the shift mode kept +7.802 ns of setup slack at the slow
 corner and +0.111 ns of hold slack at the fast corner.
 
@@ -354,17 +360,17 @@ netlist, a signal pin or obstruction off Metal1 to Metal5, a supply pin off
 TopMetal1, an arc on a port that the model's mode holds, a scan port without
 its arcs in a shift model, or a fast model whose clock-to-output or minimum
 period is not below the slow model's. The following table gives its result
-on the release 2.1 views, where all 19 checks passed.
+on the release 2.2 views, where all 19 checks passed.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               0.925 to 4.719              8.361               3.521
-``dbf_typ.lib``                0.585 to 3.016              5.323               2.305
-``dbf_fast.lib``               0.395 to 2.010              3.581               1.599
-``dbf_shift_slow.lib``         0.925 to 4.719              8.361               3.521
-``dbf_shift_fast.lib``         0.395 to 2.010              3.581               1.599
+``dbf_slow.lib``               0.926 to 4.855              8.361               3.751
+``dbf_typ.lib``                0.586 to 3.097              5.323               2.445
+``dbf_fast.lib``               0.396 to 2.061              3.581               1.690
+``dbf_shift_slow.lib``         0.926 to 4.855              8.361               3.751
+``dbf_shift_fast.lib``         0.396 to 2.061              3.581               1.690
 =============================  ==========================  ==================  ==================
 
 The abstract measures 4,314.720 x 1,096.200 um, equal to the die, and has a
@@ -380,7 +386,7 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +1.030, +3.307, +4.088 ns
+Setup slack, slow, typical, fast   +1.030, +3.300, +4.042 ns
 Hold slack, slow, typical, fast    +0.323, +0.193, +0.109 ns
 Power on the workload, typical     53.6 mW, of which the SRAMs 22.2 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
@@ -394,13 +400,11 @@ GDS                                no shape on TopMetal2
 
 The timing models were compared with a flat timing of the routed netlist at
 each corner and mode. The project's model check allows a model arc or minimum
-period to be pessimistic by up to 0.100 ns and optimistic by up to 0.010 ns.
-The typical and fast models pass. The slow functional and shift models fail
-the check by 0.006 ns, because their falling hold arc at ``beam_ready`` lies
-0.106 ns above the flat timing, while the rising arc of the same port agrees
-within 0.001 ns. The slow models are therefore pessimistic at that port, and
-a chip path that meets their hold arc at ``beam_ready`` also meets it on the
-flat block.
+period to be pessimistic by up to 0.100 ns and optimistic by up to 0.010 ns,
+and every model passes it. The models are written with the layout tool's
+joint-input delay calculation off, as the sign-off times gates. With it on,
+the slow models of release 2.1 lay 0.106 ns above the flat timing at the
+hold arc of ``beam_ready`` (Caminha-DBF design review, finding 29).
 
 The following remains for the chip:
 
@@ -444,3 +448,37 @@ A metal-only change that the chip makes to the macro must also move the
 ``REVISION`` bits to a new value, by reconnecting each changed bit to the
 open cell of its pair, so that software can tell the revisions apart. The
 macro's views must then be written again from the changed layout.
+
+9.1 Release 2.2
+---------------
+
+Release 2.2 is the first metal-only change of the macro. It changes Metal1 to
+Metal5 and Via1 to Via4 of the release 2.1 layout and nothing else, so the
+abstract, the outline, the pins and the supply straps are those of release
+2.1, and the abstract written from the changed layout equals the one written
+from the base. The following table gives the changes against release 2.1,
+which the Caminha-DBF interface specifies.
+
+=========================  ==================================================
+Change                     Effect at the ports
+=========================  ==================================================
+``ID``                     ``REVISION`` reads 0x02, so ``ID`` reads
+                           0xDBF0_0201
+``STATUS`` bit 6           ``BEAM_STALL``, W1C, set when the beam link holds
+                           a pair (interface, section 4.2)
+Disable against a double   A command that clears ``ENABLE`` and reaches the
+error restart              core in the cycle in which a double error stages
+                           its restart now leaves the block disabled
+                           (interface, section 4.5)
+Double error read after    No change of logic; the interface states the
+the gate-127 beat          restart point (section 4.5)
+=========================  ==================================================
+
+The change uses 35 spare cells: 7 flip-flops, which take the names of the
+registers they implement, 25 gates and 3 tie-high cells that hold the reset
+pins of the flip-flops without a reset. The new flip-flops joined the scan
+chains (section 6). The spares left by type are those of the tables above,
+and the change report (``runs/change-dbf.rst``) gives each used spare with
+its cluster and what it implements, the new nets with their length and
+slack, and the 94 nets whose wiring changed. A later change has 471 spare
+cells left, among them 39 flip-flops, of which 1 lies in the APB clusters.

@@ -7,22 +7,27 @@ Caminha-DBF Doppler beamformer: integration of dbf2
 
 ``dbf2`` is the two-lane derivative of the Doppler beamformer ``dbf``,
 delivered as a flat hard macro on IHP SG13G2. It is built from the RTL of
-release 2.1 with the lane count set to two (``DBF_LANES=2``), so it updates
+``dbf`` with the lane count set to two (``DBF_LANES=2``), so it updates
 two beams per cycle and takes 4,113 cycles a pulse against 8,209 for
 ``dbf``. Function, ports, registers and clocks are those of ``dbf``, apart
 from the value of the ``ID`` register (section 7.1), as specified in the
 Caminha-DBF plan, section 10, and the Caminha-DBF interface. The macro holds
 48,623 placed cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 SRAMs, of which lane 0 owns the even banks and lane 1 the odd banks.
-``dbf2`` is released as release 2.1 (commit c799091).
+``dbf2`` is released as release 2.2 (commit 1462faf), a change in metal
+only on its release 2.1 layout.
 
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbf2``
 unchanged, it is cited and not repeated. Every figure is taken from the
-release 2.1 layout of ``dbf2``, built from a clean clone of commit c799091,
-and from the sign-off run of that layout (Release 2.1: spare cells and a
-revision field, section 1), unless the text names another source. That run
-passed 31 checks, and three did not apply.
+release 2.2 layout of ``dbf2``, built from a clean clone of commit 1462faf,
+and from the sign-off run of that layout (Release 2.2: a functional change
+in metal only, section 1), unless the text names another source. Release 2.2 changes
+only Metal1 to Metal5 and Via1 to Via4 of the release 2.1 layout, which that
+run rebuilt from its own commit, so the outline, pins, supply grid, cell
+placement and clock trees are those of release 2.1. The rerouted nets moved
+the clock arrivals by at most 0.003 ns against release 2.1. That run passed
+32 checks, and two did not apply.
 
 2 Outline and pins
 ==================
@@ -123,7 +128,7 @@ specification's limit of 2% of the 1.20 V supply on each rail.
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
 ``VDD``  0.578 mV (0.048%)   0.185 mV          23.42 mV (1.952%)
-``VSS``  0.815 mV (0.068%)   0.195 mV          23.19 mV (1.932%)
+``VSS``  0.827 mV (0.069%)   0.196 mV          23.17 mV (1.931%)
 =======  ==================  ================  ==========================
 
 4 Clocks and crossings
@@ -137,7 +142,7 @@ behind each lane's clock gate and an ungated part for the rest of the strip.
 The two trees hold 649 buffers and inverters.
 
 The following table gives the insertion delay from each clock port to the
-sinks in the clock report of the routed release 2.1 layout, with the
+sinks in the clock report of the routed release 2.2 layout, with the
 parasitics extracted from that layout. The times are late arrivals of the
 rising edge and include the late derate of 1.05, as in section 4.1 of
 Caminha-DBF integration.
@@ -146,27 +151,28 @@ Caminha-DBF integration.
 Clock         Sinks            Count  Corner  Min    Mean   Max    Skew
                                               (ns)   (ns)   (ns)   (ns)
 ============  ===============  =====  ======  =====  =====  =====  =====
-``core_clk``  registers, all   3,626  slow    1.861  1.941  2.019  0.158
+``core_clk``  registers, all   3,626  slow    1.861  1.942  2.019  0.158
 ``core_clk``  registers, all   3,626  fast    0.819  0.850  0.880  0.061
-``core_clk``  lane 0 gate      1,001  slow    1.948  1.975  2.006  0.058
-``core_clk``  lane 0 gate      1,001  fast    0.845  0.858  0.875  0.030
+``core_clk``  lane 0 gate      1,001  slow    1.949  1.976  2.006  0.058
+``core_clk``  lane 0 gate      1,001  fast    0.846  0.858  0.875  0.030
 ``core_clk``  lane 1 gate      1,001  slow    1.926  1.962  2.019  0.093
-``core_clk``  lane 1 gate      1,001  fast    0.845  0.860  0.880  0.036
-``core_clk``  ungated          1,624  slow    1.861  1.908  1.937  0.076
+``core_clk``  lane 1 gate      1,001  fast    0.845  0.861  0.880  0.036
+``core_clk``  ungated          1,624  slow    1.861  1.909  1.938  0.076
 ``core_clk``  ungated          1,624  fast    0.819  0.839  0.856  0.037
-``core_clk``  SRAMs, all       8      slow    1.696  1.837  1.935  0.239
+``core_clk``  SRAMs, all       8      slow    1.697  1.837  1.935  0.239
 ``core_clk``  SRAMs, all       8      fast    0.739  0.799  0.848  0.109
-``core_clk``  SRAMs, lane 0    4      slow    1.728  1.823  1.918  0.190
-``core_clk``  SRAMs, lane 0    4      fast    0.739  0.787  0.836  0.097
-``core_clk``  SRAMs, lane 1    4      slow    1.696  1.850  1.935  0.239
+``core_clk``  SRAMs, lane 0    4      slow    1.728  1.824  1.919  0.191
+``core_clk``  SRAMs, lane 0    4      fast    0.739  0.788  0.836  0.097
+``core_clk``  SRAMs, lane 1    4      slow    1.697  1.851  1.935  0.239
 ``core_clk``  SRAMs, lane 1    4      fast    0.744  0.810  0.848  0.104
-``apb_clk``   registers        262    slow    0.493  0.500  0.511  0.018
-``apb_clk``   registers        262    fast    0.212  0.216  0.220  0.008
+``apb_clk``   registers        262    slow    0.496  0.503  0.513  0.018
+``apb_clk``   registers        262    fast    0.213  0.217  0.221  0.008
 ============  ===============  =====  ======  =====  =====  =====  =====
 
 The register counts include the 52 spare flip-flops of section 9, 48 on
-``core_clk`` and 4 on ``apb_clk``, all on the ungated part of each tree. The
-worst clock-pin slew over both corners is 0.095 ns in the same report. The
+``core_clk`` and 4 on ``apb_clk``, all on the ungated part of each tree.
+Seven of them implement registers since release 2.2, four on ``core_clk``
+and three on ``apb_clk``. The worst clock-pin slew over both corners is 0.095 ns in the same report. The
 SRAM clocks spread about as far as in ``dbf`` (0.239 ns against 0.232 ns at
 the slow corner), most of it among the four SRAMs of lane 1. The paths to
 and from the SRAMs lie inside the macro and are part of its sign-off timing.
@@ -185,7 +191,7 @@ are those of section 4.1 of Caminha-DBF integration.
 
 Each lane's branch of ``core_clk`` starts at its own clock gate, one
 ``sg13g2_slgcp_1`` cell. The following table gives the sinks behind each
-gate, from the clock report of the routed release 2.1 layout and the lane
+gate, from the clock report of the routed release 2.2 layout and the lane
 that owns each bank.
 
 ==============================  ==========  ==========================
@@ -231,28 +237,30 @@ lanes' banks are cleared at once.
 
 Every flip-flop of the design is a scan flip-flop, stitched by location into
 eight chains of one clock each, as in ``dbf``. The following table gives
-the chains as traced in the routed netlist of the release 2.1 layout by its
-shift simulation.
+the chains as traced in the routed netlist of the release 2.2 layout by its
+shift simulation, with the lengths of release 2.1 beside them. The seven
+spare flip-flops that release 2.2 uses joined the chain of their clock after
+the nearest register.
 
-=====  ============  =====
-Chain  Clock         Flops
-=====  ============  =====
-0      ``apb_clk``   258
-1      ``core_clk``  511
-2      ``core_clk``  511
-3      ``core_clk``  511
-4      ``core_clk``  512
-5      ``core_clk``  511
-6      ``core_clk``  511
-7      ``core_clk``  511
-=====  ============  =====
+=====  ============  =====  ===========
+Chain  Clock         Flops  Release 2.1
+=====  ============  =====  ===========
+0      ``apb_clk``   261    258
+1      ``core_clk``  514    511
+2      ``core_clk``  511    511
+3      ``core_clk``  511    511
+4      ``core_clk``  513    512
+5      ``core_clk``  511    511
+6      ``core_clk``  511    511
+7      ``core_clk``  511    511
+=====  ============  =====  ===========
 
-The chains hold 3,836 flops in all. The 52 spare flip-flops of section 9
-are in no chain and have their inputs tied low, as in ``dbf``. With the
-shift clocks at 40 ns, a load of the longest chain takes 20.48 us. The shift
-simulation passed 1,056 bits through every chain with no mismatch and no
-unknown value. In the sign-off run the shift mode kept +7.553 ns of setup
-slack at the slow corner and +0.108 ns of hold slack at the fast corner.
+The chains hold 3,843 flops in all. The 45 spare flip-flops left free are in
+no chain and have their inputs tied low, as in ``dbf``. With the shift clocks
+at 40 ns, a load of the longest chain takes 20.56 us. The shift simulation
+passed 1,060 bits through every chain with no mismatch and no unknown value.
+In the sign-off run the shift mode kept +7.552 ns of setup slack at the slow
+corner and +0.108 ns of hold slack at the fast corner.
 
 Shift, its controls, the functional levels of ``scan_en`` and ``scan_mode``
 and the missing test access to the SRAMs are as in section 6 of Caminha-DBF
@@ -293,18 +301,18 @@ The functional and shift-mode models are written and limited as in
 ----------
 
 The views' check (``make handoff-check LEVEL=dbf2``) was run on the
-``dbf2`` views of release 2.1, and all 19 checks passed.
+``dbf2`` views of release 2.2, and all 19 checks passed.
 The following table gives its figures for the models.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               0.959 to 4.629              8.645               4.430
-``dbf_typ.lib``                0.607 to 2.951              5.461               2.889
-``dbf_fast.lib``               0.409 to 1.958              3.681               1.976
-``dbf_shift_slow.lib``         0.959 to 4.629              8.645               4.430
-``dbf_shift_fast.lib``         0.409 to 1.958              3.681               1.976
+``dbf_slow.lib``               0.959 to 4.683              8.645               4.782
+``dbf_typ.lib``                0.607 to 2.985              5.461               3.108
+``dbf_fast.lib``               0.409 to 1.979              3.681               2.121
+``dbf_shift_slow.lib``         0.960 to 4.682              8.645               4.782
+``dbf_shift_fast.lib``         0.409 to 1.979              3.681               2.121
 =============================  ==========================  ==================  ==================
 
 The abstract measures 4,592.640 x 1,096.200 um, equal to the die, and has a
@@ -318,7 +326,7 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +0.773, +3.384, +4.103 ns
+Setup slack, slow, typical, fast   +0.773, +3.349, +4.083 ns
 Hold slack, slow, typical, fast    +0.290, +0.165, +0.090 ns
 Power on the workload, typical     55.7 mW, of which the SRAMs 20.2 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
@@ -332,8 +340,9 @@ GDS                                no shape on TopMetal2, in the GDS check
 Goals                              pulse 4,113 cycles (at most 4,176), gate
                                    latency 49 cycles (at most 80), die area
                                    5,034,452 um2 (at most 5,034,500 um2)
-Record of figures                  17 of 17 items passed, each of the 15
-                                   figures within its tolerance
+Record of figures                  17 of 17 items passed, the excepted and
+                                   timed endpoints recorded anew for the
+                                   change
 =================================  ==========================================
 
 The timing models of ``dbf2`` pass the model check of section 8 of
@@ -373,3 +382,16 @@ A metal-only change that the chip makes to the macro must also move the
 ``REVISION`` bits to a new value, by reconnecting each changed bit to the
 open cell of its pair, so that software can tell the revisions apart. The
 macro's views must then be written again from the changed layout.
+
+9.1 Release 2.2
+---------------
+
+Release 2.2 changes ``dbf2`` as it changes ``dbf`` (Caminha-DBF integration,
+section 9.1), in Metal1 to Metal5 and Via1 to Via4 of the release 2.1 layout
+only, and its abstract equals the one written from the base. ``ID`` reads
+0xDBF0_0202. The change uses 35 spare cells: 7 flip-flops, which take the
+names of the registers they implement, 25 gates and 3 tie-high cells. The
+change report (``runs/change-dbf2.rst``) gives each used spare with its
+cluster and what it implements, the new nets with their length and slack,
+and the 94 nets whose wiring changed. A later change has 537 spare cells
+left, among them 45 flip-flops, of which 1 lies in the APB clusters.

@@ -38,6 +38,10 @@ release-2.0, dbf2       GDS          +0.926    0       +0.030   0               
 timing-correlation      routing      +1.030    0       +0.109   --              --     --
 release-2.1, dbf        GDS          +1.030    0       +0.109   0               0      487,400
 release-2.1, dbf2       GDS          +0.773    0       +0.090   0               0      665,045
+change-dbf              metal        +1.030    0       +0.109   0               0      487,400
+change-dbf2             metal        +0.773    0       +0.090   0               0      665,045
+release-2.2, dbf        GDS          +1.030    0       +0.109   0               0      487,400
+release-2.2, dbf2       GDS          +0.773    0       +0.090   0               0      665,045
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -64,3 +68,10 @@ both levels. Its row gives the sign-off's figures of the one-lane release
 2.1 layout, and its record gives those of both levels and of release 2.0.
 Release-2.1 is the sign-off of both levels from clean checkouts, with the
 spare cells, the revision field and the register names of the RTL.
+
+Change-dbf and change-dbf2 are the metal-only change of release 2.2 on the
+release 2.1 layout of each level, with the sign-off's figures of the
+changed layout. The cell area does not move, since the change only wires
+spare cells that the base already holds. Release-2.2 is the sign-off of both
+levels from clean checkouts, with the base rebuilt from release 2.1 and the
+change made on it, whose layouts equal those of the change records.
