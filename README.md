@@ -24,8 +24,9 @@ changes the function through spare cells wired on Metal1 to Metal5.
 ![Routed layout of dbf with the metal-only change of release 2.2: the 35 spare cells that the change uses in red, the 94 nets it rewired in yellow, the other spare cells in green, and the SRAMs in outline](runs/change.png)
 
 The picture shows the change of release 2.2 on the routed layout of `dbf`,
-made by `make change-picture` from the layout of the release 2.2 run at
-commit 1462faf (`runs/release-2.2.rst`). The long net from the beam output at
+drawn by `scripts/change_picture.tcl` (`make change-picture`, as of commit
+ac0db37, which counts the spare tie-highs) from the routed DEF and change
+report of the release 2.2 run at commit 1462faf (`runs/release-2.2.rst`). The long net from the beam output at
 the bottom to the status registers at the west end carries the held-pair
 signal of `BEAM_STALL`. The same picture of `dbf2` is
 `runs/dbf2-change.png`, and the floorplans by unit, made from the release 2.1
