@@ -5,7 +5,7 @@ Release 2.2: a functional change in metal only
 1 Input
 =======
 
-Release 2.2 is commit af190ce of main. It changes the function of both
+Release 2.2 is commit 1462faf of main. It changes the function of both
 levels through spare cells and the revision tie pairs, in Metal1 to Metal5
 and Via1 to Via4 of the release 2.1 layouts only (Caminha-DBF plan,
 sections 8.5 and 8.6). The commit was cloned twice into empty folders, each
@@ -250,9 +250,8 @@ Figure                        Value  Remark
 Base layers, pins, pin        0      changes, and none on TopVia1 to TopMetal2
 order, outline
 ``cells_added``               10     7 are the spare flip-flops under their RTL
-                                     names; the other 3 were not traced, and
-                                     the two DEFs' component lists differ only
-                                     by the 7 names
+                                     names and 3 are spare tie-highs that the
+                                     change connected (section 6)
 ``cells_removed``             7      the same flip-flops under their spare names
 ``cells_resized``             0
 ``cells_moved``               0
@@ -268,7 +267,49 @@ the other five registers stay in their domains). The abstract written from
 the changed layout equals the one written from the base, byte for byte, at
 both levels (``make handoff-lef-check``).
 
-6 Findings of the review of release 2.1
+6 Tie-highs counted as added
+============================
+
+The three cells that the frozen check counts as added beyond the renamed
+flip-flops are the spare tie-highs that hold the resets of
+``u_regs.config_hold[80]``, ``u_regs.command[80]`` and
+``u_regs.status_hold[52]``. They are cells of the base. Each keeps its name,
+cell and place in the changed layout, and the change only connects its
+output ``L_HI`` to a new net (``eco_reset_high_*``). The change takes each
+from the free tie-highs of the cluster nearest to its flip-flop's cluster
+and renames only flip-flops, so the tie-highs keep their spare names.
+
+In the base each spare tie-high has no connected pin, and the sign-off's
+netlist of the base lists it with an empty port list. The frozen check
+counts a cell only when it has a connected pin, so these three appear in the
+changed layout only. The other 20 spare tie-highs of ``dbf`` and 23 of
+``dbf2`` stay unconnected and are not counted in either layout.
+
+The following table gives the three cells at each level. The DEF place is
+the origin and orientation in the base DEF and the changed DEF, which agree.
+The GDS reference is the ``sg13g2_tiehi`` structure reference at that place,
+found in the base GDS and the changed GDS alike.
+
+=====  ====================  ====================  ============  ======================  ============================  ========================
+Level  Name in base          Name in change        Cell          DEF place (um)          GDS reference (um)            Reset of
+=====  ====================  ====================  ============  ======================  ============================  ========================
+dbf    ``spare_17_tiehi_0``  ``spare_17_tiehi_0``  sg13g2_tiehi  (36.48, 604.80) FS      mirrored at (36.48, 608.58)   ``config_hold[80]``
+dbf    ``spare_19_tiehi_0``  ``spare_19_tiehi_0``  sg13g2_tiehi  (423.84, 601.02) N      (423.84, 601.02)              ``command[80]``
+dbf    ``spare_01_tiehi_0``  ``spare_01_tiehi_0``  sg13g2_tiehi  (656.64, 551.88) FS     mirrored at (656.64, 555.66)  ``status_hold[52]``
+dbf2   ``spare_20_tiehi_0``  ``spare_20_tiehi_0``  sg13g2_tiehi  (52.80, 601.02) N       (52.80, 601.02)               ``config_hold[80]``
+dbf2   ``spare_22_tiehi_0``  ``spare_22_tiehi_0``  sg13g2_tiehi  (430.56, 597.24) FS     mirrored at (430.56, 601.02)  ``command[80]``
+dbf2   ``spare_21_tiehi_0``  ``spare_21_tiehi_0``  sg13g2_tiehi  (425.76, 491.40) FS     mirrored at (425.76, 495.18)  ``status_hold[52]``
+=====  ====================  ====================  ============  ======================  ============================  ========================
+
+The component lists of the two DEFs hold the same number of cells (170,471
+at ``dbf``, 199,099 at ``dbf2``) and differ only by the seven flip-flop
+names, with every place kept. The two GDS files hold the same cell
+references, by structure and place, and differ only in via references. The
+change therefore adds no cell, and release 2.2 was made in metal only at
+both levels. The change reports give the centre of each tie-high with the
+other spares.
+
+7 Findings of the review of release 2.1
 =======================================
 
 The following table gives how each finding was closed.
@@ -295,7 +336,7 @@ No.     Outcome
         checked at every rebuild of the base.
 ======  =====================================================================
 
-7 Tests and mutants
+8 Tests and mutants
 ===================
 
 On the release 2.2 RTL the top bench passes all 14 of its runs at both
@@ -311,19 +352,22 @@ reached through the ports by reading (``disable_command`` and the staged
 ENABLE term of the sequencer, since a block that is enabled has had no
 command with ``ENABLE`` clear or has a disable pending).
 
-8 Open
+9 Open
 ======
 
 * Seed 2 of the mutant draw at ``dbf`` catches 25 of 30 mutants with both
   benches, one under the 85% bar, and two of its survivors, with one of seed
-  1, are answered by reading only (section 7). Seeds 1 and 2 of ``dbf2``
+  1, are answered by reading only (section 8). Seeds 1 and 2 of ``dbf2``
   were not run on this release.
-* The frozen check counts 10 cells added where the DEFs show the 7 renamed
-  flip-flops; the other 3 were not traced.
-* The sign-off's fault runs copy the project with the base's own build
-  folder, about 4 to 5 GB a copy, and 13 copies run at once. An earlier run
-  of this release failed its faults for want of disk space, and the release
-  run was repeated in a new clone after older build folders were removed.
+* The sign-off copies the project and its build for each of its 13 faults,
+  and the copies exist at once. With the base's release tree kept in the
+  build, a copy of the ``dbf`` release build holds 2.84 GB, 1.21 GB of it
+  that tree. An earlier run of this release failed its faults for want of
+  disk space, and the release run was repeated in a new clone after older
+  build folders were removed. Since then ``make base`` removes the release
+  tree once the base's sums pass, and ``make signoff`` stops at its first
+  step when the build's file system has less free space than the run needs
+  (README, running the sign-off).
 * No metal fill and no density rules, one RC model, the RTL comparison's
   random points (338 of 11,608 at ``dbf``, 640 of 13,933 at ``dbf2``), and
   the other items that the README lists.

@@ -45,6 +45,43 @@ def timing(path):
     return rows
 
 
+def sizes(path):
+    result = {}
+    macro = None
+    for line in open(path):
+        fields = line.split()
+        if fields[:1] == ['MACRO']:
+            macro = fields[1]
+        elif macro and fields[:1] == ['SIZE']:
+            result[macro] = (float(fields[1]), float(fields[3]))
+    return result
+
+
+# The place is the cell's centre, as the change's own report gives it
+def places(path, names, lef):
+    found = {}
+    units = 1000
+    inside = False
+    for line in open(path):
+        if line.startswith('UNITS DISTANCE MICRONS'):
+            units = int(line.split()[3])
+        elif line.startswith('COMPONENTS'):
+            inside = True
+        elif line.startswith('END COMPONENTS'):
+            break
+        elif inside:
+            match = re.match(r'\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', line)
+            if match and match.group(1) in names:
+                name, cell, x, y = match.groups()
+                width, height = lef[cell]
+                found[name] = ((int(x) + round(width * units) // 2) / units,
+                               (int(y) + round(height * units) // 2) / units)
+    missing = sorted(set(names) - set(found))
+    if missing:
+        sys.exit(f'change_report: FAIL, {path} does not place {", ".join(missing)}')
+    return {name: f'({x:.1f}, {y:.1f})' for name, (x, y) in found.items()}
+
+
 def table(header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = '  '.join('=' * width for width in widths)
@@ -60,6 +97,8 @@ def main():
     parser.add_argument('--change', required=True)
     parser.add_argument('--setup', required=True)
     parser.add_argument('--hold', required=True)
+    parser.add_argument('--def', dest='layout', required=True)
+    parser.add_argument('--lef', required=True)
     parser.add_argument('--level', required=True)
     parser.add_argument('--output', required=True)
     arguments = parser.parse_args()
@@ -84,7 +123,11 @@ def main():
             used.append((spare, cluster, cell, place, what))
             tie = re.search(r'tie-high (spare_(\d+)_(tiehi)_\d+)', text)
             if tie:
-                used.append((tie.group(1), tie.group(2), tie.group(3), '', f'reset of register {name}'))
+                used.append((tie.group(1), tie.group(2), tie.group(3), None, f'reset of register {name}'))
+
+    # The change's own report leaves out where the tie-highs are
+    ties = places(arguments.layout, [row[0] for row in used if row[3] is None], sizes(arguments.lef))
+    used = [row if row[3] is not None else row[:3] + (ties[row[0]],) + row[4:] for row in used]
 
     nets = []
     for net in sorted(set(setup) | set(hold)):
