@@ -73,7 +73,8 @@ change-report: final
 	  ECO_TIMING_SDC=$(CURDIR)/constraints/dbf_func.sdc ECO_REGISTERS="$(ECO_REGISTERS)" \
 	  ECO_TIMING_OUTPUT=$(abspath $(LAYOUT_WORK))/reports/eco_timing_fast.tsv
 	$(PYTHON) scripts/change_report.py --change $(ECO_REPORT) --setup $(LAYOUT_WORK)/reports/eco_timing_slow.tsv \
-	  --hold $(LAYOUT_WORK)/reports/eco_timing_fast.tsv --level $(LEVEL) --output $(LAYOUT_WORK)/reports/change.rst
+	  --hold $(LAYOUT_WORK)/reports/eco_timing_fast.tsv --def $(LAYOUT_FINAL).def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --level $(LEVEL) --output $(LAYOUT_WORK)/reports/change.rst
 
 # A metal-only change must leave the abstract as released, so the base's is
 # written the same way and the two must be equal
