@@ -130,13 +130,28 @@ latency-routed: final
 # what it does not measure. The new synthesis differs from release 2.1's at
 # the listed points only. make signoff builds the level dbf, and make signoff
 # LEVEL=dbf2 the derivative.
-SIGNOFF_STEPS = model unit mutant-proofs synth lane-check revision-check equiv-change \
+SIGNOFF_STEPS = disk-check model unit mutant-proofs synth lane-check revision-check equiv-change \
                 base final gds-check clock-report spare-report change-report revision-check-routed equiv-routed \
                 scan-sim-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
                 signoff-full timing-correlation
 
 signoff:
-	scripts/run_steps.sh $(SIGNOFF_STEPS)
+	scripts/run_steps.sh --stop-on disk-check $(SIGNOFF_STEPS)
+
+# Free space that make signoff needs on the build's file system, in GB: the
+# sign-off's 13 fault copies of the project and its build at once, the build
+# itself and a margin (README, running the sign-off)
+SIGNOFF_DISK_GB ?= 35
+
+.PHONY: disk-check
+
+disk-check:
+	@mkdir -p $(BUILD)
+	@free=$$(df -Pk $(BUILD)/ | awk 'NR == 2 { printf "%.1f", $$4 * 1024 / 1e9 }'); \
+	if awk "BEGIN { exit !($$free < $(SIGNOFF_DISK_GB)) }"; then \
+	  echo "disk-check: FAIL, make signoff needs $(SIGNOFF_DISK_GB) GB free on the file system of $(BUILD)/, it has $$free GB"; exit 1; \
+	fi; \
+	echo "disk-check: PASS, $$free GB free on the file system of $(BUILD)/, $(SIGNOFF_DISK_GB) GB needed"
 
 # ============================================================================
 # Continuous integration

@@ -11,6 +11,8 @@ BASE_DIR    ?= $(BUILD)/base
 BASE_SOURCE  = $(BASE_DIR)/src
 BASE_SUMS   ?= flow/base.sha256
 BASE_FILES   = $(BASE_DIR)/final.def $(BASE_DIR)/final.gds
+BASE_KEPT    = $(BASE_DIR)/final.odb $(BASE_FILES) $(BASE_DIR)/final.sdc
+BASE_STAMP   = $(BASE_DIR)/inputs.sha256
 BASE_MAKE   := $(MAKE)
 
 # The release's own build folder of the level, as its Makefile sets it, and
@@ -18,7 +20,7 @@ BASE_MAKE   := $(MAKE)
 BASE_LAYOUT  = $(BASE_SOURCE)/$(if $(filter dbf2,$(LEVEL)),build/dbf2,build)/flow/final
 BASE_FLOW_SDC = $(BASE_SOURCE)/$(if $(filter dbf2,$(LEVEL)),build/dbf2,build)/flow/results/ihp-sg13g2/dbf/base/6_1_fill.sdc
 
-.PHONY: base base-source base-check base-check-fault
+.PHONY: base base-build base-source base-check base-check-fault
 
 # The release's make gets neither MAKEFLAGS nor the variables given on this
 # command line, because make hands both on to the commands it runs and BUILD
@@ -27,7 +29,21 @@ BASE_FLOW_SDC = $(BASE_SOURCE)/$(if $(filter dbf2,$(LEVEL)),build/dbf2,build)/fl
 BASE_UNSET = MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES \
              $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
 
-base: base-source
+# The stamp holds the commit's tree, the level and the sums of the kept files
+BASE_STAMP_TEXT = { echo "$$(git rev-parse -q --verify "$(BASE_COMMIT)^{tree}") $(LEVEL)"; sha256sum $(BASE_KEPT); }
+
+base:
+	@if $(BASE_STAMP_TEXT) 2> /dev/null | cmp -s - $(BASE_STAMP); then \
+	  echo "base: release $(BASE_COMMIT), LEVEL = $(LEVEL), unchanged since $(BASE_STAMP)"; \
+	else \
+	  rm -f $(BASE_STAMP); $(BASE_MAKE) --no-print-directory base-build || exit 1; \
+	fi
+	$(PYTHON) scripts/base_checksum.py check --level $(LEVEL) --expect $(BASE_SUMS) $(BASE_FILES)
+
+# Only the routed database, DEF, GDS, constraints and logs stay in BASE_DIR.
+# The release's tree and its build are removed once the sums pass, because
+# the sign-off copies the whole build for each of its faults.
+base-build: base-source
 	@start=$$(date +%s); \
 	env $(addprefix -u ,$(BASE_UNSET)) \
 	  $(BASE_MAKE) --no-print-directory -C $(BASE_SOURCE) final LEVEL=$(LEVEL) LAYOUT_THREADS=4 \
@@ -40,10 +56,13 @@ base: base-source
 	done
 	@cmp -s $(BASE_FLOW_SDC) $(BASE_DIR)/final.sdc || cp $(BASE_FLOW_SDC) $(BASE_DIR)/final.sdc
 	$(PYTHON) scripts/base_checksum.py check --level $(LEVEL) --expect $(BASE_SUMS) $(BASE_FILES)
+	@$(BASE_STAMP_TEXT) > $(BASE_STAMP)
+	@rm -rf $(BASE_SOURCE) $(BASE_DIR)/src.changes
+	@echo "base: kept $(notdir $(BASE_KEPT)) in $(BASE_DIR), removed $(BASE_SOURCE)"
 
-# The commit is extracted afresh on every call, and only files whose content
-# differs are written into the tree, so that the release's content stamps
-# decide what is built again
+# The commit is extracted afresh on every build, and only files whose content
+# differs are written into the tree, so that after a failed build the
+# release's content stamps decide what is built again
 base-source:
 	@git rev-parse -q --verify "$(BASE_COMMIT)^{commit}" > /dev/null \
 	  || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }

@@ -4,8 +4,15 @@
 # Runs make targets in order and tallies them
 # ============================================================================
 
-# Every step runs even after a failure, so one run shows every miss. The last
+# Every step runs even after a failure, so one run shows every miss, but for
+# the step given with --stop-on, whose failure ends the run at once. The last
 # line is the tally that CI reads.
+
+stop_on=
+if [ "$1" = "--stop-on" ]; then
+  stop_on=$2
+  shift 2
+fi
 
 passed=0
 failed=0
@@ -29,6 +36,10 @@ for step in "$@"; do
     verdict=FAIL
   fi
   echo "=== step $step: $verdict in $(( $(date +%s) - start )) s"
+  if [ "$verdict" = FAIL ] && [ "$step" = "$stop_on" ]; then
+    echo "=== stopped after $step"
+    break
+  fi
 done
 
 if [ "$failed" -gt 0 ]; then

@@ -68,7 +68,7 @@ A figure that moved from release 2.1 gives the old value, and
 | Pin sides | sample link north, beam link south, APB, clocks, reset and scan west | north 67 pins, south 78, west 103, none elsewhere | `doc/integration_pins.rst` |
 | Size | about 33,000 cells | 34,413 placed, none added by the change; 27,655 synthesized (27,703 in 2.1), 3,068 flip-flops (3,061) | |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
-| Metal-only change | base layers, pins, outline and the layers above Metal5 as in 2.1 | frozen check: 0 changes to base layers, pins, pin order, outline and TopVia1 to TopMetal2; cells 10 added and 7 removed by name (the 7 spare flip-flops renamed as their registers), 0 moved, 0 resized; 94 nets rerouted; abstract equal to the base's | `runs/change-dbf.rst` |
+| Metal-only change | base layers, pins, outline and the layers above Metal5 as in 2.1 | frozen check: 0 changes to base layers, pins, pin order, outline and TopVia1 to TopMetal2; cells 10 added and 7 removed by name (the 7 spare flip-flops renamed as their registers, and 3 spare tie-highs counted as added once the change connected them, each with its base name and place), 0 moved, 0 resized; 94 nets rerouted; abstract equal to the base's | `runs/change-dbf.rst` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, LVS pass, 0 antenna faults | |
 | Static IR drop | <= 2% per rail | 0.073% worst rail at the chip grid's feed points | |
 | Power on the workload | | 53.6 mW at the typical corner, SRAMs 22.2 mW, leakage 12.5 uW | |
@@ -104,7 +104,7 @@ A figure that moved from release 2.1 gives the old value, and
 | Pin sides | sample link north, beam link south, APB, clocks, reset and scan west | north 67 pins, south 78, west 103, none elsewhere | `doc/integration_pins_dbf2.rst` |
 | Size | at most 66,000 cells | 48,623 placed, none added by the change; 41,156 synthesized (41,139 in 2.1), 3,840 flip-flops (3,833) | |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
-| Metal-only change | base layers, pins, outline and the layers above Metal5 as in 2.1 | frozen check: 0 changes to base layers, pins, pin order, outline and TopVia1 to TopMetal2; cells 10 added and 7 removed by name (the 7 spare flip-flops renamed as their registers), 0 moved, 0 resized; 94 nets rerouted; abstract equal to the base's | `runs/change-dbf2.rst` |
+| Metal-only change | base layers, pins, outline and the layers above Metal5 as in 2.1 | frozen check: 0 changes to base layers, pins, pin order, outline and TopVia1 to TopMetal2; cells 10 added and 7 removed by name (the 7 spare flip-flops renamed as their registers, and 3 spare tie-highs counted as added once the change connected them, each with its base name and place), 0 moved, 0 resized; 94 nets rerouted; abstract equal to the base's | `runs/change-dbf2.rst` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, LVS pass, 0 antenna faults | |
 | Static IR drop | <= 2% per rail | 0.069% worst rail at the chip grid's feed points | |
 | Power on the workload | | 55.7 mW at the typical corner, SRAMs 20.2 mW, leakage 14.8 uW | |
@@ -144,6 +144,14 @@ signoff/dbf2.toml --release` ended in SIGNOFF PASS (`runs/release-2.2.rst`).
 The commits after it add the release record, this README, the datasheets'
 figures, the run table and the change reports and pictures, and the change
 report and picture count the three spare tie-highs among the used spares.
+The frozen check counts 10 cells added and 7 removed. The 7 removed are the
+spare flip-flops under their spare names and 7 of the added are the same
+cells under their register names. The other 3 added are spare tie-highs of
+the base that hold the resets of three new flip-flops. They keep their
+names, cells and places in both DEFs and both GDS files, and are counted as
+added only because the check counts cells with a connected pin, which a
+spare tie-high of the base lacks. No cell was added, so release 2.2 was made
+in metal only (`runs/release-2.2.rst`, section 6).
 
 Closed: items A to D of the change at both levels, with tests that the
 interface sets; the change points against release 2.1, named in
@@ -163,9 +171,6 @@ Open, and stated in the records:
 - Two survivors of the seed draws, the staged-ENABLE term and the
   `disable_command` term of the sequencer, were found unreachable from the
   ports by reading, not by proof.
-- The frozen check counts 10 cells added and 7 removed. The 7 are the spare
-  flip-flops renamed as their registers, which the two DEFs' component lists
-  show; the other 3 added were not traced.
 - The spare flip-flops on the clock trees keep the port-register skew of
   release 2.1 (0.095 ns at `dbf`, 0.054 ns in release 2.0) and the read
   capture of `dbf2` 0.15 ns before its SRAM clock.
@@ -204,9 +209,9 @@ the finished one.
 | `make unit` | Unit tests of the arithmetic, the register file and the top at both lane counts |
 | `make bench`, `make extra-bench` | The top testbench's runs of the design description, and the extra bench's runs |
 | `make synth`, `make equiv-change` | Synthesis, and its comparison with release 2.1's, which must differ exactly at the listed points |
-| `make base` (and `LEVEL=dbf2`) | Release 2.1 rebuilt from its commit into `build/base/`, checked against `flow/base.sha256` |
+| `make base` (and `LEVEL=dbf2`) | Release 2.1 rebuilt from its commit, checked against `flow/base.sha256`; `build/base/` keeps the routed database, DEF, GDS, constraints and logs |
 | `make change`, `make final` | The metal-only change on the base, and the finished layout with its GDS layer check |
-| `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the RTL checks and synthesis, the base and the change to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frozen check and the faults of the own checks, and the flow's timing against the sign-off's |
+| `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the free-space check, the RTL checks and synthesis, the base and the change to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frozen check and the faults of the own checks, and the flow's timing against the sign-off's |
 | `make change-report`, `make change-picture` (and `LEVEL=dbf2`) | Each used spare with what it implements, the new nets with length and slack, the spares left and the rerouted nets; the layout picture with the change marked |
 | `make handoff`, `make handoff LEVEL=dbf2` | The hand-off views: GDS, abstract LEF, routed netlist, SPEF and functional Liberty at the slow, typical and fast corners, shift-mode Liberty at the slow and fast corners, and the stand-alone SDC of both modes, with their check |
 | `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's |
@@ -238,3 +243,42 @@ The design review is `doc/design_review.rst`, the verification plan
 `tb/plan.rst`, the runs are in `runs/runs.rst`, the layout flow is described
 in `flow/README.rst`, and the tools and the step each one runs are in
 `tools/README.rst`.
+
+### Running the sign-off
+
+`make signoff` needs 35 GB free on the file system of `build/` and stops at
+its first step, `disk-check`, when less is free. It prints both figures, as
+in this run with the figure set too high (`make signoff SIGNOFF_DISK_GB=200`).
+
+```
+disk-check: FAIL, make signoff needs 200 GB free on the file system of build/, it has 102.5 GB
+=== step disk-check: FAIL in 0 s
+=== stopped after disk-check
+```
+
+The sign-off plants each of its 13 faults in a copy of the project and its
+build, and the 13 copies exist at once. It places them under `/var/tmp`,
+which on this machine shares one file system with the build cache. Below 3 GB
+the whole build is copied, and above it only the files that the run reads,
+the faults' `needs` and files of at most 1 MB. The figure was measured on
+the release 2.2 builds of both levels, less the base's release tree, which
+`make base` now removes once the base's sums pass. The files that a copy
+takes by that rule were listed and summed, and the build was measured with
+`du` after the run, less the folder of the separate release run.
+
+The following table gives the measured sizes and the figure.
+
+| Part | `dbf` | `dbf2` |
+|---|---|---|
+| One fault copy | 1.62 GB | 2.00 GB |
+| 13 fault copies | 21.1 GB | 26.1 GB |
+| Build at the end of `make signoff` | 3.1 GB | 3.8 GB |
+| Sum | 24.2 GB | 29.9 GB |
+| Needed, with about 5 GB of margin | 35 GB | 35 GB |
+
+The margin covers what the faults' commands write in their copies and the
+sign-off's logs. Note that the whole build of `dbf2` now lies below 3 GB and
+is copied whole, so a `dbf2` copy holds more than with the release tree
+(0.72 GB), while a `dbf` copy holds less (2.84 GB before). Two runs side by
+side on one file system need the sum of their figures. `SIGNOFF_DISK_GB`
+sets the figure.
