@@ -71,6 +71,7 @@ include mk/doc.mk
 include mk/correlation.mk
 include mk/pictures.mk
 include mk/base.mk
+include mk/power.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 
