@@ -115,6 +115,7 @@ module dbf #(
     .apb_pslverr               (apb_pslverr),
     .core_clk                  (core_clk),
     .core_rst_n                (core_reset_n),
+    .scan_en                   (scan_en),
     .command_valid             (command_valid),
     .command_restart           (command_restart),
     .command_enable            (command_enable),
@@ -189,6 +190,7 @@ module dbf #(
   dbf_steer u_steer (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .advance          (!freeze),
     .offset           (config_offset),
     .slope            (config_slope),
@@ -235,6 +237,7 @@ module dbf #(
   ) u_seq (
     .clk                       (core_clk),
     .rst_n                     (core_reset_n),
+    .scan_en                   (scan_en),
     .command_valid             (command_valid),
     .command_restart           (command_restart),
     .command_enable            (command_enable),
@@ -295,6 +298,7 @@ module dbf #(
 
   logic [LANES-1:0]                     lane_clk;
   logic [LANES-1:0][ROTATION-1:0]       lane_bank_read;
+  logic [LANES-1:0][ROTATION-1:0]       lane_bank_capture;
   logic [LANES-1:0][ROTATION-1:0]       lane_bank_write;
   logic [LANES-1:0][9:0]                lane_read_address;
   logic [LANES-1:0][9:0]                lane_write_address;
@@ -342,6 +346,7 @@ module dbf #(
       .inject_both    (inject_both),
       .inject_fired   (inject_fired[l]),
       .bank_read      (lane_bank_read[l]),
+      .bank_capture   (lane_bank_capture[l]),
       .bank_write     (lane_bank_write[l]),
       .read_address   (lane_read_address[l]),
       .write_address  (lane_write_address[l]),
@@ -372,6 +377,7 @@ module dbf #(
       .rst_n         (core_reset_n),
       .scan_en       (scan_en),
       .read          (lane_bank_read[LANE][SLOT]),
+      .capture       (lane_bank_capture[LANE][SLOT]),
       .write         (lane_bank_write[LANE][SLOT]),
       .read_address  (lane_read_address[LANE]),
       .write_address (lane_write_address[LANE]),
@@ -394,6 +400,7 @@ module dbf #(
   ) u_window (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .freeze       (freeze),
     .result_valid (lane_result_valid[0]),
     .result_beam  (lane_result_beam[0]),
@@ -409,6 +416,7 @@ module dbf #(
   dbf_beam_out u_beam_out (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .freeze         (freeze),
     .stall_clear    (command_valid && command_clear_beam_stall),
     .stall          (status_beam_stall),

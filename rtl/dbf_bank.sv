@@ -8,6 +8,7 @@ module dbf_bank (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        read,
+  input  logic        capture,
   input  logic        write,
   input  logic [9:0]  read_address,
   input  logic [9:0]  write_address,
@@ -44,8 +45,18 @@ module dbf_bank (
   // ==========================================================================
 
   // A_DOUT holds from one read to the next, and the lane takes this register
-  // only in the cycle after its bank's read, so it loads on every edge
-  always_ff @(posedge clk) begin
+  // only in the cycle after its bank's read. The capture is clocked only in
+  // that cycle and so holds the word that a free-running one would.
+  logic capture_clk;
+
+  dbf_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= sram_read_data[54:0];
   end
 

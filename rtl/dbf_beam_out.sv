@@ -6,6 +6,7 @@
 module dbf_beam_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        freeze,
   input  logic        stall_clear,
   output logic        stall,
@@ -57,9 +58,24 @@ module dbf_beam_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= {pair_gate, pair_index, pair_data};
+  // Each entry is clocked only when it is written
+  for (genvar i = 0; i < 4; i++) begin : gen_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = push && write_pointer == 2'(i);
+
+    dbf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load) begin
+        entry[i] <= {pair_gate, pair_index, pair_data};
+      end
     end
   end
 

@@ -40,6 +40,7 @@ module dbf_lane #(
 
   // Banks
   output logic [ROTATION-1:0]           bank_read,
+  output logic [ROTATION-1:0]           bank_capture,
   output logic [ROTATION-1:0]           bank_write,
   output logic [9:0]                    read_address,
   output logic [9:0]                    write_address,
@@ -146,6 +147,13 @@ module dbf_lane #(
     fetch_slot          <= slot;
     fetch_correction_re <= correction_re;
     fetch_correction_im <= correction_im;
+  end
+
+  // The bank read at the last edge captures its output at the next one
+  always_comb begin
+    for (int i = 0; i < ROTATION; i++) begin
+      bank_capture[i] = fetch_valid && fetch_slot == SLOT_BITS'(i);
+    end
   end
 
   // ==========================================================================

@@ -24,6 +24,7 @@ module dbf_regs #(
   // Core side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        command_valid,
   output logic        command_restart,
   output logic        command_enable,
@@ -252,7 +253,16 @@ module dbf_regs #(
   // Configuration holding register, no reset
   command_t config_hold;
 
-  always_ff @(posedge apb_clk) begin
+  logic config_hold_clk;
+
+  dbf_clock_gate u_config_hold_gate (
+    .clk       (apb_clk),
+    .enable    (config_load),
+    .scan_en   (scan_en),
+    .gated_clk (config_hold_clk)
+  );
+
+  always_ff @(posedge config_hold_clk) begin
     if (config_load) begin
       config_hold.restart           <= pending_restart || reload_sync;
       config_hold.enable            <= ctrl_enable;
@@ -291,12 +301,25 @@ module dbf_regs #(
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       status_seen <= 1'b0;
-      status_copy <= '0;
     end else begin
       status_seen <= status_request_sync;
-      if (status_capture) begin
-        status_copy <= status_hold;
-      end
+    end
+  end
+
+  logic status_copy_clk;
+
+  dbf_clock_gate u_status_copy_gate (
+    .clk       (apb_clk),
+    .enable    (status_capture),
+    .scan_en   (scan_en),
+    .gated_clk (status_copy_clk)
+  );
+
+  always_ff @(posedge status_copy_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      status_copy <= '0;
+    end else if (status_capture) begin
+      status_copy <= status_hold;
     end
   end
 
@@ -416,7 +439,16 @@ module dbf_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic command_clk;
+
+  dbf_clock_gate u_command_gate (
+    .clk       (core_clk),
+    .enable    (config_capture),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (config_capture) begin
       command <= config_hold;
     end
@@ -492,7 +524,16 @@ module dbf_regs #(
   end
 
   // Status holding register, no reset
-  always_ff @(posedge core_clk) begin
+  logic status_hold_clk;
+
+  dbf_clock_gate u_status_hold_gate (
+    .clk       (core_clk),
+    .enable    (status_load),
+    .scan_en   (scan_en),
+    .gated_clk (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk) begin
     if (status_load) begin
       status_hold.running      <= status_running;
       status_hold.clearing     <= status_clearing;

@@ -13,6 +13,7 @@ module dbf_seq #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Commands
   input  logic                  command_valid,
@@ -263,9 +264,39 @@ module dbf_seq #(
   // one that arrives in the cycle in which a double error stages its restart
   always_ff @(posedge clk) begin
     restart_enable <= staged_enable_next && !(command_valid && !command_enable);
+  end
+
+  // The staged offset and slope change only on the two restart terms above,
+  // and the active ones only at the end of a clear, so both are clock gated
+  logic stage_load;
+  logic config_load;
+  logic stage_clk;
+  logic config_clk;
+
+  assign stage_load  = restart_command || (state == RUN && fatal_restart);
+  assign config_load = clear_done && staged_next;
+
+  dbf_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (stage_load),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  dbf_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_load),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     restart_offset <= staged_offset_next;
     restart_slope  <= staged_slope_next;
-    if (clear_done && staged_next) begin
+  end
+
+  always_ff @(posedge config_clk) begin
+    if (config_load) begin
       config_offset <= staged_offset_next;
       config_slope  <= staged_slope_next;
     end

@@ -18,13 +18,19 @@ module dbf_sram (
 
   assign memory_enable = enable & ~scan_en;
 
+  // Data inputs stay low between writes, because each toggle costs input
+  // power in the macro whether or not it is enabled
+  logic [63:0] held_data;
+
+  assign held_data = write_data & {64{write}};
+
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (address),
-    .A_DIN       (write_data),
+    .A_DIN       (held_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        ({64{1'b1}}),

@@ -6,6 +6,7 @@
 module dbf_steer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               advance,
   input  logic        [23:0] offset,
   input  logic        [23:0] slope,
@@ -131,8 +132,20 @@ module dbf_steer (
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
 
-  always_ff @(posedge clk) begin
-    if (advance && (stage[2] || stage[4])) begin
+  logic sample_load;
+  logic sample_clk;
+
+  assign sample_load = advance && (stage[2] || stage[4]);
+
+  dbf_clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (sample_load),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (sample_load) begin
       if (stage[2]) begin
         sample_i <= capture_leave_zero ? 16'sd0 : capture_data[47:32];
         sample_q <= capture_leave_zero ? 16'sd0 : capture_data[63:48];
@@ -168,7 +181,20 @@ module dbf_steer (
   assign leave_value = stage[6] ? out_leave_re : out_leave_im;
   assign difference  = 18'(rotated) - (18'(leave_value) - 18'(leave_value >>> 9));
 
-  always_ff @(posedge clk) begin
+  // The outputs load at edges 5 to 8 of a beat only
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = advance && stage[7:4] != 4'd0;
+
+  dbf_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (advance) begin
       if (stage[4]) begin
         out_gate     <= capture_gate;

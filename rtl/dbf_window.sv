@@ -11,6 +11,7 @@ module dbf_window #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   freeze,
 
   // Lane results
@@ -102,12 +103,41 @@ module dbf_window #(
         if (advance) begin
           arrive_pair <= 5'(result_beam >> 1);
           arrive_gate <= result_gate;
-          if (result_valid && !result_beam[0]) begin
-            arrive_even <= result_data[0];
-          end
-          if (result_valid && result_beam[0]) begin
-            arrive_odd <= result_data[0];
-          end
+        end
+      end
+
+      // Each beam of the pair is clocked only when it arrives
+      logic even_load;
+      logic odd_load;
+      logic even_clk;
+      logic odd_clk;
+
+      assign even_load = advance && result_valid && !result_beam[0];
+      assign odd_load  = advance && result_valid && result_beam[0];
+
+      dbf_clock_gate u_even_gate (
+        .clk       (clk),
+        .enable    (even_load),
+        .scan_en   (scan_en),
+        .gated_clk (even_clk)
+      );
+
+      dbf_clock_gate u_odd_gate (
+        .clk       (clk),
+        .enable    (odd_load),
+        .scan_en   (scan_en),
+        .gated_clk (odd_clk)
+      );
+
+      always_ff @(posedge even_clk) begin
+        if (even_load) begin
+          arrive_even <= result_data[0];
+        end
+      end
+
+      always_ff @(posedge odd_clk) begin
+        if (odd_load) begin
+          arrive_odd <= result_data[0];
         end
       end
     end
@@ -125,7 +155,16 @@ module dbf_window #(
   logic [47:0] history_odd;
   logic [47:0] history_odd_before;
 
-  always_ff @(posedge clk) begin
+  logic history_clk;
+
+  dbf_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (arrive_step),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (arrive_step) begin
       history_even       <= arrive_even;
       history_odd        <= arrive_odd;
@@ -151,16 +190,63 @@ module dbf_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive_step && arrive_pair == 5'd0) begin
-      first_beam_0[edge_set] <= arrive_even;
-      first_beam_1[edge_set] <= arrive_odd;
+  // Edge beams load once a gate, so each set has its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : gen_edge_set
+    logic first_load;
+    logic second_load;
+    logic first_clk;
+    logic second_clk;
+
+    assign first_load  = arrive_step && arrive_pair == 5'd0 && edge_set == 1'(e);
+    assign second_load = arrive_step && arrive_pair == 5'd1 && edge_set == 1'(e);
+
+    dbf_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (first_load),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    dbf_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (second_load),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      if (first_load) begin
+        first_beam_0[e] <= arrive_even;
+        first_beam_1[e] <= arrive_odd;
+      end
     end
-    if (arrive_step && arrive_pair == 5'd1) begin
-      first_beam_2[edge_set] <= arrive_even;
+
+    always_ff @(posedge second_clk) begin
+      if (second_load) begin
+        first_beam_2[e] <= arrive_even;
+      end
     end
-    if (arrive_step && arrive_pair == 5'd31) begin
+  end
+
+  logic       last_load;
+  logic       last_clk;
+  logic       trail_set;
+  logic [6:0] trail_gate;
+
+  assign last_load = arrive_step && arrive_pair == 5'd31;
+
+  dbf_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (last_load),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    if (last_load) begin
       last_beam_63 <= arrive_odd;
+      trail_set    <= edge_set;
+      trail_gate   <= arrive_gate;
     end
   end
 
@@ -169,8 +255,6 @@ module dbf_window #(
   // ==========================================================================
 
   logic [1:0] trail;
-  logic       trail_set;
-  logic [6:0] trail_gate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,12 +270,6 @@ module dbf_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive_step && arrive_pair == 5'd31) begin
-      trail_set  <= edge_set;
-      trail_gate <= arrive_gate;
-    end
-  end
 
   // ==========================================================================
   // Kernel
