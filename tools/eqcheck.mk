@@ -115,6 +115,7 @@ equiv-routed: $(ROUTED_MERGED)
 RELEASE_1_0  ?= ae167b0
 RELEASE_2_0  ?= ed1dbf2
 RELEASE_2_1  ?= c799091
+RELEASE_2_2  ?= 1462faf
 RELEASE_ROOT ?= $(BUILD)/releases
 RELEASE_CANDIDATE ?= $(SYNTH_DIR)/dbf.v
 RELEASES     = $(if $(filter dbf,$(LEVEL)),1.0) 2.0
@@ -148,17 +149,20 @@ define release_synth
 	cd $(CURDIR) && python3 tools/register_names.py $$dir/synth/$$netlist $$dir/synth/named.v
 endef
 
-# release_compare NAME [JUDGED]
+# release_compare NAME [JUDGED] [ENABLES] [REPORTED]
 #
 # Both netlists are compared register by register, because both keep the
 # register names of the RTL, and nothing may be dropped or guessed. With
 # JUDGED, an unequal verdict is left to the caller, which reads the report.
+# With ENABLES, a clock gate of the candidate counts as the enable of the
+# registers behind it, as the release's multiplexers give them. REPORTED
+# sets how many differing points the log names.
 define release_compare
 	@test -f "$(RELEASE_CANDIDATE)" || { echo "equiv-release: no netlist $(RELEASE_CANDIDATE)"; exit 1; }
 	@mkdir -p $(EQ_DIR)
 	@dir=$$(realpath $(EQ_DIR))/release-$(1); \
 	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
-	cp $(RELEASE_ROOT)/$(1)/synth/named.v $$dir/in/release.v && cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v || exit 1; \
+	cp $(RELEASE_ROOT)/$(firstword $(subst -, ,$(1)))/synth/named.v $$dir/in/release.v && cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v || exit 1; \
 	{ echo "input_paths: ['in/release.v', 'in/dbf.v']"; \
 	  echo "verilog_design1_top: 'dbf'"; \
 	  echo "verilog_design2_top: 'dbf'"; \
@@ -167,6 +171,8 @@ define release_compare
 	  echo "no_guess: true"; \
 	  echo "clock: ['core_clk', 'apb_clk']"; \
 	  echo "control_rule: off"; \
+	  $(if $(3),echo "clock_gates: as_enables";) \
+	  $(if $(4),echo "max_reported_differences: $(4)";) \
 	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
@@ -199,3 +205,25 @@ equiv-change: $(RELEASE_CANDIDATE)
 	$(call release_synth,2.1,$(RELEASE_2_1))
 	$(call release_compare,2.1,judged)
 	$(PYTHON) scripts/check_change_points.py $(EQ_DIR)/release-2.1/report.json --expect $(CHANGE_POINTS)
+
+# Release 3.0 lowers the power and keeps the function of release 2.2, so its
+# netlist is compared with that of 2.2 with the new clock gates read as
+# enables. Only the registers and macro inputs that the list names may
+# differ, each with the reason that nothing reads it in those cycles.
+POWER_POINTS ?= formal/power_points.txt
+
+# The verdict comes from a run at the checker's default number of reported
+# differences, which decides every point. A second run only names every
+# differing point in its log: with that many witnesses to write it leaves
+# points undecided on a loaded machine, so its verdict is not used.
+EQ_REPORTED  ?= 900
+
+.PHONY: equiv-power
+
+equiv-power: $(RELEASE_CANDIDATE)
+	$(call release_synth,2.2,$(RELEASE_2_2))
+	$(call release_compare,2.2-names,judged,enables,$(EQ_REPORTED))
+	$(PYTHON) tools/difference_points.py $(EQ_DIR)/release-2.2-names/eqcheck.log $(EQ_DIR)/release-2.2-names/points.txt
+	$(call release_compare,2.2,judged,enables)
+	$(PYTHON) scripts/check_change_points.py $(EQ_DIR)/release-2.2/report.json --expect $(POWER_POINTS) \
+	  --points $(EQ_DIR)/release-2.2-names/points.txt --level $(LEVEL)
