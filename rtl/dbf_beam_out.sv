@@ -60,8 +60,9 @@ module dbf_beam_out (
 
   // Each entry is clocked only when it is written
   for (genvar i = 0; i < 4; i++) begin : gen_entry
-    logic load;
-    logic entry_clk;
+    logic        load;
+    logic        entry_clk;
+    logic [75:0] word;
 
     assign load = push && write_pointer == 2'(i);
 
@@ -74,13 +75,27 @@ module dbf_beam_out (
 
     always_ff @(posedge entry_clk) begin
       if (load) begin
-        entry[i] <= {pair_gate, pair_index, pair_data};
+        word <= {pair_gate, pair_index, pair_data};
       end
     end
+
+    assign entry[i] = word;
   end
 
   assign beam_valid                        = count != 3'd0;
-  assign {beam_gate, beam_pair, beam_data} = entry[read_pointer];
+  // Constant indices keep each entry a register of its own clock
+  logic [75:0] port_entry;
+
+  always_comb begin
+    case (read_pointer)
+      2'd0:    port_entry = entry[0];
+      2'd1:    port_entry = entry[1];
+      2'd2:    port_entry = entry[2];
+      default: port_entry = entry[3];
+    endcase
+  end
+
+  assign {beam_gate, beam_pair, beam_data} = port_entry;
   assign empty                             = count == 3'd0;
 
   // ==========================================================================

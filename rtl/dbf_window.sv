@@ -192,10 +192,13 @@ module dbf_window #(
 
   // Edge beams load once a gate, so each set has its own clock gate
   for (genvar e = 0; e < 2; e++) begin : gen_edge_set
-    logic first_load;
-    logic second_load;
-    logic first_clk;
-    logic second_clk;
+    logic        first_load;
+    logic        second_load;
+    logic        first_clk;
+    logic        second_clk;
+    logic [47:0] beam_0;
+    logic [47:0] beam_1;
+    logic [47:0] beam_2;
 
     assign first_load  = arrive_step && arrive_pair == 5'd0 && edge_set == 1'(e);
     assign second_load = arrive_step && arrive_pair == 5'd1 && edge_set == 1'(e);
@@ -216,16 +219,20 @@ module dbf_window #(
 
     always_ff @(posedge first_clk) begin
       if (first_load) begin
-        first_beam_0[e] <= arrive_even;
-        first_beam_1[e] <= arrive_odd;
+        beam_0 <= arrive_even;
+        beam_1 <= arrive_odd;
       end
     end
 
     always_ff @(posedge second_clk) begin
       if (second_load) begin
-        first_beam_2[e] <= arrive_even;
+        beam_2 <= arrive_even;
       end
     end
+
+    assign first_beam_0[e] = beam_0;
+    assign first_beam_1[e] = beam_1;
+    assign first_beam_2[e] = beam_2;
   end
 
   logic       last_load;
@@ -294,15 +301,15 @@ module dbf_window #(
     pair_gate   = arrive_gate;
     case (trail)
       2'd1: begin
-        odd_right  = first_beam_0[trail_set];
+        odd_right  = trail_set ? first_beam_0[1] : first_beam_0[0];
         pair_index = 5'd31;
         pair_gate  = trail_gate;
       end
       2'd2: begin
         even_left   = last_beam_63;
-        even_centre = first_beam_0[trail_set];
-        even_right  = first_beam_1[trail_set];
-        odd_right   = first_beam_2[trail_set];
+        even_centre = trail_set ? first_beam_0[1] : first_beam_0[0];
+        even_right  = trail_set ? first_beam_1[1] : first_beam_1[0];
+        odd_right   = trail_set ? first_beam_2[1] : first_beam_2[0];
         pair_index  = 5'd0;
         pair_gate   = trail_gate;
       end
