@@ -24,6 +24,8 @@ def read_expected(path, level):
             continue
         kind, name = line.split()[:2]
         kind, _, only = kind.partition(':')
+        if kind == 'rename':
+            continue
         if kind not in expected:
             sys.exit(f'check_change_points: {path}: unknown kind {kind}')
         if only and only != level:

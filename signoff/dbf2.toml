@@ -88,14 +88,14 @@ plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_
             "+test=ecc_high +seed=1", "+test=update_floor +seed=1"]
 
 # ============================================================================
-# Metal-only change
+# Frame
 # ============================================================================
 
-# Release 2.2 changes Metal1 to Metal5 and Via1 to Via4 of the release 2.1
-# layout, rebuilt from its commit as the base. The layers named here are
-# those that must not change, the ones above Metal5.
+# Release 3.0 is laid out again from the RTL, so cells move and every layer
+# changes, but the frame of release 2.2 holds. That frame is release 2.1's
+# (2.2 changed metal only), rebuilt from its commit as the base.
 [frozen]
 start  = "build/dbf2/base/final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.2 changes the function through spare cells and the revision ties, in Metal1 to Metal5 and Via1 to Via4 only"
+keep   = ["pins", "pin_order", "outline"]
+layers = []
+reason = "release 3.0 keeps the outline, pins and pin order of release 2.2, whose frame is release 2.1's"

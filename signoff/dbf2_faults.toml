@@ -42,13 +42,13 @@ says    = "FAIL dbf2 final.def"
 needs   = ["build/dbf2/base/final.def", "build/dbf2/base/final.gds"]
 
 # ============================================================================
-# Change against release 2.1
+# Against release 2.2
 # ============================================================================
 
 [[fault]]
-name    = "change_nand_to_nor"
+name    = "equiv_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/dbf2/synth/dbf.v"
-command = "make LEVEL=dbf2 -o build/dbf2/synth/dbf.v equiv-change"
+command = "make LEVEL=dbf2 -o build/dbf2/synth/dbf.v equiv-power"
 says    = "but not listed"
 needs   = ["build/dbf2/synth/dbf.v"]
 
@@ -101,7 +101,7 @@ needs   = ["build/dbf2/handoff/*", "build/dbf2/flow/final.def"]
 name    = "lef_pin_dropped_against_base"
 build   = "python3 tests/faults/drop_lef_pin.py build/dbf2/handoff/dbf.lef"
 command = "make LEVEL=dbf2 -o build/dbf2/handoff/dbf.lef -o build/dbf2/base/dbf.lef handoff-lef-check"
-says    = "differs from the base"
+says    = "pin list or order differs"
 needs   = ["build/dbf2/handoff/dbf.lef", "build/dbf2/base/dbf.lef"]
 
 # ============================================================================

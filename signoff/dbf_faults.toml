@@ -42,13 +42,13 @@ says    = "FAIL dbf final.def"
 needs   = ["build/base/final.def", "build/base/final.gds"]
 
 # ============================================================================
-# Change against release 2.1
+# Against release 2.2
 # ============================================================================
 
 [[fault]]
-name    = "change_nand_to_nor"
+name    = "equiv_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/synth/dbf.v"
-command = "make -o build/synth/dbf.v equiv-change"
+command = "make -o build/synth/dbf.v equiv-power"
 says    = "but not listed"
 needs   = ["build/synth/dbf.v"]
 
@@ -101,7 +101,7 @@ needs   = ["build/handoff/*", "build/flow/final.def"]
 name    = "lef_pin_dropped_against_base"
 build   = "python3 tests/faults/drop_lef_pin.py build/handoff/dbf.lef"
 command = "make -o build/handoff/dbf.lef -o build/base/dbf.lef handoff-lef-check"
-says    = "differs from the base"
+says    = "pin list or order differs"
 needs   = ["build/handoff/dbf.lef", "build/base/dbf.lef"]
 
 # ============================================================================
