@@ -77,7 +77,9 @@ change-report: final
 	  --level $(LEVEL) --output $(LAYOUT_WORK)/reports/change.rst
 
 # A metal-only change must leave the abstract as released, so the base's is
-# written the same way and the two must be equal
+# written the same way and the two must be equal. A layout built again from
+# the RTL keeps the base's outline and pins, while its antenna figures and
+# obstructions follow the new wiring.
 BASE_LEF = $(BASE_DIR)/dbf.lef
 
 $(BASE_LEF): $(BASE_ODB) scripts/write_abstract.tcl
@@ -88,7 +90,11 @@ $(BASE_LEF): $(BASE_ODB) scripts/write_abstract.tcl
 .PHONY: handoff-lef-check
 
 handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(BASE_LEF)
+ifeq ($(LAYOUT_FROM),change)
 	@if cmp -s $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef; then \
 	  echo "handoff-lef-check: PASS, $(HANDOFF_DIR)/dbf.lef equals the base's $(BASE_LEF)"; \
 	else diff $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef | head -n 20; \
 	  echo "handoff-lef-check: FAIL, the LEF differs from the base's"; exit 1; fi
+else
+	$(PYTHON) scripts/compare_abstract.py $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef
+endif

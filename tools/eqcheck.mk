@@ -149,20 +149,22 @@ define release_synth
 	cd $(CURDIR) && python3 tools/register_names.py $$dir/synth/$$netlist $$dir/synth/named.v
 endef
 
-# release_compare NAME [JUDGED] [ENABLES] [REPORTED]
+# release_compare NAME [JUDGED] [ENABLES] [REPORTED] [NAMES]
 #
 # Both netlists are compared register by register, because both keep the
 # register names of the RTL, and nothing may be dropped or guessed. With
 # JUDGED, an unequal verdict is left to the caller, which reads the report.
 # With ENABLES, a clock gate of the candidate counts as the enable of the
 # registers behind it, as the release's multiplexers give them. REPORTED
-# sets how many differing points the log names.
+# sets how many differing points the log names. NAMES is a list whose
+# rename rules give registers of the candidate the release's names.
 define release_compare
 	@test -f "$(RELEASE_CANDIDATE)" || { echo "equiv-release: no netlist $(RELEASE_CANDIDATE)"; exit 1; }
 	@mkdir -p $(EQ_DIR)
 	@dir=$$(realpath $(EQ_DIR))/release-$(1); \
 	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
-	cp $(RELEASE_ROOT)/$(firstword $(subst -, ,$(1)))/synth/named.v $$dir/in/release.v && cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v || exit 1; \
+	cp $(RELEASE_ROOT)/$(firstword $(subst -, ,$(1)))/synth/named.v $$dir/in/release.v || exit 1; \
+	$(if $(5),$(PYTHON) scripts/map_register_names.py $(RELEASE_CANDIDATE) $$dir/in/dbf.v $(5),cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v) || exit 1; \
 	{ echo "input_paths: ['in/release.v', 'in/dbf.v']"; \
 	  echo "verilog_design1_top: 'dbf'"; \
 	  echo "verilog_design2_top: 'dbf'"; \
@@ -222,8 +224,8 @@ EQ_REPORTED  ?= 900
 
 equiv-power: $(RELEASE_CANDIDATE)
 	$(call release_synth,2.2,$(RELEASE_2_2))
-	$(call release_compare,2.2-names,judged,enables,$(EQ_REPORTED))
+	$(call release_compare,2.2-names,judged,enables,$(EQ_REPORTED),$(POWER_POINTS))
 	$(PYTHON) tools/difference_points.py $(EQ_DIR)/release-2.2-names/eqcheck.log $(EQ_DIR)/release-2.2-names/points.txt
-	$(call release_compare,2.2,judged,enables)
+	$(call release_compare,2.2,judged,enables,,$(POWER_POINTS))
 	$(PYTHON) scripts/check_change_points.py $(EQ_DIR)/release-2.2/report.json --expect $(POWER_POINTS) \
 	  --points $(EQ_DIR)/release-2.2-names/points.txt --level $(LEVEL)

@@ -41,11 +41,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # run_script SCRIPT LOG_NAME, in the flow's environment
 run_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-# The finished layout is the metal-only change on the released base
-# (LAYOUT_FROM = change, flow variant eco), or the flow's own from the RTL
-# (LAYOUT_FROM = rtl, variant base). Scripts that read the finished
-# layout run in its variant.
-LAYOUT_FROM   ?= change
+# The finished layout is the flow's own from the RTL (LAYOUT_FROM = rtl,
+# variant base), or a metal-only change on the released base (LAYOUT_FROM =
+# change, flow variant eco). Scripts that read the finished layout run in
+# its variant.
+LAYOUT_FROM   ?= rtl
 FINAL_VARIANT  = $(if $(filter change,$(LAYOUT_FROM)),eco,base)
 FINAL_RESULTS  = $(abspath $(LAYOUT_WORK))/results/ihp-sg13g2/dbf/$(FINAL_VARIANT)
 run_final_script = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
