@@ -87,6 +87,13 @@ plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_
             "+test=stall_flag +seed=1", "+test=clear_disable +seed=1", "+test=stop_disable +seed=1",
             "+test=ecc_high +seed=1", "+test=update_floor +seed=1"]
 
+# The top bench again with the clock gating checks bound into the design, so
+# that every gated group is compared with an ungated copy of itself
+[[extra_bench]]
+top      = "dbf_tb"
+files    = ["tb/dbf_ref_pkg.sv", "tb/dbf_tb.sv", "tb/gating/dbf_gating_checks.sv"]
+plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=restart", "+test=core_reset", "+test=ecc", "+test=regs"]
+
 # ============================================================================
 # Frame
 # ============================================================================
