@@ -314,6 +314,11 @@ while the clear runs and while the lane holds work, and is forced open by
 ``scan_en``. The lane's banks are clocked behind the same gate. ``apb_clk``
 serves only the APB register file at the west end.
 
+Since release 3.0, register groups that hold their value in most cycles
+have clock gates of their own, of the same cell, placed beside them
+(section 8.7). Every gate is forced open by ``scan_en``, so scan shift
+clocks every flip-flop, and no gate's enable comes from a port.
+
 7.2 Resets
 ----------
 
@@ -611,6 +616,74 @@ three on ``apb_clk``, and the base has 42 and 4 spare flip-flops on those
 clocks at ``dbf``. The change took 35 spare cells at each level, 7
 flip-flops, 25 gates and 3 tie-highs, and the placed cell count did not
 move (Release 2.2: a functional change in metal only, section 5).
+
+8.7 Release 3.0
+---------------
+
+Release 3.0 lowers the power of both levels on the workload and keeps the
+function, the ports and the frame of release 2.2. It is a new base, laid
+out again from the RTL. The measures were chosen from the breakdown of the
+release 2.2 power (Release 2.2: power by class, unit and SRAM, section 6)
+and made in the order of its table.
+
+1. The data inputs of each SRAM are held low in every cycle in which the
+   bank is not written (``A_DIN`` is ``write_data`` AND ``write``). Each
+   toggle of an SRAM input costs input energy whether or not the macro is
+   enabled, and the shared write bus toggled on every cycle.
+2. Each bank's read capture is clocked only in the cycle after a read of
+   that bank. The enable comes from the lane's fetch registers, which hold
+   the slot of the last read. ``A_DOUT`` changes only at a read, so the
+   capture holds exactly the word that a free-running capture would.
+3. Register groups outside the lanes that hold their value in most cycles
+   sit behind clock gates. Each gate is open in every cycle in which the
+   group's next state can differ from its value, mostly the load condition
+   that its registers already had, so the registers equal release 2.2's in
+   every cycle.
+
+The following table lists the clock gates. The counts are flip-flops at
+``dbf``.
+
+=============================================  ======  ==========================================
+Gate                                           Flops   Enable
+=============================================  ======  ==========================================
+``gen_bank[s].u_bank.u_capture_gate``          55      bank s read at the last edge
+``u_beam_out.gen_entry[i].u_gate``             76      a pair is pushed into entry i
+``u_window.u_history_gate``                    144     a pair's arrival step
+``u_window.gen_edge_set[e].u_first_gate``      96      pair 0 arrives into set e
+``u_window.gen_edge_set[e].u_second_gate``     48      pair 1 arrives into set e
+``u_window.u_last_gate``                       56      pair 31 arrives
+``u_window.gen_one_lane.u_even_gate``          48      an even beam arrives (``dbf`` only)
+``u_window.gen_one_lane.u_odd_gate``           48      an odd beam arrives (``dbf`` only)
+``u_regs.u_config_hold_gate``                  81      ``config_load`` (``apb_clk``)
+``u_regs.u_status_copy_gate``                  53      ``status_capture`` (``apb_clk``)
+``u_regs.u_command_gate``                      81      ``config_capture``
+``u_regs.u_status_hold_gate``                  53      ``status_load``
+``u_seq.u_stage_gate``                         48      a restart command, or a fatal restart while running
+``u_seq.u_config_gate``                        48      the end of a clear with a staged restart
+``u_steer.u_sample_gate``                      32      edges 3 and 5 of a beat
+``u_steer.u_out_gate``                         70      edges 5 to 8 of a beat
+=============================================  ======  ==========================================
+
+Three measures were left out. A clock gate for each SRAM and an ``A_REN``
+that follows the read alone would save 0.30 and 0.28 mW by the Liberty's
+idle-edge energy, because an access costs the same with or without them.
+The sign-off's power analysis would report 13 to 14 mW less for either,
+since it weighs the SRAM's clock energy by the pin duties taken as
+independent of the clock, so the figure would fall without the silicon's
+power following it. The steering unit's beat capture and phase law stay
+ungated, because their enable is formed from ``sample_valid`` and the
+capture registers are port registers. The lane stages stay behind the lane
+gate alone, which is open on 8,192 of 8,209 cycles of a pulse at ``dbf``.
+
+The new RTL is compared with release 2.2's by ``make equiv-power``, which
+synthesizes release 2.2 from its commit and compares the two netlists
+register by register, with each clock gate read as the enable of its
+registers. Only the read captures and the SRAM data inputs may differ
+(``formal/power_points.txt``), 880 points at each level. Registers that
+moved into a gate's generate block are given their release 2.2 names for
+the comparison. The gating checks of the test plan (section 9) compare
+every gated group with an ungated copy in simulation and show every gate
+open while ``scan_en`` is high.
 
 9 Size
 ======
