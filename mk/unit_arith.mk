@@ -17,7 +17,14 @@ ARITH_RTL_dbf_twiddle    := rtl/dbf_twiddle.sv
 ARITH_RTL_dbf_secded_enc := rtl/dbf_secded_enc.sv
 ARITH_RTL_dbf_secded_dec := rtl/dbf_secded_enc.sv rtl/dbf_secded_dec.sv
 ARITH_RTL_dbf_cmul       := rtl/dbf_cmul.sv
-ARITH_RTL_dbf_steer      := rtl/dbf_sincos.sv rtl/dbf_steer.sv
+ARITH_RTL_dbf_steer      := rtl/dbf_sincos.sv rtl/dbf_clock_gate.sv rtl/dbf_steer.sv
+
+# The steering unit's clock gates are the kit's cell, read from its models.
+# These carry specify blocks and a timescale, which lint would report against
+# the RTL. The waivers file covers the warnings raised inside the models.
+ARITH_CELLS              := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ARITH_MODELS_dbf_steer   := $(ARITH_CELLS)/sg13g2_udp.v $(ARITH_CELLS)/sg13g2_stdcell.v
+ARITH_WAIVERS            := -Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(ARITH_ROOT)/sim/kit_models.vlt
 
 .PHONY: unit-arith lint-arith arith-vectors
 
@@ -43,16 +50,17 @@ arith-vectors:
 # early fails
 define ARITH_UNIT
 ARITH_SOURCES_$(1) := $$(addprefix $(ARITH_ROOT)/,$$(ARITH_RTL_$(1)))
+ARITH_LIBRARY_$(1) := $$(if $$(ARITH_MODELS_$(1)),$(ARITH_WAIVERS) $$(addprefix -v ,$$(ARITH_MODELS_$(1))))
 
 .PHONY: lint-arith-$(1) unit-arith-$(1)
 
 lint-arith-$(1):
-	$(VERILATOR) --lint-only -Wall --top-module $(1) $$(ARITH_SOURCES_$(1))
+	$(VERILATOR) --lint-only -Wall --top-module $(1) $$(ARITH_SOURCES_$(1)) $$(ARITH_LIBRARY_$(1))
 
 $(ARITH_BUILD)/$(1)/V$(1)_tb: $(ARITH_ROOT)/tb/unit/$(1)_tb.sv $$(ARITH_SOURCES_$(1))
 	mkdir -p $(ARITH_BUILD)/$(1)
 	$(VERILATOR) --binary --timing -Wall --quiet -j $(ARITH_THREADS) \
-	  --top-module $(1)_tb -Mdir $(ARITH_BUILD)/$(1) $$^
+	  --top-module $(1)_tb -Mdir $(ARITH_BUILD)/$(1) $$^ $$(ARITH_LIBRARY_$(1))
 
 unit-arith-$(1): $(ARITH_BUILD)/$(1)/V$(1)_tb arith-vectors
 	$(ARITH_BUILD)/$(1)/V$(1)_tb +vectors=$(ARITH_BUILD)/vectors/$(1).txt \

@@ -9,17 +9,20 @@ REGS_SEEDS   ?= 1 2 3 4
 REGS_THREADS ?= 2
 VERILATOR    ?= verilator
 
-REGS_RTL     := $(addprefix $(REGS_ROOT)/,rtl/dbf_sync.sv rtl/dbf_reset_sync.sv rtl/dbf_revision.sv rtl/dbf_regs.sv)
+REGS_RTL     := $(addprefix $(REGS_ROOT)/,rtl/dbf_sync.sv rtl/dbf_reset_sync.sv rtl/dbf_clock_gate.sv rtl/dbf_revision.sv rtl/dbf_regs.sv)
 REGS_BENCH   := $(REGS_ROOT)/tb/unit/dbf_regs_tb.sv
 REGS_SOURCES := $(REGS_RTL) $(REGS_BENCH)
 
-# The revision field is built from the kit's tie cells
+# The revision field is built from the kit's tie cells, and the clock gates
+# are the kit's gate cell
 REGS_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 REGS_MODELS  := $(REGS_CELLS)/sg13g2_udp.v $(REGS_CELLS)/sg13g2_stdcell.v
 
 # The cell models carry specify blocks and a timescale, which lint would
-# report against the RTL
-REGS_LINT    := --lint-only --quiet -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(addprefix -v ,$(REGS_MODELS))
+# report against the RTL. The waivers file covers the warnings raised inside
+# the models themselves.
+REGS_LINT    := --lint-only --quiet -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+                $(REGS_ROOT)/sim/kit_models.vlt $(addprefix -v ,$(REGS_MODELS))
 
 # A run passes only if its last verdict line is UNIT PASS and no UNIT FAIL
 # was printed, so a bench that stops early or crashes fails

@@ -80,6 +80,7 @@ module dbf_regs_tb;
   logic        apb_rst_n;
   logic        core_rst_n;
   realtime     core_stretch = 0.0;
+  logic        scan_en = 1'b0;
 
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
@@ -147,6 +148,7 @@ module dbf_regs_tb;
     .apb_pslverr               (apb_pslverr),
     .core_clk                  (core_clk),
     .core_rst_n                (core_rst_n),
+    .scan_en                   (scan_en),
     .command_valid             (command_valid),
     .command_restart           (command_restart),
     .command_enable            (command_enable),
@@ -975,6 +977,24 @@ module dbf_regs_tb;
     end
   endtask
 
+  // Scan enable forces every clock gate open. It changes off the clock grid,
+  // where the gate cell's latch keeps the gated clocks free of glitches.
+  task automatic test_scan_enable();
+    $display("commands and status with scan_en high");
+    #(random_offgrid(20, 2));
+    scan_en = 1'b1;
+    for (int trial = 0; trial < 10; trial++) begin
+      random_command_write(1'b0);
+      settle();
+      check_all_registers();
+      status_trial(random_status_word());
+    end
+    #(random_offgrid(20, 2));
+    scan_en = 1'b0;
+    settle();
+    check_all_registers();
+  endtask
+
   // Aim a reset at the rise of the request or at a capture in the core
   task automatic wait_for_signal(input logic capture);
     int waited;
@@ -1086,6 +1106,7 @@ module dbf_regs_tb;
     test_merging();
     test_need_config();
     test_status_latency();
+    test_scan_enable();
     test_reset_trials();
     finish_run();
   end

@@ -7,6 +7,7 @@ module dbf_steer_tb;
 
   logic               clk;
   logic               rst_n;
+  logic               scan_en;
   logic               advance;
   logic        [23:0] offset;
   logic        [23:0] slope;
@@ -25,6 +26,7 @@ module dbf_steer_tb;
   dbf_steer dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .advance          (advance),
     .offset           (offset),
     .slope            (slope),
@@ -100,8 +102,9 @@ module dbf_steer_tb;
   // Reference pipeline of beat numbers, -1 for a bubble
   // ==========================================================================
 
-  localparam int LATENCY = 8;
-  localparam int SPACING = 4;
+  localparam int LATENCY    = 8;
+  localparam int SPACING    = 4;
+  localparam int SCAN_BEATS = 64;
 
   int stage [LATENCY];
   int next;
@@ -116,6 +119,7 @@ module dbf_steer_tb;
   int since_beat;
   int tight_beats;
   int stalled_beats;
+  int scan_cycles;
   bit last_advance;
 
   task automatic check_outputs();
@@ -204,6 +208,7 @@ module dbf_steer_tb;
     offset        = count > 0 ? beat_offset[0] : '0;
     slope         = count > 0 ? beat_slope[0] : '0;
     advance       = 1'b1;
+    scan_en       = 1'b0;
     drive_idle();
 
     // Reset with the clock running
@@ -224,6 +229,11 @@ module dbf_steer_tb;
 
       advance = $urandom_range(9, 0) < 7;
       drive_idle();
+
+      // The clock gates are forced open for a stretch of beats in mid-run.
+      // scan_en changes with the clock low, where the gate cell is transparent.
+      scan_en      = next >= count / 2 && next < count / 2 + SCAN_BEATS;
+      scan_cycles += int'(scan_en);
 
       if (next < count && beat_start[next] && (offset != beat_offset[next] ||
                                                slope != beat_slope[next])) begin
@@ -286,6 +296,7 @@ module dbf_steer_tb;
     session       = 0;
     tight_beats   = 0;
     stalled_beats = 0;
+    scan_cycles   = 0;
     if (!$value$plusargs("spacing=%d", spacing_floor)) begin
       spacing_floor = SPACING;
     end
@@ -298,10 +309,11 @@ module dbf_steer_tb;
     // variable updates in this simulator version
     run_vectors();
 
-    $display("dbf_steer: %0d of %0d beats checked, %0d dropped by a reset, %0d at the least spacing, %0d sessions, %0d cycles, %0d errors",
-             checked, count, dropped, tight_beats, session + 1, cycles, errors);
+    $display("dbf_steer: %0d of %0d beats checked, %0d dropped by a reset, %0d at the least spacing, %0d sessions, %0d cycles, %0d with scan_en high, %0d errors",
+             checked, count, dropped, tight_beats, session + 1, cycles, scan_cycles, errors);
     if (errors == 0 && count > 0 && loaded == count && checked + dropped == count &&
-        checked > count - LATENCY && tight_beats > count / 4 && stalled_beats > 0) begin
+        checked > count - LATENCY && tight_beats > count / 4 && stalled_beats > 0 &&
+        scan_cycles > SCAN_BEATS * SPACING) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL");

@@ -11,6 +11,7 @@ module ack_harness #(
   input logic        apb_clk,
   input logic        apb_rst_n,
   input logic        scan_mode,
+  input logic        scan_en,
   input logic        apb_psel,
   input logic        apb_penable,
   input logic        apb_pwrite,
@@ -35,6 +36,7 @@ module ack_harness #(
     .in_apb_clk             (apb_clk),
     .in_apb_rst_n           (apb_rst_n),
     .in_scan_mode           (scan_mode),
+    .in_scan_en             (scan_en),
     .in_apb_psel            (apb_psel),
     .in_apb_penable         (apb_penable),
     .in_apb_pwrite          (apb_pwrite),
@@ -58,7 +60,7 @@ module ack_harness #(
   // interface, sections 1 and 5)
   initial assume (!core_rst_n && !apb_rst_n);
 
-  always @* assume (!scan_mode);
+  always @* assume (!scan_mode && !scan_en);
 
   // With HOLD_RESETS, each reset port is held low for at least 4 rising
   // edges of each clock (Caminha-DBF interface, section 5). The edges are counted on the global
