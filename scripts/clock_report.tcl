@@ -111,6 +111,47 @@ foreach corner $corners {
   puts $report ""
 }
 
+# Each SRAM against its read capture, whose clock must not come first, since
+# the read data leaves A_DOUT after the SRAM's own edge
+puts $report [format "%-10s %-6s %10s %14s %10s" "Bank" "Corner" "SRAM" "Capture, min" "Capture-SRAM"]
+set macros {}
+set captures {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set plain [string map {\\ {}} $name]
+  if {[[$inst getMaster] isBlock] && [regexp {^(gen_bank\[[0-9]+\]\.u_bank)\.} $plain -> bank]} {
+    dict set macros $bank $name
+  } elseif {[regexp {^(gen_bank\[[0-9]+\]\.u_bank)\.read_data\[[0-9]+\]$} $plain -> bank]} {
+    dict lappend captures $bank $name
+  }
+}
+if {[dict size $macros] == 0} {
+  error "No SRAM of a bank found."
+}
+set early_captures 0
+foreach bank [lsort -dictionary [dict keys $macros]] {
+  if {![dict exists $captures $bank]} {
+    error "No read capture registers found for $bank."
+  }
+  foreach corner $corners {
+    set sram [lindex [rise_arrival [sta::find_pin "[dict get $macros $bank]/A_CLK"] core_clk $corner] 1]
+    set first {}
+    foreach name [dict get $captures $bank] {
+      set late [lindex [rise_arrival [sta::find_pin "$name/CLK"] core_clk $corner] 1]
+      if {$first eq "" || $late < $first} {
+        set first $late
+      }
+    }
+    set lead [expr {$first - $sram}]
+    if {$lead < 0} {
+      incr early_captures
+    }
+    puts $report [format "%-10s %-6s %10.3f %14.3f %+10.3f" $bank $corner $sram $first $lead]
+  }
+}
+puts $report "Read captures clocked ahead of their SRAM: $early_captures"
+puts $report ""
+
 # Cells of the clock networks
 set tree_cells 0
 foreach cell [get_fanout -from [get_ports [lmap clock [all_clocks] {get_name $clock}]] -only_cells] {
@@ -153,3 +194,8 @@ puts $report [format "Core utilization        %12.1f %%" \
 close $report
 
 puts [exec cat $report_file]
+
+if {$early_captures > 0} {
+  puts "clock report: FAIL, $early_captures read captures clocked ahead of their SRAM"
+  exit 1
+}
