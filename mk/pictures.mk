@@ -26,3 +26,14 @@ change-picture: $(CHANGE_PICTURE)
 $(CHANGE_PICTURE): $(LAYOUT_FINAL).def $(ECO_REPORT) scripts/change_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ CHANGE_REPORT=$(ECO_REPORT) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/change_picture.tcl
+
+# The clock gates on the finished layout, with the registers behind them
+GATES_PICTURE ?= runs/$(if $(filter dbf,$(LEVEL)),,$(LEVEL)-)gates.png
+
+.PHONY: gates-picture
+
+gates-picture: $(GATES_PICTURE)
+
+$(GATES_PICTURE): $(LAYOUT_FINAL).def scripts/gates_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/gates_picture.tcl
