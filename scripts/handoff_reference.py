@@ -7,8 +7,10 @@
 and names for each clock the one register whose clock arrival lies nearest,
 at every corner, that of the register which the sign-off's constraints take
 as the budget reference of that corner. The stand-alone SDC takes these
-names for its -reference_pin. Exits 1 if a corner gives no arrivals or the
-sign-off's constraints name no reference for a clock."""
+names for its -reference_pin. Where no register lies within 4 ps at every
+corner, the output of a clock-tree buffer that lies nearer is named. Exits 1
+if a corner gives no arrivals or the sign-off's constraints name no
+reference for a clock."""
 
 import argparse
 import re
@@ -19,6 +21,10 @@ import sys
 from collections import defaultdict
 
 SCRIPT = "scripts/handoff_reference.tcl"
+
+
+# Largest offset from the reference at which a register is still named
+MARGIN_NS = 0.004
 
 
 def main():
@@ -66,11 +72,22 @@ def main():
             targets[corner] = pins[next(iter(names))][corner]
         # A spare flip-flop may serve the sign-off, but a metal change can
         # take it, so the stand-alone SDC names a design register
-        candidates = [pin for pin in pins if not pin.startswith("spare_")]
-        best = min(candidates, key=lambda pin: max(abs(pins[pin][c] - targets[c]) for c in libraries))
+        def offset(pin):
+            return max(abs(pins[pin][c] - targets[c]) for c in libraries)
+
+        # A register is named where one lies within the margin at every
+        # corner. Where the clock gates spread the registers round the
+        # reference, the output of a clock buffer may lie nearer.
+        candidates = [pin for pin in pins if not pin.startswith("spare_") and pin.endswith("/CLK")]
+        best = min(candidates, key=offset)
+        if offset(best) >= MARGIN_NS:
+            buffers = [pin for pin in pins if not pin.endswith("/CLK")]
+            if buffers and offset(min(buffers, key=offset)) < offset(best):
+                best = min(buffers, key=offset)
+                candidates += buffers
         offsets = ", ".join(f"{c} {1000 * (pins[best][c] - targets[c]):+.1f} ps" for c in libraries)
         targets_text = ", ".join(f"{c} {targets[c]:.3f} ns" for c in libraries)
-        print(f"{clock}: {len(candidates)} registers, arrival of the sign-off's references {targets_text}")
+        print(f"{clock}: {len(candidates)} candidate pins, arrival of the sign-off's references {targets_text}")
         print(f"{clock}: reference {best} ({offsets} from it)")
 
 if __name__ == "__main__":

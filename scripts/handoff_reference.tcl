@@ -35,5 +35,20 @@ foreach clock {core_clk apb_clk} {
     }
     puts $out [format "%s\t%s\t%.6f" $clock $name $arrival]
   }
+
+  # Outputs of the clock tree's buffers, for a clock whose registers spread
+  # round the budget reference
+  foreach cell [get_fanout -from [get_ports $clock] -only_cells] {
+    if {![regexp {_buf_} [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF"} {
+        continue
+      }
+      puts $out [format "%s\t%s\t%.6f" $clock [get_full_name $pin] $arrival]
+    }
+  }
 }
 close $out
