@@ -220,8 +220,11 @@ def compare_periods(flat, model_lib, problems):
     periods = model_periods(model_lib)
     rows = []
     for clock, period in sorted(flat["periods"].items()):
+        # The model's minimum period covers reset release (recovery) as well
+        # as setup between the clock's registers
         inside = [row["slack"] for row in flat["registers"]
-                  if row["role"] == "setup" and not row["from_port"] and row["launch"] == clock and row["capture"] == clock]
+                  if row["role"] in ("setup", "recovery") and not row["from_port"]
+                  and row["launch"] == clock and row["capture"] == clock]
         if not inside:
             problems.append(f"{clock}: the flat timing has no register path")
             continue
