@@ -63,6 +63,7 @@ include mk/bench.mk
 include mk/extra_bench.mk
 include mk/gating_bench.mk
 include mk/formal.mk
+include mk/mutant_compare.mk
 include tools/tools.mk
 include mk/xprop.mk
 include mk/latency.mk
