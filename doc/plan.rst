@@ -526,8 +526,10 @@ level and changes only Metal1 to Metal5 and Via1 to Via4. The base layers,
 from the wells to the contacts, stay as released, and so do TopVia1,
 TopMetal1 and the block's pins.
 
-The base is the routed database of release 2.1, built again by ``make base``
-from the files of the release commit (c799091) at 4 threads, in a tree
+The base is the routed database of the last release laid out from the RTL,
+release 3.0 since that release and release 2.1 for release 2.2, built again
+by ``make base`` from the files of the release commit (db27c76, before it
+c799091) at 4 threads, in a tree
 extracted from that commit and never from the current RTL. Every rebuild is
 checked against the sums in ``flow/base.sha256`` of the routed DEF without
 its date line and of the GDS with the times of its BGNLIB and BGNSTR records

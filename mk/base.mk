@@ -1,12 +1,14 @@
 # ============================================================================
 # base.mk
-# Release 2.1 layout rebuilt as the base of metal changes
+# Released layout rebuilt as the base of metal changes
 # ============================================================================
 
-# A metal-only change starts from the routed database of release 2.1, built
-# again from the release commit's own files, never from a layout of the
-# current RTL. The release's build folder lies inside its extracted tree.
-BASE_COMMIT ?= c799091
+# A metal-only change starts from the routed database of the last release
+# laid out from the RTL, release 3.0, built again from the release commit's
+# own files, never from a layout of the current RTL. Release 2.2 was made on
+# release 2.1 (c799091). The release's build folder lies inside its
+# extracted tree until the sums pass.
+BASE_COMMIT ?= db27c76
 BASE_DIR    ?= $(BUILD)/base
 BASE_SOURCE  = $(BASE_DIR)/src
 BASE_SUMS   ?= flow/base.sha256

@@ -98,11 +98,12 @@ plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=restart", "+test=co
 # Frame
 # ============================================================================
 
-# Release 3.0 is laid out again from the RTL, so cells move and every layer
-# changes, but the frame of release 2.2 holds. That frame is release 2.1's
-# (2.2 changed metal only), rebuilt from its commit as the base.
+# The frame of the base, rebuilt from its commit, holds: outline, pins and
+# pin order. Release 3.0 was laid out again from the RTL and checked so
+# against release 2.1's frame, which release 2.2 kept; the base is release
+# 3.0 since.
 [frozen]
 start  = "build/dbf2/base/final.def"
 keep   = ["pins", "pin_order", "outline"]
 layers = []
-reason = "release 3.0 keeps the outline, pins and pin order of release 2.2, whose frame is release 2.1's"
+reason = "the block keeps the outline, pins and pin order of the released base"
