@@ -378,3 +378,55 @@ spare cells and the revision field of release 2.1 were added.
        of the bit.
      - The mapping refuses any new load on a net with 8, and the
        sign-off's ``electrical`` check.
+
+6 Release 3.0
+=============
+
+The following findings were made while the power measures of release 3.0
+were built, laid out and checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 32
+     - The beam output entries and the window's edge beams, each written
+       under its own gated clock into one array, were read by the
+       sign-off's RTL reading as a memory with several write clocks, which
+       it could not map, so its RTL comparison stopped.
+     - serious
+     - Each entry and edge set is a register of its gate's generate block,
+       and the comparison with release 2.2 gives them the released names
+       again by a rename rule of ``formal/power_points.txt``.
+     - The sign-off's ``rtl`` check, and ``make equiv-power``.
+   * - 33
+     - With the read captures behind their own gates, the earliest capture
+       flip-flop of a bank came up to 0.035 ns ahead of its SRAM's clock at
+       the slow corner, which eats into the read path.
+     - moderate
+     - After the tree, a bank whose earliest capture is less than 0.05 ns
+       after its SRAM gets a buffer ahead of its capture gate.
+     - The clock report, which fails on a capture clocked first, failed on
+       the layout before the buffers and passes at both levels since.
+   * - 34
+     - The stand-alone SDC of ``dbf`` missed the sign-off by 5.0 ps at the
+       typical corner on ``apb_clk``: with two of its register groups
+       behind gates, no register lies within 4 ps of the budget reference
+       at every corner.
+     - minor
+     - The reference script names a clock-tree buffer output where no
+       register is near enough (2.9 ps at the worst corner).
+     - ``make handoff-checks``, 6 of 6 constraint cases.
+   * - 35
+     - The timing-model check took the flat minimum period from setup
+       paths alone, while the models also count reset release, so the
+       ``apb_clk`` period of ``dbf2`` read 0.29 ns pessimistic.
+     - minor
+     - The flat figure takes recovery paths as well.
+     - ``make handoff-checks``. The shift-mode fast model of ``dbf2``
+       still lies 0.105 ns above flat timing, a listed miss.

@@ -9,19 +9,19 @@ Caminha-DBF Doppler beamformer: integration
 hard macro on IHP SG13G2. It takes one beat per range gate and pulse on the
 sample link, forms 64 Doppler beams per gate and sends them in pairs on the
 beam link, with configuration and status on an APB slave. The macro holds
-34,413 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
+34,991 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
 ``core_clk`` runs at 106 MHz (9.43 ns) and ``apb_clk`` at 50 MHz (20 ns), and
 the two are asynchronous. Function, ports and registers are specified in the
 Caminha-DBF plan and the Caminha-DBF interface. The two-lane derivative
 ``dbf2`` has its own datasheet, Caminha-DBF integration of dbf2.
 
-Every figure in this datasheet is taken from the release 2.2 layout, built
-from a clean clone of commit 1462faf, and from the sign-off run of that
-layout (Release 2.2: a functional change in metal only, section 1), unless the text
-names another source. Release 2.2 changes only Metal1 to Metal5 and Via1 to
-Via4 of the release 2.1 layout, which that run rebuilt from its own commit,
-so the outline, pins, supply grid, cell placement and clock trees are those
-of release 2.1. That run passed 32 checks, and two did not apply.
+Every figure in this datasheet is taken from the release 3.0 layout, built
+from a clean clone of commit db27c76, and from the sign-off run of that
+layout, unless the text names another source. Release 3.0 lowers the power
+on the workload and was laid out again from the RTL (section 9.2). The
+sign-off held its outline, pins and pin order to those of release 2.2, and
+the supply grid is the same, but the cell placement, clock trees and wiring
+are new. That run passed 32 checks, and two did not apply.
 
 2 Outline and pins
 ==================
@@ -114,8 +114,8 @@ of the 1.20 V supply on each rail.
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.871 mV (0.073%)   0.200 mV          23.13 mV (1.927%)
-``VSS``  0.692 mV (0.058%)   0.210 mV          23.31 mV (1.942%)
+``VDD``  0.913 mV (0.076%)   0.166 mV          23.09 mV (1.924%)
+``VSS``  0.701 mV (0.058%)   0.153 mV          23.30 mV (1.942%)
 =======  ==================  ================  ==========================
 
 4 Clocks and crossings
@@ -126,7 +126,7 @@ Net      Worst drop          Average drop      Left for the chip's grid
 
 Both clocks enter on the west edge. ``apb_clk`` serves only the register file
 at the west end, and ``core_clk`` the rest of the strip. The two trees hold
-519 buffers and inverters.
+614 buffers and inverters.
 
 The following table gives the insertion delay from each clock port to the
 sinks, with the parasitics extracted from the final layout. The times are late
@@ -137,27 +137,27 @@ derate of 1.05, so the delay without derate is the figure divided by 1.05.
 Clock         Sinks                  Count  Corner  Min    Mean   Max    Skew
                                                     (ns)   (ns)   (ns)   (ns)
 ============  =====================  =====  ======  =====  =====  =====  =====
-``core_clk``  registers              2,847  slow    1.959  2.063  2.142  0.182
-``core_clk``  registers              2,847  fast    0.876  0.905  0.934  0.058
-``core_clk``  SRAMs                  8      slow    1.692  1.842  1.924  0.232
-``core_clk``  SRAMs                  8      fast    0.751  0.796  0.815  0.064
-``apb_clk``   registers              262    slow    0.484  0.492  0.503  0.019
-``apb_clk``   registers              262    fast    0.208  0.212  0.217  0.009
+``core_clk``  registers              2,847  slow    1.893  2.009  2.186  0.293
+``core_clk``  registers              2,847  fast    0.864  0.912  0.990  0.126
+``core_clk``  SRAMs                  8      slow    1.943  1.971  2.016  0.072
+``core_clk``  SRAMs                  8      fast    0.877  0.885  0.891  0.014
+``apb_clk``   registers              265    slow    0.611  0.674  0.705  0.093
+``apb_clk``   registers              265    fast    0.257  0.286  0.297  0.039
 ============  =====================  =====  ======  =====  =====  =====  =====
 
-The register counts include the 46 spare flip-flops of section 9, 42 on
-``core_clk`` and 4 on ``apb_clk``, all on the ungated part of each tree.
-Seven of them implement registers since release 2.2, four on ``core_clk``
-and three on ``apb_clk``. The
-worst clock-pin slew over both corners is 0.089 ns.
+The register counts include the 42 spare flip-flops of section 9, 38 on
+``core_clk`` and 4 on ``apb_clk``, all free and all on the ungated part of
+each tree. The skew of each clock includes the registers behind the clock
+gates of section 4.3. The worst clock-pin slew over both corners is
+0.098 ns.
 
 The port budgets of the constraints count from the mean clock arrival at the
 registers, midway between early and late arrival. The sign-off's timer, with
-its own extraction, puts that mean at 2.093 ns (slow) and 0.888 ns (fast) for
-``core_clk`` and at 0.488 ns and 0.209 ns for ``apb_clk``. The chip's tree must
+its own extraction, puts that mean at 2.070 ns (slow) and 0.930 ns (fast) for
+``core_clk`` and at 0.667 ns and 0.272 ns for ``apb_clk``. The chip's tree must
 therefore deliver each clock to the macro's port that much ahead of the chip
 registers that exchange data with the macro. At the slow corner the port
-registers lie within 0.095 ns (``core_clk``) and 0.013 ns (``apb_clk``) of
+registers lie within 0.125 ns (``core_clk``) and 0.059 ns (``apb_clk``) of
 that mean. The Liberty models also carry minimum and maximum clock-tree-path
 arcs of both clocks for the chip's clock tree synthesis.
 
@@ -179,16 +179,100 @@ Ports                                        Clock         Input and output dela
 -------------------
 
 The lane's branch of ``core_clk`` starts at ``gen_lane[0].u_clock_gate``, one
-``sg13g2_slgcp_1`` cell. Behind it are the lane's 1,229 registers, the bank
-registers among them, and the clock pins of all eight SRAMs. The gate is open
-while a gate is issued or the lane holds work, and while the bank clear runs,
-and it closes while the pipeline is frozen by back-pressure. ``scan_en``
-drives its test enable and forces it open. The gate's own clock pin sits at
-0.685 ns (slow) and 0.301 ns (fast) on the tree, well ahead of the registers,
-so a skew report that pairs the gate with the registers shows 1.653 ns
-(slow). That check lies inside the macro and is part of its sign-off timing.
+``sg13g2_slgcp_1`` cell. Behind it are 1,229 registers and the clock pins of
+all eight SRAMs. Of the registers, 789 belong to the lane, and 440 are the
+read captures of the eight banks, which have a second gate of their own
+(section 4.3). The gate is open while a gate is issued or the lane holds
+work, and while the bank clear runs, and it closes while the pipeline is
+frozen by back-pressure. ``scan_en`` drives its test enable and forces it
+open.
 
-4.3 Crossings
+The gate's own clock pin sits at 0.580 ns (slow) and 0.283 ns (fast) on the
+tree, well ahead of the registers. A skew report that pairs the gate with a
+register therefore shows a large skew. The clock report pairs it with
+``u_seq.state[1]`` and shows 1.689 ns (slow) and 0.909 ns (fast). That check
+lies inside the macro and is part of its sign-off timing.
+
+4.3 Clock gates of release 3.0
+------------------------------
+
+Release 3.0 puts register groups that hold their value in most cycles behind
+clock gates of their own. Each is one ``sg13g2_slgcp_1`` cell in a
+``dbf_clock_gate`` wrapper, placed beside its group. A gate is open in every
+cycle in which the next state of its group can differ from its value, so the
+registers hold the values of release 2.2 in every cycle. ``scan_en`` forces
+every gate open, so shift clocks every flip-flop, and no gate's enable comes
+from a port. The following table gives the 28 gates with the flip-flops
+behind each in the routed netlist. An index in a name stands for each of its
+values.
+
+=============================================  ============  ==========  =========================================
+Gate                                           Clock         Flip-flops  Enable
+=============================================  ============  ==========  =========================================
+``gen_bank[s].u_bank.u_capture_gate``          ``core_clk``  8 x 55      bank s was read at the last edge
+``u_beam_out.gen_entry[i].u_gate``             ``core_clk``  4 x 76      a pair is pushed into entry i
+``u_window.u_history_gate``                    ``core_clk``  144         a pair's arrival step
+``u_window.gen_edge_set[e].u_first_gate``      ``core_clk``  2 x 96      pair 0 arrives into set e
+``u_window.gen_edge_set[e].u_second_gate``     ``core_clk``  2 x 48      pair 1 arrives into set e
+``u_window.u_last_gate``                       ``core_clk``  56          pair 31 arrives
+``u_window.gen_one_lane.u_even_gate``          ``core_clk``  48          an even beam arrives
+``u_window.gen_one_lane.u_odd_gate``           ``core_clk``  48          an odd beam arrives
+``u_regs.u_command_gate``                      ``core_clk``  81          ``config_capture``
+``u_regs.u_status_hold_gate``                  ``core_clk``  53          ``status_load``
+``u_seq.u_stage_gate``                         ``core_clk``  48          a restart command, or a fatal restart
+                                                                         while running
+``u_seq.u_config_gate``                        ``core_clk``  48          the end of a clear with a staged restart
+``u_steer.u_sample_gate``                      ``core_clk``  32          edges 3 and 5 of a beat
+``u_steer.u_out_gate``                         ``core_clk``  70          edges 5 to 8 of a beat
+``u_regs.u_config_hold_gate``                  ``apb_clk``   81          ``config_load``
+``u_regs.u_status_copy_gate``                  ``apb_clk``   53          ``status_capture``
+=============================================  ============  ==========  =========================================
+
+Of the 3,112 flip-flops, 1,794 (57.6%) stand behind a gate of this table,
+1,660 on ``core_clk`` and 134 on ``apb_clk``. The capture gates stand behind
+the lane gate, and another 789 flip-flops stand behind the lane gate alone,
+so 2,583 (83.0%) are gated in all. The 529 ungated flip-flops include the 42
+spares.
+
+The clock report lists the registers of each gate as a branch of its own,
+apart from the read captures, which it counts with the lane gate. At the
+slow corner the mean arrivals of the branches lie between 1.946 and
+2.025 ns on ``core_clk`` and at 0.691 and 0.699 ns on ``apb_clk``. As with
+the lane gate, each gate's own clock pin is clocked ahead of its registers.
+On ``apb_clk`` the skew report pairs ``u_regs.u_status_copy_gate`` with
+``u_regs.u_status_request_sync.stage2`` and shows 0.903 ns (slow) and
+0.554 ns (fast). These checks lie inside the macro and are part of its
+sign-off timing.
+
+The read data leaves ``A_DOUT`` after the SRAM's own clock edge, and the
+read path binds the macro's setup timing. Each bank's read capture must
+therefore be clocked after its SRAM and not ahead of it. After the clock
+trees are built, the flow puts one buffer ahead of the capture gate of every
+bank whose earliest capture flip-flop is clocked less than 0.05 ns after
+its SRAM, which added a buffer at seven banks (all but bank 6). The
+following table gives the late arrivals at each SRAM's clock pin and at the
+earliest capture flip-flop of its bank in the clock report of the routed
+layout.
+
+====  ==========  =============  ===================  ===================
+Bank  SRAM, slow  First capture  Capture after SRAM,  Capture after SRAM,
+      (ns)        slow (ns)      slow (ns)            fast (ns)
+====  ==========  =============  ===================  ===================
+0     1.954       2.103          +0.149               +0.063
+1     2.016       2.119          +0.103               +0.056
+2     1.943       2.133          +0.190               +0.088
+3     1.971       2.165          +0.194               +0.082
+4     1.953       2.099          +0.145               +0.063
+5     2.015       2.146          +0.131               +0.070
+6     1.950       2.041          +0.091               +0.044
+7     1.967       2.124          +0.157               +0.065
+====  ==========  =============  ===================  ===================
+
+Every capture is clocked 0.091 to 0.194 ns after its SRAM at the slow corner
+and 0.044 to 0.088 ns after it at the fast corner. The clock report fails a
+layout in which any capture is clocked first.
+
+4.4 Crossings
 -------------
 
 The two clocks have no fixed ratio, and either may run slower than its
@@ -251,43 +335,45 @@ Reset             Effect
 Every flip-flop of the design is a scan flip-flop, stitched by location into
 eight chains of one clock each. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The following table gives the chains as traced in the routed
-netlist of the release 2.2 layout by its shift simulation, with the lengths
-of release 2.1 beside them. The seven spare flip-flops that release 2.2 uses
-joined the chain of their clock after the nearest register.
+netlist of the release 3.0 layout by its shift simulation, with the lengths
+of release 2.2 beside them. The seven registers that release 2.2 built from
+spare flip-flops are synthesized from the RTL in release 3.0 and were
+stitched by location with the rest, so the chains hold 3,070 flip-flops as
+before.
 
 =====  ============  =====  ===========
-Chain  Clock         Flops  Release 2.1
+Chain  Clock         Flops  Release 2.2
 =====  ============  =====  ===========
-0      ``apb_clk``   261    258
-1      ``core_clk``  402    401
-2      ``core_clk``  402    400
+0      ``apb_clk``   261    261
+1      ``core_clk``  401    402
+2      ``core_clk``  402    402
 3      ``core_clk``  401    401
 4      ``core_clk``  401    401
 5      ``core_clk``  401    401
-6      ``core_clk``  401    400
+6      ``core_clk``  402    401
 7      ``core_clk``  401    401
 =====  ============  =====  ===========
 
-The 39 spare flip-flops left free are scan flip-flops as well, but they are
-in no chain. Their data, scan data, scan enable and reset inputs are tied
-low until a metal change connects them.
+The 42 spare flip-flops are scan flip-flops as well, but they are in no
+chain. Their data, scan data, scan enable and reset inputs are tied low
+until a metal change connects them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high,
 and both clocks run in phase at 40 ns (25 MHz), as in the shift constraints
 (``dbf_shift.sdc``), so a load of the longest chain takes 16.08 us. The
 controls act as follows:
 
-* ``scan_en`` selects the scan input of every flip-flop, forces the lane clock
-  gate open and holds the SRAMs' ``A_MEN`` low, so shift leaves the SRAM
-  contents unchanged.
+* ``scan_en`` selects the scan input of every flip-flop, forces every clock
+  gate open (sections 4.2 and 4.3) and holds the SRAMs' ``A_MEN`` low, so
+  shift leaves the SRAM contents unchanged.
 * ``scan_mode`` bypasses both reset synchronizers, so the reset ports reach
   the flip-flops' asynchronous resets directly.
 
 In functional operation the chip must hold ``scan_en`` and ``scan_mode`` low.
 No synchronizer's first stage ends a chain. The shift simulation of the routed
 netlist passed 836 bits through every chain with no mismatch and no unknown
-value. In sign-off the shift mode kept +7.802 ns of setup slack at the slow
-corner and +0.111 ns of hold slack at the fast corner.
+value. In sign-off the shift mode kept +7.948 ns of setup slack at the slow
+corner and +0.117 ns of hold slack at the fast corner.
 
 The SRAMs are not in the chains, and their BIST ports are tied inactive inside
 the macro, so the chip has no test access to the memories. Capture timing
@@ -344,8 +430,10 @@ corner extracted. They have no arcs on the two resets, which shift holds
 high, and none on ``apb_pready``.
 
 The platform's extraction rules hold a single, nominal RC model, so the three
-SPEF files are identical, and the timing models differ by their cell
-libraries alone. The spread of the RC corners is therefore in no view, and
+SPEF files carry the same parasitics, and the timing models differ by their
+cell libraries alone. Each corner is extracted in a run of its own, and the
+files of release 3.0 differ in the last digits of a few values on 10 to 11
+nets, by at most 0.22% of a value. The spread of the RC corners is therefore in no view, and
 paths dominated by wire delay are not timed at maximum or minimum RC. The
 block's sign-off only approximated that spread, with the nominal capacitance
 scaled by 1.12 at the slow corner and 0.88 at the fast one.
@@ -360,17 +448,17 @@ netlist, a signal pin or obstruction off Metal1 to Metal5, a supply pin off
 TopMetal1, an arc on a port that the model's mode holds, a scan port without
 its arcs in a shift model, or a fast model whose clock-to-output or minimum
 period is not below the slow model's. The following table gives its result
-on the release 2.2 views, where all 19 checks passed.
+on the release 3.0 views, where all 19 checks passed.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               0.926 to 4.855              8.361               3.751
-``dbf_typ.lib``                0.586 to 3.097              5.323               2.445
-``dbf_fast.lib``               0.396 to 2.061              3.581               1.690
-``dbf_shift_slow.lib``         0.926 to 4.855              8.361               3.751
-``dbf_shift_fast.lib``         0.396 to 2.061              3.581               1.690
+``dbf_slow.lib``               1.120 to 4.599              8.575               3.320
+``dbf_typ.lib``                0.709 to 2.950              5.362               2.177
+``dbf_fast.lib``               0.470 to 1.975              3.627               1.548
+``dbf_shift_slow.lib``         1.120 to 4.599              8.575               3.320
+``dbf_shift_fast.lib``         0.470 to 1.975              3.627               1.548
 =============================  ==========================  ==================  ==================
 
 The abstract measures 4,314.720 x 1,096.200 um, equal to the die, and has a
@@ -386,12 +474,12 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +1.030, +3.300, +4.042 ns
-Hold slack, slow, typical, fast    +0.323, +0.193, +0.109 ns
-Power on the workload, typical     53.6 mW, of which the SRAMs 22.2 mW
+Setup slack, slow, typical, fast   +0.815, +3.214, +4.043 ns
+Hold slack, slow, typical, fast    +0.301, +0.165, +0.077 ns
+Power on the workload, typical     42.7 mW, of which the SRAMs 19.5 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
                                    not run, SRAMs as black boxes
-LVS                                pass, 170,471 instances, 35,036 nets and
+LVS                                pass, 171,150 instances, 35,609 nets and
                                    250 ports, SRAMs as black boxes
 Antenna rules                      0 nets over a limit
 Routing                            0 violations, no wire above Metal5
@@ -477,8 +565,57 @@ the gate-127 beat          restart point (section 4.5)
 The change uses 35 spare cells: 7 flip-flops, which take the names of the
 registers they implement, 25 gates and 3 tie-high cells that hold the reset
 pins of the flip-flops without a reset. The new flip-flops joined the scan
-chains (section 6). The spares left by type are those of the tables above,
-and the change report (``runs/change-dbf.rst``) gives each used spare with
-its cluster and what it implements, the new nets with their length and
-slack, and the 94 nets whose wiring changed. A later change has 471 spare
-cells left, among them 39 flip-flops, of which 1 lies in the APB clusters.
+chains of their clocks. The change report (``runs/change-dbf.rst``) gives
+each used spare with its cluster and what it implements, the new nets with
+their length and slack, and the 94 nets whose wiring changed. The release
+2.2 layout kept 471 free spare cells, among them 39 flip-flops, of which 1
+lay in the APB clusters.
+
+9.2 Release 3.0
+---------------
+
+Release 3.0 is a new base, laid out again from the RTL of release 2.2 with
+the power measures of the Caminha-DBF plan, section 8.7. Nothing changes at
+the ports. The function, the registers, the ports, the pins and their order
+and the outline are those of release 2.2. The sign-off's frame check found
+no change in the pins, the pin order or the outline, and the abstract equals
+that of release 2.2 in outline and pins. ``REVISION``
+still reads 0x02, so ``ID`` reads 0xDBF0_0201 as in release 2.2, and
+software cannot tell the two releases apart by ``ID``. The chip must
+therefore take every view of the macro from the release 3.0 hand-off. The
+measures are these:
+
+* The data inputs of each SRAM are held low in every cycle in which its bank
+  is not written.
+* Each bank's read capture is clocked only in the cycle after a read of that
+  bank.
+* Register groups outside the lane sit behind the clock gates of section
+  4.3.
+
+The new synthesis was compared with that of release 2.2 register by
+register, with each clock gate read as the enable of its registers. Of the
+11,615 points compared, only the 440 read capture registers and the 440 SRAM
+data inputs differ, as the first two measures intend, and the 28 clock
+gates are new.
+
+The following table gives the power on the workload at the typical corner
+by the sign-off's classes, against the sign-off run of release 2.2.
+
+===================  ===========  ===========  ========
+Class                Release 2.2  Release 3.0  Change
+                     (mW)         (mW)         (mW)
+===================  ===========  ===========  ========
+Clock network        6.291        4.020        -2.271
+Sequential cells     14.326       8.947        -5.379
+Combinational cells  10.824       10.225       -0.599
+SRAMs                22.181       19.487       -2.694
+Total                53.622       42.679       -10.943
+of which leakage     0.013        0.013        0.000
+===================  ===========  ===========  ========
+
+The total is 20.4% below that of release 2.2.
+
+The spare clusters were placed again with the layout, and all 462 spare
+cells in the 21 clusters are free, among them 42 flip-flops, of which 4
+lie in the two APB clusters (section 9). The tie pairs of ``REVISION``
+were placed again as well and select 0x02.

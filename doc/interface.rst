@@ -317,14 +317,16 @@ The fields of ``ID`` are given in the following table. ``REVISION`` is set
 in metal. Each of its bits is read from its own tie-high or tie-low cell,
 and the other cell of the pair stands beside it unconnected, so a metal-only
 change of the block can set any value, which software then reads here.
-Release 2.1 reads 0x01, the value of the base layers. Release 2.2, a change in
-metal only, reads 0x02 and adds ``BEAM_STALL`` (section 4.2).
+Release 2.1 reads 0x01, the value of its base layers. Release 2.2, a change in
+metal only, reads 0x02 and adds ``BEAM_STALL`` (section 4.2). Release 3.0, a
+new base with the function of release 2.2, reads 0x02 from its base layers,
+so software cannot tell it from release 2.2.
 
 =====  ============  ======  ======  ==============================================
 Bits   Name          Access  Value   Meaning
 =====  ============  ======  ======  ==============================================
 31:16  ``PART``      RO      0xDBF0  block identifier
-15:8   ``REVISION``  RO      0x02    metal revision, 0x01 in the base layers
+15:8   ``REVISION``  RO      0x02    metal revision, 0x02 in the base layers
 7:0    ``LANES``     RO      LL      lane count, 0x01 for ``dbf`` and 0x02 for
                                      ``dbf2``
 =====  ============  ======  ======  ==============================================

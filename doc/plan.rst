@@ -473,7 +473,11 @@ APB register file, the sequencer, the sample input and the beam output the
 grid is laid again at half the pitch, because most late fixes land in that
 control logic. Sites that touch an SRAM, its pin keep-out or a read capture
 band are left out, so that neither the capture timing nor the routing at the
-SRAM pins changes. The following table gives the counts.
+SRAM pins changes. The following table gives the counts of release 2.1,
+whose layouts release 2.2 kept. Release 3.0, placed again, has 462 spare
+cells in 21 clusters (16, 5) at ``dbf`` and 528 in 24 (19, 5) at ``dbf2``,
+since its placement left two control-logic sites near grid clusters at each
+level (Release 3.0: power recovery on a new layout, section 5).
 
 ==========================================  ============  ============
 Figure                                      ``dbf``       ``dbf2``
