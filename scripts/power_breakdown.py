@@ -684,13 +684,16 @@ def and_gate_energy(library):
 # Report
 # ============================================================================
 
-def report(runs, library):
+def report(runs, library, heading='Power breakdown', source=''):
     out = []
     put = out.append
     labels = [run.label for run in runs]
 
-    put(title('Power breakdown'))
+    put(title(heading))
     put('')
+    if source:
+        put(source)
+        put('')
     put('Power is the sign-off\'s per-instance power on the workload at the typical corner, in mW.')
     put('Combinational cells with flat names are given the unit of the registers and SRAM pins')
     put('that their output reaches first through other combinational cells, each fan-out branch')
@@ -955,12 +958,14 @@ def main():
                         help='load-count log of the run with that label')
     parser.add_argument('--liberty', default=STDCELL_LIB, help='typical standard-cell Liberty')
     parser.add_argument('-o', '--output', help='reStructuredText file to write')
+    parser.add_argument('--title', default='Power breakdown', help='title of the written file')
+    parser.add_argument('--source', default='', help='paragraph that names the runs read')
     args = parser.parse_args()
 
     loads = dict(args.loads)
     library = read_liberty(args.liberty)
     runs = [Run(label, folder, netlist, loads.get(label), library) for label, folder, netlist in args.run]
-    text = report(runs, library)
+    text = report(runs, library, args.title, args.source)
     print(text)
     if args.output:
         with open(args.output, 'w') as handle:
