@@ -42,6 +42,9 @@ change-dbf              metal        +1.030    0       +0.109   0               
 change-dbf2             metal        +0.773    0       +0.090   0               0      665,045
 release-2.2, dbf        GDS          +1.030    0       +0.109   0               0      487,400
 release-2.2, dbf2       GDS          +0.773    0       +0.090   0               0      665,045
+power-2.2               power        --        --      --       --              --     --
+release-3.0, dbf        GDS          +0.815    0       +0.077   0               0      489,696
+release-3.0, dbf2       GDS          +0.811    0       +0.072   0               0      667,775
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -75,3 +78,9 @@ changed layout. The cell area does not move, since the change only wires
 spare cells that the base already holds. Release-2.2 is the sign-off of both
 levels from clean checkouts, with the base rebuilt from release 2.1 and the
 change made on it, whose layouts equal those of the change records.
+
+Power-2.2 breaks down the sign-off's power of the release 2.2 runs by
+class, unit, register group and SRAM, and ranks the measures of release
+3.0. Release-3.0 is the sign-off of both levels from clean checkouts, with
+the layouts built again from the RTL with the power measures, and its
+record sets each measure's estimate beside its measured saving.

@@ -12,72 +12,74 @@ slow corner.
 
 The same RTL is built at two levels, which differ only in the lane count that
 their design descriptions set. Both carry spare-cell clusters and a
-metal-programmable revision field in their base layers. Release 2.2 is the
-first change made in metal only: it keeps the base layers of release 2.1 and
-changes the function through spare cells wired on Metal1 to Metal5.
+metal-programmable revision field in their base layers. Release 3.0 lowers
+the power on the workload by more than 10% at both levels with clock gates
+on register groups that hold their value in most cycles, read captures
+clocked only after a read, and SRAM data inputs held low between writes. It
+keeps the function, the ports, the pins and the outline of release 2.2 and is
+laid out again from the RTL.
 
 | Level | Lanes | Pulse, limit | Pulse rate | Die | Spare cells | State |
 |---|---|---|---|---|---|---|
-| `dbf` | 1 | 8,209 cycles, at most 8,272 | 12.8 kHz at the limit | 4,314.72 x 1,096.20 um | 506 in 23 clusters, 35 used by release 2.2 | release 2.2 |
-| `dbf2` | 2 | 4,113 cycles, at most 4,176 | 25.4 kHz at the limit, 18 kHz needed | 4,592.64 x 1,096.20 um | 572 in 26 clusters, 35 used by release 2.2 | release 2.2 |
+| `dbf` | 1 | 8,209 cycles, at most 8,272 | 12.8 kHz at the limit | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 3.0 |
+| `dbf2` | 2 | 4,113 cycles, at most 4,176 | 25.4 kHz at the limit, 18 kHz needed | 4,592.64 x 1,096.20 um | 528 in 24 clusters, all free | release 3.0 |
 
-![Routed layout of dbf with the metal-only change of release 2.2: the 35 spare cells that the change uses in red, the 94 nets it rewired in yellow, the other spare cells in green, and the SRAMs in outline](runs/change.png)
+![Routed layout of dbf in release 3.0: the 28 clock gates of the release as red marks, the registers behind them in yellow, the registers behind the lane gate alone in cyan, and the SRAMs in outline](runs/gates.png)
 
-The picture shows the change of release 2.2 on the routed layout of `dbf`,
-drawn by `scripts/change_picture.tcl` (`make change-picture`, as of commit
-ac0db37, which counts the spare tie-highs) from the routed DEF and change
-report of the release 2.2 run at commit 1462faf (`runs/release-2.2.rst`). The long net from the beam output at
-the bottom to the status registers at the west end carries the held-pair
-signal of `BEAM_STALL`. The same picture of `dbf2` is
-`runs/dbf2-change.png`, and the floorplans by unit, made from the release 2.1
-layouts that the change keeps, are `runs/floorplan.png` and
-`runs/dbf2-floorplan.png`.
+The picture shows the clock gates of release 3.0 on the routed layout of
+`dbf`, drawn by `scripts/gates_picture.tcl` (`make gates-picture`) from the
+routed DEF of the release run at commit db27c76 (`runs/release-3.0.rst`).
+The gates sit beside their registers: the window and the beam output in the
+centre, the read captures beside each bank's SRAM pins, and the register
+file at the west end. The same picture of `dbf2` is `runs/dbf2-gates.png`.
+The change of release 2.2 on the release 2.1 layouts is
+`runs/change.png` and `runs/dbf2-change.png`.
 
 ## Targets and results
 
-Every figure in the two tables comes from the release 2.2 run at commit
-1462faf (`runs/release-2.2.rst`): `make signoff` and `make signoff
-LEVEL=dbf2` from clean checkouts, each the base rebuilt from release 2.1, the
-metal-only change on it, the sign-off of the changed GDS with its frozen
-check, the project's own checks and the checked hand-off views, unless the
+Every figure in the two tables comes from the release 3.0 run at commit
+db27c76 (`runs/release-3.0.rst`): `make signoff` and `make signoff
+LEVEL=dbf2` from clean checkouts, each the layout built from the RTL, the
+sign-off of its GDS with the frame check against release 2.2's outline and
+pins, the project's own checks and the checked hand-off views, unless the
 last column names another record. Port and clock-domain slacks are the
 sign-off's own, per port group, as the hand-off constraint check lists them.
-A figure that moved from release 2.1 gives the old value, and
-`runs/release-2.2.rst` gives the cause of each.
+A figure that moved from release 2.2 gives the old value, and
+`runs/release-3.0.rst` gives the cause of each.
 
 ### `dbf`, one lane
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 9.43 ns, 0.3 ns uncertainty | +1.030 ns | |
-| Setup, typical and fast corners | >= 0 | +3.300 ns, +4.042 ns (+3.307, +4.088 in 2.1) | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.109 ns fast, +0.193 ns typical, +0.323 ns slow | |
-| APB clock | 20 ns, asynchronous | setup +7.802 ns slow, hold +0.171 ns fast; 143 crossings checked (141 in 2.1) | |
-| Scan shift mode | 40 ns (25 MHz) | setup +7.802 ns slow, hold +0.111 ns fast | |
-| Sample link ports | 3.5 ns of 9.43 ns | inputs: setup +1.854 ns slow, hold +0.183 ns fast; `sample_ready`: setup +3.941 ns | |
-| Beam link ports | 3.8 ns of 9.43 ns | outputs: setup +2.048 ns slow (+2.197 in 2.1), hold +0.226 ns fast; `beam_ready`: setup +2.927 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +5.741 ns slow (+6.487 in 2.1), hold +0.177 ns fast; outputs: setup +9.041 ns | |
-| Port registers' clock skew | | 0.095 ns | |
+| Power on the workload | at most 48.2 mW, 10% below release 2.2 | 42.7 mW at the typical corner (53.6 in 2.2): clock network 4.02, flip-flops 8.95, other logic 10.23, SRAMs 19.49, leakage 0.013 mW | `runs/power-3.0-dbf.rst` |
+| Core clock, setup at the slow corner | 9.43 ns, 0.3 ns uncertainty | +0.815 ns (+1.030 in 2.2) | |
+| Setup, typical and fast corners | >= 0 | +3.214 ns, +4.044 ns (+3.300, +4.042 in 2.2) | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.077 ns fast (+0.109 in 2.2), +0.165 ns typical, +0.301 ns slow | |
+| APB clock | 20 ns, asynchronous | setup +8.089 ns slow, hold +0.161 ns fast | |
+| Scan shift mode | 40 ns (25 MHz) | setup +7.948 ns slow, hold +0.117 ns fast | |
+| Sample link ports | 3.5 ns of 9.43 ns | inputs: setup +1.703 ns slow (+1.854 in 2.2), hold +0.198 ns fast; `sample_ready`: setup +3.754 ns | |
+| Beam link ports | 3.8 ns of 9.43 ns | outputs: setup +2.189 ns slow, hold +0.190 ns fast; `beam_ready`: setup +3.021 ns | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +6.960 ns slow (+5.741 in 2.2), hold +0.190 ns fast; outputs: setup +9.092 ns | |
+| Port registers' clock skew | | 0.125 ns (0.095 in 2.2, 0.054 in 2.0): the read captures, counted as port registers, are kept after their SRAM | `runs/release-3.0.rst` |
+| Read captures after their SRAM | no capture clocked first | every bank's earliest capture 0.091 to 0.194 ns after its SRAM at the slow corner | |
 | Read to write-back | one latency, at most 7 cycles | 7 cycles for all 25,280 reads (routed netlist) | |
 | Beat to the gate's last beam | <= 112 cycles with one lane | 81 cycles (routed netlist and RTL bench) | |
 | Pulse, gates back to back | <= 8,272 cycles with one lane | 8,209 cycles (routed netlist and RTL bench) | |
 | Lane count | 1, from the design description | 1 in the RTL's ID register and in the synthesized netlist | |
-| Outline | a strip of about 4:1 | die 4,314.72 x 1,096.20 um (3.94:1), core 4,294.56 x 1,073.52 um (4.00:1) | `runs/rtl-freeze.rst` |
+| Outline, pins | as in release 2.2 | die 4,314.72 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
 | Die area, fixed at RTL freeze | <= 4,729,800 um2 | 4,729,796 um2 | |
-| Starting utilization | 54% | 54.0% at the frozen outline, 56.4% routed | `runs/rtl-freeze.rst` |
-| Pin sides | sample link north, beam link south, APB, clocks, reset and scan west | north 67 pins, south 78, west 103, none elsewhere | `doc/integration_pins.rst` |
-| Size | about 33,000 cells | 34,413 placed, none added by the change; 27,655 synthesized (27,703 in 2.1), 3,068 flip-flops (3,061) | |
+| Utilization | 54% at the start | 56.4% routed | |
+| Size | about 33,000 cells | 34,991 placed (34,413 in 2.2); 28,197 synthesized (27,655), 3,068 flip-flops | |
+| Clock gates | beside their registers, forced open by `scan_en` | 28 new gates over 1,794 flip-flops, with the lane gate 84% of the flip-flops gated; 614 tree buffers and inverters (519 in 2.2) | `doc/integration.rst` |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
-| Metal-only change | base layers, pins, outline and the layers above Metal5 as in 2.1 | frozen check: 0 changes to base layers, pins, pin order, outline and TopVia1 to TopMetal2; cells 10 added and 7 removed by name (the 7 spare flip-flops renamed as their registers, and 3 spare tie-highs counted as added once the change connected them, each with its base name and place), 0 moved, 0 resized; 94 nets rerouted; abstract equal to the base's | `runs/change-dbf.rst` |
-| DRC, LVS, antennas | clean, no waiver | 0 markers, LVS pass, 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.073% worst rail at the chip grid's feed points | |
-| Power on the workload | | 53.6 mW at the typical corner, SRAMs 22.2 mW, leakage 12.5 uW | |
-| Line and branch coverage | 90% | 99.6%, 99.0% (99.6%, 98.9% with the bench alone) | |
-| Mutants caught, all and control | 85%, 70% | 93%, 70% on the sign-off's draw, with both benches and with the bench alone; seeds 1 and 2: 87%, 80% and 83%, 95% with both benches, seed 2 one mutant under the bar | `tb/plan.rst` |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS pass (0 opens, 0 shorts), 0 antenna faults | |
+| Static IR drop | <= 2% per rail | 0.076% worst rail at the chip grid's feed points | |
+| Line and branch coverage | 90% | 99.6%, 96.8% | |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 87%, 95%, all with both benches | `tb/plan.rst` |
 | Register copies | listed, equivalent | freeze register and 2 copies; routed netlist proved | |
-| Same logic as release 2.1 | but for the change | synthesized netlist compared with release 2.1's: 6 points differ and 7 registers are new, exactly those listed in `flow/eco/points.txt` | |
-| Spare cells | about 1 to 2%, near the control logic | 506 cells in 23 clusters (1.5%); release 2.2 uses 35 (7 flip-flops, 25 gates, 3 tie-highs) and leaves 471 | `doc/integration_spares.rst` |
-| Revision field | `ID` bits 15:8 set in metal | 0x02 from 8 tie pairs (bits 0 and 1 moved to the other cell), read over APB in the RTL and the routed netlist's simulation, and from the routed netlist's ties | |
+| Same function as release 2.2 | every output and register but those named | synthesized netlist compared with release 2.2's, gates read as enables: 880 points differ, all named in `formal/power_points.txt` | |
+| Spare cells | about 1 to 2%, near the control logic | 462 cells in 21 clusters (1.3%), all free (506 in 23 in 2.2) | `doc/integration_spares.rst` |
+| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 2.2 | |
 | Faults of the own checks | each fails on its bad input | 13 of 13 in the sign-off | `tb/plan.rst` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing | `doc/integration.rst` |
 
@@ -85,38 +87,37 @@ A figure that moved from release 2.1 gives the old value, and
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 9.43 ns, 0.3 ns uncertainty | +0.773 ns | |
-| Setup, typical and fast corners | >= 0 | +3.349 ns, +4.083 ns (+3.384, +4.103 in 2.1) | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.090 ns fast, +0.165 ns typical, +0.290 ns slow | |
-| APB clock | 20 ns, asynchronous | setup +7.552 ns slow, hold +0.167 ns fast; 143 crossings checked (141 in 2.1) | |
-| Scan shift mode | 40 ns (25 MHz) | setup +7.552 ns slow, hold +0.108 ns fast | |
-| Sample link ports | 3.5 ns of 9.43 ns | inputs: setup +2.142 ns slow (+2.261 in 2.1), hold +0.160 ns fast; `sample_ready`: setup +4.461 ns | |
-| Beam link ports | 3.8 ns of 9.43 ns | outputs: setup +2.084 ns slow (+2.144 in 2.1), hold +0.232 ns fast; `beam_ready`: setup +3.320 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +4.969 ns slow (+5.783 in 2.1), hold +0.187 ns fast; outputs: setup +9.118 ns | |
-| Port registers' clock skew | | 0.063 ns | |
+| Power on the workload | at most 50.1 mW, 10% below release 2.2 | 47.2 mW at the typical corner (55.7 in 2.2): clock network 4.72, flip-flops 11.87, other logic 11.74, SRAMs 18.90, leakage 0.015 mW | `runs/power-3.0-dbf2.rst` |
+| Core clock, setup at the slow corner | 9.43 ns, 0.3 ns uncertainty | +0.811 ns (+0.773 in 2.2) | |
+| Setup, typical and fast corners | >= 0 | +3.255 ns, +4.024 ns (+3.349, +4.083 in 2.2) | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.072 ns fast (+0.090 in 2.2), +0.160 ns typical, +0.335 ns slow | |
+| APB clock | 20 ns, asynchronous | setup +7.875 ns slow, hold +0.150 ns fast | |
+| Scan shift mode | 40 ns (25 MHz) | setup +7.875 ns slow, hold +0.119 ns fast | |
+| Sample link ports | 3.5 ns of 9.43 ns | inputs: setup +2.116 ns slow, hold +0.139 ns fast; `sample_ready`: setup +4.606 ns | |
+| Beam link ports | 3.8 ns of 9.43 ns | outputs: setup +1.901 ns slow (+2.084 in 2.2), hold +0.229 ns fast; `beam_ready`: setup +3.306 ns | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +6.703 ns slow (+4.969 in 2.2), hold +0.192 ns fast; outputs: setup +7.993 ns (+9.118 in 2.2) | |
+| Port registers' clock skew | | 0.103 ns (0.063 in 2.2): the read captures, counted as port registers, are kept after their SRAM | `runs/release-3.0.rst` |
+| Read captures after their SRAM | no capture clocked first | every bank's earliest capture 0.078 to 0.205 ns after its SRAM at the slow corner | |
 | Read to write-back | one latency, at most 7 cycles | 7 cycles for all 25,280 reads of both lanes (routed netlist) | |
 | Beat to the gate's last beam | <= 80 cycles | 49 cycles (routed netlist and RTL bench) | |
 | Pulse, gates back to back | <= 4,176 cycles | 4,113 cycles (routed netlist and RTL bench) | |
 | Lane count | 2, from the design description | 2 in the RTL's ID register and in the synthesized netlist | |
-| Outline | the released height, 54% at the first floorplan | die 4,592.64 x 1,096.20 um (4.19:1), core 4,572.48 x 1,073.52 um (4.26:1) | `runs/dbf2-layout-1.rst` |
+| Outline, pins | as in release 2.2 | die 4,592.64 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
 | Die area, fixed at the first floorplan | <= 5,034,500 um2 | 5,034,452 um2 | |
-| Starting utilization | 54% | 54.0% at the fixed outline, 56.6% routed | `runs/dbf2-layout-1.rst` |
-| Pin sides | sample link north, beam link south, APB, clocks, reset and scan west | north 67 pins, south 78, west 103, none elsewhere | `doc/integration_pins_dbf2.rst` |
-| Size | at most 66,000 cells | 48,623 placed, none added by the change; 41,156 synthesized (41,139 in 2.1), 3,840 flip-flops (3,833) | |
+| Utilization | 54% at the start | 56.6% routed | |
+| Size | at most 66,000 cells | 49,179 placed (48,623 in 2.2); 41,657 synthesized (41,156), 3,840 flip-flops | |
+| Clock gates | beside their registers, forced open by `scan_en` | 26 new gates over 1,698 flip-flops, with the two lane gates 85% of the flip-flops gated; 752 tree buffers and inverters (649 in 2.2) | `doc/integration_dbf2.rst` |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
-| Metal-only change | base layers, pins, outline and the layers above Metal5 as in 2.1 | frozen check: 0 changes to base layers, pins, pin order, outline and TopVia1 to TopMetal2; cells 10 added and 7 removed by name (the 7 spare flip-flops renamed as their registers, and 3 spare tie-highs counted as added once the change connected them, each with its base name and place), 0 moved, 0 resized; 94 nets rerouted; abstract equal to the base's | `runs/change-dbf2.rst` |
-| DRC, LVS, antennas | clean, no waiver | 0 markers, LVS pass, 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.069% worst rail at the chip grid's feed points | |
-| Power on the workload | | 55.7 mW at the typical corner, SRAMs 20.2 mW, leakage 14.8 uW | |
-| Line and branch coverage | 90% | 99.6%, 99.0% (99.6%, 98.9% with the bench alone) | |
-| Mutants caught, all and control | 85%, 70% | 93%, 80% on the sign-off's draw (90%, 80% with the bench alone); seeds 1 and 2 not run on release 2.2 | `tb/plan.rst` |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS pass (0 opens, 0 shorts), 0 antenna faults | |
+| Static IR drop | <= 2% per rail | 0.053% worst rail at the chip grid's feed points | |
+| Line and branch coverage | 90% | 99.6%, 97.1% | |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 85.0% on the sign-off's draw; seeds 1 and 2: 90%, 95% and 87%, 95%, all with both benches | `tb/plan.rst` |
 | Register copies | listed, equivalent | freeze register and 3 copies; routed netlist proved | `runs/dbf2-duplication-1.rst` |
-| Shared nets | sources between the lanes | 70 steering registers (86 output bits) between x = 2,371 and 2,476 um, between the lanes; +1.45 ns setup | `doc/plan.rst` |
-| Same logic as release 2.1 | but for the change | synthesized netlist compared with release 2.1's: 6 points differ and 7 registers are new, exactly those listed in `flow/eco/points.txt` | |
-| Spare cells | about 1 to 2%, near the control logic | 572 cells in 26 clusters (1.2%); release 2.2 uses 35 (7 flip-flops, 25 gates, 3 tie-highs) and leaves 537 | `doc/integration_spares_dbf2.rst` |
-| Revision field | `ID` bits 15:8 set in metal | 0x02 from 8 tie pairs (bits 0 and 1 moved to the other cell), read over APB in the RTL and the routed netlist's simulation, and from the routed netlist's ties | |
+| Same function as release 2.2 | every output and register but those named | synthesized netlist compared with release 2.2's, gates read as enables: 880 points differ, all named in `formal/power_points.txt` | |
+| Spare cells | about 1 to 2%, near the control logic | 528 cells in 24 clusters (1.1%), all free (572 in 26 in 2.2) | `doc/integration_spares_dbf2.rst` |
+| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 2.2 | |
 | Faults of the own checks | each fails on its bad input | 13 of 13 in the sign-off | `tb/plan.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing | `doc/integration_dbf2.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing but one: the shift-mode model's `apb_clk` minimum period at the fast corner, 0.105 ns pessimistic (listed miss) | `doc/integration_dbf2.rst` |
 
 ## Releases
 
@@ -134,10 +135,10 @@ error stages its restart leaves the block disabled (found by reading in
 release 2.1 and confirmed on its RTL by the bench run `fatal_disable`). The
 rule for a double error read after the gate-127 beat is stated in the
 interface and followed by both reference models, without a change of logic.
-`make base` rebuilds the release 2.1 layout from its commit and checks it
-against committed sums, `make change` maps the new logic onto spare cells
-and routes the changed nets, and the sign-off's frozen check compares the
-result with the base. From clean checkouts of it, `make signoff` and `make signoff LEVEL=dbf2`
+For it, `make base` rebuilt the release 2.1 layout from its commit and
+checked it against committed sums, `make change` mapped the new logic onto
+spare cells and routed the changed nets, and the sign-off's frozen check
+compared the result with the base. From clean checkouts of it, `make signoff` and `make signoff LEVEL=dbf2`
 each ended in SIGNOFF PASS with every own check passing, the frozen check
 included, and `signoff run signoff/dbf.toml --release` and `signoff run
 signoff/dbf2.toml --release` ended in SIGNOFF PASS (`runs/release-2.2.rst`).
@@ -153,39 +154,76 @@ added only because the check counts cells with a connected pin, which a
 spare tie-high of the base lacks. No cell was added, so release 2.2 was made
 in metal only (`runs/release-2.2.rst`, section 6).
 
-Closed: items A to D of the change at both levels, with tests that the
-interface sets; the change points against release 2.1, named in
-`flow/eco/points.txt`; the base and its sums (`flow/base.sha256`); the change
-as scripted stages with its report and picture; the hand-off views with the
-abstract shown equal to the base's; and the timing-model miss of release 2.1
-at `beam_ready`, whose cause was the timer's joint-input delay calculation
-in the views' session (`doc/design_review.rst`, finding 29).
+Release 3.0 is commit db27c76. It lowers the power on the workload and
+changes nothing that a user of the block can see: the function in every
+cycle at every port, `ID` (still `REVISION` 0x02, so software cannot tell
+the two releases apart), the pins, the pin order and the outline are those
+of release 2.2 (`doc/plan.rst`, section 8.7). The measures were chosen from a
+breakdown of the release 2.2 power (`runs/power-2.2.rst`) and made in the
+order of its table: the SRAM data inputs held low between writes, each
+bank's read capture clocked only in the cycle after its read, and clock
+gates on the register groups outside the lanes that hold their value in
+most cycles. Each gate is forced open by `scan_en`, and no gate's enable
+comes from a port. The layouts were built again from the RTL, and a buffer
+ahead of a bank's capture gate keeps every read capture clocked after its
+SRAM. `make equiv-power` compares the new synthesis with release 2.2's with
+each gate read as an enable: only the read captures and the SRAM data inputs
+differ, 880 points at each level, all named in `formal/power_points.txt`.
+From clean checkouts of it, `make signoff` and `make signoff LEVEL=dbf2`
+each ended in SIGNOFF PASS, and `signoff run signoff/dbf.toml --release` and
+`signoff run signoff/dbf2.toml --release` ended in SIGNOFF PASS with the
+power goals met (42.7 mW at most 48.2 at `dbf`, 47.2 mW at most 50.1 at
+`dbf2`). Every own check passed at `dbf`; at `dbf2` the timing-model check
+failed on one figure, listed below (`runs/release-3.0.rst`).
+The commits after it add the release record, this README, the datasheets'
+figures and the pictures, and make `make base` name release 3.0 as the base
+of later metal-only changes, with sums from two rebuilds of each level that
+agree with each other and with the release runs' layouts.
+
+Closed: the breakdown of release 2.2 by class, unit, register group and SRAM
+(`runs/power-2.2.rst`), with the reason that `dbf2` reports less SRAM power
+than `dbf`; the power goals of both levels; the function held, shown by the
+locked bench, the comparison with release 2.2, the gating checks
+(`tb/plan.rst`, section 9), coverage and the mutant draws, the default draw
+and seeds 1 and 2 at both levels; full scan with every gate open in shift;
+the layouts with every read capture after its SRAM; the hand-off views with
+the abstract's outline and pins equal to release 2.2's; and the findings of
+the release 2.2 review (its record's commit, the three tie-highs, the seed
+draws and the sign-off's disk space).
 
 Open, and stated in the records:
 
-- Seed 2 of the mutant draw at `dbf` catches 83.3% of all mutants with both
-  benches, one mutant under the 85% bar. Its survivors are proved
-  equivalent, change only timing that the interface leaves open, or cannot be
-  reached through the ports (`tb/plan.rst`, section 6.3). Seeds 1 and 2 of
-  `dbf2` were not run on release 2.2.
-- Two survivors of the seed draws, the staged-ENABLE term and the
-  `disable_command` term of the sequencer, were found unreachable from the
-  ports by reading, not by proof.
-- The spare flip-flops on the clock trees keep the port-register skew of
-  release 2.1 (0.095 ns at `dbf`, 0.054 ns in release 2.0) and the read
-  capture of `dbf2` 0.15 ns before its SRAM clock.
+- The shift-mode timing model of `dbf2` at the fast corner gives `apb_clk`
+  a minimum period 0.105 ns above flat timing, against the check's 0.100 ns,
+  so `make handoff-checks LEVEL=dbf2` fails on that one figure and `make
+  signoff LEVEL=dbf2` ends with that step failed. The model is
+  pessimistic, and the shift clock runs at 40 ns.
+- The port registers' clock skew is 0.125 ns at `dbf` and 0.103 ns at
+  `dbf2`, not release 2.0's 0.054 ns. The sign-off counts the read captures
+  among the port registers, and the buffers that keep them after their SRAM
+  put them late.
+- Measure (d), sizing down cells on paths with slack, was not made: the
+  flow's power-recovery step stops on its two-corner session, and no own
+  script for it was written.
+- The spare clusters are fewer than in release 2.2 (21 against 23 at `dbf`,
+  24 against 26 at `dbf2`), since the placement rule dropped two
+  control-logic sites at each level.
+- The sign-off builds its mutants flattened, so the gating checks do not run
+  in its draws, and mutants that change only power (a gate held open, an
+  extra SRAM read) are listed in `tb/plan.rst`, section 6.6, not caught.
+  Three survivors there were not compared at the ports.
+- A direct comparison of the new synthesis with a reference netlist of
+  release 2.2's RTL left 610 points undecided, so the function rests on the
+  netlist comparison and the sign-off's RTL proofs of each release.
 - Neither macro has metal fill, and the kit's density rules were not run on
   them; the chip's fill must bring the macros within them.
 - The platform holds one RC extraction model, so the three SPEF corners of
   each build are equal and no view carries the RC spread; the sign-off scales
   the nominal capacitance by 1.12 and 0.88 in its place.
-- The sign-off's RTL comparison rests 338 of 11,608 (`dbf`) and 640 of 13,933 (`dbf2`) compare points on random
-  simulation rather than a proof, the registers behind the multipliers and
-  their sums.
+- The sign-off's RTL comparison rests 331 of 3,071 (`dbf`) and 618 of 3,852
+  (`dbf2`) registers on random simulation rather than a proof.
 - The equivalence proof cannot pair a register with its copies, so the
   copies are checked structurally and folded first.
-- The model's accuracy bound for a weak tone allows the beam port's
-  half-LSB rounding on top of 1% (`doc/plan.rst`).
 - The timing models leave out exceptions given with `-through` or `-to` and
   have no typical-corner shift model. Capture-mode timing, test patterns and
   a memory test were not made.
@@ -197,46 +235,50 @@ listed in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` and the
 IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and may be a link
 to a cache folder. Every target builds the level `dbf` unless `LEVEL=dbf2`
 is given, and `dbf2` builds in `build/dbf2/`. The finished layout is the
-metal-only change on the release 2.1 base. The placement targets, and with
-them the early checks of `make ci`, still run the flow on the current RTL,
-and `LAYOUT_FROM=rtl` makes `make final` take that flow's routed layout as
-the finished one.
+flow's own from the RTL. `LAYOUT_FROM=change` makes `make final` take a
+metal-only change on the released base instead, as release 2.2 was made.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both levels: sign-off lock, design, bench, coverage and mutants; model and unit tests; the mutant proofs; synthesis, the lane-count and revision checks; the change points against release 2.1; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check; own checks on the placed netlist |
+| `make ci` | The test command, for both levels: sign-off lock, design, bench, coverage and mutants; model and unit tests; the mutant proofs; the gating checks; synthesis, the lane-count and revision checks; the comparison with release 2.2; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check; own checks on the placed netlist |
 | `make model` | Reference model, its accuracy test against floating point, directed cases and vectors |
 | `make unit` | Unit tests of the arithmetic, the register file and the top at both lane counts |
 | `make bench`, `make extra-bench` | The top testbench's runs of the design description, and the extra bench's runs |
-| `make synth`, `make equiv-change` | Synthesis, and its comparison with release 2.1's, which must differ exactly at the listed points |
-| `make base` (and `LEVEL=dbf2`) | Release 2.1 rebuilt from its commit, checked against `flow/base.sha256`; `build/base/` keeps the routed database, DEF, GDS, constraints and logs |
-| `make change`, `make final` | The metal-only change on the base, and the finished layout with its GDS layer check |
-| `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the free-space check, the RTL checks and synthesis, the base and the change to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frozen check and the faults of the own checks, and the flow's timing against the sign-off's |
+| `make mutant-compare` (and `LEVEL=dbf2`, `MUTANTS=...`) | Each mutant of `tb/mutants` applied to a copy of the RTL, with every bench run of the sign-off on the copy and on the RTL and the port traces compared |
+| `make gating-bench` (and `LEVEL=dbf2`), `make gating-faults` | The clock gating checks bound into the top bench and the scan bench with every gate forced open; the same checks on damaged copies of the RTL, each of which must fail |
+| `make power-loads`, `make power-breakdown` (and `LEVEL=dbf2`) | Each register group's loads on the workload; the sign-off's power by class, unit, register group and SRAM |
+| `make synth`, `make equiv-power` | Synthesis, and its comparison with release 2.2's, with each clock gate read as an enable, which may differ only at the points that `formal/power_points.txt` names |
+| `make base` (and `LEVEL=dbf2`) | The base of metal-only changes rebuilt from its release commit and checked against `flow/base.sha256`; `build/base/` keeps the routed database, DEF, GDS, constraints and logs |
+| `make final`, `make change` | The finished layout with its GDS layer check; a metal-only change on the base |
+| `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 2.2, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
 | `make change-report`, `make change-picture` (and `LEVEL=dbf2`) | Each used spare with what it implements, the new nets with length and slack, the spares left and the rerouted nets; the layout picture with the change marked |
 | `make handoff`, `make handoff LEVEL=dbf2` | The hand-off views: GDS, abstract LEF, routed netlist, SPEF and functional Liberty at the slow, typical and fast corners, shift-mode Liberty at the slow and fast corners, and the stand-alone SDC of both modes, with their check |
 | `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's |
 | `make spare-report` (and `LEVEL=dbf2`) | Spare cells by type and cluster with those left free, each register's distance to its nearest cluster, and the revision tie pairs |
 | `make timing-correlation` (and `LEVEL=dbf2`) | The flow's routed timing against the sign-off's, worst slacks and the 20 worst endpoints by corner and mode |
 | `make floorplan-picture` (and `LEVEL=dbf2`) | The floorplan picture, with the units, spare clusters and pin edges in colour |
+| `make gates-picture` (and `LEVEL=dbf2`) | The layout picture with the clock gates of release 3.0 and the registers behind them |
 
 The project's own checks cover what the sign-off does not measure: the
 lane-count check (`make lane-check`), the revision check on the synthesized
 and routed netlists (`make revision-check`, `make revision-check-routed`),
-the change points against release 2.1 (`make equiv-change`), the base's sums
-(`make base-check`), the four-state reset check (`make xprop`), the loop and
+the comparison with release 2.2 (`make equiv-power`), the gating checks
+(`make gating-bench`), the base's sums (`make base-check`), the four-state reset check (`make xprop`), the loop and
 gate latencies and the pulse against the model on a netlist (`make
 latency`), the scan shift simulation (`make scan-sim`), the GDS layer check
-(`make gds-check`), the clock report (`make clock-report`), the equivalence
+(`make gds-check`), the clock report with each read capture against its SRAM
+(`make clock-report`), the equivalence
 of the routed netlist with its register copies folded (`make
 equiv-routed`), the views' check (`make handoff-check`), the hand-off
-constraint and model checks (`make handoff-checks`) and the abstract against
-the base's (`make handoff-lef-check`). The sign-off plants a fault in each
+constraint and model checks (`make handoff-checks`) and the abstract's
+outline and pins against the base's (`make handoff-lef-check`). The sign-off plants a fault in each
 of these but the clock report and the placed-netlist checks, and fails if
 the check passes it (`tb/plan.rst`, section 7).
 
 The specification is `doc/plan.rst` (design, arithmetic, memories, pipeline,
-clocking, floorplan, the metal-only change in section 8.5 and release 2.2 in
-section 8.6, and the two-lane derivative in section 10) and
+clocking, floorplan, the metal-only change in section 8.5, release 2.2 in
+section 8.6 and release 3.0 in section 8.7, and the two-lane derivative in
+section 10) and
 `doc/interface.rst` (ports and registers). The chip team's datasheets are
 `doc/integration.rst` for `dbf` and `doc/integration_dbf2.rst` for `dbf2`.
 The design review is `doc/design_review.rst`, the verification plan
