@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 9.43,
-      "target_ns": 9.43
+      "period_ns": 8.33,
+      "target_ns": 8.33
     },
     {
       "port": "apb_clk",

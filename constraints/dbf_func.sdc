@@ -7,7 +7,7 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period  9.43 [get_ports core_clk]
+create_clock -name core_clk -period  8.33 [get_ports core_clk]
 create_clock -name apb_clk  -period 20.00 [get_ports apb_clk]
 
 set_clock_uncertainty -setup 0.30 [all_clocks]
@@ -96,7 +96,7 @@ set_output_delay {*}$apb_clock  -min 0.0 [get_ports scan_out[0]]
 # Each reset is asserted asynchronously and released through its own
 # dbf_reset_sync, so the raw port is bounded to one core period instead of
 # being timed against a clock
-set_max_delay 9.43 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay 8.33 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # The release is resolved by the synchronizer, so the raw port has no hold check
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
@@ -105,12 +105,12 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # ============================================================================
 
 # Configuration crosses by a request through dbf_sync and held data, so the
-# data only needs to settle within one functional core period (9.43 ns)
-set_max_delay 9.43 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# data only needs to settle within one functional core period (8.33 ns)
+set_max_delay 8.33 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so hold has no meaning across the crossing
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Status returns the same way and takes the same bound
-set_max_delay 9.43 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 8.33 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The clocks are asynchronous, so hold has no meaning across the crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -10,7 +10,7 @@ read_verilog $::env(VIEW_NETLIST)
 link_design dbf
 read_spef $::env(VIEW_SPEF)
 
-create_clock -name core_clk -period 9.43 [get_ports core_clk]
+create_clock -name core_clk -period 8.33 [get_ports core_clk]
 create_clock -name apb_clk  -period 20.0 [get_ports apb_clk]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95 -cell_delay

@@ -95,12 +95,12 @@ set_output_delay  0.0 -min -clock apb_clk -reference_pin [get_pins {clkbuf_leaf_
 # ============================================================================
 
 # Configuration crosses by a request through dbf_sync and held data, so the
-# data only needs to settle within one functional core period (9.43 ns)
-set_max_delay 9.43 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# data only needs to settle within one functional core period (8.33 ns)
+set_max_delay 8.33 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so hold has no meaning across the crossing
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Status returns the same way and takes the same bound
-set_max_delay 9.43 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 8.33 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The clocks are asynchronous, so hold has no meaning across the crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
