@@ -106,6 +106,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNCTIONAL_SDC_FILE    = $(SDC_FILE)
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_repair.tcl
 
+# Each bank's captures are clocked this long after its SRAM at the slow
+# corner. The tree aims the middle of a bank's captures inside the range,
+# since they spread by up to 0.06 ns, and repair and extraction move them
+# by up to 0.03 ns.
+export CAPTURE_OFFSET_MIN     = 0.25
+export CAPTURE_OFFSET_MAX     = 0.35
+export CAPTURE_OFFSET_AIM     = 0.28 0.32
+export CAPTURE_BRANCH_BUFFER  = sg13g2_buf_8
+export CAPTURE_SRAM_DRIVER    = sg13g2_buf_16
+export CAPTURE_DELAY_CELLS    = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+
+# The cell that each clock port drives alone
+export CLOCK_PORT_BUFFER      = sg13g2_buf_16
+
 # SRAM inputs ask up to 1.05 ns of hold at the slow corner. The worst fast
 # hold lost up to 0.08 ns from the last repair at global route to the
 # sign-off's extraction, whose fast corner has 12% less wire capacitance, so

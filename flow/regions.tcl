@@ -14,36 +14,49 @@ set depth        [expr {round($::env(CAPTURE_REGION_DEPTH) * $dbu)}]
 # Read capture registers
 # ============================================================================
 
-# The SRAM read sets the clock, so each bank's capture registers are held in
-# a band just outside its pin keep-out. They are found by connection, as the
-# flops whose D is driven by A_DOUT, directly or through buffers.
+# The SRAM read sets the clock, so each capture register sits at its own
+# A_DOUT pin, in the two rows just outside the pin keep-out, and is driven by
+# the pin alone. Even bits take the row nearer the SRAM, odd bits the next,
+# because a scan flop is wider than the pin pitch.
 proc capture_flops {macro} {
   set flops {}
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
       continue
     }
-    set nets [list [$iterm getNet]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set inst [$load getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)} $master]} {
-          lappend nets [[$inst getFirstOutput] getNet]
-        } elseif {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
-          lappend flops $inst
-        }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+        lappend flops [list $inst $iterm]
       }
     }
   }
-  return [lsort -unique $flops]
+  return $flops
+}
+
+proc row_at {block y} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return $row
+    }
+  }
+  utl::error FLW 953 "No row at y [expr {double($y) / [$block getDbUnitsPerMicron]}] um for the read captures."
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [[[lindex [$block getRows] 0] getBBox] yMin]
+set row_left   [[[lindex [$block getRows] 0] getBBox] xMin]
+
+set capture_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_bank\[(\d+)\]\.u_bank\.u_capture_gate\.u_cell$} [string map {\\ {}} [$inst getName]] -> bank]} {
+    dict set capture_gates $bank $inst
+  }
 }
 
 set bottom [$core yMin]
@@ -58,10 +71,14 @@ foreach macro [$block getInsts] {
     set band_top    [expr {[$box yMin] - $keepout_pins}]
     set band_bottom [expr {$band_top - $depth}]
     set top [expr {min($top, $band_bottom)}]
+    set near [expr {$row_origin + (($band_top - $row_origin) / $row_height - 1) * $row_height}]
+    set rows [list $near [expr {$near - $row_height}]]
   } else {
     set band_bottom [expr {[$box yMax] + $keepout_pins}]
     set band_top    [expr {$band_bottom + $depth}]
     set bottom [expr {max($bottom, $band_top)}]
+    set near [expr {$row_origin + (($band_bottom - $row_origin + $row_height - 1) / $row_height) * $row_height}]
+    set rows [list $near [expr {$near + $row_height}]]
   }
 
   set flops [capture_flops $macro]
@@ -72,12 +89,35 @@ foreach macro [$block getInsts] {
   set region [odb::dbRegion_create $block capture_$bank]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [$box xMin] $band_bottom [$box xMax] $band_top
-  foreach flop $flops {
+
+  foreach pair $flops {
+    lassign $pair flop pin
+    regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> bit
+    set y [lindex $rows [expr {$bit % 2}]]
+    set pin_box [$pin getBBox]
+    set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {$row_left + (($centre - [[$flop getMaster] getWidth] / 2 - $row_left) / $site_width) * $site_width}]
+    $flop setOrient [[row_at $block $y] getOrient]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
     $region addInst $flop
+    [$pin getNet] setDoNotTouch 1
   }
   incr captured [llength $flops]
+
+  # The capture gate starts in the gap of the near row at A_CLK and stays
+  # in the band, so that the SRAM's clock driver and the capture branch
+  # start together. The placer needs a movable cell in every region.
+  set gate [dict get $capture_gates $bank]
+  set clock_box [[$macro findITerm A_CLK] getBBox]
+  set centre [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  set y [lindex $rows 0]
+  $gate setOrient [[row_at $block $y] getOrient]
+  $gate setLocation [expr {$row_left + (($centre - [[$gate getMaster] getWidth] / 2 - $row_left) / $site_width) * $site_width}] $y
+  $gate setPlacementStatus PLACED
+  $region addInst $gate
 }
-puts [format "Region: %d capture registers in bands of %.0f um at the SRAM pins" \
+puts [format "Region: %d capture registers placed at their A_DOUT pins, bands of %.0f um" \
   $captured [expr {double($depth) / $dbu}]]
 
 # ============================================================================
