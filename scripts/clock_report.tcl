@@ -35,13 +35,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # Sinks by branch
 # ============================================================================
 
-# Every sink behind a clock gate belongs to that gate's branch, the rest to
-# the ungated part of its clock
-set branch_of {}
+# Every sink behind a clock gate belongs to the nearest gate's branch, the
+# rest to the ungated part of its clock. A gate behind another one has the
+# smaller fanout, so it is taken later and wins.
+set fanouts {}
 foreach gate_pin [get_pins -hierarchical */GCLK] {
   set gate [get_full_name [get_cells -of_objects $gate_pin]]
-  foreach pin [get_fanout -from $gate_pin -endpoints_only] {
-    dict set branch_of [get_full_name $pin] $gate
+  lappend fanouts [list $gate [lmap pin [get_fanout -from $gate_pin -endpoints_only] {get_full_name $pin}]]
+}
+set branch_of {}
+foreach entry [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} $fanouts] {
+  lassign $entry gate pins
+  foreach pin $pins {
+    dict set branch_of $pin $gate
   }
 }
 
@@ -70,6 +76,9 @@ foreach clock [all_clocks] {
     set name [get_full_name $pin]
     set branch [expr {[dict exists $branch_of $name] ? [dict get $branch_of $name] : "ungated"}]
     set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters ? "SRAMs" : "registers"}]
+    if {[regexp {^gen_bank\[[0-9]+\]\.u_bank\.read_data\[[0-9]+\]/CLK$} [string map {\\ {}} $name]]} {
+      set kind "captures"
+    }
     foreach corner $corners {
       lassign [rise_arrival $pin $clock_name $corner] early late
       dict lappend groups [list $clock_name $branch $kind $corner] $late
@@ -111,9 +120,37 @@ foreach corner $corners {
   puts $report ""
 }
 
-# Each SRAM against its read capture, whose clock must not come first, since
-# the read data leaves A_DOUT after the SRAM's own edge
-puts $report [format "%-10s %-6s %10s %14s %10s" "Bank" "Corner" "SRAM" "Capture, min" "Capture-SRAM"]
+# Each clock gate against the centre of the flip-flops behind it
+puts $report [format "%-46s %6s %10s %10s" "Clock gate" "Sinks" "Distance" "Farthest"]
+set gate_sinks {}
+dict for {pin gate} $branch_of {
+  dict lappend gate_sinks $gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+}
+foreach gate [lsort -dictionary [dict keys $gate_sinks]] {
+  set sinks [lmap inst [dict get $gate_sinks $gate] {expr {$inst eq "NULL" ? [continue] : $inst}}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs [lmap inst $sinks {[$inst getBBox] xCenter}]
+  set ys [lmap inst $sinks {[$inst getBBox] yCenter}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set box [[$block findInst $gate] getBBox]
+  set distance [expr {(abs([$box xCenter] - $cx) + abs([$box yCenter] - $cy)) / $dbu}]
+  set farthest [tcl::mathfunc::max {*}[lmap x $xs y $ys {expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}}]]
+  puts $report [format "%-46s %6d %8.0f um %8.0f um" [string map {\\ {}} $gate] [llength $sinks] $distance $farthest]
+}
+puts $report "Distances are Manhattan, from the gate to the centre of its sinks and to the farthest sink."
+puts $report ""
+
+# Each SRAM against its read captures. The read data leaves A_DOUT after the
+# SRAM's own edge, and the captures are clocked a planned offset after it,
+# built from tree cells whose delay shrinks at the faster corners. So the
+# offset is a floor at the slow corner, and elsewhere a capture must only
+# not come first.
+set offset_min $::env(CAPTURE_OFFSET_MIN)
+set offset_max $::env(CAPTURE_OFFSET_MAX)
+puts $report [format "%-19s %-6s %8s %8s %8s %8s %8s" "Bank" "Corner" "SRAM" "First" "Last" "Offset" "Spread"]
 set macros {}
 set captures {}
 foreach inst [$block getInsts] {
@@ -128,28 +165,39 @@ foreach inst [$block getInsts] {
 if {[dict size $macros] == 0} {
   error "No SRAM of a bank found."
 }
+set short_offsets 0
 set early_captures 0
+set long_offsets 0
 foreach bank [lsort -dictionary [dict keys $macros]] {
   if {![dict exists $captures $bank]} {
     error "No read capture registers found for $bank."
   }
   foreach corner $corners {
     set sram [lindex [rise_arrival [sta::find_pin "[dict get $macros $bank]/A_CLK"] core_clk $corner] 1]
-    set first {}
-    foreach name [dict get $captures $bank] {
-      set late [lindex [rise_arrival [sta::find_pin "$name/CLK"] core_clk $corner] 1]
-      if {$first eq "" || $late < $first} {
-        set first $late
-      }
-    }
-    set lead [expr {$first - $sram}]
-    if {$lead < 0} {
+    set arrivals [lmap name [dict get $captures $bank] {
+      lindex [rise_arrival [sta::find_pin "$name/CLK"] core_clk $corner] 1
+    }]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last  [tcl::mathfunc::max {*}$arrivals]
+    set offset [expr {$first - $sram}]
+    set verdict ""
+    if {$corner eq "slow" && $offset < $offset_min} {
+      incr short_offsets
+      set verdict [format "below the planned %.2f ns" $offset_min]
+    } elseif {$offset < 0} {
       incr early_captures
+      set verdict "clocked ahead of the SRAM"
     }
-    puts $report [format "%-10s %-6s %10.3f %14.3f %+10.3f" $bank $corner $sram $first $lead]
+    if {$corner eq "slow" && $last - $sram > $offset_max} {
+      incr long_offsets
+    }
+    puts $report [format "%-19s %-6s %8.3f %8.3f %8.3f %+8.3f %8.3f  %s" $bank $corner $sram $first $last \
+      $offset [expr {$last - $first}] $verdict]
   }
 }
-puts $report "Read captures clocked ahead of their SRAM: $early_captures"
+puts $report [format "Banks below the planned offset of %.2f ns at the slow corner: %d" $offset_min $short_offsets]
+puts $report "Banks with a capture clocked ahead of the SRAM at another corner: $early_captures"
+puts $report [format "Banks with a capture over %.2f ns after the SRAM at the slow corner: %d" $offset_max $long_offsets]
 puts $report ""
 
 # Cells of the clock networks
@@ -195,7 +243,8 @@ close $report
 
 puts [exec cat $report_file]
 
-if {$early_captures > 0} {
-  puts "clock report: FAIL, $early_captures read captures clocked ahead of their SRAM"
+if {$short_offsets > 0 || $early_captures > 0} {
+  puts "clock report: FAIL, $short_offsets banks below the planned capture offset at the slow corner,\
+ $early_captures with a capture clocked ahead of the SRAM at another corner"
   exit 1
 }
