@@ -59,7 +59,7 @@ write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
 # database and all later ones are removed, so dates alone rerun nothing.
 FLOORPLAN_INPUTS = flow/config.mk $(FLOW_CONFIG) flow/floorplan_hooks.tcl flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACEMENT_INPUTS = flow/regions.tcl flow/supplies.tcl flow/global_place_hooks.tcl \
+PLACEMENT_INPUTS = flow/regions.tcl flow/capture_gates.tcl flow/supplies.tcl flow/global_place_hooks.tcl \
                    flow/duplicate.tcl flow/scan_stitch.tcl flow/spares.tcl flow/port_buffers.tcl
 
 # guard_stage NAME, INPUTS, DATABASES
