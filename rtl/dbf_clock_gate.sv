@@ -1,6 +1,6 @@
 // ============================================================================
 // dbf_clock_gate.sv
-// Lane clock gate, forced open in scan shift
+// Register group clock gate, forced open in scan shift
 // ============================================================================
 
 module dbf_clock_gate (
