@@ -45,8 +45,8 @@ set_design_rules -same_polarity
 read_rtl -top dbf -define DBF_LANES=$lanes $sources
 read_sdc -read_dir /opt/signoff constraints/dbf_func.sdc
 
-# The lane clock gates are instantiated in dbf_clock_gate and must stay as
-# written, also where a gate would be always open
+# Every register group's clock gate is instantiated in dbf_clock_gate and
+# must stay as written, also where a gate would be always open
 set clock_gates [get_cells -hierarchical *.u_cell]
 if {![llength $clock_gates]} { error "no dbf_clock_gate cell found" }
 set_dont_touch $clock_gates
