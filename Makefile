@@ -74,6 +74,7 @@ include mk/correlation.mk
 include mk/pictures.mk
 include mk/base.mk
 include mk/power.mk
+include mk/speed.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 

@@ -256,6 +256,7 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's |
 | `make spare-report` (and `LEVEL=dbf2`) | Spare cells by type and cluster with those left free, each register's distance to its nearest cluster, and the revision tie pairs |
 | `make timing-correlation` (and `LEVEL=dbf2`) | The flow's routed timing against the sign-off's, worst slacks and the 20 worst endpoints by corner and mode |
+| `make speed-classes SPEED_SIGNOFF=DIR` (and `LEVEL=dbf2`) | The failing endpoints of a sign-off run at every corner and mode with their worst paths, sorted by class, each bank's read path against the read budget, and estimates of the read path fixes (`runs/speed-1.rst`) |
 | `make floorplan-picture` (and `LEVEL=dbf2`) | The floorplan picture, with the units, spare clusters and pin edges in colour |
 | `make gates-picture` (and `LEVEL=dbf2`) | The layout picture with the clock gates of release 3.0 and the registers behind them |
 
