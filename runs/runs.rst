@@ -45,6 +45,8 @@ release-2.2, dbf2       GDS          +0.773    0       +0.090   0               
 power-2.2               power        --        --      --       --              --     --
 release-3.0, dbf        GDS          +0.815    0       +0.077   0               0      489,696
 release-3.0, dbf2       GDS          +0.811    0       +0.072   0               0      667,775
+speed-1, dbf            8.33 ns      -0.285    -20.3   +0.077   --              --     --
+speed-1, dbf2           8.33 ns      -0.289    -19.9   +0.072   --              --     --
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -57,6 +59,8 @@ capacity that it plans with, all on edges with free tracks. The figures of
 duplication-2 are the flow's own, from its extraction, for the final layout
 and for the reference layout built without register copies. Release-1.0 is
 the sign-off of a clean checkout, whose figures equal those of signoff-1.
+Speed-1 is the sign-off's timing of the release 3.0 layouts with
+``core_clk`` at 8.33 ns.
 
 The rows from "synthesis, dbf2" on are those of the two-lane derivative
 ``dbf2``. Its synthesis row is section 7 of the synthesis record. The
