@@ -109,3 +109,18 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/dbf_shift_%.lib: $(LAYOUT_FINAL).odb $(H
 	  VIEW_TIMER_SETTINGS=tools/view_timing.tcl ODB_FILE=$< SPEF_IN_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$@ \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_shift_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_shift_$*.log; rm -f $@; exit 1; }
+
+# ============================================================================
+# Model writer probe
+# ============================================================================
+
+.PHONY: model-period-probe
+
+# The minimum period that write_timing_model gives a clock gate on the port
+# net, against flat timing at an ideal edge and at the pin's max_transition
+model-period-probe: tools/model_period_probe.tcl
+	@mkdir -p $(HANDOFF_WORK)/period-probe
+	PLATFORM_DIR=$(PLATFORM_DIR) PROBE_DIR=$(HANDOFF_WORK)/period-probe \
+	  $(LAYPNR) -exit -no_init -threads 1 tools/model_period_probe.tcl > $(HANDOFF_WORK)/period-probe/probe.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/period-probe/probe.log; exit 1; }
+	@sed -n '/^Clock /,$$p' $(HANDOFF_WORK)/period-probe/probe.log
