@@ -365,6 +365,16 @@ chains 1 to 7 carry ``core_clk``. No chain ends on a synchronizer's first
 stage. The scan ports exist in the RTL from the start, with the outputs tied
 low until the chains are stitched.
 
+The read captures of each bank form one unbroken run on one chain, in order
+of their position along the bank's SRAM edge. Release 4.0 clocks the
+captures 0.25 to 0.35 ns after the other ``core_clk`` registers, from a delay
+behind each capture gate, so shift hold is at risk wherever a chain passes
+from another flip-flop into a bank's captures. With one run per bank, a hold
+buffer is needed only at the run's first capture. A bank goes whole to the
+chain that holds most of its captures when the strip is cut by count alone,
+and that chain takes as many fewer of the other flip-flops, so the chain
+lengths stay within one flip-flop of each other as before.
+
 8 Floorplan
 ===========
 
