@@ -75,6 +75,7 @@ include mk/pictures.mk
 include mk/base.mk
 include mk/power.mk
 include mk/speed.mk
+include mk/scan_order.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 
@@ -112,7 +113,7 @@ signoff-timing: final
 .PHONY: checks-placed checks-routed scan-sim-routed xprop-routed latency-routed
 
 checks-placed: place
-	$(MAKE) --no-print-directory scan-sim xprop-netlist latency-netlist
+	$(MAKE) --no-print-directory scan-sim xprop-netlist latency-netlist scan-order-check scan-order-fault
 
 scan-sim-routed: final
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(LAYOUT_FINAL).odb SCAN_SIM_DIR=$(LAYOUT_WORK)/scan-sim-routed
@@ -137,7 +138,7 @@ latency-routed: final
 # the derivative.
 SIGNOFF_STEPS = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-power \
                 base final gds-check clock-report spare-report revision-check-routed equiv-routed \
-                scan-sim-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
+                scan-sim-routed scan-order-check-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
                 signoff-full timing-correlation
 
 signoff:

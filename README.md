@@ -258,6 +258,7 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make timing-correlation` (and `LEVEL=dbf2`) | The flow's routed timing against the sign-off's, worst slacks and the 20 worst endpoints by corner and mode |
 | `make speed-classes SPEED_SIGNOFF=DIR` (and `LEVEL=dbf2`) | The failing endpoints of a sign-off run at every corner and mode with their worst paths, sorted by class, each bank's read path against the read budget, and estimates of the read path fixes (`runs/speed-1.rst`) |
 | `make floorplan-picture` (and `LEVEL=dbf2`) | The floorplan picture, with the units, spare clusters and pin edges in colour |
+| `make scan-order-check`, `make scan-order-fault` (and `LEVEL=dbf2`) | Each bank's read captures as one run on one chain in the placed DEF; the same check on a copy with one capture moved out of its run, which must fail |
 | `make gates-picture` (and `LEVEL=dbf2`) | The layout picture with the clock gates of release 3.0 and the registers behind them |
 
 The project's own checks cover what the sign-off does not measure: the
@@ -266,7 +267,8 @@ and routed netlists (`make revision-check`, `make revision-check-routed`),
 the comparison with release 2.2 (`make equiv-power`), the gating checks
 (`make gating-bench`), the base's sums (`make base-check`), the four-state reset check (`make xprop`), the loop and
 gate latencies and the pulse against the model on a netlist (`make
-latency`), the scan shift simulation (`make scan-sim`), the GDS layer check
+latency`), the scan shift simulation (`make scan-sim`), the read captures'
+runs on the scan chains (`make scan-order-check`), the GDS layer check
 (`make gds-check`), the clock report with each read capture against its SRAM
 (`make clock-report`), the equivalence
 of the routed netlist with its register copies folded (`make
