@@ -47,6 +47,7 @@ release-3.0, dbf        GDS          +0.815    0       +0.077   0               
 release-3.0, dbf2       GDS          +0.811    0       +0.072   0               0      667,775
 speed-1, dbf            8.33 ns      -0.285    -20.3   +0.077   --              --     --
 speed-1, dbf2           8.33 ns      -0.289    -19.9   +0.072   --              --     --
+scan-2                  placement    -0.342    -53.1   --       --              --     --
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -88,3 +89,8 @@ class, unit, register group and SRAM, and ranks the measures of release
 3.0. Release-3.0 is the sign-off of both levels from clean checkouts, with
 the layouts built again from the RTL with the power measures, and its
 record sets each measure's estimate beside its measured saving.
+
+Scan-2 stitches each bank's read captures into one run at both levels. Its
+row gives the placed timing of ``dbf`` at 8.33 ns, the release 4.0 period,
+whose 440 failing endpoints are the read captures, which wait for the
+planned capture offset.
