@@ -101,6 +101,11 @@ export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/supplies.tcl
 # The cells' fanout limit of 8 holds on the clock nets too
 export CTS_CLUSTER_SIZE       = 8
 
+# Inverters as well as buffers, so that the tree needs fewer stages. With
+# buffers alone the tree builder reports 13 to 17% more latency, and the
+# registers were clocked 2.07 ns after the edge against 1.60 ns with both.
+export CTS_BUF_LIST           = sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+
 # Repair runs in the hook, behind the tree, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNCTIONAL_SDC_FILE    = $(SDC_FILE)

@@ -91,7 +91,7 @@ foreach index [lsort -integer [dict keys $macros]] {
   place_beside [[$branch_net getFirstOutput] getInst] $pin_box $far
 
   # A_CLK moved onto the branch through its own driver
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CAPTURE_SRAM_DRIVER)] bank${index}_sram_clock]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CAPTURE_SRAM_DRIVER)] bank${index}_sram_driver]
   set net [odb::dbNet_create $block bank${index}_sram_clock]
   $net setSigType CLOCK
   $clock_pin disconnect
@@ -109,7 +109,7 @@ estimate_parasitics -placement
 proc insert_delay {cell side index step} {
   set name bank${index}_${side}_delay$step
   if {$side eq "sram"} {
-    insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin bank${index}_sram_clock/A]] \
+    insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin bank${index}_sram_driver/A]] \
       -buffer_name $name -net_name $name
   } else {
     set gate_output [sta::find_pin "[[dict get $::capture_gates $index] getName]/GCLK"]
@@ -121,7 +121,7 @@ proc insert_delay {cell side index step} {
 proc remove_delay {side index} {
   set block [ord::get_db_block]
   if {$side eq "sram"} {
-    set load [[$block findInst bank${index}_sram_clock] findITerm A]
+    set load [[$block findInst bank${index}_sram_driver] findITerm A]
     set inserted [$load getNet]
     set delay [[$inserted getFirstOutput] getInst]
     set loads [list $load]
