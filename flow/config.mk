@@ -121,6 +121,7 @@ export CAPTURE_OFFSET_AIM     = 0.28 0.32
 export CAPTURE_BRANCH_BUFFER  = sg13g2_buf_8
 export CAPTURE_SRAM_DRIVER    = sg13g2_buf_16
 export CAPTURE_DELAY_CELLS    = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export CAPTURE_SRAM_FASTER_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # The cell that each clock port drives alone
 export CLOCK_PORT_BUFFER      = sg13g2_buf_16

@@ -51,13 +51,18 @@ proc late_rise {pin} {
   return $late
 }
 
-# Midway between the first and the last capture, against the SRAM
-proc capture_offset {sram_inst capture_names} {
+# The first and the last capture against the SRAM
+proc capture_span {sram_inst capture_names} {
   set sram [late_rise [sta::find_pin "[$sram_inst getName]/A_CLK"]]
   set arrivals [lmap name $capture_names {late_rise [sta::find_pin "$name/CLK"]}]
-  set first [tcl::mathfunc::min {*}$arrivals]
-  set last  [tcl::mathfunc::max {*}$arrivals]
-  return [expr {($first + $last) / 2 - $sram}]
+  return [list [expr {[tcl::mathfunc::min {*}$arrivals] - $sram}] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - $sram}]]
+}
+
+# Midway between them
+proc capture_offset {sram_inst capture_names} {
+  lassign [capture_span $sram_inst $capture_names] first last
+  return [expr {($first + $last) / 2}]
 }
 
 proc place_beside {inst pin_box y} {
@@ -202,6 +207,41 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing_helper
+detailed_placement
+
+# Repair and legalizing take up to 0.03 ns off an offset. A bank whose
+# first capture has come within 0.02 ns of the floor gets a faster cell
+# ahead of its SRAM driver, which only brings the SRAM's edge forward.
+set floor [expr {$offset_min + 0.02}]
+estimate_parasitics -placement
+foreach index [lsort -integer [dict keys $macros]] {
+  set sram [dict get $macros $index]
+  set names [dict get $captures $index]
+  lassign [capture_span $sram $names] first last
+  if {$first >= $floor} {
+    continue
+  }
+  set cells [lmap inst [$block getInsts] {
+    expr {[string match bank${index}_sram_delay* [$inst getName]] ? [$inst getName] : [continue]}
+  }]
+  foreach name $cells {
+    set best [get_property [get_cells $name] ref_name]
+    set best_first $first
+    foreach master $::env(CAPTURE_SRAM_FASTER_CELLS) {
+      replace_cell [get_cells $name] [get_lib_cells */$master]
+      estimate_parasitics -placement
+      lassign [capture_span $sram $names] trial trial_last
+      if {$trial_last <= $offset_max && abs($trial - $aim) < abs($best_first - $aim)} {
+        set best $master
+        set best_first $trial
+      }
+    }
+    replace_cell [get_cells $name] [get_lib_cells */$best]
+    estimate_parasitics -placement
+    set first $best_first
+  }
+  puts [format "Read captures of bank %d after repair: first %.3f ns after its SRAM" $index $first]
+}
 detailed_placement
 check_placement -verbose
 global_connect
