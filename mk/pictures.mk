@@ -37,3 +37,15 @@ gates-picture: $(GATES_PICTURE)
 $(GATES_PICTURE): $(LAYOUT_FINAL).def scripts/gates_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ CLOCK_GATE_CELL=sg13g2_slgcp_1 \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/gates_picture.tcl
+
+# Each bank's read captures on the finished layout, with their capture gate
+# and SRAM clock driver
+CAPTURES_PICTURE ?= runs/$(if $(filter dbf,$(LEVEL)),,$(LEVEL)-)captures.png
+
+.PHONY: captures-picture
+
+captures-picture: $(CAPTURES_PICTURE)
+
+$(CAPTURES_PICTURE): $(LAYOUT_FINAL).def scripts/gates_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ PICTURE_MODE=captures \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/gates_picture.tcl

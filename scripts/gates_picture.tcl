@@ -1,6 +1,6 @@
 # ============================================================================
 # gates_picture.tcl
-# Layout picture with the clock gates and their registers
+# Layout picture with clock gates or read captures
 # ============================================================================
 
 foreach lef $::env(LEF_FILES) {
@@ -11,13 +11,19 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
+set mode  [expr {[info exists ::env(PICTURE_MODE)] ? $::env(PICTURE_MODE) : "gates"}]
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# Instances by highlight group, text marks, and the legend rows of colour
-# and text
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Each mode fills these: instances by highlight group, text marks, and the
+# legend rows of colour and text
 set highlights {}
 set marks      {}
 set legend     {}
@@ -93,7 +99,105 @@ proc find_gates {} {
                        #00ffff "registers behind the lane gate alone ([llength $lane_gated])"]
 }
 
-find_gates
+# ============================================================================
+# Read captures and their banks
+# ============================================================================
+
+# Text colours of the GUI's eight highlight groups, one to a bank, lightened
+# where the group's own colour is too dark to read on black
+set bank_colours {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #00c000 #c040c0 #6060ff}
+
+proc members {groups bank} {
+  return [expr {[dict exists $groups $bank] ? [dict get $groups $bank] : {}}]
+}
+
+proc find_captures {} {
+  global block highlights marks legend bank_colours
+
+  # Names are matched without the DEF's escapes on the brackets
+  set srams    [dict create]
+  set captures [dict create]
+  set gates    [dict create]
+  set drivers  [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^gen_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$} $name -> bank] && [[$inst getMaster] isBlock]} {
+      dict lappend srams $bank $inst
+    } elseif {[regexp {^gen_bank\[(\d+)\]\.u_bank\.read_data\[\d+\]$} $name -> bank] && [$inst findITerm CLK] ne "NULL"} {
+      dict lappend captures $bank $inst
+    } elseif {[regexp {^gen_bank\[(\d+)\]\.u_bank\.u_capture_gate\.u_cell$} $name -> bank]} {
+      dict lappend gates $bank $inst
+    } elseif {[regexp {^bank(\d+)_sram_driver$} $name -> bank]} {
+      dict lappend drivers $bank $inst
+    }
+  }
+
+  # A renamed hierarchy must stop the picture rather than leave a bank unmarked
+  set banks      [lsort -integer [dict keys $srams]]
+  set sram_count [llength [concat {*}[dict values $srams]]]
+  if {$banks ne {0 1 2 3 4 5 6 7} || $sram_count != 8} {
+    utl::error FLW 984 "Found $sram_count SRAMs of banks {$banks} in $::env(DEF_FILE), not 8 of banks 0 to 7."
+  }
+  if {[dict size $captures] == 0} {
+    utl::error FLW 985 "No read capture gen_bank\[N\].u_bank.read_data\[i\] in $::env(DEF_FILE)."
+  }
+  foreach bank $banks {
+    if {![dict exists $captures $bank]} {
+      utl::error FLW 986 "Bank $bank has no read capture in $::env(DEF_FILE)."
+    }
+  }
+
+  set total 0
+  foreach bank $banks {
+    set colour [lindex $bank_colours $bank]
+    set sram   [dict get $srams $bank]
+    set count  [llength [dict get $captures $bank]]
+    incr total $count
+
+    # Extent of the captures, and their distance from the SRAM's pin edge
+    set xs {}
+    set ys {}
+    foreach inst [dict get $captures $bank] {
+      lappend highlights [$inst getName] $bank
+      set box [$inst getBBox]
+      lappend xs [um [$box xMin]] [um [$box xMax]]
+      lappend ys [um [$box yMin]] [um [$box yMax]]
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set sram_box [$sram getBBox]
+    set gap [expr {max([um [$sram_box yMin]] - $y1, $y0 - [um [$sram_box yMax]])}]
+    puts [format "Bank %d: %d read captures in x %.1f to %.1f um, y %.1f to %.1f um, %.1f um from the SRAM edge" \
+            $bank $count $x0 $x1 $y0 $y1 $gap]
+
+    lassign [centre $sram] x y
+    set line [expr {0.12 * [um [$sram_box getDY]]}]
+    lappend marks $x [expr {$y + $line}] $colour 20 "bank $bank"
+    lappend marks $x [expr {$y - $line}] $colour 16 "$count read captures"
+    foreach inst [members $gates $bank] {
+      lappend marks {*}[centre $inst] #ffffff 14 "\u25cf"
+    }
+    foreach inst [members $drivers $bank] {
+      lappend marks {*}[centre $inst] #ff9900 14 "\u25b2"
+    }
+  }
+
+  set gate_count   [llength [concat {*}[dict values $gates]]]
+  set driver_count [llength [concat {*}[dict values $drivers]]]
+  puts "Read captures $total, capture gates $gate_count, SRAM clock drivers $driver_count"
+  lappend legend [list #c0c0c0 "SRAMs in outline, labelled with their bank ($sram_count)" \
+                       #ffffff "read captures in their bank's colour ($total)"]
+  lappend legend [list #ffffff "\u25cf capture clock gates ($gate_count)" \
+                       #ff9900 "\u25b2 SRAM clock drivers ($driver_count)"]
+}
+
+switch $mode {
+  gates    { find_gates }
+  captures { find_captures }
+  default  { utl::error FLW 987 "PICTURE_MODE is gates or captures, not $mode." }
+}
 
 # ============================================================================
 # Picture

@@ -260,6 +260,7 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make floorplan-picture` (and `LEVEL=dbf2`) | The floorplan picture, with the units, spare clusters and pin edges in colour |
 | `make scan-order-check`, `make scan-order-fault` (and `LEVEL=dbf2`) | Each bank's read captures as one run on one chain in the placed DEF; the same check on a copy with one capture moved out of its run, which must fail |
 | `make gates-picture` (and `LEVEL=dbf2`) | The layout picture with the clock gates of release 3.0 and the registers behind them |
+| `make captures-picture` (and `LEVEL=dbf2`) | The layout picture with each bank's read captures in the bank's colour, its capture gate and SRAM clock driver marked, and each SRAM labelled with its bank |
 
 The project's own checks cover what the sign-off does not measure: the
 lane-count check (`make lane-check`), the revision check on the synthesized
