@@ -430,3 +430,86 @@ were built, laid out and checked.
      - The flat figure takes recovery paths as well.
      - ``make handoff-checks``. The shift-mode fast model of ``dbf2``
        still lies 0.105 ns above flat timing, a listed miss.
+
+7 Release 4.0
+=============
+
+The following findings were made while release 4.0 was laid out at
+8.33 ns, and answer the review of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 36
+     - The shift-mode fast timing model of ``dbf2`` in release 3.0 gave
+       ``apb_clk`` a minimum period 0.105 ns above flat timing. The model
+       writer sizes a clock's minimum period for the slowest edge that the
+       clock pin accepts (its maximum transition, 2.5 ns). The clock gate
+       ``u_regs.u_config_hold_gate`` hung on the ``apb_clk`` port's own
+       net beside the root buffer, so that edge delayed the clock of
+       ``u_regs.config_load`` through the tree but not the gate's clock
+       pin, and the gating setup check set the period. Flat timing with an
+       ideal port edge does not see it, and the mode's constants were
+       applied alike in both.
+     - minor
+     - Each clock port drives one buffer alone, and every sink hangs below
+       it, so the port's edge rate reaches every path alike.
+     - ``make handoff-checks`` at both levels (the model check), and
+       ``make model-period-probe``, which shows the writer's rule on a
+       two-gate netlist.
+   * - 37
+     - The read captures of release 3.0 lay a median 90 um and up to
+       445 um from their pins, with a repair buffer on every ``A_DOUT``,
+       and were kept after their SRAM by buffers added after the tree. At
+       8.33 ns every bank's read path failed, by up to 0.289 ns.
+     - serious
+     - Each capture is fixed at its own pin and driven by it alone, the
+       SRAM and its captures share a branch buffer, and delay cells in the
+       clock set a planned offset of 0.25 to 0.35 ns (plan, section 8.8).
+     - The clock report, which fails on a bank below the floor at the slow
+       corner and on a capture clocked first elsewhere (seen failing on
+       the release 3.0 layout and on a trial layout), and the sign-off's
+       slack check.
+   * - 38
+     - The ``core_clk`` registers' skew had risen to 0.293 and 0.309 ns,
+       with the delayed read captures counted among them, and the tree
+       builder balanced the gated branches only coarsely.
+     - moderate
+     - Gates at the centre of their flip-flops, the capture gates fixed
+       there, a tree of inverters and buffers, and the captures reported
+       apart from the other registers.
+     - The clock report: 0.150 and 0.136 ns at the slow corner.
+   * - 39
+     - The flow's power recovery stopped in the two-corner session
+       (STA-0103), so measure (d) of release 3.0 was not made. Its power
+       report names no corner, which a session with two corners needs
+       (tools notes).
+     - minor
+     - Not needed: both levels meet their power goals without sizing down
+       (48.7 and 45.8 mW against 54.5 and 56.7 mW).
+     - The sign-off's power check and goals.
+   * - 40
+     - The clock-gate wrapper's banner described the lane gate alone.
+     - minor
+     - It names the register group gate that it serves everywhere.
+     - Reading.
+   * - 41
+     - The SRAM clock driver added after the tree had the same name as its
+       net, so the extracted parasitics named some of that net's nodes as
+       pins of the cell and the timer left them unread.
+     - moderate
+     - The driver and its net have different names.
+     - The timer reads the sign-off's parasitics without a warning.
+   * - 42
+     - With the captures fixed at their pins, a capture region held only
+       fixed cells, and the global placer stopped on it.
+     - minor
+     - The capture gate is a movable member of its region during global
+       placement and is fixed at the middle of its captures afterwards.
+     - The layout runs of both levels.

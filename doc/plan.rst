@@ -367,9 +367,9 @@ low until the chains are stitched.
 
 The read captures of each bank form one unbroken run on one chain, in order
 of their position along the bank's SRAM edge. Release 4.0 clocks the
-captures 0.25 to 0.35 ns after the other ``core_clk`` registers, from a delay
-behind each capture gate, so shift hold is at risk wherever a chain passes
-from another flip-flop into a bank's captures. With one run per bank, a hold
+captures 0.25 to 0.35 ns after their SRAM and about 0.2 ns after the mean of
+the other ``core_clk`` registers (section 8.8), so shift hold is at risk
+wherever a chain passes from another flip-flop into a bank's captures. With one run per bank, a hold
 buffer is needed only at the run's first capture. A bank goes whole to the
 chain that holds most of its captures when the strip is cut by count alone,
 and that chain takes as many fewer of the other flip-flops, so the chain
@@ -408,9 +408,16 @@ derived in section 10.3.
 8.1 Read margin
 ---------------
 
-The read path sets the clock. 9.43 - 0.30 - 1.05 x 7.35 - 0.35 leaves 1.06 ns
-for the capture register's setup and the wire, and 0.82 ns at the highest
-access time of 7.6 ns, before clock skew.
+The read path sets the clock. The SRAM's clock to ``A_DOUT`` is 7.29 to
+7.33 ns at the slow corner with a sharp clock and one flip-flop of load, and
+7.65 to 7.70 ns with the 5% late derate. At 8.33 ns this leaves
+8.33 - 0.30 - 7.70 = 0.33 ns for the capture register's setup, the wire on
+``A_DOUT`` and the clock difference between the SRAM and its captures. The
+capture is a scan flip-flop with 0.32 to 0.34 ns of setup, so the path
+closes only because the captures are clocked a planned 0.25 to 0.35 ns
+after their SRAM (section 8.8), which gives about +0.25 ns of slack at
+0.30 ns. Each capture sits at its own ``A_DOUT`` pin and is driven by the
+pin alone, so the wire adds about 0.005 ns.
 
 8.2 Hold margin
 ---------------
@@ -700,6 +707,66 @@ moved into a gate's generate block are given their release 2.2 names for
 the comparison. The gating checks of the test plan (section 9) compare
 every gated group with an ungated copy in simulation and show every gate
 open while ``scan_en`` is high.
+
+8.8 Release 4.0
+---------------
+
+Release 4.0 runs both levels at 120 MHz (``core_clk`` 8.33 ns at the slow
+corner) and keeps everything a user of the block can see. It is a new base,
+laid out again from the RTL of release 3.0, which is unchanged. Every maximum
+delay of both modes, the reset ports and the shift mode's crossings
+included, is one core period. The timing of the release 3.0 layouts at
+8.33 ns failed only at the read captures and a few paths of the update loop
+and the steering unit (Speed run 1). The fixes are in the layout and the
+clock tree, in this order.
+
+1. Each read capture is placed at its own ``A_DOUT`` pin, in the two rows
+   just outside the 40 um pin keep-out (even bits nearer the SRAM, because a
+   scan flip-flop is wider than the pin pitch), fixed there, and driven by
+   the pin alone. The read data nets are kept from repair buffers.
+2. Each bank's capture gate is fixed at the middle of its captures, one row
+   beyond them.
+3. After the tree is built, a branch buffer (``sg13g2_buf_8``) is put ahead
+   of each capture gate and the SRAM's ``A_CLK`` is moved onto it through a
+   driver of its own (``sg13g2_buf_16``) beside the pin. The SRAM and its
+   captures then share the tree down to that buffer, and ``A_CLK`` has a
+   sharp edge.
+4. Delay cells in the clock set each bank's offset: ahead of the SRAM driver
+   or behind the capture gate, whichever lands the middle of the bank's
+   captures nearest 0.30 ns at the slow corner. After repair a bank whose
+   first capture lies within 0.02 ns of the floor gets a faster cell ahead
+   of its SRAM driver. No hold buffer sets an offset.
+5. The tree is built from inverters and buffers of every size, which takes
+   the register latency at the slow corner from about 2.07 to 1.60 ns at
+   equal placement, and each clock port drives one buffer alone.
+6. Each bank's captures form one run on one scan chain (section 7.4).
+
+The clock network is planned as the following table gives, and its result
+on the release layouts is beside the plan. Times are late arrivals at the
+slow corner with the late derate, from the clock report.
+
+=====================================  =============================  ==========================  ==========================
+Item                                   Plan                           ``dbf``                     ``dbf2``
+=====================================  =============================  ==========================  ==========================
+Trunk                                  port, one buffer, tree of      670 buffers and inverters   826 buffers and inverters
+                                       inverters and buffers, fanout
+                                       8 at most
+Register group gates                   tree nodes at the centre of    see the clock report        see the clock report
+                                       their flip-flops
+Capture branch of a bank               branch buffer, SRAM driver,    8 branches                  8 branches
+                                       gate, delay cells
+Capture offset, first capture          0.25 to 0.35 ns                0.279 to 0.317 ns           0.296 to 0.312 ns
+Register skew, captures apart          at most 0.20 ns                0.150 ns                    0.136 ns
+Register insertion delay, mean         at most release 3.0's          1.772 ns (3.0: 2.009 ns     1.719 ns (3.0: 2.284 ns
+                                                                      with the captures)          with the captures)
+Captures, mean                         offset after the SRAMs         1.981 ns                    1.937 ns
+Clock-pin slew, worst corner           at most 0.15 ns (typical)      0.079 ns                    0.092 ns
+=====================================  =============================  ==========================  ==========================
+
+The sign-off counts the read captures among the port registers of
+``core_clk``, which must lie within 0.5 ns of their mean. The captures of a
+bank lie within 0.04 ns of one another, so the offset keeps them well inside
+that window.
 
 9 Size
 ======
