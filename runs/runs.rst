@@ -48,6 +48,8 @@ release-3.0, dbf2       GDS          +0.811    0       +0.072   0               
 speed-1, dbf            8.33 ns      -0.285    -20.3   +0.077   --              --     --
 speed-1, dbf2           8.33 ns      -0.289    -19.9   +0.072   --              --     --
 scan-2                  placement    -0.342    -53.1   --       --              --     --
+speed-2, dbf            routing      +0.261    0       +0.088   --              --     --
+speed-2, dbf2           routing      +0.208    0       +0.060   --              --     --
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.

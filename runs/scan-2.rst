@@ -5,8 +5,8 @@ Scan run 2: read captures in one run per bank
 1 Cause
 =======
 
-Release 4.0 clocks each bank's read captures 0.25 to 0.35 ns after the
-other ``core_clk`` registers, from a delay behind the bank's capture gate.
+Release 4.0 clocks each bank's read captures 0.25 to 0.35 ns after their
+SRAM, about 0.2 ns after the mean of the other ``core_clk`` registers.
 In shift, every place where a chain passes from an earlier-clocked flop into
 a bank's captures then needs a hold buffer. The chains of release 3.0 were
 stitched by location alone, so a chain could leave a bank's captures for a
