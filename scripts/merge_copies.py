@@ -10,7 +10,8 @@ A register copy made after placement is named ORIGINAL_copyN. Each copy must
 have the original's cell, and every input but the scan data input, whose
 chain differs, must come from the original's net. Buffers, delay cells and
 pairs of inverters that the clock tree and the repairs add on the way are
-followed back to the net that they copy. The copy is then removed and its
+followed back to the net that they copy, and the nets of tie cells count as
+their constant. The copy is then removed and its
 output net is joined to the original's, so that the equivalence proof of the
 rest of the netlist covers the copies too. Exits 1 if a copy differs from its
 original.
@@ -25,6 +26,9 @@ COMPARED_PINS = ("CLK", "D", "RESET_B", "SCE")
 # Cells that pass their input on, with their output pin and polarity
 BUFFER_CELL   = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
+
+# Tie cells, whose nets all carry one constant, with their output pins
+TIE_CELLS = {"sg13g2_tiehi": ("L_HI", "1'b1"), "sg13g2_tielo": ("L_LO", "1'b0")}
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", re.S)
@@ -68,6 +72,8 @@ def main():
             drivers[pins["X"]] = (pins["A"], False)
         elif INVERTER_CELL.match(cell) and "Y" in pins and "A" in pins:
             drivers[pins["Y"]] = (pins["A"], True)
+        elif cell in TIE_CELLS and TIE_CELLS[cell][0] in pins:
+            drivers[pins[TIE_CELLS[cell][0]]] = (TIE_CELLS[cell][1], False)
 
     copies = [name for name in instances if re.search(r"_copy\d+$", name)]
     if not copies:
