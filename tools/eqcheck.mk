@@ -22,21 +22,24 @@ NETLIST_HINTS ?= $(SYNTH_DIR)/stages
 # Job
 # ============================================================================
 
-# eqcheck_run NAME NETLIST LANES HINTS SCAN
+# eqcheck_run NAME NETLIST LANES HINTS SCAN [ROOT]
 #
 # The checker refuses a path through a link and inputs in its own folder, so
 # it runs in the real folder with its inputs in in/. With scan, scan_en is
 # held low and scan_out is taken off both designs, because the RTL has no
-# chains to compare.
+# chains to compare. With ROOT, the RTL of a release extracted there, by its
+# own file list, is the reference in place of this tree's.
 define eqcheck_run
 	@test -f "$(2)" || { echo "eqcheck: no netlist $(2)"; exit 1; }
-	@test -n "$(SYNTH_SOURCES)" || { echo "eqcheck: no rtl/ sources in $(RTL_LIST)"; exit 1; }
 	@mkdir -p $(EQ_DIR)
 	@dir=$$(realpath $(EQ_DIR))/$(1); \
 	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
-	gatesyn ref --top dbf -D DBF_LANES=$(3) --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads $(EQ_THREADS) \
+	root=$(or $(6),.); \
+	sources=$$(sed -e 's://.*::' -e 's:#.*::' $$root/$(RTL_LIST) | grep '^rtl/'); \
+	test -n "$$sources" || { echo "eqcheck: no rtl/ sources in $$root/$(RTL_LIST)"; exit 1; }; \
+	(cd $$root && gatesyn ref --top dbf -D DBF_LANES=$(3) --lib $(STDCELL_LIB) --lib $(SRAM_LIB) --threads $(EQ_THREADS) \
 	  $(if $(5),--remove-port scan_out) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
-	  $(SYNTH_SOURCES) > $$dir/ref.log 2>&1 || { cat $$dir/ref.log; exit 1; }; \
+	  $$sources) > $$dir/ref.log 2>&1 || { cat $$dir/ref.log; exit 1; }; \
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case|stop) ' $$dir/in/ref.findings; \
 	$(if $(5),python3 tools/drop_ports.py $(2) $$dir/in/dbf.v dbf scan_out,cp $(2) $$dir/in/dbf.v) || exit 1; \
 	hints=""; \
@@ -116,6 +119,7 @@ RELEASE_1_0  ?= ae167b0
 RELEASE_2_0  ?= ed1dbf2
 RELEASE_2_1  ?= c799091
 RELEASE_2_2  ?= 1462faf
+RELEASE_3_0  ?= db27c76
 RELEASE_ROOT ?= $(BUILD)/releases
 RELEASE_CANDIDATE ?= $(SYNTH_DIR)/dbf.v
 RELEASES     = $(if $(filter dbf,$(LEVEL)),1.0) 2.0
@@ -124,18 +128,21 @@ RELEASES     = $(if $(filter dbf,$(LEVEL)),1.0) 2.0
 
 equiv-release: $(addprefix equiv-release-,$(RELEASES))
 
-# release_synth NAME COMMIT
+# release_synth NAME COMMIT [NOW]
 #
 # The release is synthesized again on every call from its committed RTL,
 # constraints and script, never from a kept netlist, and its registers are
 # then named as the RTL names them, like those of the candidate. Since
-# release 2.1 the script writes the netlist before naming as mapped.v.
+# release 2.1 the script writes the netlist before naming as mapped.v. With
+# NOW, the release's RTL is synthesized with this tree's script and
+# constraints instead.
 define release_synth
 	@git rev-parse -q --verify "$(2)^{commit}" > /dev/null \
 	  || { echo "equiv-release: commit $(2) is not in this clone"; exit 1; }
 	@dir=$(RELEASE_ROOT)/$(1); rm -rf $$dir && mkdir -p $$dir/src; \
 	git archive -o $$dir/src.tar $(2) rtl sim tools constraints \
 	  && tar -xf $$dir/src.tar -C $$dir/src \
+	  $(if $(3),&& cp tools/synth.tcl $$dir/src/tools/ && rm -rf $$dir/src/constraints && cp -r constraints $$dir/src/) \
 	  || { echo "equiv-release: cannot extract $(2)"; exit 1; }; \
 	cd $$dir/src && \
 	sources=$$(sed -e 's://.*::' -e 's:#.*::' sim/rtl.f | grep '^rtl/'); \
@@ -149,7 +156,7 @@ define release_synth
 	cd $(CURDIR) && python3 tools/register_names.py $$dir/synth/$$netlist $$dir/synth/named.v
 endef
 
-# release_compare NAME [JUDGED] [ENABLES] [REPORTED] [NAMES]
+# release_compare NAME [JUDGED] [ENABLES] [REPORTED] [NAMES] [GOLDEN]
 #
 # Both netlists are compared register by register, because both keep the
 # register names of the RTL, and nothing may be dropped or guessed. With
@@ -157,13 +164,15 @@ endef
 # With ENABLES, a clock gate of the candidate counts as the enable of the
 # registers behind it, as the release's multiplexers give them. REPORTED
 # sets how many differing points the log names. NAMES is a list whose
-# rename rules give registers of the candidate the release's names.
+# rename rules give registers of the candidate the release's names. GOLDEN
+# is the folder of another synthesis to compare with, in place of the
+# release's own.
 define release_compare
 	@test -f "$(RELEASE_CANDIDATE)" || { echo "equiv-release: no netlist $(RELEASE_CANDIDATE)"; exit 1; }
 	@mkdir -p $(EQ_DIR)
 	@dir=$$(realpath $(EQ_DIR))/release-$(1); \
 	rm -rf $$dir && mkdir -p $$dir/in || exit 1; \
-	cp $(RELEASE_ROOT)/$(firstword $(subst -, ,$(1)))/synth/named.v $$dir/in/release.v || exit 1; \
+	cp $(RELEASE_ROOT)/$(or $(6),$(firstword $(subst -, ,$(1))))/synth/named.v $$dir/in/release.v || exit 1; \
 	$(if $(5),$(PYTHON) scripts/map_register_names.py $(RELEASE_CANDIDATE) $$dir/in/dbf.v $(5),cp $(RELEASE_CANDIDATE) $$dir/in/dbf.v) || exit 1; \
 	{ echo "input_paths: ['in/release.v', 'in/dbf.v']"; \
 	  echo "verilog_design1_top: 'dbf'"; \
@@ -208,24 +217,55 @@ equiv-change: $(RELEASE_CANDIDATE)
 	$(call release_compare,2.1,judged)
 	$(PYTHON) scripts/check_change_points.py $(EQ_DIR)/release-2.1/report.json --expect $(CHANGE_POINTS)
 
-# Release 3.0 lowers the power and keeps the function of release 2.2, so its
-# netlist is compared with that of 2.2 with the new clock gates read as
-# enables. Only the registers and macro inputs that the list names may
-# differ, each with the reason that nothing reads it in those cycles.
-POWER_POINTS ?= formal/power_points.txt
-
-# The verdict comes from a run at the checker's default number of reported
-# differences, which decides every point. A second run only names every
-# differing point in its log: with that many witnesses to write it leaves
-# points undecided on a loaded machine, so its verdict is not used.
+# release_points NAME LIST [GOLDEN]
+#
+# The candidate is compared with the release's synthesis, clock gates read
+# as enables, and the report is judged against the list of points that may
+# differ. The verdict comes from a run at the checker's default number of
+# reported differences, which decides every point. Where the list names
+# differing points, a run before it only names every differing point in its
+# log: with that many witnesses to write it leaves points undecided on a
+# loaded machine, so its verdict is not used. Where the list names none,
+# any difference fails the judge from the report alone. Rename rules of the
+# list give moved registers of the candidate the release's names.
 EQ_REPORTED  ?= 900
 
-.PHONY: equiv-power
+list_differs = $(shell grep -qE '^(differs|moved)' $(1) && echo yes)
+list_renames = $(shell grep -qE '^rename' $(1) && echo $(1))
+
+define release_points
+	@test -f "$(2)" || { echo "equiv-release: no list $(2)"; exit 1; }
+	$(if $(call list_differs,$(2)),$(call release_compare,$(1)-names,judged,enables,$(EQ_REPORTED),$(call list_renames,$(2)),$(3)))
+	$(if $(call list_differs,$(2)),$(PYTHON) tools/difference_points.py $(EQ_DIR)/release-$(1)-names/eqcheck.log $(EQ_DIR)/release-$(1)-names/points.txt)
+	$(call release_compare,$(1),judged,enables,,$(call list_renames,$(2)),$(3))
+	$(PYTHON) scripts/check_change_points.py $(EQ_DIR)/release-$(1)/report.json --expect $(2) --level $(LEVEL) \
+	  $(if $(call list_differs,$(2)),--points $(EQ_DIR)/release-$(1)-names/points.txt)
+endef
+
+# Release 3.0 lowers the power and keeps the function of release 2.2. Only
+# the read captures and SRAM data inputs that the list names may differ,
+# each with the reason that nothing reads it in those cycles, and the new
+# clock gates have no partner.
+POWER_POINTS ?= formal/power_points.txt
+
+.PHONY: equiv-power equiv-speed
 
 equiv-power: $(RELEASE_CANDIDATE)
 	$(call release_synth,2.2,$(RELEASE_2_2))
-	$(call release_compare,2.2-names,judged,enables,$(EQ_REPORTED),$(POWER_POINTS))
-	$(PYTHON) tools/difference_points.py $(EQ_DIR)/release-2.2-names/eqcheck.log $(EQ_DIR)/release-2.2-names/points.txt
-	$(call release_compare,2.2,judged,enables,,$(POWER_POINTS))
-	$(PYTHON) scripts/check_change_points.py $(EQ_DIR)/release-2.2/report.json --expect $(POWER_POINTS) \
-	  --points $(EQ_DIR)/release-2.2-names/points.txt --level $(LEVEL)
+	$(call release_points,2.2,$(POWER_POINTS))
+
+# Release 4.0 shortens the core clock and keeps the function of release 3.0.
+# The two syntheses at 9.43 and 8.33 ns build the lanes' multipliers and the
+# adders apart, and a direct comparison leaves about 2,000 of their points
+# undecided within the budget. So each netlist is proved equal at its ports
+# to release 3.0's RTL, with its own stages as hints, and the registers are
+# compared one by one with release 3.0's RTL synthesized by this tree's
+# script and constraints, which builds alike where the RTL is alike.
+SPEED_POINTS ?= formal/speed_points.txt
+
+equiv-speed: $(RELEASE_CANDIDATE)
+	$(call release_synth,3.0,$(RELEASE_3_0))
+	$(call release_synth,3.0-now,$(RELEASE_3_0),now)
+	$(call release_points,3.0,$(SPEED_POINTS),3.0-now)
+	$(call eqcheck_run,release-3.0-rtl,$(RELEASE_CANDIDATE),$(LANES),$(SYNTH_DIR)/stages,,$(RELEASE_ROOT)/3.0/src)
+	$(call eqcheck_run,release-3.0-synth,$(RELEASE_ROOT)/3.0/synth/named.v,$(LANES),$(RELEASE_ROOT)/3.0/synth/stages,,$(RELEASE_ROOT)/3.0/src)
