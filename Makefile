@@ -130,13 +130,13 @@ latency-routed: final
 # Sign-off from a clean checkout
 # ============================================================================
 
-# The RTL checks and synthesis with the comparison against release 2.2, the
+# The RTL checks and synthesis with the comparison against release 3.0, the
 # layout from the RTL, then the sign-off and the project's own checks of what
 # it does not measure. The release 2.1 base is rebuilt for the frame that the
 # sign-off and the abstract check compare against, since release 2.2 changed
 # metal only. make signoff builds the level dbf, and make signoff LEVEL=dbf2
 # the derivative.
-SIGNOFF_STEPS = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-power \
+SIGNOFF_STEPS = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-speed \
                 base final gds-check clock-report spare-report revision-check-routed equiv-routed \
                 scan-sim-routed scan-order-check-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
                 signoff-full timing-correlation
@@ -164,9 +164,9 @@ disk-check:
 # ============================================================================
 
 # The early stages of both levels
-CI_STEPS = signoff-function model unit mutant-proofs gating-bench synth lane-check revision-check equiv-power place-global equiv-placed \
+CI_STEPS = signoff-function model unit mutant-proofs gating-bench synth lane-check revision-check equiv-speed place-global equiv-placed \
            signoff-early floorplan-check checks-placed \
-           signoff-function@dbf2 gating-bench@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-power@dbf2 place-global@dbf2 equiv-placed@dbf2 \
+           signoff-function@dbf2 gating-bench@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-speed@dbf2 place-global@dbf2 equiv-placed@dbf2 \
            signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2
 
 ci test:

@@ -42,15 +42,15 @@ says    = "FAIL dbf final.def"
 needs   = ["build/base/final.def", "build/base/final.gds"]
 
 # ============================================================================
-# Against release 2.2
+# Against release 3.0
 # ============================================================================
 
 [[fault]]
 name    = "equiv_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/synth/dbf.v"
-command = "make -o build/synth/dbf.v equiv-power"
+command = "make -o build/synth/dbf.v equiv-speed"
 says    = "but not listed"
-needs   = ["build/synth/dbf.v"]
+needs   = ["build/synth/dbf.v", "build/synth/stages/*"]
 
 # ============================================================================
 # Routed netlist

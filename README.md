@@ -247,10 +247,11 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make mutant-compare` (and `LEVEL=dbf2`, `MUTANTS=...`) | Each mutant of `tb/mutants` applied to a copy of the RTL, with every bench run of the sign-off on the copy and on the RTL and the port traces compared |
 | `make gating-bench` (and `LEVEL=dbf2`), `make gating-faults` | The clock gating checks bound into the top bench and the scan bench with every gate forced open; the same checks on damaged copies of the RTL, each of which must fail |
 | `make power-loads`, `make power-breakdown` (and `LEVEL=dbf2`) | Each register group's loads on the workload; the sign-off's power by class, unit, register group and SRAM |
-| `make synth`, `make equiv-power` | Synthesis, and its comparison with release 2.2's, with each clock gate read as an enable, which may differ only at the points that `formal/power_points.txt` names |
+| `make synth`, `make equiv-speed` (and `LEVEL=dbf2`) | Synthesis, and its comparison with release 3.0's: register by register against release 3.0's RTL synthesized at the new period, each clock gate read as an enable, differing only at the points that `formal/speed_points.txt` names, and both netlists proved equal to release 3.0's RTL at every port |
+| `make equiv-power` with `RELEASE_CANDIDATE` set to `releases/3.0/synth/named.v` in the level's build folder | Release 3.0's synthesis, as `make equiv-speed` leaves it, against release 2.2's, differing only at the points that `formal/power_points.txt` names |
 | `make base` (and `LEVEL=dbf2`) | The base of metal-only changes rebuilt from its release commit and checked against `flow/base.sha256`; `build/base/` keeps the routed database, DEF, GDS, constraints and logs |
 | `make final`, `make change` | The finished layout with its GDS layer check; a metal-only change on the base |
-| `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 2.2, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
+| `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 3.0, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
 | `make change-report`, `make change-picture` (and `LEVEL=dbf2`) | Each used spare with what it implements, the new nets with length and slack, the spares left and the rerouted nets; the layout picture with the change marked |
 | `make handoff`, `make handoff LEVEL=dbf2` | The hand-off views: GDS, abstract LEF, routed netlist, SPEF and functional Liberty at the slow, typical and fast corners, shift-mode Liberty at the slow and fast corners, and the stand-alone SDC of both modes, with their check |
 | `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's |
@@ -265,7 +266,7 @@ metal-only change on the released base instead, as release 2.2 was made.
 The project's own checks cover what the sign-off does not measure: the
 lane-count check (`make lane-check`), the revision check on the synthesized
 and routed netlists (`make revision-check`, `make revision-check-routed`),
-the comparison with release 2.2 (`make equiv-power`), the gating checks
+the comparison with release 3.0 (`make equiv-speed`), the gating checks
 (`make gating-bench`), the base's sums (`make base-check`), the four-state reset check (`make xprop`), the loop and
 gate latencies and the pulse against the model on a netlist (`make
 latency`), the scan shift simulation (`make scan-sim`), the read captures'
