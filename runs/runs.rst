@@ -50,6 +50,7 @@ speed-1, dbf2           8.33 ns      -0.289    -19.9   +0.072   --              
 scan-2                  placement    -0.342    -53.1   --       --              --     --
 speed-2, dbf            routing      +0.261    0       +0.088   --              --     --
 speed-2, dbf2           routing      +0.208    0       +0.060   --              --     --
+equiv-speed             equivalence  --        --      --       --              --     --
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -96,3 +97,6 @@ Scan-2 stitches each bank's read captures into one run at both levels. Its
 row gives the placed timing of ``dbf`` at 8.33 ns, the release 4.0 period,
 whose 440 failing endpoints are the read captures, which wait for the
 planned capture offset.
+Equiv-speed compares the 8.33 ns synthesis of release 4.0 with release
+3.0's at both levels, register by register and at every port, and says why
+the comparison runs through release 3.0's RTL.
