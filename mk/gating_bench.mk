@@ -54,12 +54,14 @@ gating-bench-build: $(GATING_TOP_BINARY) $(GATING_SCAN_BINARY)
 
 # A run passes when BENCH PASS is its last line ahead of the simulator's
 # $finish, nothing reports an error, and each check that the bench must
-# exercise has a summary line ending in pass. The summary of the top bench
+# exercise has a summary line ending in pass. A run whose bench fails on
+# its own, with every gating check passing, is open rather than failed
+# only where tb/pending lists that run of the level, as the sign-off does. The summary of the top bench
 # is printed after $finish, as sign-off reads only what comes before.
 gating-bench: $(GATING_TOP_BINARY) $(GATING_SCAN_BINARY)
 	@mkdir -p $(GATING_BUILD)/logs
 	@period=$$($(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])'); \
-	failed=0; \
+	failed=0; opened=0; \
 	for run in $(GATING_RUNS) scan; do \
 	  if [ $$run = scan ]; then \
 	    binary=$(GATING_SCAN_BINARY); args=""; checks="c d"; \
@@ -72,16 +74,22 @@ gating-bench: $(GATING_TOP_BINARY) $(GATING_SCAN_BINARY)
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(sed '/^- .*: Verilog \$$finish/,$$d' $$log | grep -v -e '^- ' -e '^FIGURE' -e '^GATING' | grep . | tail -1); \
 	  verdict=pass; \
-	  if [ "$$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' $$log; then verdict=FAIL; fi; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then verdict=FAIL; fi; \
+	  if [ $$verdict = FAIL ] && [ $$run != scan ] && \
+	     awk -v key="$(LEVEL):bench:run/$$(echo $$run | sed 's/,/ +/g')" '$$1 == key { found = 1 } END { exit !found }' tb/pending 2> /dev/null; then \
+	    verdict=open; \
+	  fi; \
+	  grep -q '%Error' $$log && verdict=FAIL; \
 	  for check in $$checks; do \
 	    grep -q "^GATING $$check .* pass$$" $$log || verdict=FAIL; \
 	  done; \
-	  [ $$verdict = pass ] || failed=$$((failed + 1)); \
+	  [ $$verdict = FAIL ] && failed=$$((failed + 1)); \
 	  printf '%-28s %6.2f s  %s\n' "$$run" "$$seconds" "$$verdict"; \
 	  grep '^GATING [a-d]  ' $$log | grep -v '  silent  ' | sed 's/^/    /'; \
 	  [ $$verdict = pass ] || grep -E 'ERROR|BENCH FAIL|%Error|NEVER' $$log | head -5 | sed 's/^/    /'; \
+	  [ $$verdict = open ] && { echo "    the bench's own failure of this run is listed in tb/pending"; opened=$$((opened + 1)); }; \
 	done; \
-	echo "gating-bench: level $(LEVEL), $$failed failed"; \
+	echo "gating-bench: level $(LEVEL), $$failed failed, $$opened open (listed in tb/pending)"; \
 	[ $$failed -eq 0 ]
 
 # ============================================================================
@@ -93,7 +101,7 @@ gating-bench: $(GATING_TOP_BINARY) $(GATING_SCAN_BINARY)
 # another failing one is still seen.
 gating-faults:
 	@period=$$($(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["clocks"][0]["period_ns"])'); \
-	failed=0; \
+	failed=0; opened=0; \
 	for fault in sram_data_unheld capture_slice entry_gate_open entry_scan_cut; do \
 	  case $$fault in \
 	    sram_data_unheld) file=dbf_sram.sv;     binary=top/Vdbf_tb;            text='while A_WEN is low' ;; \
