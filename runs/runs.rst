@@ -51,6 +51,8 @@ scan-2                  placement    -0.342    -53.1   --       --              
 speed-2, dbf            routing      +0.261    0       +0.088   --              --     --
 speed-2, dbf2           routing      +0.208    0       +0.060   --              --     --
 equiv-speed             equivalence  --        --      --       --              --     --
+release-4.0, dbf        GDS          +0.261    0       +0.088   0               0      489,569
+release-4.0, dbf2       GDS          +0.208    0       +0.060   0               0      669,855
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
