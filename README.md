@@ -7,117 +7,117 @@ both by the Doppler-centroid phase of their pulses, the update lanes run a
 damped recursive sliding DFT over the gate's 64 accumulators, held with
 SEC-DED protection in eight 1024x64 SRAMs, and a Hann window sends two tagged
 beams per cycle to the stack builder. Configuration and status are on an APB
-slave. Each build is a flat macro on IHP SG13G2 at 106 MHz (9.43 ns) at the
-slow corner.
+slave. Since release 4.0 each build is a flat macro on IHP SG13G2 at 120 MHz
+(`core_clk` 8.33 ns at the slow corner), and the same macro serves a chip
+that runs it at 106 MHz (9.43 ns), the speed of releases 1.0 to 3.0.
 
 The same RTL is built at two levels, which differ only in the lane count that
 their design descriptions set. Both carry spare-cell clusters and a
-metal-programmable revision field in their base layers. Release 3.0 lowers
-the power on the workload by more than 10% at both levels with clock gates
-on register groups that hold their value in most cycles, read captures
-clocked only after a read, and SRAM data inputs held low between writes. It
-keeps the function, the ports, the pins and the outline of release 2.2 and is
-laid out again from the RTL.
+metal-programmable revision field in their base layers. Release 4.0 keeps
+the function, `ID`, the ports, the pins and the outline of release 3.0 and
+is laid out again from its RTL, with each SRAM's read captures at their pins
+and clocked a planned 0.25 to 0.35 ns after the SRAM.
 
 | Level | Lanes | Pulse, limit | Pulse rate | Die | Spare cells | State |
 |---|---|---|---|---|---|---|
-| `dbf` | 1 | 8,209 cycles, at most 8,272 | 12.8 kHz at the limit | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 3.0 |
-| `dbf2` | 2 | 4,113 cycles, at most 4,176 | 25.4 kHz at the limit, 18 kHz needed | 4,592.64 x 1,096.20 um | 528 in 24 clusters, all free | release 3.0 |
+| `dbf` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 4.0, SIGNOFF PASS at 120 MHz |
+| `dbf2` | 2 | 4,113 cycles, at most 4,176 | 28.7 kHz at the limit at 120 MHz, 18 kHz needed | 4,592.64 x 1,096.20 um | 638 in 29 clusters, all free | release 4.0 layout, SIGNOFF OPEN (one bench run listed); release 3.0 stays signed off at 106 MHz |
 
-![Routed layout of dbf in release 3.0: the 28 clock gates of the release as red marks, the registers behind them in yellow, the registers behind the lane gate alone in cyan, and the SRAMs in outline](runs/gates.png)
+![Routed layout of dbf in release 4.0: the eight SRAMs in outline with their bank numbers, each bank's 55 read captures in two rows at the SRAM's A_DOUT pins in the bank's colour, each capture clock gate as a white dot and each SRAM clock driver as an orange triangle](runs/captures.png)
 
-The picture shows the clock gates of release 3.0 on the routed layout of
-`dbf`, drawn by `scripts/gates_picture.tcl` (`make gates-picture`) from the
-routed DEF of the release run at commit db27c76 (`runs/release-3.0.rst`).
-The gates sit beside their registers: the window and the beam output in the
-centre, the read captures beside each bank's SRAM pins, and the register
-file at the west end. The same picture of `dbf2` is `runs/dbf2-gates.png`.
-The change of release 2.2 on the release 2.1 layouts is
-`runs/change.png` and `runs/dbf2-change.png`.
+The picture shows the read captures of release 4.0 on the routed layout of
+`dbf`, drawn by `scripts/gates_picture.tcl` (`make captures-picture`) from
+the routed DEF of release commit 6c6f3f8, whose sums equal the release
+runs' (`runs/release-4.0.rst`). Each capture sits at its own `A_DOUT` pin,
+in the two rows past the SRAM's pin keep-out, with its bank's capture gate
+and SRAM clock driver at the middle. The same picture of `dbf2` is
+`runs/dbf2-captures.png`, and the clock gates of both levels are
+`runs/gates.png` and `runs/dbf2-gates.png`.
 
 ## Targets and results
 
-Every figure in the two tables comes from the release 3.0 run at commit
-db27c76 (`runs/release-3.0.rst`): `make signoff` and `make signoff
+Every figure in the two tables comes from the release 4.0 runs at commit
+6c6f3f8 (`runs/release-4.0.rst`): `make signoff` and `make signoff
 LEVEL=dbf2` from clean checkouts, each the layout built from the RTL, the
-sign-off of its GDS with the frame check against release 2.2's outline and
+sign-off of its GDS with the frame check against release 3.0's outline and
 pins, the project's own checks and the checked hand-off views, unless the
 last column names another record. Port and clock-domain slacks are the
 sign-off's own, per port group, as the hand-off constraint check lists them.
-A figure that moved from release 2.2 gives the old value, and
-`runs/release-3.0.rst` gives the cause of each.
+A figure that moved from release 3.0 gives the old value, and
+`runs/release-4.0.rst` gives the cause of each.
 
 ### `dbf`, one lane
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Power on the workload | at most 48.2 mW, 10% below release 2.2 | 42.7 mW at the typical corner (53.6 in 2.2): clock network 4.02, flip-flops 8.95, other logic 10.23, SRAMs 19.49, leakage 0.013 mW | `runs/power-3.0-dbf.rst` |
-| Core clock, setup at the slow corner | 9.43 ns, 0.3 ns uncertainty | +0.815 ns (+1.030 in 2.2) | |
-| Setup, typical and fast corners | >= 0 | +3.214 ns, +4.044 ns (+3.300, +4.042 in 2.2) | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.077 ns fast (+0.109 in 2.2), +0.165 ns typical, +0.301 ns slow | |
-| APB clock | 20 ns, asynchronous | setup +8.089 ns slow, hold +0.161 ns fast | |
-| Scan shift mode | 40 ns (25 MHz) | setup +7.948 ns slow, hold +0.117 ns fast | |
-| Sample link ports | 3.5 ns of 9.43 ns | inputs: setup +1.703 ns slow (+1.854 in 2.2), hold +0.198 ns fast; `sample_ready`: setup +3.754 ns | |
-| Beam link ports | 3.8 ns of 9.43 ns | outputs: setup +2.189 ns slow, hold +0.190 ns fast; `beam_ready`: setup +3.021 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +6.960 ns slow (+5.741 in 2.2), hold +0.190 ns fast; outputs: setup +9.092 ns | |
-| Port registers' clock skew | | 0.125 ns (0.095 in 2.2, 0.054 in 2.0): the read captures, counted as port registers, are kept after their SRAM | `runs/release-3.0.rst` |
-| Read captures after their SRAM | no capture clocked first | every bank's earliest capture 0.091 to 0.194 ns after its SRAM at the slow corner | |
+| Power on the workload | at most 54.5 mW at 120 MHz, release 3.0's limit per cycle | 48.7 mW at the typical corner, 406 pJ a cycle (42.7 mW and 402 pJ at 106 MHz in 3.0): clock network 5.12, flip-flops 10.07, other logic 11.44, SRAMs 22.06, leakage 0.013 mW | `doc/integration.rst` |
+| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.261 ns (+0.815 at 9.43 ns in 3.0, -0.285 for the 3.0 layout at 8.33 ns) | `runs/speed-2.rst` |
+| Setup, typical and fast corners | >= 0 | +2.531 ns, +3.196 ns | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.088 ns fast (+0.077 in 3.0), +0.177 ns typical, +0.305 ns slow | |
+| APB clock | 20 ns, asynchronous | setup +6.770 ns slow, hold +0.143 ns fast | |
+| Scan shift mode | 40 ns (25 MHz) | setup +6.990 ns slow, hold +0.119 ns fast | |
+| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.293 ns slow (+1.703 in 3.0), hold +0.152 ns fast; `sample_ready`: setup +3.298 ns | |
+| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.529 ns slow (+2.189 in 3.0), hold +0.196 ns fast; `beam_ready`: setup +1.921 ns | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +5.485 ns slow, hold +0.176 ns fast; outputs: setup +8.815 ns | |
+| Read path of each bank | closes through the planned offset (plan 8.1) | worst read capture of each bank +0.261 to +0.290 ns slow; every bank's captures 0.279 to 0.317 ns after its SRAM at the slow corner and after it at every corner | `runs/release-4.0.rst` |
+| Clock network | skew at most 0.20 ns apart from the captures, insertion delay at most release 3.0's | skew 0.150 ns (0.293 with the captures in 3.0), mean register latency 1.772 ns (2.009 in 3.0); 670 buffers and inverters (614) | `doc/plan.rst` 8.8 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.219 ns at the slow corner, 0.281 ns inside the window (0.125 in 3.0): the read captures count as port registers and trail by their planned offset | |
 | Read to write-back | one latency, at most 7 cycles | 7 cycles for all 25,280 reads (routed netlist) | |
 | Beat to the gate's last beam | <= 112 cycles with one lane | 81 cycles (routed netlist and RTL bench) | |
 | Pulse, gates back to back | <= 8,272 cycles with one lane | 8,209 cycles (routed netlist and RTL bench) | |
 | Lane count | 1, from the design description | 1 in the RTL's ID register and in the synthesized netlist | |
-| Outline, pins | as in release 2.2 | die 4,314.72 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
+| Outline, pins | as in release 3.0 | die 4,314.72 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
 | Die area, fixed at RTL freeze | <= 4,729,800 um2 | 4,729,796 um2 | |
 | Utilization | 54% at the start | 56.4% routed | |
-| Size | about 33,000 cells | 34,991 placed (34,413 in 2.2); 28,197 synthesized (27,655), 3,068 flip-flops | |
-| Clock gates | beside their registers, forced open by `scan_en` | 28 new gates over 1,794 flip-flops, with the lane gate 84% of the flip-flops gated; 614 tree buffers and inverters (519 in 2.2) | `doc/integration.rst` |
+| Size | about 33,000 cells | 34,932 placed (34,991 in 3.0); 28,293 synthesized (28,197), 3,068 flip-flops | |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
-| DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS pass (0 opens, 0 shorts), 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.076% worst rail at the chip grid's feed points | |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules (862 rules), LVS pass (0 opens, 0 shorts), 0 antenna faults | |
+| Static IR drop | <= 2% per rail | 0.063% worst rail at the chip grid's feed points (0.076% in 3.0) | |
 | Line and branch coverage | 90% | 99.6%, 96.8% | |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 87%, 95%, all with both benches | `tb/plan.rst` |
-| Register copies | listed, equivalent | freeze register and 2 copies; routed netlist proved | |
-| Same function as release 2.2 | every output and register but those named | synthesized netlist compared with release 2.2's, gates read as enables: 880 points differ, all named in `formal/power_points.txt` | |
-| Spare cells | about 1 to 2%, near the control logic | 462 cells in 21 clusters (1.3%), all free (506 in 23 in 2.2) | `doc/integration_spares.rst` |
-| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 2.2 | |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 86.7%, 95%, all with both benches | `tb/plan.rst` |
+| Register copies | listed, equivalent | freeze register and 2 copies, a steering phase register and 1 copy; routed netlist proved | |
+| Same function as release 3.0 | every output and register | release 3.0's RTL synthesized at 8.33 ns equal to the new synthesis register by register, and both syntheses equal to release 3.0's RTL at every output | `runs/equiv-speed.rst` |
+| Spare cells | about 1 to 2%, near the control logic, at least as many as 3.0 | 462 cells in 21 clusters (1.3%), all free, as in 3.0 | `doc/integration_spares.rst` |
+| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 3.0 | |
 | Faults of the own checks | each fails on its bad input | 13 of 13 in the sign-off | `tb/plan.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing | `doc/integration.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC at 8.33 ns within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing | `doc/integration.rst` |
 
 ### `dbf2`, two lanes
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Power on the workload | at most 50.1 mW, 10% below release 2.2 | 47.2 mW at the typical corner (55.7 in 2.2): clock network 4.72, flip-flops 11.87, other logic 11.74, SRAMs 18.90, leakage 0.015 mW | `runs/power-3.0-dbf2.rst` |
-| Core clock, setup at the slow corner | 9.43 ns, 0.3 ns uncertainty | +0.811 ns (+0.773 in 2.2) | |
-| Setup, typical and fast corners | >= 0 | +3.255 ns, +4.024 ns (+3.349, +4.083 in 2.2) | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.072 ns fast (+0.090 in 2.2), +0.160 ns typical, +0.335 ns slow | |
-| APB clock | 20 ns, asynchronous | setup +7.875 ns slow, hold +0.150 ns fast | |
-| Scan shift mode | 40 ns (25 MHz) | setup +7.875 ns slow, hold +0.119 ns fast | |
-| Sample link ports | 3.5 ns of 9.43 ns | inputs: setup +2.116 ns slow, hold +0.139 ns fast; `sample_ready`: setup +4.606 ns | |
-| Beam link ports | 3.8 ns of 9.43 ns | outputs: setup +1.901 ns slow (+2.084 in 2.2), hold +0.229 ns fast; `beam_ready`: setup +3.306 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +6.703 ns slow (+4.969 in 2.2), hold +0.192 ns fast; outputs: setup +7.993 ns (+9.118 in 2.2) | |
-| Port registers' clock skew | | 0.103 ns (0.063 in 2.2): the read captures, counted as port registers, are kept after their SRAM | `runs/release-3.0.rst` |
-| Read captures after their SRAM | no capture clocked first | every bank's earliest capture 0.078 to 0.205 ns after its SRAM at the slow corner | |
+| Power on the workload | at most 56.7 mW at 120 MHz, release 3.0's limit per cycle | 45.8 mW at the typical corner, 382 pJ a cycle (47.2 mW and 445 pJ at 106 MHz in 3.0): clock network 5.01, flip-flops 12.27, other logic 11.48, SRAMs 17.06, leakage 0.015 mW | `doc/integration_dbf2.rst` |
+| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.208 ns (+0.811 at 9.43 ns in 3.0, -0.289 for the 3.0 layout at 8.33 ns) | `runs/speed-2.rst` |
+| Setup, typical and fast corners | >= 0 | +2.553 ns, +3.171 ns | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.060 ns fast at the scan inputs, +0.079 ns on `core_clk` (+0.072 in 3.0), +0.177 ns typical, +0.356 ns slow | |
+| APB clock | 20 ns, asynchronous | setup +6.544 ns slow, hold +0.153 ns fast | |
+| Scan shift mode | 40 ns (25 MHz) | setup +6.846 ns slow, hold +0.109 ns fast | |
+| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.332 ns slow (+2.116 in 3.0), hold +0.144 ns fast; `sample_ready`: setup +3.362 ns | |
+| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.432 ns slow (+1.901 in 3.0), hold +0.278 ns fast; `beam_ready`: setup +2.339 ns | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +6.044 ns slow, hold +0.194 ns fast; outputs: setup +7.974 ns | |
+| Read path of each bank | closes through the planned offset (plan 8.1) | worst read capture of each bank +0.276 to +0.293 ns slow; every bank's captures 0.296 to 0.312 ns after its SRAM at the slow corner and after it at every corner | `runs/release-4.0.rst` |
+| Clock network | skew at most 0.20 ns apart from the captures, insertion delay at most release 3.0's | skew 0.136 ns (0.309 with the captures in 3.0), mean register latency 1.719 ns (2.284 in 3.0); 826 buffers and inverters (752) | `doc/plan.rst` 8.8 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.250 ns at the slow corner, 0.250 ns inside the window (0.103 in 3.0): the read captures count as port registers and trail by their planned offset | |
 | Read to write-back | one latency, at most 7 cycles | 7 cycles for all 25,280 reads of both lanes (routed netlist) | |
 | Beat to the gate's last beam | <= 80 cycles | 49 cycles (routed netlist and RTL bench) | |
 | Pulse, gates back to back | <= 4,176 cycles | 4,113 cycles (routed netlist and RTL bench) | |
+| Bench at 8.33 ns | every run of the locked bench | 15 of 16 runs pass; `beam_stall` fails at the default seed and stays open in `tb/pending` (section Releases) | `tb/plan.rst` 10.1 |
 | Lane count | 2, from the design description | 2 in the RTL's ID register and in the synthesized netlist | |
-| Outline, pins | as in release 2.2 | die 4,592.64 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
+| Outline, pins | as in release 3.0 | die 4,592.64 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
 | Die area, fixed at the first floorplan | <= 5,034,500 um2 | 5,034,452 um2 | |
-| Utilization | 54% at the start | 56.6% routed | |
-| Size | at most 66,000 cells | 49,179 placed (48,623 in 2.2); 41,657 synthesized (41,156), 3,840 flip-flops | |
-| Clock gates | beside their registers, forced open by `scan_en` | 26 new gates over 1,698 flip-flops, with the two lane gates 85% of the flip-flops gated; 752 tree buffers and inverters (649 in 2.2) | `doc/integration_dbf2.rst` |
+| Utilization | 54% at the start | 56.7% routed | |
+| Size | at most 66,000 cells | 49,357 placed (49,179 in 3.0); 41,916 synthesized (41,657), 3,840 flip-flops | |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
 | DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS pass (0 opens, 0 shorts), 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.053% worst rail at the chip grid's feed points | |
-| Line and branch coverage | 90% | 99.6%, 97.1% | |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 85.0% on the sign-off's draw; seeds 1 and 2: 90%, 95% and 87%, 95%, all with both benches | `tb/plan.rst` |
-| Register copies | listed, equivalent | freeze register and 3 copies; routed netlist proved | `runs/dbf2-duplication-1.rst` |
-| Same function as release 2.2 | every output and register but those named | synthesized netlist compared with release 2.2's, gates read as enables: 880 points differ, all named in `formal/power_points.txt` | |
-| Spare cells | about 1 to 2%, near the control logic | 528 cells in 24 clusters (1.1%), all free (572 in 26 in 2.2) | `doc/integration_spares_dbf2.rst` |
-| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 2.2 | |
+| Static IR drop | <= 2% per rail | 0.047% worst rail at the chip grid's feed points (0.053% in 3.0) | |
+| Line and branch coverage | 90% | not taken: the sign-off's coverage needs every bench run to pass (open in `tb/pending`) | |
+| Mutants caught, all and control | 85%, 70% | not drawn: the draw needs every bench run to pass on the unmutated RTL (open in `tb/pending`) | `tb/plan.rst` 10.3 |
+| Register copies | listed, equivalent | freeze register and 3 copies, a steering stage register and 1 copy; routed netlist proved | |
+| Same function as release 3.0 | every output and register | as at `dbf`, at the two-lane level | `runs/equiv-speed.rst` |
+| Spare cells | about 1 to 2%, near the control logic, at least as many as 3.0 | 638 cells in 29 clusters (1.3%), all free (528 in 24 in 3.0) | `doc/integration_spares_dbf2.rst` |
+| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 3.0 | |
 | Faults of the own checks | each fails on its bad input | 13 of 13 in the sign-off | `tb/plan.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing but one: the shift-mode model's `apb_clk` minimum period at the fast corner, 0.105 ns pessimistic (listed miss) | `doc/integration_dbf2.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC at 8.33 ns within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing, the shift-mode fast `apb_clk` minimum period now equal to flat timing (0.105 ns over in 3.0) | `doc/integration_dbf2.rst` |
 
 ## Releases
 
@@ -174,59 +174,97 @@ each ended in SIGNOFF PASS, and `signoff run signoff/dbf.toml --release` and
 `signoff run signoff/dbf2.toml --release` ended in SIGNOFF PASS with the
 power goals met (42.7 mW at most 48.2 at `dbf`, 47.2 mW at most 50.1 at
 `dbf2`). Every own check passed at `dbf`; at `dbf2` the timing-model check
-failed on one figure, listed below (`runs/release-3.0.rst`).
+failed on one figure, whose cause release 4.0 found and removed
+(`runs/release-3.0.rst`, `doc/design_review.rst`, finding 36).
 The commits after it add the release record, this README, the datasheets'
 figures and the pictures, and make `make base` name release 3.0 as the base
 of later metal-only changes, with sums from two rebuilds of each level that
 agree with each other and with the release runs' layouts.
 
-Closed: the breakdown of release 2.2 by class, unit, register group and SRAM
-(`runs/power-2.2.rst`), with the reason that `dbf2` reports less SRAM power
-than `dbf`; the power goals of both levels; the function held, shown by the
-locked bench, the comparison with release 2.2, the gating checks
-(`tb/plan.rst`, section 9), coverage and the mutant draws, the default draw
-and seeds 1 and 2 at both levels; full scan with every gate open in shift;
-the layouts with every read capture after its SRAM; the hand-off views with
-the abstract's outline and pins equal to release 2.2's; and the findings of
-the release 2.2 review (its record's commit, the three tie-highs, the seed
-draws and the sign-off's disk space).
+Release 4.0 is commit 6c6f3f8. It runs both levels at 120 MHz (`core_clk`
+8.33 ns at the slow corner, every maximum delay one core period) and changes
+nothing else that a user of the block can see: the RTL, and so the function
+in every cycle, `ID` and `REVISION` 0x02, and the pins, the pin order and
+the outline are those of release 3.0 (`doc/plan.rst`, sections 8.1 and 8.8).
+Timed at 8.33 ns, the release 3.0 layouts failed almost only at the read
+captures (`runs/speed-1.rst`). The layouts were built again from the RTL
+with each read capture at its own `A_DOUT` pin and driven by the pin alone,
+each bank's SRAM and capture gate on one branch buffer with a strong `A_CLK`
+driver, the captures clocked a planned 0.25 to 0.35 ns after their SRAM by
+the capture gate and its tree (trimmed by one delay cell, never a hold
+buffer), a tree of inverters and buffers, one buffer on each clock port, and
+each bank's captures in one run of a scan chain (`runs/speed-2.rst`,
+`runs/scan-2.rst`). `make equiv-speed` proves the new synthesis equal to
+release 3.0's RTL at every output in every cycle and to release 3.0's RTL
+synthesized at 8.33 ns register by register (`runs/equiv-speed.rst`). From
+clean checkouts of it, `make signoff` ended in SIGNOFF PASS at `dbf` with
+every own check passing and `signoff run signoff/dbf.toml --release` in
+SIGNOFF PASS; at `dbf2` every own check passed and the sign-off ended open
+on the `beam_stall` run of the locked bench listed below, so its release run
+ended in SIGNOFF FAIL (`runs/release-4.0.rst`). The same macro serves a 106
+MHz chip, since every check is the same or looser at the longer period
+(`doc/integration.rst`, section 8). The commits after it add the release
+record, this README, the datasheets' figures and the pictures, and make
+`make base` name release 4.0 as the base of later metal-only changes, with
+sums from two rebuilds of each level that agree with each other and with the
+release runs' layouts.
+
+Closed: both levels close 8.33 ns at every corner and mode with hold of at
+least 0.05 ns at the fast corner and every port budget (`runs/speed-2.rst`);
+the read path of every bank through captures at their pins and the planned
+offset, which the clock report holds at every corner; the clock network to
+its plan (skew 0.150 and 0.136 ns, insertion delay below release 3.0's);
+each bank's captures in one run of a scan chain; the comparison of the new
+synthesis with release 3.0's (`make equiv-speed`); the power goals at
+120 MHz; the layouts with the frame, layers and spare clusters of release
+3.0; the hand-off views at 8.33 ns with all five models of each level
+within the model check, among them the shift-mode fast model of `dbf2`
+that missed in release 3.0 (its cause was a clock gate on the `apb_clk`
+port net, and each clock port now drives one buffer alone); and the
+findings of the release 3.0 review (`doc/design_review.rst`, findings 36 to
+42).
 
 Open, and stated in the records:
 
-- The shift-mode timing model of `dbf2` at the fast corner gives `apb_clk`
-  a minimum period 0.105 ns above flat timing, against the check's 0.100 ns,
-  so `make handoff-checks LEVEL=dbf2` fails on that one figure and `make
-  signoff LEVEL=dbf2` ends with that step failed. The model is
-  pessimistic, and the shift clock runs at 40 ns.
-- The port registers' clock skew is 0.125 ns at `dbf` and 0.103 ns at
-  `dbf2`, not release 2.0's 0.054 ns. The sign-off counts the read captures
-  among the port registers, and the buffers that keep them after their SRAM
-  put them late.
-- Measure (d), sizing down cells on paths with slack, was not made: the
-  flow's power-recovery step stops on its two-corner session, and no own
-  script for it was written.
-- The spare clusters are fewer than in release 2.2 (21 against 23 at `dbf`,
-  24 against 26 at `dbf2`), since the placement rule dropped two
-  control-logic sites at each level.
-- The sign-off builds its mutants flattened, so the gating checks do not run
-  in its draws, and mutants that change only power (a gate held open, an
-  extra SRAM read) are listed in `tb/plan.rst`, section 6.6, not caught.
-  Three survivors there were not compared at the ports.
-- A direct comparison of the new synthesis with a reference netlist of
-  release 2.2's RTL left 610 points undecided, so the function rests on the
-  netlist comparison and the sign-off's RTL proofs of each release.
+- At `dbf2` the locked bench's `beam_stall` run fails at 8.33 ns. It
+  expects `STATUS.BEAM_STALL` to read 0 at least once right after an APB
+  reset, before the status refresh shows the core's flag again, and at the
+  new period the refresh reaches the copy before the first read at the
+  bench's default seed (0 of 12 reads; 1 of 12 at 9.43 ns; seed 2 reads one
+  0). The RTL does the same in every cycle as release 3.0, whose interface
+  promises the refresh within 20 cycles of `apb_clk` and no lower bound. The
+  run and what it stops are listed in `tb/pending`: the sign-off's coverage
+  and mutant draw need every run to pass and give no figure at `dbf2`, and
+  its gate-level runs of `beam_stall` fail the same way. So `dbf2` ends in
+  SIGNOFF OPEN and its release run fails, and release 3.0 stays the
+  signed-off release of `dbf2`. `dbf` passes every run.
+- The power goal of release 4.0 was set for a workload whose pulse
+  interval stays in cycles, so that `dbf2` would pulse at about 20.4 kHz at
+  120 MHz. The locked bench keeps the 18 kHz interval in time
+  (`PULSE_INTERVAL_NS`), so `dbf2`'s SRAMs make the same accesses a second
+  as in release 3.0 and its power is measured at 18 kHz. Even if all of
+  its 45.8 mW rose with the pulse rate, 20.4 kHz would give about 52 mW
+  (an estimate, not run), within the goal of 56.7 mW.
+- `make equiv-power`, the comparison with release 2.2, leaves 155 to 309
+  points undecided with the synthesis at 8.33 ns and is no longer a step;
+  the function rests on `make equiv-speed` and release 3.0's comparison
+  with 2.2.
 - Neither macro has metal fill, and the kit's density rules were not run on
   them; the chip's fill must bring the macros within them.
 - The platform holds one RC extraction model, so the three SPEF corners of
-  each build are equal and no view carries the RC spread; the sign-off scales
-  the nominal capacitance by 1.12 and 0.88 in its place.
-- The sign-off's RTL comparison rests 331 of 3,071 (`dbf`) and 618 of 3,852
-  (`dbf2`) registers on random simulation rather than a proof.
+  each build are equal and no view carries the RC spread; the sign-off
+  scales the nominal capacitance by 1.12 and 0.88 in its place.
+- The sign-off's RTL comparison rests some registers on random simulation
+  rather than a proof (337 of 11,611 compare points at `dbf`, 626 of
+  13,942 at `dbf2`).
 - The equivalence proof cannot pair a register with its copies, so the
   copies are checked structurally and folded first.
 - The timing models leave out exceptions given with `-through` or `-to` and
   have no typical-corner shift model. Capture-mode timing, test patterns and
   a memory test were not made.
+- The sign-off builds its mutants flattened, so the gating checks do not run
+  in its draws, and mutants that change only power are listed in
+  `tb/plan.rst`, section 6.6, not caught.
 
 ## Building and testing
 
