@@ -4,11 +4,12 @@
 # ============================================================================
 
 # A metal-only change starts from the routed database of the last release
-# laid out from the RTL, release 3.0, built again from the release commit's
+# laid out from the RTL, release 4.0, built again from the release commit's
 # own files, never from a layout of the current RTL. Release 2.2 was made on
-# release 2.1 (c799091). The release's build folder lies inside its
-# extracted tree until the sums pass.
-BASE_COMMIT ?= db27c76
+# release 2.1 (c799091), and release 4.0 was framed against release 3.0
+# (db27c76). The release's build folder lies inside its extracted tree
+# until the sums pass.
+BASE_COMMIT ?= 6c6f3f8
 BASE_DIR    ?= $(BUILD)/base
 BASE_SOURCE  = $(BASE_DIR)/src
 BASE_SUMS   ?= flow/base.sha256
