@@ -9,19 +9,22 @@ Caminha-DBF Doppler beamformer: integration
 hard macro on IHP SG13G2. It takes one beat per range gate and pulse on the
 sample link, forms 64 Doppler beams per gate and sends them in pairs on the
 beam link, with configuration and status on an APB slave. The macro holds
-34,991 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
-``core_clk`` runs at 106 MHz (9.43 ns) and ``apb_clk`` at 50 MHz (20 ns), and
-the two are asynchronous. Function, ports and registers are specified in the
+34,932 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
+Release 4.0 is the 120 MHz speed grade: ``core_clk`` runs at 120 MHz
+(8.33 ns at the slow corner), against 106 MHz (9.43 ns) in release 3.0, and
+``apb_clk`` at 50 MHz (20 ns). The two clocks are asynchronous. A chip that
+runs ``core_clk`` at 106 MHz can use the release 4.0 macro as it is
+(section 8.1). Function, ports and registers are specified in the
 Caminha-DBF plan and the Caminha-DBF interface. The two-lane derivative
 ``dbf2`` has its own datasheet, Caminha-DBF integration of dbf2.
 
-Every figure in this datasheet is taken from the release 3.0 layout, built
-from a clean clone of commit db27c76, and from the sign-off run of that
-layout, unless the text names another source. Release 3.0 lowers the power
-on the workload and was laid out again from the RTL (section 9.2). The
-sign-off held its outline, pins and pin order to those of release 2.2, and
-the supply grid is the same, but the cell placement, clock trees and wiring
-are new. That run passed 32 checks, and two did not apply.
+Every figure in this datasheet is taken from the release 4.0 layout, built
+from a clean clone of commit 48016e0, and from the sign-off runs of that
+layout, unless the text names another source. Release 4.0 was laid out
+again from the unchanged RTL of release 3.0 so that it closes timing at
+8.33 ns (section 9.3). Its outline, pins, pin order and supply grid are those of
+release 3.0, but the cell placement, clock trees and wiring are new. The
+full sign-off run of that layout passed 32 checks, and two did not apply.
 
 2 Outline and pins
 ==================
@@ -108,14 +111,14 @@ as an ideal source, so the figure assumes no strap width, via array or grid
 resistance of the chip. The chip must connect its straps to the macro's by
 TopVia2 at each of these crossings.
 
-The following table gives the drop against the specification's limit of 2%
-of the 1.20 V supply on each rail.
+The following table gives the drop on the release 4.0 layout against the
+specification's limit of 2% of the 1.20 V supply on each rail.
 
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.913 mV (0.076%)   0.166 mV          23.09 mV (1.924%)
-``VSS``  0.701 mV (0.058%)   0.153 mV          23.30 mV (1.942%)
+``VDD``  0.756 mV (0.063%)   0.191 mV          23.24 mV (1.937%)
+``VSS``  0.702 mV (0.059%)   0.175 mV          23.30 mV (1.942%)
 =======  ==================  ================  ==========================
 
 4 Clocks and crossings
@@ -124,46 +127,97 @@ Net      Worst drop          Average drop      Left for the chip's grid
 4.1 Insertion delay
 -------------------
 
-Both clocks enter on the west edge. ``apb_clk`` serves only the register file
-at the west end, and ``core_clk`` the rest of the strip. The two trees hold
-614 buffers and inverters.
+Both clocks enter on the west edge, and each clock port drives one buffer
+alone, below which every sink of its tree hangs. ``apb_clk`` serves only
+the register file at the west end, and ``core_clk`` the rest of the strip.
+The trees are built of inverters and buffers, 670 in all against 614 in
+release 3.0.
 
 The following table gives the insertion delay from each clock port to the
-sinks, with the parasitics extracted from the final layout. The times are late
-arrivals of the rising edge, and include the functional constraints' late
-derate of 1.05, so the delay without derate is the figure divided by 1.05.
+sinks in the clock report of the routed layout, with the parasitics
+extracted from that layout. The times are late arrivals of the rising
+edge, and include the functional constraints' late derate of 1.05, so the
+delay without derate is the figure divided by 1.05. The read captures are
+listed apart from the other registers, because they are clocked a planned
+offset after their SRAM (section 4.3). The report gives the slow and fast
+corners only.
 
-============  =====================  =====  ======  =====  =====  =====  =====
-Clock         Sinks                  Count  Corner  Min    Mean   Max    Skew
-                                                    (ns)   (ns)   (ns)   (ns)
-============  =====================  =====  ======  =====  =====  =====  =====
-``core_clk``  registers              2,847  slow    1.893  2.009  2.186  0.293
-``core_clk``  registers              2,847  fast    0.864  0.912  0.990  0.126
-``core_clk``  SRAMs                  8      slow    1.943  1.971  2.016  0.072
-``core_clk``  SRAMs                  8      fast    0.877  0.885  0.891  0.014
-``apb_clk``   registers              265    slow    0.611  0.674  0.705  0.093
-``apb_clk``   registers              265    fast    0.257  0.286  0.297  0.039
-============  =====================  =====  ======  =====  =====  =====  =====
+============  =============  =====  ======  =====  =====  =====  =====
+Clock         Sinks          Count  Corner  Min    Mean   Max    Skew
+                                            (ns)   (ns)   (ns)   (ns)
+============  =============  =====  ======  =====  =====  =====  =====
+``core_clk``  registers      2,408  slow    1.696  1.772  1.845  0.150
+``core_clk``  registers      2,408  fast    0.735  0.771  0.809  0.074
+``core_clk``  read captures  440    slow    1.937  1.981  2.022  0.086
+``core_clk``  read captures  440    fast    0.844  0.872  0.903  0.059
+``core_clk``  SRAMs          8      slow    1.631  1.674  1.695  0.064
+``core_clk``  SRAMs          8      fast    0.717  0.739  0.760  0.044
+``apb_clk``   registers      265    slow    0.701  0.722  0.738  0.037
+``apb_clk``   registers      265    fast    0.300  0.310  0.318  0.018
+============  =============  =====  ======  =====  =====  =====  =====
 
 The register counts include the 42 spare flip-flops of section 9, 38 on
 ``core_clk`` and 4 on ``apb_clk``, all free and all on the ungated part of
 each tree. The skew of each clock includes the registers behind the clock
 gates of section 4.3. The worst clock-pin slew over both corners is
-0.098 ns.
+0.079 ns. In release 3.0 the 2,847 registers of ``core_clk``, read captures
+included, had a mean of 2.009 ns and a skew of 0.293 ns at the slow corner.
+
+The clock network was planned in the Caminha-DBF plan, section 8.8. The
+following table sets its result on this layout beside the plan, as late
+arrivals at the slow corner.
+
+=================================  ===========================  ==============================
+Item                               Plan                         Release 4.0
+=================================  ===========================  ==============================
+Clock port                         one buffer alone             one buffer on each port
+Tree cells                         inverters and buffers,       670 (release 3.0: 614)
+                                   fanout 8 at most
+Capture branch of a bank           branch buffer, SRAM driver,  8 branches
+                                   capture gate, delay cells
+Capture offset, first capture      0.25 to 0.35 ns              0.279 to 0.317 ns
+Register skew, captures apart      at most 0.20 ns              0.150 ns
+Register insertion delay, mean     at most release 3.0's        1.772 ns (release 3.0:
+                                                                2.009 ns with the captures)
+Read captures, mean                offset after the SRAMs       1.981 ns
+Clock-pin slew                     at most 0.15 ns (typical)    0.055 ns typical, 0.079 ns
+                                                                over both corners
+=================================  ===========================  ==============================
 
 The port budgets of the constraints count from the mean clock arrival at the
 registers, midway between early and late arrival. The sign-off's timer, with
-its own extraction, puts that mean at 2.070 ns (slow) and 0.930 ns (fast) for
-``core_clk`` and at 0.667 ns and 0.272 ns for ``apb_clk``. The chip's tree must
-therefore deliver each clock to the macro's port that much ahead of the chip
-registers that exchange data with the macro. At the slow corner the port
-registers lie within 0.125 ns (``core_clk``) and 0.059 ns (``apb_clk``) of
-that mean. The Liberty models also carry minimum and maximum clock-tree-path
-arcs of both clocks for the chip's clock tree synthesis.
+its own extraction, puts that mean at 1.836 ns (slow), 1.160 ns (typical)
+and 0.785 ns (fast) for ``core_clk`` and at 0.714, 0.452 and 0.302 ns for
+``apb_clk``. The chip's tree must therefore deliver each clock to the
+macro's port that much ahead of the chip registers that exchange data with
+the macro. The Liberty models also carry minimum and maximum
+clock-tree-path arcs of both clocks for the chip's clock tree synthesis.
+
+The sign-off counts the read captures among the 569 port registers of
+``core_clk``, and every port register must lie within 0.5 ns of the mean
+(0.6 ns for the 119 of ``apb_clk``). The following table gives the port
+register farthest from the mean at each corner.
+
+============  ======  ==========  ======================================  ======
+Clock         Corner  Skew (ns)   Register                                Margin
+                                                                          (ns)
+============  ======  ==========  ======================================  ======
+``core_clk``  slow    0.219       ``gen_bank[4].u_bank.read_data[0]``     0.281
+``core_clk``  typ     0.160       ``gen_bank[4].u_bank.read_data[0]``     0.340
+``core_clk``  fast    0.126       ``gen_bank[4].u_bank.read_data[0]``     0.374
+``apb_clk``   slow    0.022       ``u_regs.read_data[13]``                0.578
+``apb_clk``   typ     0.014       ``u_regs.read_data[13]``                0.586
+``apb_clk``   fast    0.012       ``u_regs.read_data[13]``                0.588
+============  ======  ==========  ======================================  ======
+
+The latest read captures set the ``core_clk`` figure, and the captures of a
+bank lie within 0.032 ns of one another, so the planned offset keeps them
+inside the window. In release 3.0 the port registers lay within 0.125 ns
+(``core_clk``) and 0.059 ns (``apb_clk``) of the mean at the slow corner.
 
 The following table gives the port budgets of the functional constraints,
 which hold with a ``sg13g2_buf_4`` driving each input and 20 fF on each
-output. Every minimum delay is 0 ns.
+output. Every minimum delay is 0 ns. The budgets are those of release 3.0.
 
 ===========================================  ============  ============================
 Ports                                        Clock         Input and output delay, max
@@ -181,17 +235,19 @@ Ports                                        Clock         Input and output dela
 The lane's branch of ``core_clk`` starts at ``gen_lane[0].u_clock_gate``, one
 ``sg13g2_slgcp_1`` cell. Behind it are 1,229 registers and the clock pins of
 all eight SRAMs. Of the registers, 789 belong to the lane, and 440 are the
-read captures of the eight banks, which have a second gate of their own
-(section 4.3). The gate is open while a gate is issued or the lane holds
-work, and while the bank clear runs, and it closes while the pipeline is
-frozen by back-pressure. ``scan_en`` drives its test enable and forces it
-open.
+read captures of the eight banks, which share a branch with their SRAM and
+have a second gate of their own (section 4.3). The gate is open while a
+gate is issued or the lane holds work, and while the bank clear runs, and it
+closes while the pipeline is frozen by back-pressure. ``scan_en`` drives its
+test enable and forces it open. The gate lies 499 um from the centre of its
+sinks, which spread along the whole strip.
 
-The gate's own clock pin sits at 0.580 ns (slow) and 0.283 ns (fast) on the
+The gate's own clock pin sits at 0.491 ns (slow) and 0.213 ns (fast) on the
 tree, well ahead of the registers. A skew report that pairs the gate with a
 register therefore shows a large skew. The clock report pairs it with
-``u_seq.state[1]`` and shows 1.689 ns (slow) and 0.909 ns (fast). That check
-lies inside the macro and is part of its sign-off timing.
+``u_seq.state[1]`` and shows 1.533 ns (slow) and 0.832 ns (fast), the
+0.30 ns setup uncertainty included. That check lies inside the macro and is
+part of its sign-off timing.
 
 4.3 Clock gates of release 3.0
 ------------------------------
@@ -228,49 +284,95 @@ Gate                                           Clock         Flip-flops  Enable
 ``u_regs.u_status_copy_gate``                  ``apb_clk``   53          ``status_capture``
 =============================================  ============  ==========  =========================================
 
-Of the 3,112 flip-flops, 1,794 (57.6%) stand behind a gate of this table,
+Of the 3,113 flip-flops, 1,794 (57.6%) stand behind a gate of this table,
 1,660 on ``core_clk`` and 134 on ``apb_clk``. The capture gates stand behind
 the lane gate, and another 789 flip-flops stand behind the lane gate alone,
-so 2,583 (83.0%) are gated in all. The 529 ungated flip-flops include the 42
+so 2,583 (83.0%) are gated in all. The 530 ungated flip-flops include the 42
 spares.
 
 The clock report lists the registers of each gate as a branch of its own,
-apart from the read captures, which it counts with the lane gate. At the
-slow corner the mean arrivals of the branches lie between 1.946 and
-2.025 ns on ``core_clk`` and at 0.691 and 0.699 ns on ``apb_clk``. As with
-the lane gate, each gate's own clock pin is clocked ahead of its registers.
-On ``apb_clk`` the skew report pairs ``u_regs.u_status_copy_gate`` with
-``u_regs.u_status_request_sync.stage2`` and shows 0.903 ns (slow) and
-0.554 ns (fast). These checks lie inside the macro and are part of its
-sign-off timing.
+and the read captures by their capture gate. At the slow corner the mean
+arrivals of the branches lie between 1.738 and 1.808 ns on ``core_clk`` and
+at 0.720 and 0.730 ns on ``apb_clk``. Each gate stands 18 to 283 um from
+the centre of its flip-flops, and each capture gate 6 um. As with the lane
+gate, each gate's own clock pin is clocked ahead of its registers. On
+``apb_clk`` the skew report pairs ``u_regs.u_config_hold_gate`` with
+``u_regs.config_load`` at the slow corner and shows 0.810 ns, and it pairs
+``u_regs.u_status_copy_gate`` with ``u_regs.u_status_request_sync.stage2``
+at the fast corner and shows 0.519 ns. These checks lie inside the macro and
+are part of its sign-off timing.
 
-The read data leaves ``A_DOUT`` after the SRAM's own clock edge, and the
-read path binds the macro's setup timing. Each bank's read capture must
-therefore be clocked after its SRAM and not ahead of it. After the clock
-trees are built, the flow puts one buffer ahead of the capture gate of every
-bank whose earliest capture flip-flop is clocked less than 0.05 ns after
-its SRAM, which added a buffer at seven banks (all but bank 6). The
-following table gives the late arrivals at each SRAM's clock pin and at the
-earliest capture flip-flop of its bank in the clock report of the routed
-layout.
+The read data leaves ``A_DOUT`` after the SRAM's own clock edge, and at
+8.33 ns the read path leaves only about 0.33 ns for the capture's setup,
+the wire and the clock difference between the SRAM and its captures
+(Caminha-DBF plan, section 8.1). The path closes because each bank's
+captures are clocked a planned 0.25 to 0.35 ns after their SRAM at the slow
+corner. Each bank's clock is built as follows:
 
-====  ==========  =============  ===================  ===================
-Bank  SRAM, slow  First capture  Capture after SRAM,  Capture after SRAM,
-      (ns)        slow (ns)      slow (ns)            fast (ns)
-====  ==========  =============  ===================  ===================
-0     1.954       2.103          +0.149               +0.063
-1     2.016       2.119          +0.103               +0.056
-2     1.943       2.133          +0.190               +0.088
-3     1.971       2.165          +0.194               +0.082
-4     1.953       2.099          +0.145               +0.063
-5     2.015       2.146          +0.131               +0.070
-6     1.950       2.041          +0.091               +0.044
-7     1.967       2.124          +0.157               +0.065
-====  ==========  =============  ===================  ===================
+* Each of the 55 read captures is placed at its own ``A_DOUT`` pin, in two
+  rows just outside the SRAM's 40 um pin keep-out, and is driven by the pin
+  alone.
+* The bank's SRAM and capture gate hang on one branch buffer
+  (``bankN_clock*``, ``sg13g2_buf_8``) below the lane gate, and ``A_CLK``
+  has a driver of its own beside the pin (``bankN_sram_driver``,
+  ``sg13g2_buf_16``).
+* The capture gate is fixed at the middle of its captures, one row beyond
+  them.
+* Delay cells in the clock set the offset, ahead of the SRAM driver
+  (``bankN_sram_delay*``) or behind the capture gate
+  (``bankN_capture_delay*``). No hold buffer sets an offset.
 
-Every capture is clocked 0.091 to 0.194 ns after its SRAM at the slow corner
-and 0.044 to 0.088 ns after it at the fast corner. The clock report fails a
-layout in which any capture is clocked first.
+The following table gives the delay cells of each bank.
+
+====  ======================  ======================
+Bank  Ahead of SRAM driver    Behind capture gate
+====  ======================  ======================
+0     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+1     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+2     ``sg13g2_buf_4``        none
+3     ``sg13g2_buf_4``        none
+4     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+5     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+6     ``sg13g2_buf_4``        none
+7     ``sg13g2_buf_16``       none
+====  ======================  ======================
+
+The following table gives the late arrivals at each SRAM's clock pin and at
+the first and last capture flip-flop of its bank, with the offset of the
+first capture after the SRAM, in the clock report of the routed layout.
+
+====  ======  =====  =====  =====  ======
+Bank  Corner  SRAM   First  Last   Offset
+              (ns)   (ns)   (ns)   (ns)
+====  ======  =====  =====  =====  ======
+0     slow    1.695  2.002  2.014  +0.307
+0     fast    0.760  0.892  0.901  +0.132
+1     slow    1.677  1.990  2.017  +0.312
+1     fast    0.742  0.876  0.893  +0.134
+2     slow    1.679  1.965  1.990  +0.285
+2     fast    0.731  0.851  0.868  +0.120
+3     slow    1.671  1.950  1.981  +0.279
+3     fast    0.729  0.846  0.866  +0.117
+4     slow    1.694  2.011  2.021  +0.317
+4     fast    0.759  0.894  0.903  +0.135
+5     slow    1.679  1.992  2.022  +0.313
+5     fast    0.743  0.877  0.895  +0.134
+6     slow    1.667  1.950  1.977  +0.283
+6     fast    0.729  0.848  0.866  +0.119
+7     slow    1.631  1.937  1.965  +0.306
+7     fast    0.717  0.844  0.861  +0.128
+====  ======  =====  =====  =====  ======
+
+Every bank's first capture is clocked 0.279 to 0.317 ns after its SRAM at
+the slow corner and 0.117 to 0.135 ns after it at the fast corner, and the
+captures of a bank spread by at most 0.032 ns. The clock report fails a
+layout with a bank whose first capture trails its SRAM by less than 0.25 ns
+at the slow corner, or with a capture clocked ahead of its SRAM at the
+other corner. In release 3.0 the captures lay up to 445 um from their pins,
+behind a repair buffer on each ``A_DOUT``, and trailed their SRAM by 0.091
+to 0.194 ns at the slow corner. The sign-off's worst setup
+path is a read capture (``gen_bank[3].u_bank.read_data[43]``, +0.261 ns at
+the slow corner).
 
 4.4 Crossings
 -------------
@@ -283,7 +385,7 @@ following table gives the crossings and their constraints.
 =========================  =====================  ================================  ==================================
 Crossing                   Direction              Structure                         Constraint
 =========================  =====================  ================================  ==================================
-Configuration              ``apb_clk`` to         four-phase request and            data bounded to 9.43 ns without
+Configuration              ``apb_clk`` to         four-phase request and            data bounded to 8.33 ns without
                            ``core_clk``           acknowledge through ``dbf_sync``  clock latency, no hold check
                                                   two-flop synchronizers, data
                                                   from holding registers
@@ -292,7 +394,7 @@ Status                     ``core_clk`` to        the same, data from           
                            ``apb_clk``            ``u_regs.status_hold``
 Reload after a core reset  ``core_clk`` to        ``u_regs.u_reload_sync``          the same
                            ``apb_clk``
-Reset release              port to each domain    ``dbf_reset_sync``, two stages    9.43 ns from the port without
+Reset release              port to each domain    ``dbf_reset_sync``, two stages    8.33 ns from the port without
                                                                                     clock latency, no hold check
 =========================  =====================  ================================  ==================================
 
@@ -334,25 +436,42 @@ Reset             Effect
 
 Every flip-flop of the design is a scan flip-flop, stitched by location into
 eight chains of one clock each. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The following table gives the chains as traced in the routed
-netlist of the release 3.0 layout by its shift simulation, with the lengths
-of release 2.2 beside them. The seven registers that release 2.2 built from
-spare flip-flops are synthesized from the RTL in release 3.0 and were
-stitched by location with the rest, so the chains hold 3,070 flip-flops as
-before.
+``scan_out[i]``. The following table gives the chains of the release 4.0
+layout as the stitch placed them, with the lengths of release 3.0 beside
+them. The chains hold 3,071 flip-flops, one more than in release 3.0,
+because the layout's register duplication made a copy of
+``u_steer.phase[7]`` as well as the two copies of ``u_seq.freeze``.
 
 =====  ============  =====  ===========
-Chain  Clock         Flops  Release 2.2
+Chain  Clock         Flops  Release 3.0
 =====  ============  =====  ===========
 0      ``apb_clk``   261    261
-1      ``core_clk``  401    402
+1      ``core_clk``  401    401
 2      ``core_clk``  402    402
 3      ``core_clk``  401    401
-4      ``core_clk``  401    401
+4      ``core_clk``  402    401
 5      ``core_clk``  401    401
-6      ``core_clk``  402    401
+6      ``core_clk``  402    402
 7      ``core_clk``  401    401
 =====  ============  =====  ===========
+
+The read captures of each bank form one unbroken run on one chain, because
+they are clocked after the other registers (section 4.3) and shift hold is
+then at risk only where a chain enters a run. The following table gives the
+runs, with places counted from 1 at ``scan_in``.
+
+====  =====  ==========
+Bank  Chain  Places
+====  =====  ==========
+0     1      1 to 55
+1     7      153 to 207
+2     2      286 to 340
+3     7      98 to 152
+4     1      347 to 401
+5     7      208 to 262
+6     2      348 to 402
+7     7      263 to 317
+====  =====  ==========
 
 The 42 spare flip-flops are scan flip-flops as well, but they are in no
 chain. Their data, scan data, scan enable and reset inputs are tied low
@@ -372,8 +491,8 @@ controls act as follows:
 In functional operation the chip must hold ``scan_en`` and ``scan_mode`` low.
 No synchronizer's first stage ends a chain. The shift simulation of the routed
 netlist passed 836 bits through every chain with no mismatch and no unknown
-value. In sign-off the shift mode kept +7.948 ns of setup slack at the slow
-corner and +0.117 ns of hold slack at the fast corner.
+value. In sign-off the shift mode kept +6.770 ns of setup slack at the slow
+corner and +0.119 ns of hold slack at the fast corner.
 
 The SRAMs are not in the chains, and their BIST ports are tied inactive inside
 the macro, so the chip has no test access to the memories. Capture timing
@@ -408,8 +527,10 @@ File                      Content and origin
 ``dbf_fast.spef``
 ``dbf_shift_slow.lib``,   Shift-mode timing models at the slow and fast
 ``dbf_shift_fast.lib``    corners, written from the shift constraints
-``dbf_func.sdc``          Functional constraints
-``dbf_shift.sdc``         Scan shift constraints
+``dbf_func.sdc``          Stand-alone functional constraints at 8.33 ns, copied
+                          from the repository (section 7.2)
+``dbf_shift.sdc``         Stand-alone scan shift constraints, copied in the same
+                          way
 ========================  ======================================================
 
 The functional timing models are written by ``write_timing_model``, one corner
@@ -432,11 +553,13 @@ high, and none on ``apb_pready``.
 The platform's extraction rules hold a single, nominal RC model, so the three
 SPEF files carry the same parasitics, and the timing models differ by their
 cell libraries alone. Each corner is extracted in a run of its own, and the
-files of release 3.0 differ in the last digits of a few values on 10 to 11
-nets, by at most 0.22% of a value. The spread of the RC corners is therefore in no view, and
-paths dominated by wire delay are not timed at maximum or minimum RC. The
-block's sign-off only approximated that spread, with the nominal capacitance
-scaled by 1.12 at the slow corner and 0.88 at the fast one.
+files of release 4.0 differ on 7 to 12 of their 35,097 nets, in the last
+digits of a few values (at most 0.03% of a value) and on 5 nets in the
+numbering of an internal node. The spread of the RC corners is therefore in
+no view, and paths dominated by wire delay are not timed at maximum or
+minimum RC. The block's sign-off only approximated that spread, with the
+nominal capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one.
 
 7.2 Checks
 ----------
@@ -448,23 +571,49 @@ netlist, a signal pin or obstruction off Metal1 to Metal5, a supply pin off
 TopMetal1, an arc on a port that the model's mode holds, a scan port without
 its arcs in a shift model, or a fast model whose clock-to-output or minimum
 period is not below the slow model's. The following table gives its result
-on the release 3.0 views, where all 19 checks passed.
+on the release 4.0 views, where all 19 checks passed.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               1.120 to 4.599              8.575               3.320
-``dbf_typ.lib``                0.709 to 2.950              5.362               2.177
-``dbf_fast.lib``               0.470 to 1.975              3.627               1.548
-``dbf_shift_slow.lib``         1.120 to 4.599              8.575               3.320
-``dbf_shift_fast.lib``         0.470 to 1.975              3.627               1.548
+``dbf_slow.lib``               1.150 to 4.062              8.081               3.428
+``dbf_typ.lib``                0.730 to 2.578              5.108               2.239
+``dbf_fast.lib``               0.490 to 1.703              3.445               1.558
+``dbf_shift_slow.lib``         1.150 to 4.062              8.081               3.428
+``dbf_shift_fast.lib``         0.490 to 1.703              3.445               1.558
 =============================  ==========================  ==================  ==================
 
-The abstract measures 4,314.720 x 1,096.200 um, equal to the die, and has a
-pin for each of the netlist's 248 port bits. Its signal pins equal those of
-the routed DEF in layer, shape and direction, and its 233 supply shapes equal
-the DEF's TopMetal1 straps.
+The slow model's ``core_clk`` minimum period of 8.081 ns lies below the
+8.33 ns of the speed grade. The abstract measures 4,314.720 x 1,096.200 um,
+equal to the die, and has a pin for each of the netlist's 248 port bits.
+Its signal pins and its 233 supply shapes equal those of the release 3.0
+abstract.
+
+The stand-alone constraints ``dbf_func.sdc`` and ``dbf_shift.sdc`` are kept
+in the repository for each layout and copied into the views. They clock
+``core_clk`` at 8.33 ns and bound every crossing and reset port to 8.33 ns,
+as the block's own constraints do. Each port budget counts from the
+propagated clock at one register's clock pin (``-reference_pin``), the
+register whose arrival lies nearest the mean arrival of the port budgets
+(section 4.1) at all three corners. The following table gives the reference registers, with the distance of
+each from the mean at each corner.
+
+============  ================================================  ==================
+Clock         Reference register                                Distance (ps),
+                                                                slow, fast, typ
+============  ================================================  ==================
+``core_clk``  ``gen_lane[0].u_lane.fetch_correction_im[1]``     1.8, 2.3, 1.9
+``apb_clk``   ``u_regs.inject_gate[4]``                         1.3, 1.9, 0.5
+============  ================================================  ==================
+
+The hand-off checks time the routed netlist with these constraints in both
+modes at every corner. With the sign-off's parasitics every endpoint must
+agree with the sign-off within 0.005 ns, and with the views' parasitics
+each port group and clock domain must agree within 0.300 ns. All 6 cases
+passed. The largest endpoint difference was 0.0023 ns, and the largest
+group difference 0.277 ns (``scan_*`` input setup at the slow corner,
+where the views' parasitics give the larger slack).
 
 8 Chip assembly
 ===============
@@ -474,12 +623,13 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +0.815, +3.214, +4.043 ns
-Hold slack, slow, typical, fast    +0.301, +0.165, +0.077 ns
-Power on the workload, typical     42.7 mW, of which the SRAMs 19.5 mW
+Setup slack, slow, typical, fast   +0.261, +2.531, +3.196 ns at 8.33 ns
+Hold slack, slow, typical, fast    +0.305, +0.177, +0.088 ns
+Power on the workload, typical     48.7 mW at 8.33 ns, of which the SRAMs
+                                   22.1 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
                                    not run, SRAMs as black boxes
-LVS                                pass, 171,150 instances, 35,609 nets and
+LVS                                pass, 171,232 instances, 35,544 nets and
                                    250 ports, SRAMs as black boxes
 Antenna rules                      0 nets over a limit
 Routing                            0 violations, no wire above Metal5
@@ -489,7 +639,8 @@ GDS                                no shape on TopMetal2
 The timing models were compared with a flat timing of the routed netlist at
 each corner and mode. The project's model check allows a model arc or minimum
 period to be pessimistic by up to 0.100 ns and optimistic by up to 0.010 ns,
-and every model passes it. The models are written with the layout tool's
+and all 5 models pass it. No arc or minimum period lies more than 0.006 ns
+from the flat timing. The models are written with the layout tool's
 joint-input delay calculation off, as the sign-off times gates. With it on,
 the slow models of release 2.1 lay 0.106 ns above the flat timing at the
 hold arc of ``beam_ready`` (Caminha-DBF design review, finding 29).
@@ -517,6 +668,51 @@ pattern generation and fault grading, a memory test, dynamic voltage drop
 and electromigration. The layout tool leaves exceptions given with
 ``-through`` or ``-to`` out of the models, so the models can be tighter than
 the constraints on the crossings between the clocks.
+
+8.1 Use at 106 MHz
+------------------
+
+The release 4.0 macro also serves a chip that runs ``core_clk`` at 106 MHz
+(9.43 ns), as release 3.0 did. Every check of its sign-off is the same or
+looser at the longer period, so no check needs to be run again. The
+following table gives each check at 9.43 ns against the 8.33 ns of the
+sign-off, and why it holds.
+
+==============================  ==========================  ===========================================
+Check                           At 9.43 ns                  Reason
+==============================  ==========================  ===========================================
+Setup and recovery on           slack 1.10 ns larger,       The capturing edge comes 1.10 ns later,
+``core_clk``, clock gate        worst setup +1.36 ns        and the uncertainty and derates do not
+enables                                                     depend on the period.
+Hold and removal                the same                    Both compare a launch with the capture at
+                                                            the same edge, whatever the period.
+Minimum pulse width             0.55 ns larger              Each phase of the clock is half the period.
+Port budgets                    the same                    The budgets are set in ns (3.5, 3.8 and
+                                                            9.0 ns), not as shares of the period, and
+                                                            the macro's side of each port path gains
+                                                            the 1.10 ns.
+Crossings and reset ports       tighter than needed         The maximum delay of 8.33 ns is shorter
+                                                            than the 9.43 ns that one core period
+                                                            allows.
+``apb_clk`` and scan shift      the same                    Their periods (20 ns and 40 ns) are those
+                                                            of both releases.
+Reset pulse                     the same, 80 ns             Four ``apb_clk`` periods set it.
+==============================  ==========================  ===========================================
+
+The timing models carry no clock period of their own, and the slow
+model's ``core_clk`` minimum period of 8.081 ns lies below both periods.
+The models and the stand-alone constraints are written at 8.33 ns, and a
+chip at 9.43 ns may use them as they are, which times the macro at
+120 MHz. It may instead set the
+``core_clk`` period of the stand-alone constraints to 9.43 ns and keep
+their maximum delays of 8.33 ns, which the macro meets.
+
+The workload's energy per cycle does not depend on the period, so its
+power scales with the clock. At 9.43 ns the macro takes an estimated
+48.7 x 8.33 / 9.43 = 43.0 mW, leakage (0.013 mW) aside, against 42.7 mW
+for release 3.0 (section 9.3). The sign-off was not run at 9.43 ns on the
+release 4.0 layout, and the figures of this section are derived from its
+run at 8.33 ns.
 
 9 Spare cells and revision
 ==========================
@@ -617,5 +813,55 @@ The total is 20.4% below that of release 2.2.
 
 The spare clusters were placed again with the layout, and all 462 spare
 cells in the 21 clusters are free, among them 42 flip-flops, of which 4
+lie in the two APB clusters (section 9). The tie pairs of ``REVISION``
+were placed again as well and select 0x02.
+
+9.3 Release 4.0
+---------------
+
+Release 4.0 is a new base, laid out again from the RTL of release 3.0, which
+is unchanged, so that ``core_clk`` closes at 8.33 ns (Caminha-DBF plan,
+section 8.8). Nothing changes at the ports. The function, the registers,
+the ports, the pins and their order and the outline are those of release
+3.0. The synthesis at 8.33 ns was proved equal to the RTL of release 3.0
+at every port, over 2,495 compare points (Release 4.0 synthesis against
+release 3.0, section 3). ``REVISION`` still reads 0x02, so ``ID`` reads
+0xDBF0_0201 as in releases 2.2 and 3.0, and software cannot tell the
+releases apart by ``ID``. The chip must therefore take every view of the macro from the
+release 4.0 hand-off. The layout changes are these:
+
+* Each read capture sits at its own ``A_DOUT`` pin, driven by the pin
+  alone, and each bank's clock branch sets a planned capture offset
+  (section 4.3).
+* The clock trees are built of inverters and buffers, and each clock port
+  drives one buffer alone (section 4.1).
+* Each bank's read captures form one run on one scan chain (section 6).
+
+The following table gives the power on the workload at the typical corner
+by the sign-off's classes, against the sign-off run of release 3.0. Each
+release is given at its own period, in mW and in energy per cycle (the
+power times the period).
+
+===================  ===========  ===========  ===========  ===========  ========
+Class                Release 3.0  Release 4.0  Release 3.0  Release 4.0  Change
+                     (mW)         (mW)         (pJ)         (pJ)         (pJ)
+===================  ===========  ===========  ===========  ===========  ========
+Clock network        4.020        5.118        37.91        42.63        +4.73
+Sequential cells     8.947        10.065       84.37        83.84        -0.53
+Combinational cells  10.225       11.442       96.42        95.31        -1.11
+SRAMs                19.487       22.061       183.76       183.77       +0.01
+Total                42.679       48.687       402.46       405.56       +3.10
+of which leakage     0.013        0.013        0.12         0.10         -0.02
+===================  ===========  ===========  ===========  ===========  ========
+
+Release 3.0 ran at 9.43 ns and release 4.0 at 8.33 ns. The energy per cycle
+is 0.8% above that of release 3.0. The clock network, which holds more
+tree cells and the capture branches, takes 4.73 pJ more, and the other
+classes take 1.63 pJ less. The power goal of
+release 4.0 is 54.5 mW at 8.33 ns (454.0 pJ per cycle), and the macro
+keeps 5.8 mW below it.
+
+The spare clusters were placed again with the layout, and the 462 spare
+cells in the 21 clusters are all free, among them 42 flip-flops, of which 4
 lie in the two APB clusters (section 9). The tie pairs of ``REVISION``
 were placed again as well and select 0x02.
