@@ -12,22 +12,26 @@ two beams per cycle and takes 4,113 cycles a pulse against 8,209 for
 ``dbf``. Function, ports, registers and clocks are those of ``dbf``, apart
 from the value of the ``ID`` register (section 7.1), as specified in the
 Caminha-DBF plan, section 10, and the Caminha-DBF interface. The macro holds
-49,179 placed cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+49,357 placed cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 SRAMs, of which lane 0 owns the even banks and lane 1 the odd banks.
-``dbf2`` is released as release 3.0 (commit db27c76), laid out again from
-the RTL.
+``dbf2`` is released as release 4.0, the 120 MHz speed grade, with
+``core_clk`` at 8.33 ns at the slow corner against 9.43 ns (106 MHz) in
+release 3.0. It can also run at 106 MHz (section 8.1).
 
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbf2``
 unchanged, it is cited and not repeated. Every figure is taken from the
-release 3.0 layout of ``dbf2``, built from a clean clone of commit db27c76,
-and from the sign-off run of that layout, unless the text names another
-source. Release 3.0 lowers the power on the workload and was laid out again
-from the RTL (section 9.2). The sign-off held its outline, pins and pin
-order to those of release 2.2, and the supply grid is the same, but the
-cell placement, clock trees and wiring are new. That run passed 32 checks,
-and two did not apply. The model check of the hand-off views failed on one
-figure of one model (section 8).
+release 4.0 layout of ``dbf2``, built from a clean clone of commit 48016e0,
+and from the sign-off runs of that layout, unless the text names another
+source. Release 4.0 was laid out again from the unchanged RTL of release
+3.0 so that it closes timing at 8.33 ns (section 9.3). Its outline, pins,
+pin order and supply grid are those of release 3.0, but the cell placement,
+clock trees and wiring are new. The full sign-off run of that layout ends
+open rather than passed. It passed 28 checks, two did not apply, and four
+(bench, coverage, mutants and gate simulation) stay open on one run of the
+locked testbench, described in section 8. All 5 timing models pass the
+model check, including the shift-mode fast model that missed it in release
+3.0 (section 8).
 
 2 Outline and pins
 ==================
@@ -121,14 +125,15 @@ as an ideal source, so the figure assumes no strap width, via array or grid
 resistance of the chip. The chip must connect its straps to the macro's by
 TopVia2 at each of these crossings.
 
-The following table gives the drop in the sign-off run against the
-specification's limit of 2% of the 1.20 V supply on each rail.
+The following table gives the drop in the sign-off run of the release 4.0
+layout against the specification's limit of 2% of the 1.20 V supply on
+each rail.
 
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.639 mV (0.053%)   0.152 mV          23.36 mV (1.947%)
-``VSS``  0.490 mV (0.041%)   0.154 mV          23.51 mV (1.959%)
+``VDD``  0.562 mV (0.047%)   0.157 mV          23.44 mV (1.953%)
+``VSS``  0.532 mV (0.044%)   0.150 mV          23.47 mV (1.956%)
 =======  ==================  ================  ==========================
 
 4 Clocks and crossings
@@ -137,62 +142,109 @@ Net      Worst drop          Average drop      Left for the chip's grid
 4.1 Insertion delay
 -------------------
 
-Both clocks enter on the west edge, as in ``dbf``. ``core_clk`` has a branch
-behind each lane's clock gate, the branches of the gates of section 4.3 and
-an ungated part for the rest of the strip. The two trees hold 752 buffers
-and inverters.
+Both clocks enter on the west edge, and each clock port drives one buffer
+alone, as in ``dbf``. ``core_clk`` has a branch behind each lane's clock
+gate, the branches of the gates of section 4.3 and an ungated part for the
+rest of the strip. The trees are built of inverters and buffers, 826 in all
+against 752 in release 3.0.
 
 The following table gives the insertion delay from each clock port to the
-sinks in the clock report of the routed release 3.0 layout, with the
+sinks in the clock report of the routed release 4.0 layout, with the
 parasitics extracted from that layout. The times are late arrivals of the
 rising edge and include the late derate of 1.05, as in section 4.1 of
-Caminha-DBF integration.
+Caminha-DBF integration. The read captures are listed apart from the other
+registers, and the report gives the slow and fast corners only.
 
 ============  ===============  =====  ======  =====  =====  =====  =====
 Clock         Sinks            Count  Corner  Min    Mean   Max    Skew
                                               (ns)   (ns)   (ns)   (ns)
 ============  ===============  =====  ======  =====  =====  =====  =====
-``core_clk``  registers, all   3,626  slow    2.179  2.284  2.488  0.309
-``core_clk``  registers, all   3,626  fast    0.950  1.001  1.081  0.131
-``core_clk``  lane 0 gate      1,001  slow    2.193  2.267  2.408  0.215
-``core_clk``  lane 0 gate      1,001  fast    0.966  0.999  1.059  0.093
-``core_clk``  lane 1 gate      1,001  slow    2.249  2.333  2.488  0.239
-``core_clk``  lane 1 gate      1,001  fast    0.982  1.020  1.081  0.099
-``core_clk``  ungated          500    slow    2.179  2.251  2.341  0.162
-``core_clk``  ungated          500    fast    0.950  0.984  1.016  0.066
-``core_clk``  SRAMs, all       8      slow    2.187  2.232  2.280  0.094
-``core_clk``  SRAMs, all       8      fast    0.963  0.977  0.990  0.026
-``core_clk``  SRAMs, lane 0    4      slow    2.187  2.192  2.200  0.013
-``core_clk``  SRAMs, lane 0    4      fast    0.963  0.966  0.969  0.006
-``core_clk``  SRAMs, lane 1    4      slow    2.266  2.273  2.280  0.015
-``core_clk``  SRAMs, lane 1    4      fast    0.986  0.988  0.990  0.004
-``apb_clk``   registers        265    slow    0.668  0.701  0.751  0.083
-``apb_clk``   registers        265    fast    0.283  0.297  0.317  0.034
+``core_clk``  registers, all   3,197  slow    1.657  1.719  1.793  0.136
+``core_clk``  registers, all   3,197  fast    0.747  0.776  0.804  0.057
+``core_clk``  lane 0 gate      781    slow    1.665  1.714  1.768  0.103
+``core_clk``  lane 0 gate      781    fast    0.750  0.769  0.781  0.031
+``core_clk``  lane 1 gate      781    slow    1.657  1.704  1.743  0.086
+``core_clk``  lane 1 gate      781    fast    0.763  0.779  0.796  0.033
+``core_clk``  ungated          511    slow    1.659  1.727  1.781  0.122
+``core_clk``  ungated          511    fast    0.747  0.781  0.804  0.057
+``core_clk``  read captures    440    slow    1.843  1.937  2.011  0.168
+``core_clk``  read captures    440    fast    0.839  0.876  0.906  0.067
+``core_clk``  SRAMs, all       8      slow    1.547  1.614  1.683  0.136
+``core_clk``  SRAMs, all       8      fast    0.714  0.737  0.760  0.046
+``core_clk``  SRAMs, lane 0    4      slow    1.674  1.678  1.683  0.009
+``core_clk``  SRAMs, lane 0    4      fast    0.753  0.756  0.760  0.007
+``core_clk``  SRAMs, lane 1    4      slow    1.547  1.551  1.554  0.007
+``core_clk``  SRAMs, lane 1    4      fast    0.714  0.717  0.720  0.006
+``apb_clk``   registers        265    slow    0.639  0.686  0.706  0.068
+``apb_clk``   registers        265    fast    0.274  0.294  0.306  0.032
 ============  ===============  =====  ======  =====  =====  =====  =====
 
 The remaining 1,124 registers of ``core_clk`` stand behind the gates of
-section 4.3. The register counts include the 48 spare flip-flops of section
-9, 44 on ``core_clk`` and 4 on ``apb_clk``, all free and all on the ungated
-part of each tree. The worst clock-pin slew over both corners is 0.094 ns
-in the same report. The SRAM clocks spread by 0.094 ns at the slow corner
-against 0.072 ns in ``dbf``, most of it between the two lanes. The paths to
-and from the SRAMs lie inside the macro and are part of its sign-off timing.
+section 4.3. The register counts include the 58 spare flip-flops of section
+9, 54 on ``core_clk`` and 4 on ``apb_clk``, all free and all on the ungated
+part of each tree. The worst clock-pin slew over both corners is 0.092 ns
+in the same report. The SRAM clocks spread by 0.136 ns at the slow corner,
+almost all of it between the two lanes, and each bank's captures follow
+their own SRAM (section 4.3). In release 3.0 the 3,626 registers of
+``core_clk``, read captures included, had a mean of 2.284 ns and a skew of
+0.309 ns at the slow corner.
+
+The following table sets the result of the clock network's plan
+(Caminha-DBF plan, section 8.8) beside the plan, as late arrivals at the
+slow corner.
+
+=================================  ===========================  ==============================
+Item                               Plan                         Release 4.0
+=================================  ===========================  ==============================
+Clock port                         one buffer alone             one buffer on each port
+Tree cells                         inverters and buffers,       826 (release 3.0: 752)
+                                   fanout 8 at most
+Capture branch of a bank           branch buffer, SRAM driver,  8 branches
+                                   capture gate, delay cells
+Capture offset, first capture      0.25 to 0.35 ns              0.296 to 0.312 ns
+Register skew, captures apart      at most 0.20 ns              0.136 ns
+Register insertion delay, mean     at most release 3.0's        1.719 ns (release 3.0:
+                                                                2.284 ns with the captures)
+Read captures, mean                offset after the SRAMs       1.937 ns
+Clock-pin slew                     at most 0.15 ns (typical)    0.061 ns typical, 0.092 ns
+                                                                over both corners
+=================================  ===========================  ==============================
 
 The port budgets count from the mean clock arrival at the registers, as in
-``dbf``. The sign-off puts that mean at 2.325 ns (slow) and 0.985 ns (fast)
-for ``core_clk`` and at 0.689 ns and 0.285 ns for ``apb_clk``. The chip's
-tree must therefore deliver each clock to the macro's port that much ahead
-of the chip registers that exchange data with the macro. At the slow corner
-the port registers lie within 0.103 ns (``core_clk``) and 0.034 ns
-(``apb_clk``) of that mean. The constraints, port budgets, driver and load
-are those of section 4.1 of Caminha-DBF integration.
+``dbf``. The sign-off puts that mean at 1.802 ns (slow), 1.167 ns (typical)
+and 0.808 ns (fast) for ``core_clk`` and at 0.679, 0.428 and 0.287 ns for
+``apb_clk``. The chip's tree must therefore deliver each clock to the
+macro's port that much ahead of the chip registers that exchange data with
+the macro. The constraints, port budgets, driver and load are those of
+section 4.1 of Caminha-DBF integration.
+
+The sign-off counts the read captures among the 569 port registers of
+``core_clk``, and every port register must lie within 0.5 ns of the mean
+(0.6 ns for the 118 of ``apb_clk``). The following table gives the port
+register farthest from the mean at each corner.
+
+============  ======  ==========  ======================================  ======
+Clock         Corner  Skew (ns)   Register                                Margin
+                                                                          (ns)
+============  ======  ==========  ======================================  ======
+``core_clk``  slow    0.250       ``gen_bank[0].u_bank.read_data[0]``     0.250
+``core_clk``  typ     0.161       ``gen_bank[0].u_bank.read_data[0]``     0.339
+``core_clk``  fast    0.110       ``gen_bank[0].u_bank.read_data[0]``     0.390
+``apb_clk``   slow    0.042       ``u_regs.inject_beam[2]``               0.558
+``apb_clk``   typ     0.027       ``u_regs.inject_beam[2]``               0.573
+``apb_clk``   fast    0.021       ``u_regs.read_data[12]``                0.579
+============  ======  ==========  ======================================  ======
+
+The latest read captures set the ``core_clk`` figure. In release 3.0 the
+port registers lay within 0.103 ns (``core_clk``) and 0.034 ns
+(``apb_clk``) of the mean at the slow corner.
 
 4.2 Lane clock gates
 --------------------
 
 Each lane's branch of ``core_clk`` starts at its own clock gate, one
 ``sg13g2_slgcp_1`` cell. The following table gives the sinks behind each
-gate, from the clock report of the routed release 3.0 layout and the lane
+gate, from the clock report of the routed release 4.0 layout, and the lane
 that owns each bank.
 
 ==============================  ==========  ==========================
@@ -203,19 +255,21 @@ Gate                            Registers   SRAM clock pins
 ==============================  ==========  ==========================
 
 The registers of each gate are the lane's own 781 and the read captures of
-its four banks, 55 each, which have a second gate of their own (section
-4.3). Both gates open and close together, under the conditions of section
-4.2 of Caminha-DBF integration, and ``scan_en`` forces both open.
+its four banks, 55 each, which share a branch with their SRAM and have a
+second gate of their own (section 4.3). Both gates open and close together,
+under the conditions of section 4.2 of Caminha-DBF integration, and
+``scan_en`` forces both open. The lane 0 gate lies 155 um and the lane 1
+gate 147 um from the centre of its sinks.
 
 The gates' own clock pins are clocked well ahead of the registers. The
-clock report puts the lane 1 gate's pin at 1.000 ns at the slow corner,
-against a mean of 2.333 ns at its registers.
+clock report puts the lane 0 gate's pin at 0.498 ns at the slow corner,
+against a mean of 1.714 ns at its registers.
 
 A skew report that pairs a gate with the registers therefore shows a large
-skew. In the clock report of the routed layout it pairs the lane 1 gate with
-``u_seq.work_count[5]`` at both corners, and shows 1.486 ns (slow) and
-0.814 ns (fast). That check lies inside the macro and is part of its
-sign-off timing.
+skew. In the clock report of the routed layout it pairs the lane 0 gate with
+``u_seq.state[0]`` at both corners, and shows 1.494 ns (slow) and 0.824 ns
+(fast), the 0.30 ns setup uncertainty included. That check lies inside the
+macro and is part of its sign-off timing.
 
 4.3 Clock gates of release 3.0
 ------------------------------
@@ -247,51 +301,83 @@ Gate                                           Clock         Flip-flops  Enable
 ``u_regs.u_status_copy_gate``                  ``apb_clk``   53          ``status_capture``
 =============================================  ============  ==========  =========================================
 
-Of the 3,891 flip-flops, 1,698 (43.6%) stand behind a gate of this table,
+Of the 3,902 flip-flops, 1,698 (43.5%) stand behind a gate of this table,
 1,564 on ``core_clk`` and 134 on ``apb_clk``. The capture gates of each lane's
 banks stand behind the lane's gate, and another 1,562 flip-flops stand
-behind a lane gate alone, so 3,260 (83.8%) are gated in all. The 631
-ungated flip-flops include the 48 spares.
+behind a lane gate alone, so 3,260 (83.5%) are gated in all. The 642
+ungated flip-flops include the 58 spares.
 
 At the slow corner the mean arrivals of the gates' branches in the clock
-report lie between 2.228 and 2.291 ns on ``core_clk`` and at 0.706 and
-0.742 ns on ``apb_clk``. On ``apb_clk`` the skew report pairs
-``u_regs.u_config_hold_gate`` with ``u_regs.config_load`` and shows
-0.918 ns (slow) and 0.560 ns (fast). These checks lie inside the macro and
-are part of its sign-off timing.
+report lie between 1.677 and 1.770 ns on ``core_clk`` and at 0.694 and
+0.703 ns on ``apb_clk``. Each gate stands 3 to 166 um from the centre of its
+flip-flops, and each capture gate 6 um. On ``apb_clk`` the skew report
+pairs ``u_regs.u_status_copy_gate`` with
+``u_regs.u_status_request_sync.stage2`` and shows 0.785 ns (slow) and
+0.508 ns (fast). These checks lie inside the macro and are part of its
+sign-off timing.
 
-Each bank's read capture is clocked after its SRAM, as in ``dbf``. The flow
-added a buffer ahead of the capture gate at seven banks (all but bank 2).
+Each bank's read captures sit at their own ``A_DOUT`` pins and are clocked a
+planned 0.25 to 0.35 ns after their SRAM at the slow corner, with the
+branch buffer, SRAM driver and delay cells of section 4.3 of Caminha-DBF
+integration. The following table gives the delay cells of each bank.
+
+====  ======================  ======================
+Bank  Ahead of SRAM driver    Behind capture gate
+====  ======================  ======================
+0     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+1     ``sg13g2_buf_8``        none
+2     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+3     ``sg13g2_buf_8``        none
+4     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+5     ``sg13g2_buf_8``        none
+6     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+7     ``sg13g2_buf_8``        none
+====  ======================  ======================
+
 The following table gives the late arrivals at each SRAM's clock pin and at
-the earliest capture flip-flop of its bank in the clock report of the
-routed layout.
+the first and last capture flip-flop of its bank, with the offset of the
+first capture after the SRAM, in the clock report of the routed layout.
 
-====  ==========  =============  ===================  ===================
-Bank  SRAM, slow  First capture  Capture after SRAM,  Capture after SRAM,
-      (ns)        slow (ns)      slow (ns)            fast (ns)
-====  ==========  =============  ===================  ===================
-0     2.187       2.369          +0.183               +0.075
-1     2.277       2.443          +0.166               +0.077
-2     2.200       2.278          +0.078               +0.040
-3     2.266       2.438          +0.173               +0.072
-4     2.189       2.350          +0.160               +0.066
-5     2.280       2.455          +0.175               +0.081
-6     2.192       2.397          +0.205               +0.087
-7     2.268       2.454          +0.186               +0.079
-====  ==========  =============  ===================  ===================
+====  ======  =====  =====  =====  ======
+Bank  Corner  SRAM   First  Last   Offset
+              (ns)   (ns)   (ns)   (ns)
+====  ======  =====  =====  =====  ======
+0     slow    1.683  1.984  2.011  +0.301
+0     fast    0.760  0.892  0.906  +0.131
+1     slow    1.547  1.843  1.872  +0.296
+1     fast    0.714  0.839  0.854  +0.124
+2     slow    1.675  1.972  1.997  +0.296
+2     fast    0.753  0.883  0.895  +0.130
+3     slow    1.554  1.856  1.885  +0.302
+3     fast    0.720  0.847  0.862  +0.127
+4     slow    1.681  1.982  2.011  +0.301
+4     fast    0.759  0.891  0.906  +0.132
+5     slow    1.547  1.856  1.886  +0.308
+5     fast    0.715  0.844  0.859  +0.129
+6     slow    1.674  1.985  2.011  +0.312
+6     fast    0.753  0.888  0.901  +0.135
+7     slow    1.554  1.859  1.887  +0.305
+7     fast    0.720  0.849  0.863  +0.128
+====  ======  =====  =====  =====  ======
 
-Every capture is clocked 0.078 to 0.205 ns after its SRAM at the slow corner
-and 0.040 to 0.087 ns after it at the fast corner.
+Every bank's first capture is clocked 0.296 to 0.312 ns after its SRAM at
+the slow corner and 0.124 to 0.135 ns after it at the fast corner, and the
+captures of a bank spread by at most 0.030 ns. In release 3.0 they trailed
+by 0.078 to 0.205 ns at the slow corner. The sign-off's worst setup path
+lies in the update loop (``gen_lane[1].u_lane.sum_re[12]`` to a product
+register of the multiplier, +0.208 ns at the slow corner), not at a read
+capture.
 
 4.4 Crossings
 -------------
 
 The crossings are those of ``dbf``, with the same structures and
 constraints (Caminha-DBF integration, section 4.4). The chip must treat
-``core_clk`` and ``apb_clk`` as asynchronous at the macro's ports. In the
-sign-off run the crossing check found 143 crossings, as in ``dbf`` (4 of the
-core reset, 5 through the request synchronizers and 134 of qualified data
-from the holding registers), and no crossing without an entry.
+``core_clk`` and ``apb_clk`` as asynchronous at the macro's ports, and
+every maximum delay of the crossings and reset ports is 8.33 ns. In the
+sign-off run the crossing check found 143 crossings, as in ``dbf`` (4 of
+the core reset, 5 through the request synchronizers and 134 of qualified
+data from the holding registers), and no crossing without an entry.
 
 5 Resets
 ========
@@ -305,31 +391,52 @@ lanes' banks are cleared at once.
 
 Every flip-flop of the design is a scan flip-flop, stitched by location into
 eight chains of one clock each, as in ``dbf``. The following table gives
-the chains as traced in the routed netlist of the release 3.0 layout by its
-shift simulation, with the lengths of release 2.2 beside them. The seven
-registers that release 2.2 built from spare flip-flops were stitched by
-location with the rest, as in ``dbf``.
+the chains of the release 4.0 layout as the stitch placed them, with the
+lengths of release 3.0 beside them.
 
 =====  ============  =====  ===========
-Chain  Clock         Flops  Release 2.2
+Chain  Clock         Flops  Release 3.0
 =====  ============  =====  ===========
 0      ``apb_clk``   261    261
-1      ``core_clk``  512    514
-2      ``core_clk``  511    511
-3      ``core_clk``  512    511
-4      ``core_clk``  512    513
-5      ``core_clk``  512    511
-6      ``core_clk``  511    511
-7      ``core_clk``  512    511
+1      ``core_clk``  512    512
+2      ``core_clk``  512    511
+3      ``core_clk``  512    512
+4      ``core_clk``  511    512
+5      ``core_clk``  512    512
+6      ``core_clk``  512    511
+7      ``core_clk``  512    512
 =====  ============  =====  ===========
 
-The chains hold 3,843 flops in all, as in release 2.2. The 48 spare
-flip-flops are in no chain and have their inputs tied low, as in ``dbf``.
+The chains hold 3,844 flops in all, against 3,843 in release 3.0. The
+layout's register duplication made three copies of ``u_seq.freeze`` and
+one of ``u_steer.stage[2]``, and the copies are stitched like the other
+flip-flops. The 58 spare flip-flops are in no chain and have their inputs
+tied low, as in ``dbf``.
+
+The read captures of each bank form one unbroken run on one chain, as in
+``dbf``. The following table gives the runs, with places counted from 1 at
+``scan_in``.
+
+====  =====  ==========
+Bank  Chain  Places
+====  =====  ==========
+0     1      1 to 55
+1     7      286 to 340
+2     2      1 to 55
+3     7      1 to 55
+4     1      455 to 509
+5     7      231 to 285
+6     2      458 to 512
+7     7      458 to 512
+====  =====  ==========
+
 With the shift clocks at 40 ns, a load of the longest chain takes 20.48 us.
-The shift simulation passed 1,056 bits through every chain with no mismatch
-and no unknown value. In the sign-off run the shift mode kept +7.875 ns of
-setup slack at the slow corner and +0.119 ns of hold slack at the fast
-corner.
+The shift simulation of the routed netlist passed 1,056 bits through every
+chain with no mismatch and no unknown value. In the sign-off run the shift
+mode kept +6.544 ns of setup slack at the slow corner and +0.060 ns of hold
+slack at the fast corner. The
+worst hold path runs from ``scan_in[2]`` into the first capture of bank 2,
+whose run starts its chain.
 
 Shift, its controls, the functional levels of ``scan_en`` and ``scan_mode``
 and the missing test access to the SRAMs are as in section 6 of Caminha-DBF
@@ -370,22 +477,42 @@ The functional and shift-mode models are written and limited as in
 ----------
 
 The views' check (``make handoff-check LEVEL=dbf2``) was run on the
-``dbf2`` views of release 3.0, and all 19 checks passed.
-The following table gives its figures for the models.
+``dbf2`` views of release 4.0, and all 19 checks passed. The following
+table gives its figures for the models.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               1.176 to 5.178              8.571               3.429
-``dbf_typ.lib``                0.743 to 3.291              5.428               2.261
-``dbf_fast.lib``               0.496 to 2.188              3.664               1.575
-``dbf_shift_slow.lib``         1.176 to 5.178              8.571               3.144
-``dbf_shift_fast.lib``         0.496 to 2.188              3.664               1.567
+``dbf_slow.lib``               1.117 to 4.048              8.063               4.287
+``dbf_typ.lib``                0.703 to 2.574              5.157               2.775
+``dbf_fast.lib``               0.473 to 1.734              3.492               1.897
+``dbf_shift_slow.lib``         1.117 to 4.048              8.063               4.287
+``dbf_shift_fast.lib``         0.473 to 1.734              3.492               1.897
 =============================  ==========================  ==================  ==================
 
 The abstract measures 4,592.640 x 1,096.200 um, equal to the die, and has a
-pin for each of the netlist's 248 port bits.
+pin for each of the netlist's 248 port bits. Its signal pins and supply
+shapes equal those of the release 3.0 abstract.
+
+The stand-alone constraints of ``dbf2`` are kept apart from those of
+``dbf``, because their reference registers are those of the ``dbf2``
+layout, and are otherwise written as section 7.2 of Caminha-DBF
+integration gives. The following table gives the reference registers, with
+the distance of each from the mean at each corner.
+
+============  ================================================  ==================
+Clock         Reference register                                Distance (ps),
+                                                                slow, fast, typ
+============  ================================================  ==================
+``core_clk``  ``u_beam_out.gen_entry[3].word[19]``              1.3, 1.2, 0.1
+``apb_clk``   ``u_regs.offset[2]``                              0.3, 0.0, 0.7
+============  ================================================  ==================
+
+The hand-off checks of the constraints passed all 6 cases. The largest
+endpoint difference from the sign-off was 0.0013 ns, and the largest group
+difference with the views' parasitics 0.252 ns (``scan_*`` input setup at
+the slow corner), against the 0.005 and 0.300 ns that the checks allow.
 
 8 Chip assembly
 ===============
@@ -395,12 +522,13 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +0.811, +3.255, +4.024 ns
-Hold slack, slow, typical, fast    +0.335, +0.160, +0.072 ns
-Power on the workload, typical     47.2 mW, of which the SRAMs 18.9 mW
+Setup slack, slow, typical, fast   +0.208, +2.553, +3.171 ns at 8.33 ns
+Hold slack, slow, typical, fast    +0.356, +0.177, +0.060 ns
+Power on the workload, typical     45.8 mW at 8.33 ns, of which the SRAMs
+                                   17.1 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
                                    not run, SRAMs as black boxes
-LVS                                pass, 200,178 instances, 49,796 nets and
+LVS                                pass, 200,334 instances, 49,973 nets and
                                    250 ports, SRAMs as black boxes
 Antenna rules                      0 nets over a limit
 Routing                            0 violations, no wire above Metal5
@@ -409,18 +537,34 @@ GDS                                no shape on TopMetal2, in the GDS check
 Goals                              pulse 4,113 cycles (at most 4,176), gate
                                    latency 49 cycles (at most 80), die area
                                    5,034,452 um2 (at most 5,034,500 um2),
-                                   power 47.2 mW (at most 50.1 mW)
+                                   power 45.8 mW (at most 56.7 mW)
 Record of figures                  17 of 17 items passed against the
-                                   figures recorded for release 3.0
+                                   figures recorded for release 4.0
+Testbench                          every run passes except ``beam_stall``,
+                                   open in four checks
 =================================  ==========================================
 
 The timing models of ``dbf2`` pass the model check of section 8 of
-Caminha-DBF integration at every corner and mode except the shift mode at
-the fast corner. The ``apb_clk``
-minimum period of ``dbf_shift_fast.lib`` is 1.567 ns against 1.462 ns in
-the flat timing, 0.105 ns pessimistic against the 0.100 ns that the check
-allows, so the model check of the release 3.0 views fails at ``dbf2``. The
-error lies on the safe side, and shift runs ``apb_clk`` at 40 ns.
+Caminha-DBF integration at every corner and mode, all 5 of them, and no
+arc or minimum period lies more than 0.005 ns from the flat timing. The
+shift-mode fast model, which missed the check in release 3.0, now gives
+``apb_clk`` a minimum period of 1.897 ns, equal to the flat timing. In
+release 3.0 a clock gate hung on the ``apb_clk`` port's own net, and the
+model writer sizes a clock's minimum period for the slowest edge that the
+clock pin accepts, so that edge delayed the clock of the gate's enable
+register (``u_regs.config_load``) through the tree but not the gate's own
+clock pin (Caminha-DBF design review, finding 36). Each clock port now
+drives one buffer alone, below which every sink hangs.
+
+The ``beam_stall`` run of the locked testbench expects ``STATUS.BEAM_STALL``
+to read 0 at least once among 12 reads right after an APB reset, before the
+status refresh shows the core's flag again. At 8.33 ns the refresh, which
+arrives within 20 ``apb_clk`` cycles (Caminha-DBF interface, section 4.2),
+reaches the register before the first read at the default seed, while
+1 read of 12 returned 0 at 9.43 ns. The run therefore fails in the
+testbench, coverage, mutant and gate-level checks, which the sign-off
+leaves open because the run is listed as pending. The RTL is that of
+release 3.0 in every cycle (section 9.3).
 
 The chip must still do what section 8 of Caminha-DBF integration lists for
 ``dbf``, with the figures of this datasheet:
@@ -437,6 +581,23 @@ The chip must still do what section 8 of Caminha-DBF integration lists for
 The SRAM pins are tied inside the macro as in ``dbf``. The checks that were
 not run on ``dbf`` (Caminha-DBF integration, section 8) were not run on
 ``dbf2`` either.
+
+8.1 Use at 106 MHz
+------------------
+
+The release 4.0 macro of ``dbf2`` serves a chip that runs ``core_clk`` at
+106 MHz (9.43 ns) for the reasons that section 8.1 of Caminha-DBF
+integration gives for ``dbf``. At 9.43 ns the setup and recovery slack on
+``core_clk`` grows by 1.10 ns, to an estimated +1.31 ns at the slow
+corner, hold and the port budgets are the same, and the maximum delay of
+8.33 ns is tighter than the crossings need. The slow model's ``core_clk``
+minimum period of 8.063 ns lies below both periods, and a chip at 9.43 ns
+may use the models and the stand-alone constraints as they are.
+
+The workload's energy per cycle does not depend on the period, so at
+9.43 ns the macro takes an estimated 45.8 x 8.33 / 9.43 = 40.5 mW, leakage
+(0.015 mW) aside, against 47.2 mW for release 3.0 (section 9.3). The
+sign-off was not run at 9.43 ns on the release 4.0 layout.
 
 9 Spare cells and revision
 ==========================
@@ -509,3 +670,48 @@ The spare clusters were placed again with the layout, and all 528 spare
 cells in the 24 clusters are free, among them 48 flip-flops, of which 4
 lie in the two APB clusters (section 9). The tie pairs of ``REVISION``
 were placed again as well and select 0x02.
+
+9.3 Release 4.0
+---------------
+
+Release 4.0 changes ``dbf2`` as it changes ``dbf`` (Caminha-DBF
+integration, section 9.3). It is a new base, laid out again from the
+unchanged RTL of release 3.0 so that ``core_clk`` closes at 8.33 ns, and
+nothing changes at the ports. The function, the registers, the pins and
+their order and the outline are those of release 3.0. The synthesis at
+8.33 ns was proved equal to the RTL of release 3.0 at every port, over
+2,492 compare points (Release 4.0 synthesis against release 3.0, section
+3). ``REVISION`` still reads 0x02, so ``ID`` reads 0xDBF0_0202 as in
+releases 2.2 and 3.0, and software cannot tell the releases apart by
+``ID``. The chip must therefore take every view of the macro from the
+release 4.0 hand-off. The read capture clocks are those of section 4.3, the
+clock trees those of section 4.1 and the scan runs those of section 6.
+
+The following table gives the power on the workload at the typical corner
+by the sign-off's classes, against the sign-off run of release 3.0. Each
+release is given at its own period, in mW and in energy per cycle (the
+power times the period).
+
+===================  ===========  ===========  ===========  ===========  ========
+Class                Release 3.0  Release 4.0  Release 3.0  Release 4.0  Change
+                     (mW)         (mW)         (pJ)         (pJ)         (pJ)
+===================  ===========  ===========  ===========  ===========  ========
+Clock network        4.722        5.010        44.53        41.74        -2.79
+Sequential cells     11.874       12.272       111.97       102.22       -9.75
+Combinational cells  11.740       11.480       110.71       95.63        -15.08
+SRAMs                18.899       17.058       178.22       142.09       -36.13
+Total                47.236       45.820       445.44       381.68       -63.76
+of which leakage     0.015        0.015        0.14         0.12         -0.02
+===================  ===========  ===========  ===========  ===========  ========
+
+Release 3.0 ran at 9.43 ns and release 4.0 at 8.33 ns. The energy per cycle
+is 14.3% below that of release 3.0, and more than half of the fall lies in
+the SRAM class, whose figures at ``dbf2`` lie below what the accesses cost
+(section 9.2). At ``dbf`` the energy per cycle moved by 0.8%. The power
+goal of release 4.0 is 56.7 mW at 8.33 ns (472.3 pJ per cycle), and the
+macro keeps 10.9 mW below it.
+
+The spare clusters were placed again with the layout, in 29 clusters
+against 24 in release 3.0, and all 638 spare cells are free, among them 58
+flip-flops, of which 4 lie in the two APB clusters (section 9). The tie
+pairs of ``REVISION`` were placed again as well and select 0x02.
