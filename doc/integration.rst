@@ -19,7 +19,7 @@ Caminha-DBF plan and the Caminha-DBF interface. The two-lane derivative
 ``dbf2`` has its own datasheet, Caminha-DBF integration of dbf2.
 
 Every figure in this datasheet is taken from the release 4.0 layout, built
-from a clean clone of commit 48016e0, and from the sign-off runs of that
+from a clean clone of commit 6c6f3f8, and from the sign-off runs of that
 layout, unless the text names another source. Release 4.0 was laid out
 again from the unchanged RTL of release 3.0 so that it closes timing at
 8.33 ns (section 9.3). Its outline, pins, pin order and supply grid are those of

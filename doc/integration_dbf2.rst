@@ -21,7 +21,7 @@ release 3.0. It can also run at 106 MHz (section 8.1).
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbf2``
 unchanged, it is cited and not repeated. Every figure is taken from the
-release 4.0 layout of ``dbf2``, built from a clean clone of commit 48016e0,
+release 4.0 layout of ``dbf2``, built from a clean clone of commit 6c6f3f8,
 and from the sign-off runs of that layout, unless the text names another
 source. Release 4.0 was laid out again from the unchanged RTL of release
 3.0 so that it closes timing at 8.33 ns (section 9.3). Its outline, pins,
@@ -706,7 +706,13 @@ of which leakage     0.015        0.015        0.14         0.12         -0.02
 
 Release 3.0 ran at 9.43 ns and release 4.0 at 8.33 ns. The energy per cycle
 is 14.3% below that of release 3.0, and more than half of the fall lies in
-the SRAM class, whose figures at ``dbf2`` lie below what the accesses cost
+the SRAM class. The workload keeps its pulse interval of 55.56 us (18 kHz)
+in time, so at 8.33 ns the SRAMs make the same accesses a second as in
+release 3.0 (18.37 million reads and 18.92 million writes a bank) and the
+lanes idle in more cycles. The power analysis weighs each SRAM's clock
+energy by the share of cycles in which it is enabled, which fell from
+0.351 to 0.311, so its SRAM figure falls without a change in the accesses,
+as its figures at ``dbf2`` already lay below what the accesses cost
 (section 9.2). At ``dbf`` the energy per cycle moved by 0.8%. The power
 goal of release 4.0 is 56.7 mW at 8.33 ns (472.3 pJ per cycle), and the
 macro keeps 10.9 mW below it.
