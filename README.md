@@ -203,7 +203,7 @@ SIGNOFF PASS; at `dbf2` every own check passed and the sign-off ended open
 on the `beam_stall` run of the locked bench listed below, so its release run
 ended in SIGNOFF FAIL (`runs/release-4.0.rst`). The same macro serves a 106
 MHz chip, since every check is the same or looser at the longer period
-(`doc/integration.rst`, section 8). The commits after it add the release
+(`doc/integration.rst`, section 8.1). The commits after it add the release
 record, this README, the datasheets' figures and the pictures, and make
 `make base` name release 4.0 as the base of later metal-only changes, with
 sums from two rebuilds of each level that agree with each other and with the
