@@ -9,10 +9,10 @@ PYTHON ?= /usr/bin/python3
 # Level
 # ============================================================================
 
-# dbf is the released one-lane block and dbf2 the two-lane derivative. Both
-# build the top module dbf from the same RTL. Each level has its own design
-# description, whose define sets the lane count, and its own layout settings,
-# sign-off configuration and build folder.
+# dbf is the released one-lane block, dbf2 the two-lane derivative and dbfc
+# the compact one-lane derivative. All build the top module dbf from the same
+# RTL. Each level has its own design description, whose define sets the lane
+# count, and its own layout settings, sign-off configuration and build folder.
 LEVEL ?= dbf
 
 ifeq ($(LEVEL),dbf)
@@ -29,8 +29,15 @@ FLOW_CONFIG        ?= flow/dbf2.mk
 POWER_SOURCES      ?= signoff/dbf2_power_sources.toml
 LAYOUT_PICTURE     ?= runs/dbf2-placed.png
 ROUTE_PICTURE      ?= runs/dbf2-routed.png
+else ifeq ($(LEVEL),dbfc)
+DESIGN_DESCRIPTION ?= designs/dbfc.json
+BUILD              ?= build/dbfc
+FLOW_CONFIG        ?= flow/dbfc.mk
+POWER_SOURCES      ?= signoff/dbfc_power_sources.toml
+LAYOUT_PICTURE     ?= runs/dbfc-placed.png
+ROUTE_PICTURE      ?= runs/dbfc-routed.png
 else
-$(error LEVEL is dbf or dbf2, not $(LEVEL))
+$(error LEVEL is dbf, dbf2 or dbfc, not $(LEVEL))
 endif
 
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
@@ -76,6 +83,7 @@ include mk/base.mk
 include mk/power.mk
 include mk/speed.mk
 include mk/scan_order.mk
+include mk/area.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 

@@ -27,7 +27,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # carried most of the drop in the dense lane clusters.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 13.60
+# A level may re-pitch them to its outline (PDN_TOP_PITCH, PDN_TOP_OFFSET).
+set top_pitch  [expr {[info exists ::env(PDN_TOP_PITCH)] && $::env(PDN_TOP_PITCH) ne "" ? $::env(PDN_TOP_PITCH) : 37.80}]
+set top_offset [expr {[info exists ::env(PDN_TOP_OFFSET)] && $::env(PDN_TOP_OFFSET) ne "" ? $::env(PDN_TOP_OFFSET) : 13.60}]
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ============================================================================

@@ -19,7 +19,10 @@ set horizontal_layer Metal3
 set vertical_track   0.48
 set horizontal_track 0.42
 set vertical_pitch   [expr {8 * $vertical_track}]
-set horizontal_pitch [expr {6 * $horizontal_track}]
+# West pins every PIN_WEST_TRACKS horizontal tracks, six unless a level's
+# outline needs them tighter to fit between its SRAM rows
+set west_tracks      [expr {[info exists ::env(PIN_WEST_TRACKS)] && $::env(PIN_WEST_TRACKS) ne "" ? $::env(PIN_WEST_TRACKS) : 6}]
+set horizontal_pitch [expr {$west_tracks * $horizontal_track}]
 set pin_length       1.00
 
 # Port bits in bus order
@@ -78,6 +81,23 @@ set west_bits [port_bits $block {
 }]
 place_row [lreverse $west_bits] left $die_left $centre_y $horizontal_pitch $horizontal_track $horizontal_layer $pin_length
 
+# The west row must lie in the opening between the SRAM rows, which is the
+# channel and both pin keep-outs. The SRAMs are placed after the pins, so the
+# rows are taken from the core and the SRAM's height.
+set sram_height 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_height [expr {max($sram_height, double([[$inst getMaster] getHeight]) / $dbu)}]
+  }
+}
+set sram_top    [expr {double([$core yMin]) / $dbu + $sram_height}]
+set sram_bottom [expr {double([$core yMax]) / $dbu - $sram_height}]
+set west_span [expr {([llength $west_bits] - 1) * $horizontal_pitch}]
+if {$centre_y - $west_span / 2.0 < $sram_top || $centre_y + $west_span / 2.0 > $sram_bottom} {
+  utl::error FLW 923 [format "The %d west pins span %.2f um at a pitch of %.2f um, more than the %.2f um between the SRAM rows." \
+    [llength $west_bits] $west_span $horizontal_pitch [expr {$sram_bottom - $sram_top}]]
+}
+
 # Every port must have been placed above
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -89,4 +109,5 @@ if {[llength $unplaced] > 0} {
   utl::error FLW 922 "Ports without a pin: [join $unplaced { }]"
 }
 
-puts "Pins: [llength $sample_bits] north, [llength $beam_bits] south, [llength $west_bits] west"
+puts [format "Pins: %d north, %d south, %d west at %.2f um over %.2f um between the SRAM rows" \
+  [llength $sample_bits] [llength $beam_bits] [llength $west_bits] $horizontal_pitch [expr {$sram_bottom - $sram_top}]]

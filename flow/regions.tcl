@@ -127,7 +127,15 @@ puts [format "Region: %d capture registers placed at their A_DOUT pins, bands of
 # Every register on apb_clk is held here, which takes the register file, the
 # APB side of the crossings and the APB reset synchronizer. Their logic
 # follows them.
-set width  [expr {round($::env(APB_REGION_WIDTH) * $dbu)}]
+# The region spans the channel between the capture bands. Its width is
+# APB_REGION_WIDTH, or where a level gives APB_REGION_AREA, that area over
+# the channel's height, in whole sites.
+if {[info exists ::env(APB_REGION_AREA)] && $::env(APB_REGION_AREA) ne ""} {
+  set height_um [expr {double($top - $bottom) / $dbu}]
+  set width [expr {int(ceil($::env(APB_REGION_AREA) / $height_um * $dbu / $site_width)) * $site_width}]
+} else {
+  set width [expr {round($::env(APB_REGION_WIDTH) * $dbu)}]
+}
 set region [odb::dbRegion_create $block apb_west]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] $bottom [expr {[$core xMin] + $width}] $top

@@ -10,6 +10,7 @@ LANES_BENCH := tb/lanes/dbf_lanes_tb.sv
 # wrong define in a design description is caught
 LANES_EXPECTED_dbf  = 1
 LANES_EXPECTED_dbf2 = 2
+LANES_EXPECTED_dbfc = 1
 LANES_EXPECTED     ?= $(LANES_EXPECTED_$(LEVEL))
 
 .PHONY: lane-check lane-check-rtl lane-check-netlist

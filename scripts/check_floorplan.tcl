@@ -3,7 +3,9 @@
 # Floorplan rules checked on a placed DEF
 # ============================================================================
 
-set target_utilization 54.0
+# The level's utilization at the start: 54% for dbf, and for a level with an
+# outline of its own the figure of that outline (FLOORPLAN_UTILIZATION)
+set target_utilization [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] && $::env(FLOORPLAN_UTILIZATION) ne "" ? $::env(FLOORPLAN_UTILIZATION) : 54.0}]
 set utilization_margin 1.0
 set keepout_pins       40.0
 set keepout_sides      10.0

@@ -1,0 +1,67 @@
+# ============================================================================
+# dbfc.mk
+# Layout settings for the compact one-lane derivative dbfc
+# ============================================================================
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The die is at most 3,783,800 um2 with an aspect ratio of 3.6:1 to 4.4:1.
+# The core's height is the two SRAM rows (2 x 336.46 um), their pin keep-outs
+# (2 x 40 um) and the channel, in whole 3.78 um rows; its length is the four
+# SRAM columns (4 x 784.48 um), their two 20 um gaps and the centre gap, in
+# whole 0.48 um sites. The die adds 10.08 um on each side and 11.34 um at the
+# top and bottom. The trial outlines, each laid out to global route and
+# compared in the record of the area trials:
+#
+#   trial  channel  core (um)           die (um)            die area   aspect  centre gap
+#   A      195.86   3874.56 x 948.78    3894.72 x 971.46    3,783,554  4.01    696.64
+#   B      165.62   3999.84 x 918.54    4020.00 x 941.22    3,783,704  4.27    821.92
+#   C      139.16   4004.64 x 892.08    4024.80 x 914.76    3,681,706  4.40    826.72
+#
+# A and B fill the area goal; C is held by the aspect limit. C one row lower
+# (channel 135.38 um) stopped global placement: the placer found no free row
+# area for the capture region of bank 0 (GPL-0303).
+DBFC_TRIAL ?= B
+
+ifeq ($(DBFC_TRIAL),A)
+export OUTLINE_CORE    = 3874.56 948.78
+export PIN_WEST_TRACKS = 6
+export PDN_TOP_PITCH   = 37.62
+else ifeq ($(DBFC_TRIAL),B)
+export OUTLINE_CORE    = 3999.84 918.54
+export PIN_WEST_TRACKS = 5
+export PDN_TOP_PITCH   = 37.73
+else ifeq ($(DBFC_TRIAL),C)
+export OUTLINE_CORE    = 4004.64 892.08
+export PIN_WEST_TRACKS = 5
+export PDN_TOP_PITCH   = 37.78
+else
+$(error DBFC_TRIAL is A, B or C, not $(DBFC_TRIAL))
+endif
+
+# The TopMetal1 straps are re-pitched so that a whole number of pairs spans
+# the core (103, 106 and 106 in the trials), and start at the same share of a
+# pitch as dbf's 13.60 of 37.80 um.
+export PDN_TOP_OFFSET = $(shell echo "$(PDN_TOP_PITCH)" | awk '{ printf "%.2f", $$1 * 13.60 / 37.80 }')
+
+# West pins: 103 of them span 257 um at six tracks (2.52 um), 214 um at five
+# and 171 um at four; the opening between the SRAM rows is the channel and
+# both 40 um keep-outs (275.9, 245.6 and 219.2 um in the trials).
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The APB domain is sized by its area: 258 apb_clk flip-flops with the
+# crossings' APB side and their logic took 39,150 um2 (150 x 261 um) in dbf,
+# where they placed legally and timed. Its width follows from the channel
+# between the capture bands.
+export APB_REGION_AREA = 39150
+
+# Spare grid: twelve columns across the core, so that two of them stand in
+# the centre gap, at the gap's middle plus and minus half a pitch
+export SPARE_PITCH_X = $(shell echo "$(OUTLINE_CORE)" | awk '{ printf "%.2f", $$1 / 12 }')
