@@ -143,7 +143,15 @@ clear_stale_routing = \
   $(call guard_stage,clock_tree,$(CLOCK_TREE_INPUTS),$(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*); \
   $(call guard_stage,routing,$(ROUTING_INPUTS),$(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*)
 
-.PHONY: route gds gds-check final clock-report shared-nets-report route-picture
+.PHONY: route gds gds-check final clock-report shared-nets-report route-picture global-route
+
+# The tree and the first global route only, to judge a floorplan or placement
+# before detailed routing
+global-route: place
+	$(clear_stale_routing)
+	$(ORFS) $(LAYOUT_RESULTS)/4_cts.odb
+	$(call run_script,scripts/clock_report.tcl,4_2_clock_report) CLOCK_REPORT_STAGE=4_cts
+	$(ORFS) $(LAYOUT_RESULTS)/5_1_grt.odb
 
 # The clock report runs on the tree before routing and again on the final
 # database with its extracted parasitics. The final files are copied only
