@@ -282,7 +282,7 @@ COMPACT_POINTS ?= formal/compact_points.txt
 equiv-compact: $(RELEASE_CANDIDATE)
 	@test "$(LANES)" = 1 || { echo "equiv-compact: dbf is the one-lane block, and LANES is $(LANES)"; exit 1; }
 	$(call release_synth,4.0,$(RELEASE_4_0))
-	@if cmp -s $(RELEASE_ROOT)/4.0/synth/dbf.v $(RELEASE_CANDIDATE); then \
+	@if cmp -s $(RELEASE_ROOT)/4.0/synth/named.v $(RELEASE_CANDIDATE); then \
 	  echo "equiv-compact: $(RELEASE_CANDIDATE) has the text of dbf's release 4.0 netlist"; \
 	else echo "equiv-compact: $(RELEASE_CANDIDATE) differs in text from dbf's release 4.0 netlist"; fi
 	$(call release_points,4.0,$(COMPACT_POINTS))
