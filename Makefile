@@ -149,8 +149,17 @@ SIGNOFF_STEPS = disk-check model unit mutant-proofs gating-bench synth lane-chec
                 scan-sim-routed scan-order-check-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
                 signoff-full timing-correlation
 
+# dbfc has no base of its own before its first release: its frame is that of
+# dbf's released layout, whose base make base builds at the level dbf. It is
+# compared with dbf's release 4.0 synthesis, and its own checks hold its
+# outline, the pins' edges and order, and its abstract against its layout.
+SIGNOFF_STEPS_dbfc = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-compact \
+                     base@dbf final floorplan-check pin-order-check-routed gds-check clock-report spare-report \
+                     revision-check-routed equiv-routed scan-sim-routed scan-order-check-routed xprop-routed latency-routed \
+                     signoff-timing handoff handoff-checks handoff-lef-check signoff-full timing-correlation
+
 signoff:
-	scripts/run_steps.sh --stop-on disk-check $(SIGNOFF_STEPS)
+	scripts/run_steps.sh --stop-on disk-check $(or $(SIGNOFF_STEPS_$(LEVEL)),$(SIGNOFF_STEPS))
 
 # Free space that make signoff needs on the build's file system, in GB: the
 # sign-off's 13 fault copies of the project and its build at once, the build
@@ -171,11 +180,13 @@ disk-check:
 # Continuous integration
 # ============================================================================
 
-# The early stages of both levels
+# The early stages of the three levels
 CI_STEPS = signoff-function model unit mutant-proofs gating-bench synth lane-check revision-check equiv-speed place-global equiv-placed \
            signoff-early floorplan-check checks-placed \
            signoff-function@dbf2 gating-bench@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-speed@dbf2 place-global@dbf2 equiv-placed@dbf2 \
-           signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2
+           signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2 \
+           signoff-function@dbfc gating-bench@dbfc synth@dbfc lane-check@dbfc revision-check@dbfc equiv-compact@dbfc \
+           place-global@dbfc equiv-placed@dbfc signoff-early@dbfc floorplan-check@dbfc pin-order-check@dbfc checks-placed@dbfc
 
 ci test:
 	scripts/run_steps.sh $(CI_STEPS)
