@@ -36,6 +36,12 @@ FLOW_CONFIG        ?= flow/dbfc.mk
 POWER_SOURCES      ?= signoff/dbfc_power_sources.toml
 LAYOUT_PICTURE     ?= runs/dbfc-placed.png
 ROUTE_PICTURE      ?= runs/dbfc-routed.png
+
+# Frozen outline of trial A in um, and its synthesized cell and SRAM area
+# over the core area in percent
+export FLOORPLAN_DIE         ?= 0 0 3894.72 971.46
+export FLOORPLAN_CORE        ?= 10.08 11.34 3884.64 960.12
+export FLOORPLAN_UTILIZATION ?= 67.9
 else
 $(error LEVEL is dbf, dbf2 or dbfc, not $(LEVEL))
 endif

@@ -91,6 +91,40 @@ report_check "utilization at the start" $problems [format " (%.1f%%, now %.1f%%,
   $start_utilization [expr {100.0 * $placed_area / $core_area}] [um [$core dx]] [um [$core dy]]]
 
 # ============================================================================
+# Frozen outline
+# ============================================================================
+
+# A level with an outline of its own gives its die and core boxes in um
+# (FLOORPLAN_DIE, FLOORPLAN_CORE). Levels that set neither skip the item,
+# because their frame is compared with a released layout elsewhere.
+set frozen {}
+foreach {name box} [list die $die core $core] {
+  set variable FLOORPLAN_[string toupper $name]
+  if {[info exists ::env($variable)] && [string trim $::env($variable)] ne ""} {
+    dict set frozen $name [list $variable $box [string trim $::env($variable)]]
+  }
+}
+if {[dict size $frozen] > 0} {
+  set problems {}
+  set note {}
+  dict for {name entry} $frozen {
+    lassign $entry variable box wanted
+    set actual [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set actual_text [format "%.2f %.2f %.2f %.2f" {*}[lmap value $actual {um $value}]]
+    lappend note "$name $actual_text"
+    set numbers [lmap value $wanted {string is double -strict $value}]
+    if {[llength $wanted] != 4 || 0 in $numbers} {
+      lappend problems "$variable is \"$wanted\", not four numbers in um"
+      continue
+    }
+    if {$actual ne [lmap value $wanted {expr {round($value * $dbu)}}]} {
+      lappend problems "$name $actual_text um, frozen $wanted um"
+    }
+  }
+  report_check "frozen outline" $problems " ([join $note {, }] um)"
+}
+
+# ============================================================================
 # Legal placement
 # ============================================================================
 
