@@ -90,6 +90,7 @@ include mk/power.mk
 include mk/speed.mk
 include mk/scan_order.mk
 include mk/area.mk
+include mk/frame.mk
 
 unit: unit-arith unit-regs unit-core tables-check
 
