@@ -89,6 +89,12 @@ $(BASE_LEF): $(BASE_ODB) scripts/write_abstract.tcl
 
 .PHONY: handoff-lef-check
 
+# dbfc has no released base, so its abstract is compared with its own
+# routed DEF
+ifeq ($(LEVEL),dbfc)
+handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(LAYOUT_FINAL).def
+	$(PYTHON) scripts/check_abstract_layout.py $(HANDOFF_DIR)/dbf.lef $(LAYOUT_FINAL).def
+else
 handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(BASE_LEF)
 ifeq ($(LAYOUT_FROM),change)
 	@if cmp -s $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef; then \
@@ -97,4 +103,5 @@ ifeq ($(LAYOUT_FROM),change)
 	  echo "handoff-lef-check: FAIL, the LEF differs from the base's"; exit 1; fi
 else
 	$(PYTHON) scripts/compare_abstract.py $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef
+endif
 endif
