@@ -121,3 +121,37 @@ build   = "python3 tests/faults/top_metal2_shape.py build/dbfc/flow/final.gds"
 command = "make LEVEL=dbfc -o gds -o change gds-check"
 says    = "FAIL: 1 shapes on TopMetal2"
 needs   = ["build/dbfc/flow/final.gds"]
+
+# ============================================================================
+# Frame
+# ============================================================================
+
+# The placed DEF is read as it stands. place is marked old, because the copy
+# lacks the flow's databases and would otherwise lay the block out again.
+[[fault]]
+name    = "west_pin_to_north"
+build   = "python3 tests/faults/move_pin_north.py build/dbfc/flow/placed.def"
+command = "make LEVEL=dbfc -o place pin-order-check"
+says    = "is on the north edge, west in the reference"
+needs   = ["build/dbfc/flow/placed.def"]
+
+[[fault]]
+name    = "west_pins_swapped"
+build   = "python3 tests/faults/swap_west_pins.py build/dbfc/flow/placed.def"
+command = "make LEVEL=dbfc -o place pin-order-check"
+says    = "FAIL order along the west edge"
+needs   = ["build/dbfc/flow/placed.def"]
+
+[[fault]]
+name    = "die_widened"
+build   = "python3 tests/faults/widen_die.py build/dbfc/flow/placed.def"
+command = "make LEVEL=dbfc -o place floorplan-check"
+says    = "FAIL frozen outline"
+needs   = ["build/dbfc/flow/placed.def", "build/dbfc/flow/results/ihp-sg13g2/dbf/base/1_2_yosys.v"]
+
+[[fault]]
+name    = "lef_pin_rect_moved"
+build   = "python3 tests/faults/move_lef_pin_rect.py build/dbfc/handoff/dbf.lef"
+command = "make LEVEL=dbfc -o build/dbfc/handoff/dbf.lef handoff-lef-check"
+says    = "FAIL port shapes"
+needs   = ["build/dbfc/handoff/dbf.lef", "build/dbfc/flow/final.def"]
