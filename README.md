@@ -292,7 +292,8 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 3.0, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
 | `make change-report`, `make change-picture` (and `LEVEL=dbf2`) | Each used spare with what it implements, the new nets with length and slack, the spares left and the rerouted nets; the layout picture with the change marked |
 | `make handoff`, `make handoff LEVEL=dbf2` | The hand-off views: GDS, abstract LEF, routed netlist, SPEF and functional Liberty at the slow, typical and fast corners, shift-mode Liberty at the slow and fast corners, and the stand-alone SDC of both modes, with their check |
-| `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's |
+| `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's, or at `LEVEL=dbfc` against the level's own routed DEF |
+| `make pin-order-check`, `make pin-order-check-routed` (any `LEVEL`) | Each signal pin's edge and its order along the edge in the placed or routed DEF against `dbf`'s release 4.0 layout (`flow/dbf_pin_order.txt`, printed by `make pin-order-reference`) |
 | `make spare-report` (and `LEVEL=dbf2`) | Spare cells by type and cluster with those left free, each register's distance to its nearest cluster, and the revision tie pairs |
 | `make timing-correlation` (and `LEVEL=dbf2`) | The flow's routed timing against the sign-off's, worst slacks and the 20 worst endpoints by corner and mode |
 | `make speed-classes SPEED_SIGNOFF=DIR` (and `LEVEL=dbf2`) | The failing endpoints of a sign-off run at every corner and mode with their worst paths, sorted by class, each bank's read path against the read budget, and estimates of the read path fixes (`runs/speed-1.rst`) |
