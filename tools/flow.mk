@@ -137,7 +137,7 @@ GDS_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
 # Hooks from the tree on, which the flow does not track either
 CLOCK_TREE_INPUTS = flow/cts_repair.tcl
-ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl
+ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl tools/routed_repair.tcl
 
 clear_stale_routing = \
   $(call guard_stage,clock_tree,$(CLOCK_TREE_INPUTS),$(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*); \
