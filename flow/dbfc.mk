@@ -24,8 +24,10 @@ include $(dir $(DESIGN_CONFIG))config.mk
 #
 # A and B fill the area goal; C is held by the aspect limit. C one row lower
 # (channel 135.38 um) stopped global placement: the placer found no free row
-# area for the capture region of bank 0 (GPL-0303).
-DBFC_TRIAL ?= B
+# area for the capture region of bank 0 (GPL-0303). Outline A is the frozen
+# outline: its channel carries the APB domain's wires, the busiest place in
+# every trial, with the most tracks.
+DBFC_TRIAL ?= A
 
 ifeq ($(DBFC_TRIAL),A)
 export OUTLINE_CORE    = 3874.56 948.78
@@ -62,6 +64,28 @@ export PDN_TOP_OFFSET = $(shell echo "$(PDN_TOP_PITCH)" | awk '{ printf "%.2f", 
 # between the capture bands.
 export APB_REGION_AREA = 39150
 
-# Spare grid: twelve columns across the core, so that two of them stand in
-# the centre gap, at the gap's middle plus and minus half a pitch
-export SPARE_PITCH_X = $(shell echo "$(OUTLINE_CORE)" | awk '{ printf "%.2f", $$1 / 12 }')
+# Spare grid: fourteen columns across the core, so that two of them stand in
+# outline A's centre gap, at the gap's middle plus and minus half a pitch
+export SPARE_PITCH_X = $(shell echo "$(OUTLINE_CORE)" | awk '{ printf "%.2f", $$1 / 14 }')
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# The lane spreads along the channel beside the narrow gap, and its long
+# multiplier nets read about 0.3 ns later at the sign-off than in the flow's
+# two-corner sessions, so the repair after the tree aims higher, and a setup
+# repair on the routed layout aims higher still.
+export SETUP_SLACK_MARGIN   = 0.3
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/routed_repair.tcl
+export ROUTED_SETUP_MARGIN  = 0.5
+export ROUTED_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The channel carries about 920 nets past the APB region on some 930
+# horizontal tracks, so the router keeps back less capacity than dbf's
+# 0.65, 0.50, 0.15 and 0.15; every edge over it still had free tracks.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.50 Metal3 0.20 Metal4 0.10 Metal5 0.05
