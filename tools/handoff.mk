@@ -91,6 +91,27 @@ $(HANDOFF_WORK)/views.sdc: $(LAYOUT_SDC)
 $(HANDOFF_WORK)/views_shift.sdc: constraints/dbf_shift.sdc
 	$(strip_driving_cell)
 
+# A level with HANDOFF_SPEF_FROM_SIGNOFF hands off the sign-off's own
+# parasitics, and its models are written on them, one session a corner. At
+# dbfc laypnr's extraction read the long channel paths up to 0.3 ns faster
+# than the sign-off's, beyond what the hand-off check allows.
+ifeq ($(HANDOFF_SPEF_FROM_SIGNOFF),1)
+HANDOFF_SIGNOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_SIGNOFF_CORNER_typ  = typ_1p20V_25C
+HANDOFF_SIGNOFF_CORNER_fast = fast_1p32V_m40C
+
+$(HANDOFF_DIR)/dbf_%.spef: $(BUILD)/signoff/timing/report.json
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/signoff/timing/parasitics/$(HANDOFF_SIGNOFF_CORNER_$*).spef $@
+
+$(HANDOFF_DIR)/dbf_%.lib: $(LAYOUT_FINAL).odb $(HANDOFF_DIR)/dbf_%.spef $(HANDOFF_WORK)/views.sdc scripts/write_timing_view.tcl tools/view_timing.tcl
+	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries for the corner $*"; exit 1; }
+	VIEW_LIBRARY=dbf_$* VIEW_LIB_FILES="$(HANDOFF_LIBS_$*)" VIEW_SDC_FILE=$(HANDOFF_WORK)/views.sdc \
+	  VIEW_TIMER_SETTINGS=tools/view_timing.tcl ODB_FILE=$< SPEF_IN_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; rm -f $@; exit 1; }
+else
+
 # One session a corner, each with its own extraction
 $(HANDOFF_DIR)/dbf_%.lib $(HANDOFF_DIR)/dbf_%.spef: $(LAYOUT_FINAL).odb $(HANDOFF_WORK)/views.sdc scripts/write_timing_view.tcl tools/view_timing.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -100,6 +121,7 @@ $(HANDOFF_DIR)/dbf_%.lib $(HANDOFF_DIR)/dbf_%.spef: $(LAYOUT_FINAL).odb $(HANDOF
 	  SPEF_FILE=$(HANDOFF_DIR)/dbf_$*.spef LIBERTY_FILE=$(HANDOFF_DIR)/dbf_$*.lib \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; rm -f $(HANDOFF_DIR)/dbf_$*.lib $(HANDOFF_DIR)/dbf_$*.spef; exit 1; }
+endif
 
 # Scan shift, in a session of its own a corner, on the parasitics that the
 # functional session of the same corner extracted
