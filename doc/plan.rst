@@ -942,3 +942,183 @@ together: the even banks (0, 2, 4, 6) in the two west columns belong to lane
 The first ``dbf2`` placement at the slow corner gave a worst setup slack of
 +0.757 ns with no failing path (TNS 0). The freeze register, with a fanout of
 403 over 3,018 um, was copied 3 times, so four registers drive its loads.
+
+11 Compact derivative
+=====================
+
+``dbfc`` is the one-lane block of release 4.0 in a smaller outline, for a
+chip whose strip between the range-compression block and the stack builder
+is shorter and lower than ``dbf``'s. It is released as release 5.0. The
+RTL, function, ``ID``, ports, registers, clocks, constraints and timing
+limits are those of ``dbf`` in release 4.0, so sections 1 to 9 hold for it
+and only the layout is new. ``dbf`` and ``dbf2`` keep their release 4.0
+layouts.
+
+11.1 Level
+----------
+
+The level is set up as the following table gives, beside ``dbf``.
+
+=========================  ===========================  ===========================
+Item                       ``dbf``                      ``dbfc``
+=========================  ===========================  ===========================
+Lanes                      1                            1
+Design description         ``design.json``              ``designs/dbfc.json``
+Layout settings            ``flow/config.mk``           ``flow/dbfc.mk``
+Sign-off configuration     ``signoff/dbf.toml``         ``signoff/dbfc.toml``
+Make selection             ``LEVEL=dbf``, the default   ``LEVEL=dbfc``
+Build folder               ``build/``                   ``build/dbfc/``
+``ID`` register            0xDBF0_0201                  0xDBF0_0201
+Die area (um2)             4,729,796                    at most 3,783,800
+=========================  ===========================  ===========================
+
+The two levels differ only in their layout, so software cannot tell them
+apart, and the hand-off names the level. The synthesized netlist of
+``dbfc`` is compared register by register with ``dbf``'s release 4.0
+synthesis, rebuilt from its commit (``make equiv-compact``), and no point
+may differ.
+
+11.2 Outline
+------------
+
+The die area is held at 80% of ``dbf``'s by a goal in the locked limits,
+with an aspect ratio between 3.6:1 and 4.4:1. This goal takes the place of
+the 54% utilization at the start that the other levels hold. Every pin
+keeps its edge and its order: the sample link on the north edge, the beam
+link on the south edge, and APB, clocks, resets and scan on the west edge.
+
+The SRAM rows, orientations, keep-outs and data flow of section 8 are kept.
+The core's length is the four SRAM columns (4 x 784.48 um), the two 20 um
+gaps beside them and the centre gap, and its height is the two SRAM rows
+(2 x 336.46 um), their 40 um pin keep-outs and the channel. The outline is
+sized by these rules:
+
+* The centre gap is sized from the cells that it holds at a placement
+  density of at most 0.5, not from a utilization. The lane's stages next to
+  the banks may stand in the channel beside the gap.
+* The channel is sized from what it carries, the APB domain at its west end
+  included. The APB region is sized by its area, because ``dbf``'s fixed
+  width of 150 um leaves too little room in a lower channel.
+* The 103 west pins must fit the opening between the SRAM rows (the channel
+  and both keep-outs), or take a tighter pitch in the same order.
+* At least three outlines within the goal and the aspect range are laid out
+  to global route, each recorded with its densities, overflow, congestion
+  map, channel track use and placed timing by class. The outline is chosen
+  from them and then fixed.
+
+The floorplan check of ``dbfc`` holds its own frozen outline and its
+utilization at the start, its pins are held by edge and order against
+``dbf``'s release 4.0 layout, and its abstract is compared with its own
+routed layout. The checks of ``dbf`` and ``dbf2`` stay as released. The
+spare grid's pitch is set so that two grid columns stand in the centre gap
+and at least 21 clusters with 462 cells are placed. The TopMetal1 straps are
+re-pitched to the outline, each SRAM row keeps a Metal5 strap inside its
+``VDD!`` band, and the static drop stays within 2% on each rail. The read
+path and the clock network keep the plan of section 8.8.
+
+11.3 Result
+-----------
+
+The three trial outlines of the following table were laid out from the RTL
+to the first global route at commit d890260, with ``dbf``'s release 4.0
+settings (Area run 1). The densities are those of the centre gap and the
+channel, and the overflow that of the first global route.
+
+=====  =======  ================  ==========  ======  ======  ===============  ==========
+Trial  Channel  Die (um)          Area (um2)  Aspect  Gap     Density, gap /   Overflow
+       (um)                                           (um)    channel          (tracks)
+=====  =======  ================  ==========  ======  ======  ===============  ==========
+A      195.86   3894.72 x 971.46  3,783,565   4.01    696.64  0.417 / 0.354    1,863
+B      165.62   4020.00 x 941.22  3,783,704   4.27    821.92  0.428 / 0.340    3,975
+C      139.16   4024.80 x 914.76  3,681,706   4.40    826.72  0.474 / 0.338    11,166, failed
+=====  =======  ================  ==========  ======  ======  ===============  ==========
+
+In every trial the busiest place was the channel just east of the APB
+region, where 760 to 920 nets cross one vertical line. Only the channel's
+height sets how many tracks meet them, so the overflow rose as the channel
+fell, and C's route failed there. Outline A was chosen because it has the
+tallest channel and the most tracks at that place (933 against 789 for B),
+while its die fills the goal at an aspect of 4.01. Its gap is the narrowest
+of the three, so more of the lane stands in the channel beside it, and its
+lane multiplier paths were the worst of the trials (-0.467 ns placed).
+
+Outline A is fixed as the frozen outline of ``dbfc``. Its sizes are derived
+as follows:
+
+* Core height 2 x 336.46 + 2 x 40 + 195.86 = 948.78 um, which is 251 rows
+  of 3.78 um.
+* Core length 4 x 784.48 + 2 x 20 + 696.64 = 3,874.56 um, which is 8,072
+  sites of 0.48 um.
+* Die 3,894.72 x 971.46 um with 10.08 um on each side and 11.34 um at top
+  and bottom. This gives 3,783,565 um2, 80.0% of ``dbf``'s die.
+* Utilization at the start 67.9%, the synthesized cells and the SRAMs over
+  the core area of 3,676,105 um2.
+
+The APB region is sized by its area of 39,150 um2, which the ``apb_clk``
+registers, the APB side of the crossings and their logic took in ``dbf``
+(150 x 261 um), where they placed legally and met timing. Its
+height is the channel between the capture bands (135.86 um), so its width
+follows as 288.48 um on the site grid. The west pins keep ``dbf``'s pitch
+of 2.52 um and span 257.04 um in the 275.86 um between the SRAM rows. The
+spare grid has fourteen columns (pitch 276.75 um), two of them in the
+centre gap. Trial A at twelve columns placed 440 spares in 20 clusters,
+short of the 462 in 21 held. At fourteen columns the release layout places
+572 spare cells in 26 clusters, 20 on the grid and 6 over control logic,
+according to its spare report at commit d97db1a.
+
+Area run 2 closed the routing and timing of outline A. The following table
+gives the settings of ``flow/dbfc.mk`` that differ from ``dbf``'s, with the
+reason for each.
+
+==============================  =======================  =====================  ===============================================
+Setting                         ``dbf``                  ``dbfc``               Reason
+==============================  =======================  =====================  ===============================================
+Router capacity reductions,     0.65, 0.50, 0.15, 0.15   0.50, 0.20, 0.10,      About 920 nets cross the channel past the APB
+Metal2 to Metal5                                         0.05                   region on some 930 tracks, and every edge over
+                                                                                the reduced capacity still had free tracks.
+                                                                                The first route's overflow fell from 1,863 to
+                                                                                91 tracks (trial A4).
+Setup margin of the repair      none                     0.3 ns                 The sign-off reads the lane's long multiplier
+after the tree                                                                  nets about 0.3 ns later than the flow's
+                                                                                two-corner timing (trial A6).
+Setup and hold repair on the    none                     aimed at 0.5 and       The repair on the extracted routed layout took
+routed layout                                            0.13 ns                the lane's paths from -0.267 to +0.040 ns at
+                                                                                the sign-off (trial A19). Aims of 0.35 and
+                                                                                0.70 ns left -0.017 and -0.034 ns.
+==============================  =======================  =====================  ===============================================
+
+A placement density of 0.50, regions that held the lane's registers in the
+channel or in the gap, and a bound on the tree's skew were also tried in
+Area run 2. Each gave worse timing, stopped the flow or raised the latency,
+so none of them was kept.
+
+The following table sets the clock network of the release layout at commit
+d97db1a beside the plan of section 8.8, as late arrivals at the slow corner
+from its clock report. The typical slew is that of the sign-off run of the
+same layout.
+
+=================================  ===========================  ==============================
+Item                               Plan                         ``dbfc``
+=================================  ===========================  ==============================
+Tree cells                         inverters and buffers,       808 (``dbf``: 670)
+                                   fanout 8 at most
+Capture branch of a bank           branch buffer, SRAM driver,  8 branches
+                                   capture gate, delay cells
+Capture offset, first capture      0.25 to 0.35 ns              0.280 to 0.335 ns
+Register skew, captures apart      at most 0.20 ns              0.283 ns, a miss
+Register insertion delay, mean     at most ``dbf``'s 1.772 ns   1.706 ns
+Read captures, mean                offset after the SRAMs       1.924 ns
+Clock-pin slew                     at most 0.15 ns (typical)    0.075 ns typical, 0.104 ns
+                                                                over both corners
+=================================  ===========================  ==============================
+
+The register skew of ``core_clk`` is 0.283 ns at the slow corner, above the
+0.20 ns held for ``dbf``, and is listed as a miss of release 5.0. The
+lane's registers and the spares at the channel's east end are clocked last
+(up to 1.890 ns, against 1.607 ns for the earliest register). Bounding the tree
+or evening out the routed trees lowered the skew only at the cost of mean
+latency and setup slack (Area run 2). In the sign-off run the port registers
+of ``core_clk`` lie within 0.251 ns of their mean at the slow corner,
+against the limit of 0.5 ns. At the same corner the clock report counts three banks
+(2, 4 and 6) whose last capture trails its SRAM by more than 0.35 ns, by up
+to 0.356 ns, while every first capture lies inside the planned offset.
