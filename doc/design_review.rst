@@ -513,3 +513,86 @@ The following findings were made while release 4.0 was laid out at
      - The capture gate is a movable member of its region during global
        placement and is fixed at the middle of its captures afterwards.
      - The layout runs of both levels.
+
+8 Compact derivative
+====================
+
+The plan of the compact derivative ``dbfc`` (Caminha-DBF plan, section 11)
+was reviewed before its layout. That review's findings 27 to 30 are entered
+below as findings 43 to 46, each with what closed it. Finding 47 was made
+while the layout of outline A was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 43
+     - Plan review, finding 27: the plan named the channel as the tight
+       part, while the centre gap was over-full. The units placed in the
+       gap in ``dbf`` take about 0.40 mm2, which in a gap of about 690 um
+       would stand at 53 to 62%, and ``dbf``'s flow needed a placement
+       density of 0.45 to route them.
+     - serious
+     - The gap is sized from its cells at a density of at most 0.5, the
+       outline trades channel height for gap length, and the lane's stages
+       next to the banks may stand in the channel (plan, section 11.2).
+     - Area run 1: the gap's density is 0.417 at trial A. The release
+       layout at commit d97db1a placed at a density of 0.45, and its
+       sign-off run found 0 routing violations.
+   * - 44
+     - Plan review, finding 28: the west end blocked the lower channels.
+       ``dbf``'s APB region is 150 um wide, so in a low channel its
+       flip-flops cannot be placed legally, and the 103 west pins span
+       257 um at their pitch, more than the opening between the SRAM rows
+       below a channel of about 177 um.
+     - serious
+     - The APB region is sized by its area of 39,150 um2 and takes its
+       width from the channel, and the west pins must fit the opening or
+       take a tighter pitch in the same order (plan, section 11.3).
+     - The west pins' check in ``flow/pins.tcl``, which stops the
+       floorplan when the pins do not fit the opening. Area run 1 records
+       trial C's route, which failed in the channel just east of the APB
+       region.
+   * - 45
+     - Plan review, finding 29: the checks still held release 4.0's
+       frame. The floorplan check held 54% at the start, the frame check
+       held the pins and outline of the released base, and the abstract
+       was compared with the base's, so each failed on a correct ``dbfc``
+       layout.
+     - serious
+     - ``dbfc`` has checks of its own: the floorplan check holds its
+       frozen outline and a utilization of 67.9% at the start, the pins
+       are held by edge and order against ``dbf``'s release 4.0 layout,
+       and the abstract is compared with ``dbfc``'s own routed layout. The
+       checks of ``dbf`` and ``dbf2`` are unchanged.
+     - Each check with its fault in ``signoff/dbfc_faults.toml``
+       (Caminha-DBF test plan, section 7). The sign-off run of the layout
+       at commit d97db1a found 0 changes of pin order.
+   * - 46
+     - Plan review, finding 30: the held spare count was not assured. The
+       released spare grid put one column in the narrower gap, so fewer
+       than the 21 clusters and 462 cells held would be placed.
+     - minor
+     - The spare grid has fourteen columns, two of them in the centre gap
+       (plan, section 11.3).
+     - The spare report: trial A at twelve columns had 440 cells in 20
+       clusters, the first trial at fourteen columns (A1) 484 in 22, and
+       the release layout at commit d97db1a has 572 in 26, all free.
+   * - 47
+     - The flow's two-corner timing read the lane's long multiplier paths
+       about 0.3 ns better than the sign-off. On trial A6 the flow gave
+       +0.006 ns and the sign-off -0.267 ns. The sign-off sees about 10%
+       more effective load on the long nets and clocks the launching
+       register 0.17 ns later (Area run 2).
+     - serious
+     - A setup margin of 0.3 ns for the repair after the tree, and a setup
+       and hold repair on the extracted routed layout aimed at 0.5 and
+       0.13 ns (plan, section 11.3).
+     - The sign-off's slack check: +0.040 ns of setup at the slow corner
+       and +0.156 ns of hold at the fast corner on the release layout at
+       commit d97db1a.
