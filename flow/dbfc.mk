@@ -18,7 +18,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # compared in the record of the area trials:
 #
 #   trial  channel  core (um)           die (um)            die area   aspect  centre gap
-#   A      195.86   3874.56 x 948.78    3894.72 x 971.46    3,783,554  4.01    696.64
+#   A      195.86   3874.56 x 948.78    3894.72 x 971.46    3,783,565  4.01    696.64
 #   B      165.62   3999.84 x 918.54    4020.00 x 941.22    3,783,704  4.27    821.92
 #   C      139.16   4004.64 x 892.08    4024.80 x 914.76    3,681,706  4.40    826.72
 #

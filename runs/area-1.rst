@@ -98,5 +98,6 @@ frozen outline: die 0 0 3894.72 971.46 um, core 10.08 11.34 3884.64
 Outline A at these settings had 440 spares in 20 clusters, short of the
 462 and 21 held, because its gap holds one column of the twelve-column
 grid fewer than B's. The grid was set to fourteen columns (pitch
-276.75 um) for the release, which gives two columns in the gap and 484
-cells in 22 clusters.
+276.75 um) for the release, which gives two columns in the gap: 484 cells
+in 22 clusters in trial A1, and 572 cells in 26 clusters, all free, in the
+release layout (spare report).
