@@ -7,7 +7,8 @@
 """Usage: merge_copies.py NETLIST OUT
 
 A register copy made after placement is named ORIGINAL_copyN. Each copy must
-have the original's cell, and every input but the scan data input, whose
+have the original's cell or another drive strength of it, which the repairs
+choose for each register apart, and every input but the scan data input, whose
 chain differs, must come from the original's net. Buffers, delay cells and
 pairs of inverters that the clock tree and the repairs add on the way are
 followed back to the net that they copy, and the nets of tie cells count as
@@ -26,6 +27,9 @@ COMPARED_PINS = ("CLK", "D", "RESET_B", "SCE")
 # Cells that pass their input on, with their output pin and polarity
 BUFFER_CELL   = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
+
+# Drive strength at the end of a cell name
+DRIVE = re.compile(r"_\d+$")
 
 # Tie cells, whose nets all carry one constant, with their output pins
 TIE_CELLS = {"sg13g2_tiehi": ("L_HI", "1'b1"), "sg13g2_tielo": ("L_LO", "1'b0")}
@@ -91,7 +95,7 @@ def main():
             continue
         copy_cell, copy_pins, span = instances[name]
         original_cell, original_pins, _ = instances[original]
-        if copy_cell != original_cell:
+        if DRIVE.sub("", copy_cell) != DRIVE.sub("", original_cell):
             print(f"merge_copies: {name} is {copy_cell}, its original {original_cell}")
             errors += 1
             continue
@@ -110,7 +114,8 @@ def main():
             continue
         renames[copy_pins["Q"]] = original_pins["Q"]
         removed.append(span)
-        print(f"merge_copies: {name} equals {original} on {', '.join(COMPARED_PINS)}")
+        sized = f" (sized {copy_cell} against {original_cell})" if copy_cell != original_cell else ""
+        print(f"merge_copies: {name} equals {original} on {', '.join(COMPARED_PINS)}{sized}")
 
     if errors:
         print(f"merge_copies: FAIL, {errors} differences")
