@@ -4,12 +4,14 @@
 # ============================================================================
 
 # A metal-only change starts from the routed database of the last release
-# laid out from the RTL, release 4.0, built again from the release commit's
-# own files, never from a layout of the current RTL. Release 2.2 was made on
+# laid out from the RTL, built again from the release commit's own files,
+# never from a layout of the current RTL: release 4.0 for dbf and dbf2, and
+# release 5.0 for dbfc. Release 2.2 was made on
 # release 2.1 (c799091), and release 4.0 was framed against release 3.0
 # (db27c76). The release's build folder lies inside its extracted tree
 # until the sums pass.
-BASE_COMMIT ?= 6c6f3f8
+BASE_COMMIT_dbfc ?= 2bafe1b
+BASE_COMMIT      ?= $(or $(BASE_COMMIT_$(LEVEL)),6c6f3f8)
 BASE_DIR    ?= $(BUILD)/base
 BASE_SOURCE  = $(BASE_DIR)/src
 BASE_SUMS   ?= flow/base.sha256
@@ -20,8 +22,9 @@ BASE_MAKE   := $(MAKE)
 
 # The release's own build folder of the level, as its Makefile sets it, and
 # the constraints that its flow wrote with the routed database
-BASE_LAYOUT  = $(BASE_SOURCE)/$(if $(filter dbf2,$(LEVEL)),build/dbf2,build)/flow/final
-BASE_FLOW_SDC = $(BASE_SOURCE)/$(if $(filter dbf2,$(LEVEL)),build/dbf2,build)/flow/results/ihp-sg13g2/dbf/base/6_1_fill.sdc
+BASE_LEVEL_BUILD = $(if $(filter dbf,$(LEVEL)),build,build/$(LEVEL))
+BASE_LAYOUT  = $(BASE_SOURCE)/$(BASE_LEVEL_BUILD)/flow/final
+BASE_FLOW_SDC = $(BASE_SOURCE)/$(BASE_LEVEL_BUILD)/flow/results/ihp-sg13g2/dbf/base/6_1_fill.sdc
 
 .PHONY: base base-build base-source base-check base-check-fault
 
