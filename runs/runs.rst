@@ -53,6 +53,11 @@ speed-2, dbf2           routing      +0.208    0       +0.060   --              
 equiv-speed             equivalence  --        --      --       --              --     --
 release-4.0, dbf        GDS          +0.261    0       +0.088   0               0      489,569
 release-4.0, dbf2       GDS          +0.208    0       +0.060   0               0      669,855
+area-1, dbfc A          global route -0.467    --      --       1,863           --     --
+area-1, dbfc B          global route -0.238    --      --       3,975           --     --
+area-1, dbfc C          global route +0.196    --      --       11,166          --     --
+area-2, dbfc A19        routing      +0.040    0       +0.156   91              --     503,287
+release-5.0, dbfc       GDS          +0.040    0       +0.156   0               0      503,287
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -102,3 +107,10 @@ planned capture offset.
 Equiv-speed compares the 8.33 ns synthesis of release 4.0 with release
 3.0's at both levels, register by register and at every port, and says why
 the comparison runs through release 3.0's RTL.
+
+Area-1 lays three outlines of the compact level ``dbfc`` out to the first
+global route, with the placed timing of that database, and chooses outline
+A. Area-2 closes outline A at 120 MHz: its row gives the sign-off's setup
+and hold of trial A19, the release layout. Release-5.0 is the sign-off of
+``dbfc`` from a clean checkout.
+

@@ -11,17 +11,24 @@ slave. Since release 4.0 each build is a flat macro on IHP SG13G2 at 120 MHz
 (`core_clk` 8.33 ns at the slow corner), and the same macro serves a chip
 that runs it at 106 MHz (9.43 ns), the speed of releases 1.0 to 3.0.
 
-The same RTL is built at two levels, which differ only in the lane count that
-their design descriptions set. Both carry spare-cell clusters and a
-metal-programmable revision field in their base layers. Release 4.0 keeps
-the function, `ID`, the ports, the pins and the outline of release 3.0 and
-is laid out again from its RTL, with each SRAM's read captures at their pins
-and clocked a planned 0.25 to 0.35 ns after the SRAM.
+The same RTL is built at three levels. `dbf` is the one-lane block in the
+statement of work's outline, `dbf2` the two-lane derivative, and `dbfc`
+(release 5.0) the one-lane block in a compact outline 20% smaller, for a
+chip whose strip can take only a shorter and lower block. `dbf` and `dbf2`
+differ in the lane count that their design descriptions set; `dbfc` builds
+`dbf`'s netlist, function, `ID`, ports and timing limits and differs only in
+its layout. All carry spare-cell clusters and a metal-programmable revision
+field in their base layers. Release 4.0 keeps the function, `ID`, the ports,
+the pins and the outline of release 3.0 and is laid out again from its RTL,
+with each SRAM's read captures at their pins and clocked a planned 0.25 to
+0.35 ns after the SRAM; release 5.0 lays the same RTL out in `dbfc`'s
+outline.
 
 | Level | Lanes | Pulse, limit | Pulse rate | Die | Spare cells | State |
 |---|---|---|---|---|---|---|
 | `dbf` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 4.0, SIGNOFF PASS at 120 MHz |
 | `dbf2` | 2 | 4,113 cycles, at most 4,176 | 28.7 kHz at the limit at 120 MHz, 18 kHz needed | 4,592.64 x 1,096.20 um | 638 in 29 clusters, all free | release 4.0 layout, SIGNOFF OPEN (one bench run listed); release 3.0 stays signed off at 106 MHz |
+| `dbfc` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 3,894.72 x 971.46 um | 572 in 26 clusters, all free | release 5.0, SIGNOFF PASS at 120 MHz |
 
 ![Routed layout of dbf in release 4.0: the eight SRAMs in outline with their bank numbers, each bank's 55 read captures in two rows at the SRAM's A_DOUT pins in the bank's colour, each capture clock gate as a white dot and each SRAM clock driver as an orange triangle](runs/captures.png)
 
@@ -36,7 +43,7 @@ and SRAM clock driver at the middle. The same picture of `dbf2` is
 
 ## Targets and results
 
-Every figure in the two tables comes from the release 4.0 runs at commit
+Every figure in the tables of `dbf` and `dbf2` comes from the release 4.0 runs at commit
 6c6f3f8 (`runs/release-4.0.rst`): `make signoff` and `make signoff
 LEVEL=dbf2` from clean checkouts, each the layout built from the RTL, the
 sign-off of its GDS with the frame check against release 3.0's outline and
@@ -81,6 +88,45 @@ A figure that moved from release 3.0 gives the old value, and
 | Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 3.0 | |
 | Faults of the own checks | each fails on its bad input | 13 of 13 in the sign-off | `tb/plan.rst` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC at 8.33 ns within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing | `doc/integration.rst` |
+
+### `dbfc`, one lane in the compact outline
+
+Every figure in this table comes from the release 5.0 runs at commit
+2bafe1b (`runs/release-5.0.rst`): `make signoff LEVEL=dbfc` from a clean
+checkout, with the layout built from the RTL, the sign-off of its GDS with
+the frame check of the pins' edges and order against `dbf`'s release 4.0
+layout, the project's own checks and the checked hand-off views, unless the
+last column names another record. `dbf`'s figure of release 4.0 is given
+where they differ, and the release record gives the cause of each.
+
+| Target | Limit | Measured | Record |
+|---|---|---|---|
+| Die area | at most 3,783,800 um2 (80% of `dbf`'s), aspect 3.6:1 to 4.4:1 | 3,783,565 um2, 3,894.72 x 971.46 um, 4.01:1 (outline A of three trials) | `runs/area-1.rst` |
+| Power on the workload | at most 54.5 mW at 120 MHz | 50.8 mW at the typical corner, 423 pJ a cycle (48.7 mW and 406 pJ at `dbf`): clock network 5.42, flip-flops 10.32, other logic 12.98, SRAMs 22.06, leakage 0.013 mW | `doc/integration_dbfc.rst` |
+| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.040 ns (+0.261 at `dbf`), at the lane's multiplier paths along the channel | `runs/area-2.rst` |
+| Setup, typical and fast corners | >= 0 | +3.099 ns, +4.790 ns (sign-off per clock domain) | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner | +0.156 ns fast (+0.088 at `dbf`) | |
+| APB clock | 20 ns, asynchronous | setup +6.282 ns slow, hold +0.166 ns fast | |
+| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +0.881 ns slow (+1.293 at `dbf`), hold +0.177 ns fast; `sample_ready`: setup +3.579 ns | |
+| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.541 ns slow, hold +0.187 ns fast; `beam_ready`: setup +2.088 ns | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +5.657 ns slow, hold +0.268 ns fast; outputs: setup +7.392 ns | |
+| Read path of each bank | closes through the planned offset | worst read capture of each bank +0.259 to +0.312 ns slow; every bank's first capture 0.280 to 0.335 ns after its SRAM at the slow corner and after it at every corner | `runs/release-5.0.rst` |
+| Clock network | skew at most 0.20 ns apart from the captures, mean latency at most `dbf`'s 1.772 ns | mean register latency 1.706 ns; skew 0.283 ns, a miss (listed below); 808 buffers and inverters (670) | `doc/integration_dbfc.rst` |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.251 ns at the slow corner, 0.249 ns inside the window | |
+| Read to write-back, beat to last beam, pulse | 7 cycles, <= 112, <= 8,272 | 7 cycles for all reads, 81 and 8,209 cycles (routed netlist and RTL bench) | |
+| Outline, pins | `dbf`'s edges and order, own frozen outline | pins on `dbf`'s edges in `dbf`'s order (frame check and `make pin-order-check-routed`), die and core equal to the frozen outline (floorplan check), abstract equal to its own layout | `tb/plan.rst` 7 |
+| Utilization | its own outline's at the start | 67.9% at the start, 71.1% routed (project's measure) against 54% and 56.4% at `dbf` | |
+| Size | about 33,000 cells | 36,452 placed (34,932 at `dbf`): 28,401 logic and registers, 5,747 repair, 682 hold, 792 tree, 226 port buffers, 572 spares, 32 diodes; 28,293 synthesized, 3,068 flip-flops | `scripts/layout_figures.py` |
+| Wire length | | 2.98 m (2.73 m at `dbf`): Metal2 0.42, Metal3 0.99, Metal4 0.50, Metal5 1.07 m | |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules (862 rules), LVS pass (0 opens, 0 shorts), 0 antenna faults | |
+| Static IR drop | <= 2% per rail | 0.076% worst rail (0.063% at `dbf`) | |
+| Line and branch coverage | 90% | 99.6%, 96.8% | |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 86.7%, 95%, all with both benches, as at `dbf` | `tb/plan.rst` |
+| Same function as `dbf` release 4.0 | every register | `dbfc`'s synthesis has the text of `dbf`'s release 4.0 synthesis, and equals it register by register (11,699 points) | `make equiv-compact LEVEL=dbfc` |
+| Spare cells | at least 462 in 21 clusters near the control logic | 572 cells in 26 clusters (1.6%), all free | `doc/integration_spares_dbfc.rst` |
+| Revision field | `ID` bits 15:8 set in metal | 0x02, as `dbf` | |
+| Faults of the own checks | each fails on its bad input | 15 of 15 in the sign-off, among them a west pin moved north, two west pins swapped, the die a site wider and an abstract pin moved | `tb/plan.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC at 8.33 ns within 2 ps of the sign-off at every port group, the SPEF being the sign-off's own; every model within the model check (5 of 5) | `doc/integration_dbfc.rst` |
 
 ### `dbf2`, two lanes
 
@@ -224,7 +270,54 @@ port net, and each clock port now drives one buffer alone); and the
 findings of the release 3.0 review (`doc/design_review.rst`, findings 36 to
 42).
 
+Release 5.0 is commit 2bafe1b. It adds `dbfc`, the one-lane block of
+release 4.0 with the same RTL, function, `ID`, ports and timing limits in a
+compact outline: a die of 3,894.72 x 971.46 um, 3,783,565 um2, 80.0% of
+`dbf`'s (`doc/plan.rst`, section 11). Three outlines within the die goal
+and the aspect range were laid out to global route first, and outline A,
+with the largest channel, was chosen because the channel east of the APB
+region carries the most nets in every trial (`runs/area-1.rst`). The lane
+then lies mostly in the channel beside the narrower centre gap, and its
+multiplier paths closed at 120 MHz only with a setup repair on the routed
+layout (`runs/area-2.rst`). `dbfc`'s own checks hold its frozen outline and
+its utilization at the start, the pins' edges and order against `dbf`'s
+release layout, and its abstract against its own layout, each seen failing
+on a fault. `make equiv-compact` proves its synthesis equal to `dbf`'s
+release 4.0 synthesis register by register. From a clean checkout of it, `make signoff LEVEL=dbfc` ended in SIGNOFF
+PASS with every own check passing, and `signoff run signoff/dbfc.toml
+--release` in SIGNOFF PASS (`runs/release-5.0.rst`). The picture of its
+read captures is `runs/dbfc-captures.png`, and the congestion map of its
+first global route `runs/dbfc-congestion.png`. `dbf` and `dbf2`, built from
+this tree, give release 4.0's sums of `make base` (`runs/release-5.0.rst`,
+section 5), and `make base` names release 5.0 as `dbfc`'s base.
+
+Closed in release 5.0: `dbfc`'s die goal at an aspect of 4.01 with three
+trial outlines recorded and the choice reasoned; setup and hold at every
+corner and mode at 8.33 ns with hold of at least 0.05 ns at the fast
+corner, every port budget and the crossings; the read path of every bank
+through captures at their pins and the planned offset; mean register
+latency below `dbf`'s; full scan with each bank's captures in one run; the
+locked bench, coverage and mutants; the comparison with `dbf`'s release 4.0
+synthesis; the level's own frame checks with their faults; the spare grid
+(572 cells in 26 clusters); the hand-off views with their checks; and the
+plan review's findings 27 to 30 (`doc/design_review.rst`, findings 43 to
+46).
+
 Open, and stated in the records:
+
+- At `dbfc` the `core_clk` register skew is 0.283 ns at the slow corner
+  (0.25 ns without the spare flip-flops), above the 0.20 ns that `dbf`
+  holds. The lane's registers and the spares at the channel's east end are
+  clocked last; bounding the tree or evening it out after routing lowered
+  the skew only at the cost of latency and setup (`runs/area-2.rst`). The
+  last read capture of banks 2, 4 and 6 trails its SRAM by 0.354 to
+  0.356 ns at the slow corner, 5 ps past the planned 0.35 ns, while every
+  first capture lies within 0.280 to 0.335 ns; the read paths keep at least
+  +0.259 ns.
+- `dbfc`'s setup slack is +0.040 ns at the slow corner, against +0.261 ns at
+  `dbf`, and the flow's own timing reads its long lane nets about 0.3 ns
+  better than the sign-off, so a later change to `dbfc`'s layout must be
+  judged by the sign-off's timing, not the flow's.
 
 - At `dbf2` the locked bench's `beam_stall` run fails at 8.33 ns. It
   expects `STATUS.BEAM_STALL` to read 0 at least once right after an APB
@@ -272,13 +365,14 @@ The project needs the machine's `signoff` command (the sign-off), the tools
 listed in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` and the
 IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and may be a link
 to a cache folder. Every target builds the level `dbf` unless `LEVEL=dbf2`
-is given, and `dbf2` builds in `build/dbf2/`. The finished layout is the
+or `LEVEL=dbfc` is given; `dbf2` builds in `build/dbf2/` and `dbfc` in
+`build/dbfc/`. The finished layout is the
 flow's own from the RTL. `LAYOUT_FROM=change` makes `make final` take a
 metal-only change on the released base instead, as release 2.2 was made.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both levels: sign-off lock, design, bench, coverage and mutants; model and unit tests; the mutant proofs; the gating checks; synthesis, the lane-count and revision checks; the comparison with release 2.2; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check; own checks on the placed netlist |
+| `make ci` | The test command, for the three levels: sign-off lock, design, bench, coverage and mutants; model and unit tests; the mutant proofs; the gating checks; synthesis, the lane-count and revision checks; the comparison with release 2.2; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check; own checks on the placed netlist |
 | `make model` | Reference model, its accuracy test against floating point, directed cases and vectors |
 | `make unit` | Unit tests of the arithmetic, the register file and the top at both lane counts |
 | `make bench`, `make extra-bench` | The top testbench's runs of the design description, and the extra bench's runs |
@@ -287,9 +381,11 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make power-loads`, `make power-breakdown` (and `LEVEL=dbf2`) | Each register group's loads on the workload; the sign-off's power by class, unit, register group and SRAM |
 | `make synth`, `make equiv-speed` (and `LEVEL=dbf2`) | Synthesis, and its comparison with release 3.0's: register by register against release 3.0's RTL synthesized at the new period, each clock gate read as an enable, differing only at the points that `formal/speed_points.txt` names, and both netlists proved equal to release 3.0's RTL at every port |
 | `make equiv-power` with `RELEASE_CANDIDATE` set to `releases/3.0/synth/named.v` in the level's build folder | Release 3.0's synthesis, as `make equiv-speed` leaves it, against release 2.2's, differing only at the points that `formal/power_points.txt` names |
-| `make base` (and `LEVEL=dbf2`) | The base of metal-only changes rebuilt from its release commit and checked against `flow/base.sha256`; `build/base/` keeps the routed database, DEF, GDS, constraints and logs |
+| `make base` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The base of metal-only changes rebuilt from its release commit (release 4.0 for `dbf` and `dbf2`, release 5.0 for `dbfc`) and checked against `flow/base.sha256`; the level's `base/` folder keeps the routed database, DEF, GDS, constraints and logs |
+| `make equiv-compact LEVEL=dbfc` | `dbfc`'s synthesis against `dbf`'s release 4.0 synthesis rebuilt from its commit, register by register, differing at none of the points (`formal/compact_points.txt`) |
+| `make global-route`, `make trial-report LEVEL=dbfc DBFC_TRIAL=A` | The layout to the first global route; a trial outline's densities, slow-corner timing by class, channel track use and congestion map (`runs/area-1.rst`) |
 | `make final`, `make change` | The finished layout with its GDS layer check; a metal-only change on the base |
-| `make signoff`, `make signoff LEVEL=dbf2` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 3.0, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
+| `make signoff`, `make signoff LEVEL=dbf2`, `make signoff LEVEL=dbfc` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 3.0, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
 | `make change-report`, `make change-picture` (and `LEVEL=dbf2`) | Each used spare with what it implements, the new nets with length and slack, the spares left and the rerouted nets; the layout picture with the change marked |
 | `make handoff`, `make handoff LEVEL=dbf2` | The hand-off views: GDS, abstract LEF, routed netlist, SPEF and functional Liberty at the slow, typical and fast corners, shift-mode Liberty at the slow and fast corners, and the stand-alone SDC of both modes, with their check |
 | `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's, or at `LEVEL=dbfc` against the level's own routed DEF |
@@ -322,9 +418,10 @@ the check passes it (`tb/plan.rst`, section 7).
 The specification is `doc/plan.rst` (design, arithmetic, memories, pipeline,
 clocking, floorplan, the metal-only change in section 8.5, release 2.2 in
 section 8.6 and release 3.0 in section 8.7, and the two-lane derivative in
-section 10) and
+section 10, and the compact derivative in section 11) and
 `doc/interface.rst` (ports and registers). The chip team's datasheets are
-`doc/integration.rst` for `dbf` and `doc/integration_dbf2.rst` for `dbf2`.
+`doc/integration.rst` for `dbf`, `doc/integration_dbf2.rst` for `dbf2` and
+`doc/integration_dbfc.rst` for `dbfc`.
 The design review is `doc/design_review.rst`, the verification plan
 `tb/plan.rst`, the runs are in `runs/runs.rst`, the layout flow is described
 in `flow/README.rst`, and the tools and the step each one runs are in
