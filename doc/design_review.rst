@@ -571,8 +571,10 @@ while the layout of outline A was closed.
        and the abstract is compared with ``dbfc``'s own routed layout. The
        checks of ``dbf`` and ``dbf2`` are unchanged.
      - Each check with its fault in ``signoff/dbfc_faults.toml``
-       (Caminha-DBF test plan, section 7). The sign-off run of the layout
-       at commit d97db1a found 0 changes of pin order.
+       (Caminha-DBF test plan, section 7): in the release 5.0 sign-off
+       the west pin moved north, the two west pins swapped, the die a
+       site wider and the abstract pin moved each failed their check. The
+       sign-off's frame check found 0 changes of pin order.
    * - 46
      - Plan review, finding 30: the held spare count was not assured. The
        released spare grid put one column in the narrower gap, so fewer
