@@ -26,10 +26,10 @@ This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbfc``
 unchanged, it is cited and not repeated. Every figure is taken from the
 layout built at commit d97db1a, from its clock and spare reports, its
-hand-off views and their checks, and a sign-off run of that layout, unless
-the text names another source. That sign-off run passed 25 checks, and
-three did not apply. Coverage, mutants, gate-level simulation, DRC, LVS and
-the faults of the own checks were not run in it (section 8).
+hand-off views and their checks, and the release 5.0 sign-off of the same
+layout (commit 2bafe1b, whose routed DEF equals that of d97db1a), unless
+the text names another source. That sign-off ended in SIGNOFF PASS with 32
+checks passing and two not applicable (section 8).
 
 2 Outline and pins
 ==================
@@ -405,7 +405,8 @@ Bank  Chain  Places
 With the shift clocks at 40 ns, a load of the longest chain takes 16.16 us.
 In the sign-off run the shift mode kept +5.409 ns of setup slack at the
 slow corner and +0.156 ns of hold slack at the fast corner. The shift
-simulation of the routed netlist was not run on ``dbfc``.
+simulation of the routed netlist passed in the release run (``make
+scan-sim-routed``).
 
 Shift, its controls, the functional levels of ``scan_en`` and
 ``scan_mode`` and the missing test access to the SRAMs are as in section 6
@@ -507,8 +508,8 @@ Setup slack, slow, typical, fast   +0.040, +2.348, +3.142 ns at 8.33 ns
 Hold slack, slow, typical, fast    +0.459, +0.267, +0.156 ns
 Power on the workload, typical     50.8 mW at 8.33 ns, of which the SRAMs
                                    22.1 mW
-DRC, the kit's deck                not run
-LVS                                not run
+DRC, the kit's deck                0 markers, 862 rules with the extra rules
+LVS                                pass, 0 opens, 0 shorts
 Antenna rules                      0 nets over a limit
 Routing                            0 violations, no wire above Metal5
 GDS                                no shape on TopMetal2, in the GDS check
@@ -517,14 +518,15 @@ Goals                              pulse 8,209 cycles (at most 8,272), gate
                                    latency 81 cycles (at most 112), die area
                                    3,783,565 um2 (at most 3,783,800 um2),
                                    power 50.8 mW (at most 54.5 mW)
-Testbench                          all 12 runs of the locked bench pass
-Not run                            coverage, mutants, gate-level
-                                   simulation, DRC, LVS, faults of the own
-                                   checks
+Testbench                          16 of 16 bench items pass, gate-level
+                                   runs 24 of 24
+Coverage, mutants                  99.6% lines, 96.8% branches; 93.3% and
+                                   75.0% caught
+Faults of the own checks           15 of 15 fail their check
 =================================  ==========================================
 
-The sign-off run ends partial, not signed off, because of the checks that
-it did not run. Release 5.0 needs a full sign-off run of this layout.
+``make signoff LEVEL=dbfc`` and the release run of commit 2bafe1b both
+ended in SIGNOFF PASS (Release 5.0 record).
 
 The chip must still do what section 8 of Caminha-DBF integration lists for
 ``dbf``, with the figures of this datasheet:
