@@ -119,6 +119,14 @@ The short straps stand in the gaps between SRAM columns 1 and 2 and
 between columns 3 and 4, and stop at the edge of the centre channel. In
 all, ``VDD`` has 107 shapes and ``VSS`` 105.
 
+Each TopMetal1 strap reaches the rails through a stack of vias at every
+rail it crosses, 2.2 um wide on each layer. The channel between the pin
+keep-outs holds 5,356 of these stacks, and since each takes two horizontal
+tracks over its width, they take 1.30% of the track length of Metal3 and of
+Metal5 there (``scripts/channel_tracks.py``, 1.29% at ``dbf``). The Metal5
+straps stand over the SRAMs only, so the grid takes no other track of the
+channel.
+
 3.2 Chip supply straps
 ----------------------
 

@@ -48,7 +48,10 @@ def read_def(path, lef):
         fail(f"{len(srams)} SRAMs in {path}, expected 8")
     apb = re.search(r"- apb_west \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
     apb = [int(v) / units for v in apb.groups()] if apb else None
-    return die, srams, apb
+    special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")] if "\nSPECIALNETS" in text else ""
+    stacks = [(int(x) / units, int(y) / units, width / units) for x, y, width in
+              ((x, y, int(w)) for x, y, w in re.findall(r"\( (\d+) (\d+) \) via2_3_(\d+)_\d+\S*", special))]
+    return die, srams, apb, stacks
 
 
 def read_guides(path):
@@ -102,7 +105,7 @@ def main():
     parser.add_argument("--picture", required=True)
     args = parser.parse_args()
 
-    die, srams, apb = read_def(args.def_file, args.lef)
+    die, srams, apb, stacks = read_def(args.def_file, args.lef)
     guides = read_guides(args.guides)
     units = 1000.0
 
@@ -154,6 +157,15 @@ def main():
         if x is not None:
             print(f"channel_tracks: at the {label} (x = {x:.1f} um): {at(x)} nets, "
                   f"{100.0 * at(x) / tracks:.1f}% of the tracks")
+
+    # The grid's via stacks from the TopMetal1 straps to the rails, each of
+    # which takes two horizontal tracks over its width on every layer
+    inside_stacks = [stack for stack in stacks if bottom <= stack[1] <= top]
+    blocked = sum(2 * width for _, _, width in inside_stacks)
+    channel_length = die[2] - die[0]
+    print(f"channel_tracks: {len(inside_stacks)} grid via stacks in the channel take "
+          f"{100.0 * blocked / (tracks / len(HORIZONTAL) * channel_length):.2f}% of each horizontal layer's "
+          f"track length")
 
     # Map: one gcell a block of pixels, SRAMs outlined in grey
     scale = max(1, int(1600 / columns))
