@@ -128,8 +128,7 @@ Mean register latency, slow (ns)         1.772            1.706
 Port registers' skew, slow (ns)          0.219            0.251
 Sample inputs, setup slow (ns)           +1.293           +0.881
 Static IR drop, worst rail               0.063%           0.076%
-Grid via stacks in the channel, share    9,647, 1.29%     5,356, 1.30%
-of Metal3 and Metal5 track length
+Grid via stacks in channel, track share  9,647, 1.29%     5,356, 1.30%
 Power (mW), per cycle (pJ)               48.69, 405.6     50.79, 423.0
 =======================================  ===============  ===============
 
