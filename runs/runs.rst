@@ -53,9 +53,9 @@ speed-2, dbf2           routing      +0.208    0       +0.060   --              
 equiv-speed             equivalence  --        --      --       --              --     --
 release-4.0, dbf        GDS          +0.261    0       +0.088   0               0      489,569
 release-4.0, dbf2       GDS          +0.208    0       +0.060   0               0      669,855
-area-1, dbfc A          global route -0.467    --      --       1,863           --     --
-area-1, dbfc B          global route -0.238    --      --       3,975           --     --
-area-1, dbfc C          global route +0.196    --      --       11,166          --     --
+area-1, dbfc A          route (GR)   -0.467    --      --       1,863           --     --
+area-1, dbfc B          route (GR)   -0.238    --      --       3,975           --     --
+area-1, dbfc C          route (GR)   +0.196    --      --       11,166          --     --
 area-2, dbfc A19        routing      +0.040    0       +0.156   91              --     503,287
 release-5.0, dbfc       GDS          +0.040    0       +0.156   0               0      503,287
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
