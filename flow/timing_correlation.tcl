@@ -26,18 +26,21 @@ proc pin_name {pin} {
 # no file that looks whole
 set output_file $::env(CORRELATION_OUTPUT)
 set output [open $output_file.part w]
-puts $output [join [list corner $corner mode $mode spef $spef] \t]
+puts $output [join [list corner $corner mode $mode spef $spef loaded $loaded] \t]
 
 foreach delay {max min} {
   set count 0
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000000 \
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $delay {*}$scene -group_path_count 100000000 \
       -endpoint_path_count 1] {
-    puts $output [join [list slack $delay [$path_end check_role] \
-      [pin_name [$path_end pin]] [format %.6f [expr {[$path_end slack] * 1e9}]] \
-      [pin_name [get_property $path_end startpoint]]] \t]
+    set slack [expr {[$path_end slack] * 1e9}]
+    set clock [get_property $path_end endpoint_clock]
+    set clock [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
+    puts $output [join [list slack $delay [$path_end check_role] [pin_name [$path_end pin]] \
+      [format %.6f $slack] [pin_name [get_property $path_end startpoint]] $clock] \t]
+    set worst [expr {min($worst, $slack)}]
     incr count
   }
-  set worst [expr {[sta::worst_slack_cmd $delay] * 1e9}]
   puts $output [join [list worst $delay [format %.6f $worst]] \t]
   puts [format "%s %s %s: %d endpoints, worst %.3f ns" $corner $mode $delay $count $worst]
 }

@@ -38,8 +38,12 @@ def read_facts(path, kind):
             where = f"{path}:{number}"
             try:
                 if fields[0] == "slack":
+                    clock = None
                     if kind == "flow":
-                        side, role, pin, slack, start = fields[1:]
+                        side, role, pin, slack, start, *rest = fields[1:]
+                        if len(rest) > 1:
+                            raise ValueError(line)
+                        clock = rest[0] if rest else None
                     else:
                         side, role, _port, slack, pin, start = fields[1:]
                     if side not in ends:
@@ -47,7 +51,7 @@ def read_facts(path, kind):
                     slack = float(slack)
                     previous = ends[side].get(pin)
                     if previous is None or slack < previous[0]:
-                        ends[side][pin] = (slack, role, start)
+                        ends[side][pin] = (slack, role, start, clock)
                 elif fields[0] == "worst":
                     side, slack = fields[1:]
                     if side not in ends:
@@ -105,19 +109,35 @@ def heading(text, mark):
     return [text, mark * len(text), ""]
 
 
+def worst_ends(args, section, side):
+    """The reference's worst endpoints of one check, of the chosen clock alone
+    when one is given, with the flow's slack of each."""
+    reference = section["signoff"]["ends"][side]
+    flow = section["flow"]["ends"][side]
+    if args.clock:
+        clocked = {pin for pin, end in flow.items() if end[3] == args.clock}
+        reference = {pin: end for pin, end in reference.items() if pin in clocked}
+    worst = sorted(reference.items(), key=lambda item: (item[1][0], item[0]))[:args.count]
+    return [(pin, end, flow.get(pin, (None,))[0]) for pin, end in worst]
+
+
 def write_report(args, sections):
     level = args.level
     lines = []
     title = f"Timing correlation of {level}"
     lines += ["=" * len(title), title, "=" * len(title), ""]
     spefs = sorted({section["flow"]["header"].get("spef", "?") for section in sections})
+    loaded = sorted({section["flow"]["header"].get("loaded", section["corner"]) for section in sections})
+    against = (f"sign-off reports in ``{args.signoff}``" if not args.against_flow else
+               f"flow timer's files in ``{args.against_flow}``, here named the reference")
     lines += [
         f"The routed layout of ``{level}`` was timed by the flow's timer in one session",
         "for each corner and mode, and its slacks are set here beside those of the",
-        f"sign-off reports in ``{args.signoff}``. The flow read the parasitics of",
-        ", ".join(f"``{spef}``" for spef in spefs) + ".",
+        f"{against}. The flow read the parasitics of",
+        ", ".join(f"``{spef}``" for spef in spefs) + ", with the corners",
+        " and ".join(f"``{names}``" for names in loaded) + " loaded in each session.",
         "Slacks are in ns, and each difference is the flow's slack less the",
-        "sign-off's, so a positive difference means that the flow is optimistic.",
+        "reference's, so a positive difference means that the flow is optimistic.",
         "",
     ]
 
@@ -131,13 +151,13 @@ def write_report(args, sections):
             signoff = section["signoff"]["worst"][side]
             row += [ns(flow), ns(signoff), ns(flow - signoff)]
         rows.append(row)
-    lines += table(["Corner", "Mode", "Setup, flow", "Sign-off", "Difference",
-                    "Hold, flow", "Sign-off", "Difference"], rows, "llrrrrrr")
+    lines += table(["Corner", "Mode", "Setup, flow", "Reference", "Difference",
+                    "Hold, flow", "Reference", "Difference"], rows, "llrrrrrr")
 
     lines += heading("2 Endpoints", "=")
     lines += ["The endpoints of both timers are compared in the following table. The",
               "differences are taken over the endpoints that both time, and the last",
-              f"column holds those within {NEAR_WORST_NS} ns of the sign-off's worst slack.", ""]
+              f"column holds those within {NEAR_WORST_NS} ns of the reference's worst slack.", ""]
     rows = []
     for section in sections:
         for side, title in SIDES:
@@ -152,23 +172,40 @@ def write_report(args, sections):
                          ns(min(differences) if differences else None),
                          ns(max(differences) if differences else None),
                          f"{ns(min(near))} to {ns(max(near))}" if near else "--"])
-    lines += table(["Corner", "Mode", "Check", "Both", "Flow only", "Sign-off only",
+    lines += table(["Corner", "Mode", "Check", "Both", "Flow only", "Reference only",
                     "Least", "Greatest", "Near the worst"], rows, "lllrrrrrr")
 
-    number = 3
+    lines += heading("3 Worst endpoints", "=")
+    of_clock = f" of ``{args.clock}``" if args.clock else ""
+    lines += [f"The differences over the {args.count} worst endpoints{of_clock} of each check, as the",
+              "reference ranks them, are given in the following table. The flow's slack is",
+              "taken at the reference's worst endpoint.", ""]
+    rows = []
+    for section in sections:
+        for side, title in SIDES:
+            worst = worst_ends(args, section, side)
+            differences = [mine - end[0] for _pin, end, mine in worst if mine is not None]
+            first = worst[0] if worst else None
+            rows.append([section["corner"], section["mode"], title, f"{len(worst):,}",
+                         f"{len(worst) - len(differences):,}",
+                         ns(first[1][0] if first else None), ns(first[2] if first else None),
+                         ns(min(differences) if differences else None),
+                         ns(max(differences) if differences else None),
+                         ns(sum(differences) / len(differences) if differences else None)])
+    lines += table(["Corner", "Mode", "Check", "Endpoints", "Flow lacks", "Reference worst", "Flow there",
+                    "Least", "Greatest", "Mean"], rows, "lllrrrrrrr")
+
+    number = 4
     for section in sections:
         lines += heading(f"{number} {section['corner'].capitalize()} corner, {section['mode']} mode", "=")
         for side, title in SIDES:
-            signoff = section["signoff"]["ends"][side]
-            flow = section["flow"]["ends"][side]
-            worst = sorted(signoff.items(), key=lambda item: (item[1][0], item[0]))[:args.count]
-            lines += [f"The {len(worst)} worst {title.lower()} endpoints of the sign-off are given in the",
-                      "following table.", ""]
+            worst = worst_ends(args, section, side)
+            lines += [f"The {len(worst)} worst {title.lower()} endpoints{of_clock} of the reference are given",
+                      "in the following table.", ""]
             rows = []
-            for pin, (slack, role, _start) in worst:
-                mine = flow.get(pin, (None,))[0]
+            for pin, (slack, role, _start, _clock), mine in worst:
                 rows.append([pin, role, ns(slack), ns(mine), ns(None if mine is None else mine - slack)])
-            lines += table(["Endpoint", "Check", "Sign-off", "Flow", "Difference"], rows, "llrrr")
+            lines += table(["Endpoint", "Check", "Reference", "Flow", "Difference"], rows, "llrrr")
         number += 1
 
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
@@ -185,12 +222,15 @@ def main():
     parser = argparse.ArgumentParser(description="Flow and sign-off slacks side by side")
     parser.add_argument("--level", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow's MODE_CORNER.tsv files")
-    parser.add_argument("--signoff", required=True, help="the sign-off's output folder of the level")
+    reference = parser.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--signoff", help="the sign-off's output folder of the level")
+    reference.add_argument("--against-flow", help="a folder of the flow's MODE_CORNER.tsv files to compare with")
     parser.add_argument("--corner", action="append", required=True,
                         type=lambda text: pairs(text, "--corner"),
                         help="flow corner and the sign-off's name of it, as slow=slow_1p08V_125C")
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--clock", help="rank only the endpoints that this clock captures")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -202,8 +242,13 @@ def main():
                 if flow["header"].get("corner") != corner or flow["header"].get("mode") != mode:
                     raise CorrelationError(f"flow report {mode}_{corner}.tsv is of "
                                            f"{flow['header'].get('corner')} {flow['header'].get('mode')}")
-                signoff = read_facts(os.path.join(args.signoff, "timing", mode, signoff_corner, "sta.tsv"),
-                                     "sign-off")
+                if args.against_flow:
+                    signoff = read_facts(os.path.join(args.against_flow, f"{mode}_{corner}.tsv"), "flow")
+                else:
+                    signoff = read_facts(os.path.join(args.signoff, "timing", mode, signoff_corner, "sta.tsv"),
+                                         "sign-off")
+                if args.clock and not any(end[3] for end in flow["ends"]["max"].values()):
+                    raise CorrelationError(f"flow report {mode}_{corner}.tsv names no clocks")
                 sections.append({"corner": corner, "mode": mode, "flow": flow, "signoff": signoff})
         write_report(args, sections)
     except CorrelationError as error:
@@ -213,7 +258,7 @@ def main():
     for section in sections:
         print(f"{section['corner']:5} {section['mode']:6}"
               + "".join(f"  {title.lower()} {section['flow']['worst'][side]:+.3f} flow"
-                        f" {section['signoff']['worst'][side]:+.3f} sign-off"
+                        f" {section['signoff']['worst'][side]:+.3f} reference"
                         for side, title in SIDES))
     print(f"timing-correlation: {args.output}")
     return 0
