@@ -150,3 +150,48 @@ if {$members == 0} {
 }
 puts [format "Region: %d registers on apb_clk in the west %.0f x %.0f um" $members \
   [expr {double($width) / $dbu}] [expr {double($top - $bottom) / $dbu}]]
+
+# ============================================================================
+# Units
+# ============================================================================
+
+# Where a level names UNIT_REGIONS_TCL, each unit there is held in its box,
+# its logic with its registers. Units that share a box share one region.
+if {[info exists ::env(UNIT_REGIONS_TCL)] && $::env(UNIT_REGIONS_TCL) ne ""} {
+  source [file dirname [info script]]/units.tcl
+  source $::env(UNIT_REGIONS_TCL)
+  set members [unit_cells $block $unit_patterns]
+
+  set regions [dict create]
+  set region_area [dict create]
+  foreach {unit box} $unit_regions {
+    if {![dict exists $regions $box]} {
+      set region [odb::dbRegion_create $block unit_$unit]
+      $region setRegionType INCLUSIVE
+      lassign $box x0 y0 x1 y1
+      odb::dbBox_create $region [expr {[$core xMin] + round($x0 * $dbu)}] [expr {[$core yMin] + round($y0 * $dbu)}] \
+        [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}]
+      dict set regions $box $region
+    }
+    set region [dict get $regions $box]
+    set area 0.0
+    foreach inst [dict get $members $unit] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst getRegion] ne "NULL"} {
+        continue
+      }
+      $region addInst $inst
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    if {$area == 0} {
+      utl::error FLW 955 "No cell of unit $unit for its region."
+    }
+    dict set region_area $box [expr {([dict exists $region_area $box] ? [dict get $region_area $box] : 0.0) + $area}]
+    puts [format "Region: unit %-10s %6d cells %8.0f um2" $unit [llength [dict get $members $unit]] $area]
+  }
+  dict for {box area} $region_area {
+    lassign $box x0 y0 x1 y1
+    puts [format "Region: box %s, %.0f x %.0f um, %.0f um2 of cells, density %.2f" $box \
+      [expr {$x1 - $x0}] [expr {$y1 - $y0}] $area [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]]
+  }
+}
