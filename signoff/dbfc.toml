@@ -6,9 +6,13 @@
 include = ["signoff/dbfc.limits.toml", "signoff/dbfc_power_sources.toml", "signoff/dbfc_faults.toml"]
 design  = "designs/dbfc.json"
 
+# The routed repair rounds time their own layouts with -D layout_def=FILE
+[vars]
+layout_def = "build/dbfc/flow/final.def"
+
 [files]
 synth = "build/dbfc/synth/dbf.v"
-def   = "build/dbfc/flow/final.def"
+def   = "$layout_def"
 gds   = "build/dbfc/flow/final.gds"
 
 # ============================================================================

@@ -1,0 +1,54 @@
+# ============================================================================
+# signoff_repair.tcl
+# One repair session of the routed layout on sign-off parasitics
+# ============================================================================
+
+# One corner and one mode a session, with the sign-off's own extraction of
+# that corner. REPAIR_KIND is setup, hold or none (write the DEF only).
+set corner $::env(REPAIR_CORNER)
+set kind   $::env(REPAIR_KIND)
+set spef   $::env(REPAIR_SPEF)
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(REPAIR_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The parasitics are read again behind the constraints, since a load set
+# after them is timed wrongly
+if {$spef ne ""} {
+  read_spef $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+if {$spef ne ""} {
+  read_spef $spef
+}
+
+set delay [expr {$kind eq "hold" ? "min" : "max"}]
+set before [expr {[sta::worst_slack_cmd $delay] * 1e9}]
+set count_before [llength [get_cells *]]
+
+# Repair
+if {$kind eq "setup" && $before < $::env(REPAIR_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(REPAIR_MARGIN) -skip_last_gasp
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPAIR_REPORT_DIR)/drc.rpt -droute_end_iter 64
+} elseif {$kind eq "hold" && $before < $::env(REPAIR_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(REPAIR_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPAIR_REPORT_DIR)/drc.rpt -droute_end_iter 64
+}
+
+set count_after [llength [get_cells *]]
+puts [format "Repair: %s %s %s, worst %s slack %.3f ns before, aim %s ns, cells %d to %d" \
+  $kind $corner [file rootname [file tail $::env(REPAIR_SDC)]] $delay $before $::env(REPAIR_MARGIN) \
+  $count_before $count_after]
+
+write_db $::env(REPAIR_OUTPUT)
+write_def [file rootname $::env(REPAIR_OUTPUT)].def

@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+# ============================================================================
+# repair_rounds.py
+# Routed repair rounds timed by the sign-off's extraction
+# ============================================================================
+
+import argparse
+import json
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+SLOW = "slow_1p08V_125C"
+FAST = "fast_1p32V_m40C"
+
+# Kind of session, its corner, mode and the figure that it mends
+KINDS = {
+    "setup": ("slow", "func", f"setup_slack_func_{SLOW}_ns"),
+    "hold_func": ("fast", "func", f"hold_slack_func_{FAST}_ns"),
+    "hold_shift": ("fast", "shift", f"hold_slack_shift_{FAST}_ns"),
+}
+
+SPEF = {"slow": f"{SLOW}.spef", "fast": f"{FAST}.spef"}
+
+# A change counts only where it gains more than this
+LEAST_GAIN_NS = 0.001
+
+
+class RoundError(Exception):
+    pass
+
+
+def run(command, log, env=None):
+    with open(log, "w") as stream:
+        status = subprocess.call(command, shell=True, stdout=stream, stderr=subprocess.STDOUT,
+                                 env=env)
+    if status != 0:
+        raise RoundError(f"'{command}' exited with {status}, log in {log}")
+
+
+def session(args, kind, corner, mode, spef, source, target, margin):
+    env = dict(os.environ)
+    env.update({
+        "REPAIR_KIND": kind,
+        "REPAIR_CORNER": corner,
+        "REPAIR_SDC": os.path.abspath(args.sdc[mode]),
+        "REPAIR_SPEF": spef,
+        "REPAIR_INPUT": source,
+        "REPAIR_OUTPUT": target,
+        "REPAIR_MARGIN": f"{margin}",
+        "REPAIR_REPORT_DIR": os.path.dirname(target),
+    })
+    name = os.path.splitext(os.path.basename(target))[0]
+    log = os.path.join(args.work, f"{name}.log")
+    run(f"{args.session} RUN_LOG_NAME_STEM=repair_{name}", log, env)
+    for suffix in (".odb", ".def"):
+        if not os.path.isfile(os.path.splitext(target)[0] + suffix):
+            raise RoundError(f"session {name} wrote no {suffix} file, log in {log}")
+    with open(log) as stream:
+        lines = [line.strip() for line in stream if line.startswith("Repair:")]
+    if not lines:
+        raise RoundError(f"session {name} printed no result line, log in {log}")
+    return lines[-1]
+
+
+def timing(args, def_file, name):
+    out = os.path.join(args.work, f"timing_{name}")
+    command = args.timing.format(def_file=shlex.quote(os.path.abspath(def_file)),
+                                 out=shlex.quote(os.path.abspath(out)))
+    run(command, os.path.join(args.work, f"timing_{name}.log"))
+    report = os.path.join(out, "report.json")
+    if not os.path.isfile(report):
+        raise RoundError(f"no timing report {report}")
+    with open(report) as stream:
+        figures = json.load(stream).get("figures", {})
+    needed = [figure for _corner, _mode, figure in KINDS.values()]
+    missing = [figure for figure in needed if figure not in figures]
+    if missing:
+        raise RoundError(f"{report} lacks {', '.join(missing)}")
+    for corner in SPEF.values():
+        if not os.path.isfile(os.path.join(out, "parasitics", corner)):
+            raise RoundError(f"{out}/parasitics has no {corner}")
+    return out, figures
+
+
+def slacks(figures):
+    return {key: value for key, value in figures.items() if "_slack_" in key}
+
+
+def margins(args):
+    return {"setup": args.setup_margin, "hold_func": args.hold_margin, "hold_shift": args.hold_margin}
+
+
+def worse_elsewhere(before, after, kind, aims):
+    """Figures other than the mended one that fell below both their aim and
+    their previous value"""
+    lost = []
+    for key, value in slacks(after).items():
+        if key == KINDS[kind][2] or key not in before:
+            continue
+        aim = 0.0
+        for other, (_corner, _mode, figure) in KINDS.items():
+            if figure == key:
+                aim = aims[other]
+        if value < aim and value < before[key] - LEAST_GAIN_NS:
+            lost.append(f"{key} {before[key]:+.3f} to {value:+.3f}")
+    return lost
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--session", required=True, help="command that runs one session")
+    parser.add_argument("--timing", required=True,
+                        help="command that times {def_file} into the folder {out}")
+    parser.add_argument("--sdc-func", required=True)
+    parser.add_argument("--sdc-shift", required=True)
+    parser.add_argument("--setup-margin", type=float, required=True)
+    parser.add_argument("--hold-margin", type=float, required=True)
+    parser.add_argument("--max-sessions", type=int, default=8)
+    args = parser.parse_args()
+    args.sdc = {"func": args.sdc_func, "shift": args.sdc_shift}
+
+    if os.path.isdir(args.work):
+        shutil.rmtree(args.work)
+    os.makedirs(args.work)
+    aims = margins(args)
+    rows = []
+    started = time.time()
+
+    # Starting point
+    start = os.path.join(args.work, "step0.odb")
+    session(args, "none", "slow", "func", "", os.path.abspath(args.input), start, 0.0)
+    timing_dir, figures = timing(args, os.path.join(args.work, "step0.def"), "step0")
+    best = start
+    rows.append(("0", "start", "", "kept", figures))
+
+    rejected = set()
+    count = 0
+    while count < args.max_sessions:
+        missing = [kind for kind in KINDS if figures[KINDS[kind][2]] < aims[kind]]
+        open_kinds = [kind for kind in missing if kind not in rejected]
+        if not open_kinds:
+            break
+        kind = open_kinds[0]
+        corner, mode, figure = KINDS[kind]
+        count += 1
+        target = os.path.join(args.work, f"step{count}.odb")
+        line = session(args, "setup" if kind == "setup" else "hold", corner, mode,
+                       os.path.join(timing_dir, "parasitics", SPEF[corner]), best, target, aims[kind])
+        print(line, flush=True)
+        new_dir, new_figures = timing(args, os.path.join(args.work, f"step{count}.def"), f"step{count}")
+        gain = new_figures[figure] - figures[figure]
+        lost = worse_elsewhere(figures, new_figures, kind, aims)
+        if gain > LEAST_GAIN_NS and not lost:
+            rows.append((str(count), kind, f"{gain:+.3f}", "kept", new_figures))
+            best, timing_dir, figures = target, new_dir, new_figures
+            rejected.clear()
+        else:
+            reason = "; ".join(lost) if lost else f"gain {gain:+.3f} ns"
+            rows.append((str(count), kind, f"{gain:+.3f}", f"dropped ({reason})", new_figures))
+            rejected.add(kind)
+
+    # The kept layout's sign-off parasitics serve the reports that follow
+    final_timing = os.path.join(args.work, "final_timing")
+    os.symlink(os.path.basename(timing_dir), final_timing)
+
+    shutil.copyfile(best, args.output)
+    shutil.copyfile(os.path.splitext(best)[0] + ".def", os.path.splitext(args.output)[0] + ".def")
+
+    # Table of the sessions and the final read
+    keys = [KINDS[kind][2] for kind in KINDS]
+    with open(os.path.join(args.work, "rounds.txt"), "w") as table:
+        table.write("Session  Kind        Gain      Setup slow  Hold fast  Hold fast   Result\n")
+        table.write("                       (ns)      func (ns)   func (ns)  shift (ns)\n")
+        for number, kind, gain, result, values in rows:
+            table.write(f"{number:<8} {kind:<11} {gain:>6}   " +
+                        "  ".join(f"{values[key]:+9.3f}" for key in keys) + f"   {result}\n")
+        table.write("\nFinal read of every corner and mode on the sign-off's parasitics:\n")
+        for key, value in sorted(slacks(figures).items()):
+            table.write(f"  {key:<40} {value:+.3f}\n")
+        missing = [kind for kind in KINDS if figures[KINDS[kind][2]] < aims[kind]]
+        if missing:
+            table.write(f"\nAims missed: {', '.join(missing)}; no session gained on them.\n")
+        else:
+            table.write("\nEvery aim is met, so no further session changes the layout.\n")
+        table.write(f"Setup aim {aims['setup']:.3f} ns, hold aim {aims['hold_func']:.3f} ns, "
+                    f"{count} sessions, {time.time() - started:.0f} s\n")
+    with open(os.path.join(args.work, "rounds.txt")) as table:
+        print(table.read())
+
+    # A layout that misses zero at any corner and mode fails the stage
+    failing = [key for key, value in slacks(figures).items() if value < 0]
+    if failing:
+        print(f"repair rounds: FAIL, below zero: {', '.join(failing)}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except RoundError as error:
+        print(f"repair rounds: FAIL, {error}")
+        sys.exit(1)
