@@ -13,11 +13,22 @@ foreach corner $corners {
   }
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
-# Extracted parasitics where the stage has them, estimates before routing
+# The sign-off's own extraction of each corner where the routed repair
+# rounds left it, else the stage's extracted parasitics, else estimates
 set spef $::env(RESULTS_DIR)/$stage.spef
-if {[file exists $spef]} {
+set signoff_spef [expr {[info exists ::env(CLOCK_REPORT_SPEF_DIR)] ? $::env(CLOCK_REPORT_SPEF_DIR) : ""}]
+if {$signoff_spef ne "" && [file isdirectory $signoff_spef]} {
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $signoff_spef/$name.spef
+  }
+  set parasitics "the sign-off's extraction of each corner"
+} elseif {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted"
 } else {
