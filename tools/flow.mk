@@ -60,7 +60,8 @@ write_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1) DEF_FILE=$(LAYOUT_DEF) \
 FLOORPLAN_INPUTS = flow/config.mk $(FLOW_CONFIG) flow/floorplan_hooks.tcl flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl \
                    flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACEMENT_INPUTS = flow/regions.tcl flow/capture_gates.tcl flow/supplies.tcl flow/global_place_hooks.tcl \
-                   flow/duplicate.tcl flow/scan_stitch.tcl flow/spares.tcl flow/port_buffers.tcl
+                   flow/duplicate.tcl flow/scan_stitch.tcl flow/spares.tcl flow/port_buffers.tcl \
+                   flow/units.tcl flow/dbfc_units.tcl
 
 # guard_stage NAME, INPUTS, DATABASES
 guard_stage = \
@@ -137,7 +138,29 @@ GDS_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
 # Hooks from the tree on, which the flow does not track either
 CLOCK_TREE_INPUTS = flow/cts_repair.tcl
-ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl tools/routed_repair.tcl
+ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl flow/signoff_repair.tcl scripts/repair_rounds.py
+
+# Repair rounds on the routed layout, where a level sets ROUTED_ROUNDS: each
+# session is laypnr's repair of one corner and mode on the sign-off's own
+# parasitics of the layout before it, and the sign-off's timing run judges
+# every session. The rounds' output replaces the router's 5_2_route.odb,
+# whose own copy is kept, and they are not run again while that output
+# stands unchanged.
+ROUNDS_WORK      = $(abspath $(LAYOUT_WORK))/rounds
+ROUNDS_TIMING    = signoff run $(SIGNOFF_CONFIG) --only slack -D layout_def={def_file} --out {out}
+ROUNDS_SESSION   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/signoff_repair.tcl
+
+routed_rounds = \
+  set -- $$($(ORFS) print-ROUTED_ROUNDS print-ROUTED_SETUP_MARGIN print-ROUTED_HOLD_MARGIN | sed -n 's/^ROUTED_[A-Z_]*: *//p'); \
+  if [ "$$1" = 1 ] && [ "$$(cat $(LAYOUT_RESULTS)/5_2_rounds.sha256 2>/dev/null)" != "$$(sha256sum < $(LAYOUT_RESULTS)/5_2_route.odb)" ]; then \
+    mv $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_router.odb && \
+    $(PYTHON) scripts/repair_rounds.py --input $(LAYOUT_RESULTS)/5_2_route_router.odb \
+      --output $(LAYOUT_RESULTS)/5_2_route.odb --work $(ROUNDS_WORK) \
+      --session '$(ROUNDS_SESSION)' --timing '$(ROUNDS_TIMING)' \
+      --sdc-func constraints/dbf_func.sdc --sdc-shift constraints/dbf_shift.sdc \
+      --setup-margin $$2 --hold-margin $$3 && \
+    sha256sum < $(LAYOUT_RESULTS)/5_2_route.odb > $(LAYOUT_RESULTS)/5_2_rounds.sha256; \
+  fi
 
 clear_stale_routing = \
   $(call guard_stage,clock_tree,$(CLOCK_TREE_INPUTS),$(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*); \
@@ -161,14 +184,18 @@ route: place
 	$(clear_stale_routing)
 	$(ORFS) $(LAYOUT_RESULTS)/4_cts.odb
 	$(call run_script,scripts/clock_report.tcl,4_2_clock_report) CLOCK_REPORT_STAGE=4_cts
+	$(ORFS) $(LAYOUT_RESULTS)/5_2_route.odb
+	$(routed_rounds)
 	$(ORFS) $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_LOGS)/6_report.log
 	$(call run_script,flow/routed_timing.tcl,6_timing)
-	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
+	$(call run_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final \
+	  CLOCK_REPORT_SPEF_DIR=$(ROUNDS_WORK)/final_timing/parasitics
 	cmp -s $(LAYOUT_RESULTS)/6_final.odb $(ROUTE_FINAL).odb || cp $(LAYOUT_RESULTS)/6_final.odb $(ROUTE_FINAL).odb
 	cmp -s $(LAYOUT_RESULTS)/6_final.def $(ROUTE_FINAL).def || cp $(LAYOUT_RESULTS)/6_final.def $(ROUTE_FINAL).def
 
 clock-report:
-	$(call run_final_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final
+	$(call run_final_script,scripts/clock_report.tcl,6_clock_report) CLOCK_REPORT_STAGE=6_final \
+	  CLOCK_REPORT_SPEF_DIR=$(ROUNDS_WORK)/final_timing/parasitics
 
 # Where the nets that both lanes share start and how much slack they keep
 shared-nets-report: final
