@@ -64,22 +64,39 @@ export PDN_TOP_OFFSET = $(shell echo "$(PDN_TOP_PITCH)" | awk '{ printf "%.2f", 
 # between the capture bands.
 export APB_REGION_AREA = 39150
 
+# The multiplier, its product registers and its input stage are held in one
+# box in the centre gap (dbfc_units.tcl), so that the update loop's nets stay
+# short. The rest of the lane, the steering unit and the window are placed
+# freely around it.
+export UNIT_REGIONS_TCL = $(LAYOUT_DIR)/dbfc_units.tcl
+
 # Spare grid: fourteen columns across the core, so that two of them stand in
 # outline A's centre gap, at the gap's middle plus and minus half a pitch
 export SPARE_PITCH_X = $(shell echo "$(OUTLINE_CORE)" | awk '{ printf "%.2f", $$1 / 14 }')
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# Estimates take the sign-off's capacitance scale of each corner, which
+# accounts for 0.28 of the 0.31 ns by which the flow read the lane's worst
+# path of release 5.0 better than the sign-off (correlation record 5.1)
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/corner_rc.tcl
+export CORNER_CAP_SCALE      = slow 1.12 fast 0.88
+
+# ============================================================================
 # Clock tree and repair
 # ============================================================================
 
-# The lane spreads along the channel beside the narrow gap, and its long
-# multiplier nets read about 0.3 ns later at the sign-off than in the flow's
-# two-corner sessions, so the repair after the tree aims higher, and a setup
-# repair on the routed layout aims higher still.
-export SETUP_SLACK_MARGIN   = 0.3
-export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/../tools/routed_repair.tcl
-export ROUTED_SETUP_MARGIN  = 0.5
-export ROUTED_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+export SETUP_SLACK_MARGIN = 0.3
+
+# Repair rounds on the routed layout, timed on the sign-off's own extraction.
+# Setup aims at the target of 0.15 ns plus the flow's residual against the
+# sign-off and the scatter of rerouting the changed nets; hold at 0.05 ns
+# plus the same allowance.
+export ROUTED_ROUNDS       = 1
+export ROUTED_SETUP_MARGIN = 0.20
+export ROUTED_HOLD_MARGIN  = 0.06
 
 # ============================================================================
 # Routing
