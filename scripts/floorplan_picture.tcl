@@ -44,6 +44,39 @@ set units {
   other    7 #6060ff "bank and other logic" {^gen_bank\[}
 }
 
+# A level with unit regions shows its region unit in the beam output's group
+# and the read captures in the spares' group. The window shares its colour
+# with the beam output, and spare clusters are drawn as marks alone.
+set region_units {}
+set unit_regions {}
+if {[info exists ::env(UNIT_REGIONS_TCL)] && $::env(UNIT_REGIONS_TCL) ne ""} {
+  source [file dirname [info script]]/../flow/units.tcl
+  source $::env(UNIT_REGIONS_TCL)
+  foreach {unit box} $unit_regions {
+    if {$unit ni $region_units} {
+      lappend region_units $unit
+    }
+  }
+  if {[llength $region_units] != 1} {
+    error "floorplan_picture: [llength $region_units] units in $::env(UNIT_REGIONS_TCL), the picture has a colour for one"
+  }
+  set unit [lindex $region_units 0]
+  if {![dict exists $unit_patterns $unit]} {
+    error "floorplan_picture: unit $unit of $::env(UNIT_REGIONS_TCL) has no register pattern"
+  }
+
+  set units [list \
+    $unit    4  #ff0000 $unit                    [dict get $unit_patterns $unit] \
+    spare    -1 #ffa000 "spare cells (+)"        {^spare_} \
+    captures 0  #00ff00 "read captures"          {^gen_bank\[\d+\]\.u_bank\.read_data\[} \
+    lanes    1  #ffff00 "rest of lanes"          {^gen_lane\[} \
+    steering 2  #00ffff "steering"               {^u_steer\.} \
+    window   3  #ff00ff "window and beam output" {^u_(window|beam_out)\.} \
+    regs     5  #00c000 "APB registers"          {^u_regs\.} \
+    sequence 6  #c040c0 "sequencer"              {^u_seq\.} \
+    other    7  #6060ff "bank and other logic"   {^gen_bank\[}]
+}
+
 proc unit_of_name {name} {
   set name [string map {\\ {}} $name]
   foreach {unit group colour text pattern} $::units {
@@ -78,9 +111,22 @@ set unit_of [dict create]
 set macros  {}
 set wave    {}
 
+# A region unit takes its whole cone first, as the placement held it
+if {[llength $region_units] > 0} {
+  set members [unit_cells $block $unit_patterns]
+  foreach unit $region_units {
+    foreach inst [dict get $members $unit] {
+      if {![[$inst getMaster] isBlock]} {
+        dict set unit_of $inst $unit
+        lappend wave $inst
+      }
+    }
+  }
+}
+
 # Seeds by name
 foreach inst [$block getInsts] {
-  if {![is_logic $inst]} {
+  if {![is_logic $inst] || [dict exists $unit_of $inst]} {
     continue
   }
   if {[[$inst getMaster] isBlock]} {
@@ -210,6 +256,28 @@ dict for {inst unit} $unit_of {
 }
 puts "Spare clusters: [llength $clusters]"
 
+# Region boxes on the die, each with the units that it holds
+set region_boxes [dict create]
+set core [$block getCoreArea]
+foreach {unit box} $unit_regions {
+  lassign $box x0 y0 x1 y1
+  set die_box [list [expr {[um [$core xMin]] + $x0}] [expr {[um [$core yMin]] + $y0}] \
+                    [expr {[um [$core xMin]] + $x1}] [expr {[um [$core yMin]] + $y1}]]
+  dict lappend region_boxes $die_box $unit
+  puts [format "Region %s: %.2f %.2f %.2f %.2f um from the core" $unit {*}$box]
+
+  # A layout older than the file can hold another box, which is printed
+  set region [$block findRegion unit_$unit]
+  if {$region ne "NULL"} {
+    set layout_box [lindex [$region getBoundaries] 0]
+    set layout [list [um [expr {[$layout_box xMin] - [$core xMin]}]] [um [expr {[$layout_box yMin] - [$core yMin]}]] \
+                     [um [expr {[$layout_box xMax] - [$core xMin]}]] [um [expr {[$layout_box yMax] - [$core yMin]}]]]
+    if {[lmap value $layout {format %.2f $value}] ne [lmap value $box {format %.2f $value}]} {
+      puts [format "Region %s: the layout's box is %.2f %.2f %.2f %.2f um" $unit {*}$layout]
+    }
+  }
+}
+
 # Lane count
 set lanes [dict create]
 foreach inst [$block getInsts] {
@@ -284,7 +352,15 @@ set margin_west  [expr {0.16 * $die_w}]
 set margin_east  [expr {0.02 * $die_w}]
 set margin_north [expr {0.06 * $die_w}]
 set margin_south [expr {0.12 * $die_w}]
-set area [list [expr {$die_x0 - $margin_west}] [expr {$die_y0 - $margin_south}] \
+
+# Legend entries to a row, and room for a third row with a region unit
+set legend_row   5
+set margin_extra 0
+if {[llength $region_units] > 0} {
+  set legend_row   4
+  set margin_extra [expr {0.025 * $die_w}]
+}
+set area [list [expr {$die_x0 - $margin_west}] [expr {$die_y0 - $margin_south - $margin_extra}] \
                [expr {$die_x1 + $margin_east}] [expr {$die_y1 + $margin_north}]]
 
 # Text size in pixels, and the line height and character width in microns
@@ -322,8 +398,10 @@ proc draw_picture {} {
 
   # Units
   dict for {inst unit} $::unit_of {
-    set index [lsearch -exact $::units $unit]
-    gui::highlight_inst [$inst getName] [lindex $::units [expr {$index + 1}]]
+    set group [lindex $::units [expr {[lsearch -exact $::units $unit] + 1}]]
+    if {$group >= 0} {
+      gui::highlight_inst [$inst getName] $group
+    }
   }
 
   # Both lanes share a colour, so each bank's label names the lane it serves
@@ -339,9 +417,22 @@ proc draw_picture {} {
   }
 
   # Spare clusters, each marked at its centre, since their cells are small
+  set spare_colour [lindex $::units [expr {[lsearch -exact $::units spare] + 2}]]
   foreach cluster $::clusters {
     lassign $cluster count sum_x sum_y top
-    label [expr {$sum_x / $count}] [expr {$sum_y / $count}] center #00ff00 "+"
+    label [expr {$sum_x / $count}] [expr {$sum_y / $count}] center $spare_colour "+"
+  }
+
+  # Region boxes in outline, each side a ruler that gives its length
+  gui::set_display_controls "Rulers" visible true
+  gui::set_display_controls "Rulers" color white
+  dict for {box names} $::region_boxes {
+    lassign $box x0 y0 x1 y1
+    gui::add_ruler $x0 $y0 $x1 $y0
+    gui::add_ruler $x1 $y0 $x1 $y1
+    gui::add_ruler $x1 $y1 $x0 $y1
+    gui::add_ruler $x0 $y1 $x0 $y0
+    label [expr {$x0 + 0.5 * $::char_width}] [expr {$y1 - 0.8 * $::line_height}] "left center" white "[join $names {, }] region"
   }
 
   # Edge labels, stacked two links to a line at the west and east edges
@@ -387,13 +478,17 @@ proc draw_picture {} {
     }
   }
 
-  # Legend, in two rows
+  # Legend
   set entries [list #c0c0c0 "SRAMs ([llength $::macros])"]
   foreach {unit group colour text pattern} $::units {
     lappend entries $colour "$text ([dict get $::counts $unit])"
   }
+  set rows {}
+  for {set i 0} {$i < [llength $entries]} {incr i [expr {2 * $::legend_row}]} {
+    lappend rows [lrange $entries $i [expr {$i + 2 * $::legend_row - 1}]]
+  }
   set y [expr {$::die_y0 - 0.6 * $::margin_south}]
-  foreach row [list [lrange $entries 0 9] [lrange $entries 10 end]] {
+  foreach row $rows {
     set width 0
     foreach {colour text} $row {
       set width [expr {$width + ([string length $text] + 3) * $::char_width}]
