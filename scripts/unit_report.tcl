@@ -66,6 +66,10 @@ foreach {unit pattern} $all_units {
       lappend xs [um [lindex [$inst getLocation] 0]]
     }
   }
+  if {$cells == 0 && $box ne ""} {
+    puts "unit-report: FAIL, no cell of the unit $unit, which has a region"
+    exit 1
+  }
   if {$cells == 0} {
     continue
   }
