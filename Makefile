@@ -37,6 +37,7 @@ POWER_SOURCES      ?= signoff/dbfc_power_sources.toml
 LAYOUT_PICTURE     ?= runs/dbfc-placed.png
 ROUTE_PICTURE      ?= runs/dbfc-routed.png
 HANDOFF_SPEF_FROM_SIGNOFF = 1
+UNIT_REGIONS_TCL   ?= flow/dbfc_units.tcl
 
 # Frozen outline of trial A in um, and its synthesized cell and SRAM area
 # over the core area in percent

@@ -12,9 +12,29 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 
 # The picture is drawn from the routed DEF as it stands, so that a picture
 # never starts the layout again. Run make route first for a new layout.
-$(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ \
+$(FLOORPLAN_PICTURE): $(FLOORPLAN_DEF) scripts/floorplan_picture.tcl $(if $(UNIT_REGIONS_TCL),flow/units.tcl $(UNIT_REGIONS_TCL))
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< PICTURE_FILE=$@ UNIT_REGIONS_TCL=$(UNIT_REGIONS_TCL) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/floorplan_picture.tcl
+
+# Area, density and span of each unit on the finished layout, for a level
+# with unit regions. The report keeps the tables and leaves the tool's log.
+UNIT_REPORT = $(LAYOUT_WORK)/reports/unit_report.txt
+
+.PHONY: unit-report
+
+ifeq ($(UNIT_REGIONS_TCL),)
+unit-report:
+	@echo "unit-report: FAIL, the level $(LEVEL) has no UNIT_REGIONS_TCL"; exit 1
+else
+unit-report: $(LAYOUT_FINAL).def scripts/unit_report.tcl flow/units.tcl $(UNIT_REGIONS_TCL)
+	mkdir -p $(dir $(UNIT_REPORT))
+	LIBERTY_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$< UNIT_REGIONS_TCL=$(UNIT_REGIONS_TCL) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/unit_report.tcl > $(UNIT_REPORT:.txt=.log) \
+	  || { tail -n 20 $(UNIT_REPORT:.txt=.log); exit 1; }
+	sed -n '/^Unit /,$$p' $(UNIT_REPORT:.txt=.log) > $(UNIT_REPORT)
+	cat $(UNIT_REPORT)
+endif
 
 # The change on the finished layout: used spares, changed nets, free spares
 CHANGE_PICTURE ?= runs/$(if $(filter dbf,$(LEVEL)),,$(LEVEL)-)change.png

@@ -393,7 +393,8 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make spare-report` (and `LEVEL=dbf2`) | Spare cells by type and cluster with those left free, each register's distance to its nearest cluster, and the revision tie pairs |
 | `make timing-correlation` (and `LEVEL=dbf2`) | The flow's routed timing against the sign-off's, worst slacks and the 20 worst endpoints by corner and mode |
 | `make speed-classes SPEED_SIGNOFF=DIR` (and `LEVEL=dbf2`) | The failing endpoints of a sign-off run at every corner and mode with their worst paths, sorted by class, each bank's read path against the read budget, and estimates of the read path fixes (`runs/speed-1.rst`) |
-| `make floorplan-picture` (and `LEVEL=dbf2`) | The floorplan picture, with the units, spare clusters and pin edges in colour |
+| `make floorplan-picture` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The floorplan picture, with the units, spare clusters and pin edges in colour. At `LEVEL=dbfc` the region unit (`UNIT_REGIONS_TCL`) and the read captures have their own colours and the region box is outlined, while the window shares the beam output's colour and spares are marked only |
+| `make unit-report LEVEL=dbfc` | Each unit's cells, area, share in its region and register span on the finished layout, with each region box's density (`unit_report.txt` in the layout's `reports/`) |
 | `make scan-order-check`, `make scan-order-fault` (and `LEVEL=dbf2`) | Each bank's read captures as one run on one chain in the placed DEF; the same check on a copy with one capture moved out of its run, which must fail |
 | `make gates-picture` (and `LEVEL=dbf2`) | The layout picture with the clock gates of release 3.0 and the registers behind them |
 | `make captures-picture` (and `LEVEL=dbf2`) | The layout picture with each bank's read captures in the bank's colour, its capture gate and SRAM clock driver marked, and each SRAM labelled with its bank |
