@@ -30,6 +30,139 @@ set delay [expr {$kind eq "hold" ? "min" : "max"}]
 set before [expr {[sta::worst_slack_cmd $delay] * 1e9}]
 set count_before [llength [get_cells *]]
 
+# ============================================================================
+# Read captures
+# ============================================================================
+
+# First and last capture of each bank against its SRAM, late rising edges,
+# and the margin of the worst bank to the window
+proc late_rise {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "No rising arrival of core_clk at [get_full_name $pin]."
+  }
+  return $late
+}
+
+proc capture_window {index} {
+  set sram [late_rise [get_pins "gen_bank\\\[$index\\\].u_bank.u_sram.u_macro/A_CLK"]]
+  set arrivals [lmap pin [get_pins "gen_bank\\\[$index\\\].u_bank.read_data*/CLK"] {late_rise $pin}]
+  if {[llength $arrivals] == 0} {
+    error "No read capture of bank $index."
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$arrivals] - $sram}] [expr {[tcl::mathfunc::max {*}$arrivals] - $sram}]]
+}
+
+proc capture_margin {index} {
+  lassign [capture_window $index] first last
+  return [expr {min($first - $::env(CAPTURE_OFFSET_MIN), $::env(CAPTURE_OFFSET_MAX) - $last)}]
+}
+
+set banks {}
+foreach sram [get_cells -hierarchical *u_sram.u_macro] {
+  regexp {gen_bank\[(\d+)\]} [get_full_name $sram] -> index
+  lappend banks $index
+}
+set banks [lsort -integer $banks]
+
+# A bank whose window is off gets the delay cells and the SRAM clock driver
+# that centre it best: each cell of CAPTURE_DELAY_CELLS and
+# CAPTURE_SRAM_FASTER_CELLS on the SRAM side, each of CAPTURE_DELAY_CELLS on
+# the capture side where the bank has one, and each driver of
+# CAPTURE_SRAM_FASTER_CELLS. Only cells change, so the read parasitics hold
+# for the trials.
+proc bank_cell {block index pattern pin} {
+  set iterm [$block findITerm $pin]
+  foreach candidate [list [[$iterm getNet] getFirstOutput]] {
+    if {$candidate ne "NULL" && [string match $pattern [[$candidate getInst] getName]]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && [string match $pattern [[$load getInst] getName]]} {
+      return [[$load getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc master_of {block name} {
+  return [[[$block findInst $name] getMaster] getName]
+}
+
+if {$kind eq "capture"} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach index $banks {
+    set margin [capture_margin $index]
+    if {$margin >= $::env(REPAIR_MARGIN)} {
+      continue
+    }
+
+    # Inserted cells' names carry a number, while the SRAM's clock driver
+    # and the capture gate keep theirs
+    set driver bank${index}_sram_driver
+    set sram_delay [bank_cell $block $index bank${index}_sram_delay* $driver/A]
+    set gate [get_full_name [get_cells "gen_bank\\\[$index\\\].u_bank.u_capture_gate.u_cell"]]
+    set capture_delay [bank_cell $block $index bank${index}_capture_delay* $gate/GCLK]
+    if {$sram_delay eq ""} {
+      puts "Bank $index: no SRAM delay cell, window left as it is"
+      continue
+    }
+    set cells [list $sram_delay $driver]
+    set choices [list [lsort -unique [concat $::env(CAPTURE_DELAY_CELLS) $::env(CAPTURE_SRAM_FASTER_CELLS)]] \
+      $::env(CAPTURE_SRAM_FASTER_CELLS)]
+    if {$capture_delay ne ""} {
+      lappend cells $capture_delay
+      lappend choices $::env(CAPTURE_DELAY_CELLS)
+    }
+    set original [lmap name $cells {master_of $block $name}]
+    set best $original
+    set best_margin $margin
+
+    # Every combination, as a counter over the lists of choices
+    set counter [lrepeat [llength $cells] 0]
+    while {1} {
+      set trial_masters {}
+      foreach name $cells choice $choices position $counter {
+        replace_cell $name [lindex $choice $position]
+        lappend trial_masters [lindex $choice $position]
+      }
+      set trial [capture_margin $index]
+      if {$trial > $best_margin + 0.001} {
+        set best $trial_masters
+        set best_margin $trial
+      }
+      set digit 0
+      while {$digit < [llength $counter]} {
+        lset counter $digit [expr {[lindex $counter $digit] + 1}]
+        if {[lindex $counter $digit] < [llength [lindex $choices $digit]]} {
+          break
+        }
+        lset counter $digit 0
+        incr digit
+      }
+      if {$digit == [llength $counter]} {
+        break
+      }
+    }
+    foreach name $cells master $best {
+      replace_cell $name $master
+    }
+    if {$best ne $original} {
+      incr swapped
+      puts [format "Bank %d: %s as %s for %s, margin %.3f to %.3f ns" $index [join $cells ", "] \
+        [join $best ", "] [join $original ", "] $margin $best_margin]
+    }
+  }
+  if {$swapped > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPAIR_REPORT_DIR)/drc.rpt -droute_end_iter 64
+  }
+}
+
 # Repair
 if {$kind eq "setup" && $before < $::env(REPAIR_MARGIN)} {
   global_route -start_incremental
@@ -49,6 +182,17 @@ set count_after [llength [get_cells *]]
 puts [format "Repair: %s %s %s, worst %s slack %.3f ns before, aim %s ns, cells %d to %d" \
   $kind $corner [file rootname [file tail $::env(REPAIR_SDC)]] $delay $before $::env(REPAIR_MARGIN) \
   $count_before $count_after]
+
+# Capture windows as they stand, at the slow corner on its own parasitics
+if {$corner eq "slow" && $spef ne ""} {
+  set worst 1e9
+  foreach index $banks {
+    lassign [capture_window $index] first last
+    set worst [expr {min($worst, [capture_margin $index])}]
+    puts [format "Captures: bank %d first %.3f last %.3f ns after its SRAM" $index $first $last]
+  }
+  puts [format "Captures: worst margin %.3f ns" $worst]
+}
 
 write_db $::env(REPAIR_OUTPUT)
 write_def [file rootname $::env(REPAIR_OUTPUT)].def

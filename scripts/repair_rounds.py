@@ -21,6 +21,7 @@ KINDS = {
     "setup": ("slow", "func", f"setup_slack_func_{SLOW}_ns"),
     "hold_func": ("fast", "func", f"hold_slack_func_{FAST}_ns"),
     "hold_shift": ("fast", "shift", f"hold_slack_shift_{FAST}_ns"),
+    "capture": ("slow", "func", "capture_margin_ns"),
 }
 
 SPEF = {"slow": f"{SLOW}.spef", "fast": f"{FAST}.spef"}
@@ -60,13 +61,18 @@ def session(args, kind, corner, mode, spef, source, target, margin):
         if not os.path.isfile(os.path.splitext(target)[0] + suffix):
             raise RoundError(f"session {name} wrote no {suffix} file, log in {log}")
     with open(log) as stream:
-        lines = [line.strip() for line in stream if line.startswith("Repair:")]
+        text = stream.read().splitlines()
+    lines = [line.strip() for line in text if line.startswith("Repair:")]
     if not lines:
         raise RoundError(f"session {name} printed no result line, log in {log}")
-    return lines[-1]
+    margins = [line.split()[-2] for line in text if line.startswith("Captures: worst margin")]
+    return lines[-1], (float(margins[-1]) if margins else None)
 
 
-def timing(args, def_file, name):
+def timing(args, odb_file, name):
+    """The sign-off's slack run on the layout's DEF, then the capture
+    windows in a session on its slow parasitics"""
+    def_file = os.path.splitext(odb_file)[0] + ".def"
     out = os.path.join(args.work, f"timing_{name}")
     command = args.timing.format(def_file=shlex.quote(os.path.abspath(def_file)),
                                  out=shlex.quote(os.path.abspath(out)))
@@ -76,22 +82,31 @@ def timing(args, def_file, name):
         raise RoundError(f"no timing report {report}")
     with open(report) as stream:
         figures = json.load(stream).get("figures", {})
-    needed = [figure for _corner, _mode, figure in KINDS.values()]
+    needed = [figure for kind, (_corner, _mode, figure) in KINDS.items() if kind != "capture"]
     missing = [figure for figure in needed if figure not in figures]
     if missing:
         raise RoundError(f"{report} lacks {', '.join(missing)}")
     for corner in SPEF.values():
         if not os.path.isfile(os.path.join(out, "parasitics", corner)):
             raise RoundError(f"{out}/parasitics has no {corner}")
+    measure = os.path.join(args.work, f"measure_{name}.odb")
+    _line, margin = session(args, "none", "slow", "func", os.path.join(out, "parasitics", SPEF["slow"]),
+                            os.path.abspath(odb_file), measure, 0.0)
+    if margin is None:
+        raise RoundError(f"session measure_{name} printed no capture margin")
+    figures["capture_margin_ns"] = margin
+    for suffix in (".odb", ".def"):
+        os.remove(os.path.splitext(measure)[0] + suffix)
     return out, figures
 
 
 def slacks(figures):
-    return {key: value for key, value in figures.items() if "_slack_" in key}
+    return {key: value for key, value in figures.items() if "_slack_" in key or key == "capture_margin_ns"}
 
 
 def margins(args):
-    return {"setup": args.setup_margin, "hold_func": args.hold_margin, "hold_shift": args.hold_margin}
+    return {"setup": args.setup_margin, "hold_func": args.hold_margin, "hold_shift": args.hold_margin,
+            "capture": args.capture_margin}
 
 
 def worse_elsewhere(before, after, kind, aims):
@@ -122,6 +137,8 @@ def main():
     parser.add_argument("--sdc-shift", required=True)
     parser.add_argument("--setup-margin", type=float, required=True)
     parser.add_argument("--hold-margin", type=float, required=True)
+    parser.add_argument("--capture-margin", type=float, required=True,
+                        help="least distance of every bank's captures to the ends of their window")
     parser.add_argument("--max-sessions", type=int, default=8)
     args = parser.parse_args()
     args.sdc = {"func": args.sdc_func, "shift": args.sdc_shift}
@@ -136,7 +153,7 @@ def main():
     # Starting point
     start = os.path.join(args.work, "step0.odb")
     session(args, "none", "slow", "func", "", os.path.abspath(args.input), start, 0.0)
-    timing_dir, figures = timing(args, os.path.join(args.work, "step0.def"), "step0")
+    timing_dir, figures = timing(args, start, "step0")
     best = start
     rows.append(("0", "start", "", "kept", figures))
 
@@ -151,10 +168,11 @@ def main():
         corner, mode, figure = KINDS[kind]
         count += 1
         target = os.path.join(args.work, f"step{count}.odb")
-        line = session(args, "setup" if kind == "setup" else "hold", corner, mode,
-                       os.path.join(timing_dir, "parasitics", SPEF[corner]), best, target, aims[kind])
+        session_kind = {"setup": "setup", "capture": "capture"}.get(kind, "hold")
+        line, _margin = session(args, session_kind, corner, mode,
+                                os.path.join(timing_dir, "parasitics", SPEF[corner]), best, target, aims[kind])
         print(line, flush=True)
-        new_dir, new_figures = timing(args, os.path.join(args.work, f"step{count}.def"), f"step{count}")
+        new_dir, new_figures = timing(args, target, f"step{count}")
         gain = new_figures[figure] - figures[figure]
         lost = worse_elsewhere(figures, new_figures, kind, aims)
         if gain > LEAST_GAIN_NS and not lost:
@@ -176,8 +194,8 @@ def main():
     # Table of the sessions and the final read
     keys = [KINDS[kind][2] for kind in KINDS]
     with open(os.path.join(args.work, "rounds.txt"), "w") as table:
-        table.write("Session  Kind        Gain      Setup slow  Hold fast  Hold fast   Result\n")
-        table.write("                       (ns)      func (ns)   func (ns)  shift (ns)\n")
+        table.write("Session  Kind        Gain      Setup slow  Hold fast  Hold fast  Capture     Result\n")
+        table.write("                       (ns)      func (ns)   func (ns)  shift (ns) margin (ns)\n")
         for number, kind, gain, result, values in rows:
             table.write(f"{number:<8} {kind:<11} {gain:>6}   " +
                         "  ".join(f"{values[key]:+9.3f}" for key in keys) + f"   {result}\n")
@@ -190,12 +208,13 @@ def main():
         else:
             table.write("\nEvery aim is met, so no further session changes the layout.\n")
         table.write(f"Setup aim {aims['setup']:.3f} ns, hold aim {aims['hold_func']:.3f} ns, "
+                    f"capture margin aim {aims['capture']:.3f} ns, "
                     f"{count} sessions, {time.time() - started:.0f} s\n")
     with open(os.path.join(args.work, "rounds.txt")) as table:
         print(table.read())
 
     # A layout that misses zero at any corner and mode fails the stage
-    failing = [key for key, value in slacks(figures).items() if value < 0]
+    failing = [key for key, value in slacks(figures).items() if value < 0 and key != "capture_margin_ns"]
     if failing:
         print(f"repair rounds: FAIL, below zero: {', '.join(failing)}")
         return 1
