@@ -141,9 +141,9 @@ CLOCK_TREE_INPUTS = flow/cts_repair.tcl
 ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl flow/signoff_repair.tcl scripts/repair_rounds.py
 
 # Repair rounds on the routed layout, where a level sets ROUTED_ROUNDS: each
-# session is laypnr's repair of one corner and mode on the sign-off's own
-# parasitics of the layout before it, and the sign-off's timing run judges
-# every session. The rounds' output replaces the router's 5_2_route.odb,
+# session is laypnr's repair of one corner and mode, or of the read capture
+# windows, on the sign-off's own parasitics of the layout before it, and the
+# sign-off's timing run judges every session. The rounds' output replaces the router's 5_2_route.odb,
 # whose own copy is kept, and they are not run again while that output
 # stands unchanged.
 ROUNDS_WORK      = $(abspath $(LAYOUT_WORK))/rounds
@@ -151,14 +151,15 @@ ROUNDS_TIMING    = signoff run $(SIGNOFF_CONFIG) --only slack -D layout_def={def
 ROUNDS_SESSION   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/signoff_repair.tcl
 
 routed_rounds = \
-  set -- $$($(ORFS) print-ROUTED_ROUNDS print-ROUTED_SETUP_MARGIN print-ROUTED_HOLD_MARGIN | sed -n 's/^ROUTED_[A-Z_]*: *//p'); \
+  set -- $$($(ORFS) print-ROUTED_ROUNDS print-ROUTED_SETUP_MARGIN print-ROUTED_HOLD_MARGIN print-ROUTED_CAPTURE_MARGIN \
+    | sed -n 's/^ROUTED_[A-Z_]*: *//p'); \
   if [ "$$1" = 1 ] && [ "$$(cat $(LAYOUT_RESULTS)/5_2_rounds.sha256 2>/dev/null)" != "$$(sha256sum < $(LAYOUT_RESULTS)/5_2_route.odb)" ]; then \
     mv $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_router.odb && \
     $(PYTHON) scripts/repair_rounds.py --input $(LAYOUT_RESULTS)/5_2_route_router.odb \
       --output $(LAYOUT_RESULTS)/5_2_route.odb --work $(ROUNDS_WORK) \
       --session '$(ROUNDS_SESSION)' --timing '$(ROUNDS_TIMING)' \
       --sdc-func constraints/dbf_func.sdc --sdc-shift constraints/dbf_shift.sdc \
-      --setup-margin $$2 --hold-margin $$3 && \
+      --setup-margin $$2 --hold-margin $$3 --capture-margin $$4 && \
     sha256sum < $(LAYOUT_RESULTS)/5_2_route.odb > $(LAYOUT_RESULTS)/5_2_rounds.sha256; \
   fi
 
