@@ -90,13 +90,25 @@ export CORNER_CAP_SCALE      = slow 1.12 fast 0.88
 
 export SETUP_SLACK_MARGIN = 0.3
 
+# Tree cells of drive 4 and up. The x2 cells that the tree builder put in
+# as delay on a few branches (0.20 ns into 10 fF) ran 0.1 ns late on the
+# sign-off's parasitics, where clock nets carry about twice the resistance
+# of the flow's extraction, and set the register skew.
+export CTS_BUF_LIST = sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+
+# Each bank's captures are set midway 0.26 to 0.29 ns after the SRAM, so
+# that with their spread of up to 0.06 ns and the drift of routing the last
+# capture stays within 0.35 ns
+export CAPTURE_OFFSET_AIM = 0.26 0.29
+
 # Repair rounds on the routed layout, timed on the sign-off's own extraction.
 # Setup aims at the target of 0.15 ns plus the flow's residual against the
-# sign-off and the scatter of rerouting the changed nets; hold at 0.05 ns
-# plus the same allowance.
-export ROUTED_ROUNDS       = 1
-export ROUTED_SETUP_MARGIN = 0.20
-export ROUTED_HOLD_MARGIN  = 0.06
+# sign-off and the scatter of rerouting the changed nets, hold at 0.05 ns
+# plus the same allowance, and every bank's captures inside their window.
+export ROUTED_ROUNDS         = 1
+export ROUTED_SETUP_MARGIN   = 0.20
+export ROUTED_HOLD_MARGIN    = 0.06
+export ROUTED_CAPTURE_MARGIN = 0.0
 
 # ============================================================================
 # Routing
