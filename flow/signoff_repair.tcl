@@ -90,6 +90,32 @@ proc master_of {block name} {
   return [[[$block findInst $name] getMaster] getName]
 }
 
+# Buffers and inverters of a bank's capture tree, from its gate to the
+# captures
+proc capture_tree {block index} {
+  set gate [get_full_name [get_cells "gen_bank\\\[$index\\\].u_bank.u_capture_gate.u_cell"]]
+  set cells {}
+  set nets [list [[$block findITerm $gate/GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells [$inst getName]
+      lappend nets [[$inst findITerm [expr {[string match *_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+    }
+  }
+  return $cells
+}
+
+proc capture_spread {index} {
+  lassign [capture_window $index] first last
+  return [expr {$last - $first}]
+}
+
 if {$kind eq "capture"} {
   set block [ord::get_db_block]
   set swapped 0
@@ -98,6 +124,40 @@ if {$kind eq "capture"} {
     if {$margin >= $::env(REPAIR_MARGIN)} {
       continue
     }
+
+    # The captures' spread first: each round resizes the one cell of the
+    # capture tree, within its kind from drive 2 up, that narrows it most
+    set spread [capture_spread $index]
+    set tree [capture_tree $block $index]
+    for {set round 0} {$round < 4} {incr round} {
+      set best_spread $spread
+      set best_change {}
+      foreach name $tree {
+        set original [master_of $block $name]
+        regexp {^sg13g2_(buf|inv)_\d+$} $original -> cell_kind
+        foreach size {2 4 8 16} {
+          set master sg13g2_${cell_kind}_$size
+          if {$master eq $original} {
+            continue
+          }
+          replace_cell $name $master
+          set trial [capture_spread $index]
+          if {$trial < $best_spread - 0.002} {
+            set best_spread $trial
+            set best_change [list $name $master]
+          }
+        }
+        replace_cell $name $original
+      }
+      if {$best_change eq {}} {
+        break
+      }
+      replace_cell {*}$best_change
+      incr swapped
+      puts [format "Bank %d: %s as %s, capture spread %.3f to %.3f ns" $index {*}$best_change $spread $best_spread]
+      set spread $best_spread
+    }
+    set margin [capture_margin $index]
 
     # Inserted cells' names carry a number, while the SRAM's clock driver
     # and the capture gate keep theirs
@@ -115,6 +175,15 @@ if {$kind eq "capture"} {
     if {$capture_delay ne ""} {
       lappend cells $capture_delay
       lappend choices $::env(CAPTURE_DELAY_CELLS)
+    }
+
+    # The first cell of the capture tree, sized within its own kind from
+    # drive 2 up, takes every capture later or earlier together
+    set gate_net [[$block findITerm $gate/GCLK] getNet]
+    set roots [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $roots] == 1 && [regexp {^sg13g2_(buf|inv)_\d+$} [[[lindex $roots 0] getMaster] getName] -> root_kind]} {
+      lappend cells [[lindex $roots 0] getName]
+      lappend choices [lmap size {2 4 8 16} {string cat sg13g2_ $root_kind _ $size}]
     }
     set original [lmap name $cells {master_of $block $name}]
     set best $original
