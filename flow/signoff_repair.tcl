@@ -158,6 +158,9 @@ if {$kind eq "capture"} {
       set spread $best_spread
     }
     set margin [capture_margin $index]
+    if {$margin >= $::env(REPAIR_MARGIN)} {
+      continue
+    }
 
     # Inserted cells' names carry a number, while the SRAM's clock driver
     # and the capture gate keep theirs
