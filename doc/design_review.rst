@@ -598,3 +598,72 @@ while the layout of outline A was closed.
      - The sign-off's slack check: +0.040 ns of setup at the slow corner
        and +0.156 ns of hold at the fast corner on the release layout at
        commit d97db1a.
+
+9 Closure of the compact derivative
+===================================
+
+The plan of release 5.1 of ``dbfc`` (Caminha-DBF plan, section 16) was
+reviewed before its layout. That review's findings 31 to 35 are entered
+below as findings 48 to 52, each with what closed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 48
+     - Plan review, finding 31: a correlated reading would not survive the
+       repair. The routed repair re-extracted with the router's own
+       extraction every round, so the buffers it added on the lane's long
+       nets were timed wrongly again.
+     - serious
+     - The routed repair runs in rounds, each timed again by the
+       sign-off's slack run on a fresh extraction, and the agreement is
+       stated on release 5.1's final layout.
+     - Correlation record 5.1, section 10: on the release 5.1 layout the
+       flow's timer on the sign-off's parasitics reads the 100 worst
+       ``core_clk`` setup and hold endpoints within 0.003 ns of the
+       sign-off.
+   * - 49
+     - Plan review, finding 32: a repair session of the slow corner alone
+       loses fast hold and shift.
+     - serious
+     - Setup is repaired at the slow corner and hold at the fast corner in
+       both modes, one session each, and a session is kept only where no
+       other corner or mode falls below its aim. The rounds end with a
+       read of every corner and mode.
+     - The rounds' table of the release layout (closure run 5.1,
+       section 4) and the sign-off's hold and shift figures of the
+       release runs.
+   * - 50
+     - Plan review, finding 33: the repair's aim could not reach the setup
+       target.
+     - serious
+     - Setup is aimed at +0.20 ns, the target of 0.15 ns with the
+       residual and the scatter of rerouting, below the read captures.
+     - The sign-off's setup slack of the release layout, +0.246 ns at the
+       slow corner, reached without a routed setup session.
+   * - 51
+     - Plan review, finding 34: the lane's split landed where captures
+       were lost, under a tighter window.
+     - serious
+     - The multiplier cluster stays in the gap in a box at a density of
+       0.49, the split was budgeted by unit area, and each bank's capture
+       branch is set for the window and checked after the tree and on the
+       routed layout, where the rounds narrow or centre a bank that
+       leaves it.
+     - Closure run 5.1: trials U4 and U14 stopped at the clock report
+       after the tree with banks below 0.25 ns; the release layout
+       captures every bank 0.278 to 0.321 ns after its SRAM.
+   * - 52
+     - Plan review, finding 35: no rule for a miss or for the base.
+     - serious
+     - A 5.1 layout is released only with SIGNOFF PASS, no check lost
+       against 5.0 and better setup, ranked by setup, skew, capture
+       window, hold buffers and power, and the release, hand-off views,
+       README and ``make base`` name the same layout.
+     - The candidate table and the base sums of the release record 5.1.

@@ -1122,3 +1122,68 @@ of ``core_clk`` lie within 0.251 ns of their mean at the slow corner,
 against the limit of 0.5 ns. At the same corner the clock report counts three banks
 (2, 4 and 6) whose last capture trails its SRAM by more than 0.35 ns, by up
 to 0.356 ns, while every first capture lies inside the planned offset.
+
+11.4 Closure, release 5.1
+-------------------------
+
+Release 5.1 lays ``dbfc`` out again in the frozen outline from the same RTL
+and closes it at the two causes that release 5.0 left in place (closure run
+5.1, correlation record 5.1). The flow's estimates now take the sign-off's
+capacitance scale of each corner (1.12 slow, 0.88 fast), and the routed
+layout is repaired in rounds on the sign-off's own extraction instead of
+the router's, each round timed again by the sign-off's slack run. The
+multiplier, its product registers and its input stage (sum, twiddle and
+error registers), 117,606 um2 with their logic cones, stand in one box of
+590 x 410 um in the centre gap, centred on the gap and the channel, at a
+placement density of 0.49. The steering unit, the window and the rest of
+the lane are placed freely around it. Boxes for the lane's read and write
+sides in the channel beside the gap, or for the steering unit and window
+above and below the multiplier, cost the capture window or the control
+paths in the trials, so they were not kept.
+
+The following table gives the settings of ``flow/dbfc.mk`` that differ from
+release 5.0, with the reason for each.
+
+==============================  =====================  =====================  ===============================================
+Setting                         Release 5.0            Release 5.1            Reason
+==============================  =====================  =====================  ===============================================
+Unit box (UNIT_REGIONS_TCL)     none                   multiplier cluster,    The lane's update loop stays in the gap:
+                                                       590 x 410 um           product registers within 571 um, against
+                                                                              2,090 to 3,858 um in release 5.0.
+Corner capacitance scale        none                   1.12 slow, 0.88 fast   91% of the flow's optimism on the lane's
+(LAYER_PARASITICS_FILE)                                                       worst path (correlation record 5.1).
+Tree cells (CTS_BUF_LIST)       drive 2 to 16          drive 4 to 16          x2 delay buffers ran 0.1 ns late on the
+                                                                              sign-off's clock-net resistance. Skew fell
+                                                                              from 0.261 to 0.149 ns (trials U5, U12).
+Capture aim, midway             0.28 to 0.32 ns        0.26 to 0.29 ns        Keeps the last capture within 0.35 ns after
+(CAPTURE_OFFSET_AIM)                                                          spread and routing. 0.25 to 0.28 ns put two
+                                                                              banks below 0.25 ns (trial U14).
+Routed repair                   router's own, aimed    rounds on the          Setup +0.20 ns, hold +0.06 ns and every
+                                0.5 and 0.13 ns on     sign-off's             capture window, each on the sign-off's
+                                its own extraction     extraction             parasitics (ROUTED_ROUNDS and its aims).
+==============================  =====================  =====================  ===============================================
+
+The capture session of the rounds narrows a bank's capture spread by
+resizing the capture tree cell that narrows it most and then, if needed,
+centres the window with the SRAM's delay cell and clock driver. In the
+release layout it resized one cell of bank 3's capture tree, which took
+that bank from 0.307 to 0.368 ns after its SRAM to a spread of 0.017 ns.
+
+The following table sets the clock network of the release 5.1 layout
+beside the plan, as late arrivals at the slow corner on the sign-off's
+parasitics, with the flow's own extraction in brackets, the reading of
+release 5.0's figures.
+
+=================================  ===========================  ==============================
+Item                               Plan                         ``dbfc`` 5.1
+=================================  ===========================  ==============================
+Tree cells                         inverters and buffers,       770 (release 5.0: 808)
+                                   fanout 8 at most
+Capture offset, every capture      0.25 to 0.35 ns              0.278 to 0.321 ns
+Register skew, captures apart      at most 0.20 ns              0.149 ns (0.160 ns)
+Register insertion delay, mean     at most ``dbf``'s 1.772 ns   1.877 ns (1.713 ns)
+=================================  ===========================  ==============================
+
+``dbf``'s 1.772 ns is a reading of the flow's extraction. On the sign-off's
+parasitics ``dbf`` of release 4.0 reads 1.895 ns and 0.173 ns of skew, so
+the mean of release 5.1 lies below ``dbf``'s in either reading.
