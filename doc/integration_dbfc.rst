@@ -13,10 +13,11 @@ the layout differs from ``dbf`` in release 4.0. The function, ``ID``,
 registers, ports, clocks, constraints and timing limits are those of
 ``dbf``, as specified in the Caminha-DBF plan, section 11, and the
 Caminha-DBF interface. ``core_clk`` runs at 120 MHz (8.33 ns at the slow
-corner) and ``apb_clk`` at 50 MHz (20 ns). The macro holds 36,452 placed
+corner) and ``apb_clk`` at 50 MHz (20 ns). The macro holds 36,040 placed
 cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
-``dbfc`` is released as release 5.0. It can also run at 106 MHz (section
-8.1).
+``dbfc`` was first released as release 5.0, and release 5.1 lays the same
+RTL out again in the same outline, with the lane's multiplier held in the
+centre gap (section 9.2). It can also run at 106 MHz (section 8.1).
 
 The synthesized netlist of ``dbfc`` was proved equal to ``dbf``'s release
 4.0 synthesis, rebuilt from commit 6c6f3f8, register by register. None of
@@ -24,12 +25,18 @@ the 11,699 points compared differs (``make equiv-compact``).
 
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbfc``
-unchanged, it is cited and not repeated. Every figure is taken from the
-layout built at commit d97db1a, from its clock and spare reports, its
-hand-off views and their checks, and the release 5.0 sign-off of the same
-layout (commit 2bafe1b, whose routed DEF equals that of d97db1a), unless
-the text names another source. That sign-off ended in SIGNOFF PASS with 32
-checks passing and two not applicable (section 8).
+unchanged, it is cited and not repeated. Every figure describes the
+release 5.1 layout and comes from the release run of commit 7a85ae4 (``make
+signoff LEVEL=dbfc`` from a clean checkout), which built that layout from
+the RTL, unless the text names another source. The figures are those of the
+run's sign-off, of the layout's clock, spare and unit reports, and of its
+hand-off views and their checks. The routed DEF and GDS of the run have the
+sums of the layout of commit 2ab2e37 (``52c5fab0...`` and ``919def18...``
+by ``scripts/base_checksum.py``). The sign-off ended in SIGNOFF FAIL, with
+31 checks passing, two not applicable and the check of the faults failing,
+because the stand-alone constraints of the hand-off still name the
+reference registers of release 5.0 (sections 7.2 and 8). Section 9.1 keeps
+the figures of release 5.0 as they were released.
 
 2 Outline and pins
 ==================
@@ -157,12 +164,14 @@ specification's limit of 2% of the 1.20 V supply on each rail.
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.829 mV (0.069%)   0.223 mV          23.17 mV (1.931%)
-``VSS``  0.909 mV (0.076%)   0.217 mV          23.09 mV (1.924%)
+``VDD``  1.38 mV (0.115%)    0.235 mV          22.62 mV (1.885%)
+``VSS``  1.25 mV (0.104%)    0.230 mV          22.75 mV (1.896%)
 =======  ==================  ================  ==========================
 
-The worst drop of both rails lies in the channel at about x = 3,019 um,
-against 0.756 and 0.702 mV in ``dbf``.
+The worst drop of ``VDD`` lies at about (2,105, 696) um and that of
+``VSS`` at about (2,269, 541) um, both beside the multiplier's box in the
+centre gap, against 0.829 and 0.909 mV in the channel at about x = 3,019 um
+in release 5.0 and 0.756 and 0.702 mV in ``dbf``.
 
 4 Clocks and crossings
 ======================
@@ -173,71 +182,85 @@ against 0.756 and 0.702 mV in ``dbf``.
 Both clocks enter on the west edge, and each clock port drives one cell
 alone (an ``sg13g2_inv_8`` on ``core_clk`` and an ``sg13g2_buf_16`` on
 ``apb_clk``), below which every sink of its tree hangs. The trees are built
-of inverters and buffers, 808 in all against 670 in ``dbf``.
+of inverters and buffers, 770 in all against 808 in release 5.0 and 670 in
+``dbf``. The tree builder takes cells of drive 4 and up.
 
 The following table gives the insertion delay from each clock port to the
-sinks in the clock report of the routed layout, with the parasitics
-extracted from that layout. The times are late arrivals of the rising edge
-and include the late derate of 1.05, as in section 4.1 of Caminha-DBF
-integration. The report gives the slow and fast corners only.
+sinks in the clock report of the routed layout. Since release 5.1 the
+report reads the sign-off's own parasitics of each corner, which the
+hand-off views also carry (section 7.1). The times are late arrivals of the
+rising edge and include the late derate of 1.05, as in section 4.1 of
+Caminha-DBF integration. The report gives the slow and fast corners only.
 
 ============  =============  =====  ======  =====  =====  =====  =====
 Clock         Sinks          Count  Corner  Min    Mean   Max    Skew
                                             (ns)   (ns)   (ns)   (ns)
 ============  =============  =====  ======  =====  =====  =====  =====
-``core_clk``  registers      2,432  slow    1.607  1.706  1.890  0.283
-``core_clk``  registers      2,432  fast    0.710  0.760  0.848  0.137
-``core_clk``  read captures  440    slow    1.899  1.924  1.987  0.088
-``core_clk``  read captures  440    fast    0.832  0.862  0.911  0.080
-``core_clk``  SRAMs          8      slow    1.564  1.618  1.643  0.079
-``core_clk``  SRAMs          8      fast    0.693  0.733  0.764  0.071
-``apb_clk``   registers      263    slow    0.779  0.817  0.849  0.070
-``apb_clk``   registers      263    fast    0.334  0.351  0.370  0.036
+``core_clk``  registers      2,416  slow    1.796  1.877  1.946  0.149
+``core_clk``  registers      2,416  fast    0.781  0.832  0.910  0.128
+``core_clk``  read captures  440    slow    2.003  2.028  2.084  0.081
+``core_clk``  read captures  440    fast    0.884  0.907  0.929  0.045
+``core_clk``  SRAMs          8      slow    1.712  1.727  1.774  0.062
+``core_clk``  SRAMs          8      fast    0.764  0.787  0.802  0.038
+``apb_clk``   registers      263    slow    0.728  0.794  0.824  0.096
+``apb_clk``   registers      263    fast    0.300  0.328  0.344  0.044
 ============  =============  =====  ======  =====  =====  =====  =====
 
-The register counts include the 52 spare flip-flops of section 9, 50 on
+The register counts include the 48 spare flip-flops of section 9, 46 on
 ``core_clk`` and 2 on ``apb_clk``, all free and all on the ungated part of
-each tree. The worst clock-pin slew over both corners is 0.104 ns.
+each tree. The worst clock-pin slew over both corners is 0.115 ns.
 
-The register skew of ``core_clk`` is 0.283 ns at the slow corner. This is
-above the 0.20 ns held for ``dbf``, whose release 4.0 layout has 0.150 ns,
-and is listed as a miss of release 5.0. The lane spreads along the channel
-beside the narrow centre gap, and its registers and the spares at the
-channel's east end are clocked last (Area run 2). The ungated registers
-reach 1.890 ns and those behind the lane gate 1.859 ns. Bounding the tree
-or evening out the routed trees lowered the skew only at the cost of mean
-latency and setup slack, as Area run 2 records. The skew lies inside the
-macro and is part of its sign-off timing, which passes at every corner
-(section 8).
+The register skew of ``core_clk`` is 0.149 ns at the slow corner, within
+the 0.20 ns held for ``dbf``. Release 5.0 missed that limit with 0.327 ns
+on the same parasitics (closure run 5.1), because its lane spread along the
+channel east of the centre gap and was clocked last there. In release 5.1
+the multiplier, its product registers and its input stage stand in one box
+in the centre gap, and the tree builder takes no cell below drive 4
+(section 9.2). The earliest registers, at 1.796 ns, sit behind the window's
+history gate, and the latest, at 1.946 ns, behind the second gate of the
+window's edge set 1.
+
+Release 5.0 and ``dbf`` gave their clock figures on the flow's own
+extraction of the routed layout. The same clock report of the release 5.1
+layout on that extraction puts the ``core_clk`` registers at a mean of
+1.713 ns with 0.160 ns of skew at the slow corner. The sign-off's
+extraction carries about twice the resistance on clock nets, so it reads
+the tree later.
 
 The following table sets the result beside the clock network's plan
-(Caminha-DBF plan, section 8.8), as late arrivals at the slow corner.
+(Caminha-DBF plan, section 8.8), as late arrivals at the slow corner on the
+sign-off's parasitics, with the flow's own extraction in brackets.
 
 =================================  ===========================  ==============================
 Item                               Plan                         ``dbfc``
 =================================  ===========================  ==============================
 Clock port                         one buffer alone             one cell on each port
-Tree cells                         inverters and buffers,       808 (``dbf``: 670)
+Tree cells                         inverters and buffers,       770 (``dbf``: 670)
                                    fanout 8 at most
 Capture branch of a bank           branch buffer, SRAM driver,  8 branches
                                    capture gate, delay cells
-Capture offset, first capture      0.25 to 0.35 ns              0.280 to 0.335 ns
-Register skew, captures apart      at most 0.20 ns              0.283 ns, a miss
-Register insertion delay, mean     at most ``dbf``'s 1.772 ns   1.706 ns
-Read captures, mean                offset after the SRAMs       1.924 ns
-Clock-pin slew                     at most 0.15 ns (typical)    0.075 ns typical, 0.104 ns
+Capture offset, every capture      0.25 to 0.35 ns              0.278 to 0.321 ns
+                                                                (0.264 to 0.307 ns)
+Register skew, captures apart      at most 0.20 ns              0.149 ns (0.160 ns)
+Register insertion delay, mean     at most ``dbf``'s 1.772 ns   1.877 ns (1.713 ns)
+Read captures, mean                offset after the SRAMs       2.028 ns (1.868 ns)
+Clock-pin slew                     at most 0.15 ns (typical)    0.073 ns typical, 0.115 ns
                                                                 over both corners
 =================================  ===========================  ==============================
 
+``dbf``'s 1.772 ns was read on the flow's extraction, where ``dbfc`` reads
+1.713 ns. On the sign-off's parasitics ``dbf`` reads 1.895 ns, so the mean
+of ``dbfc`` lies below ``dbf``'s in either reading.
+
 The port budgets count from the mean clock arrival at the registers, as in
-``dbf``. The sign-off puts that mean at 1.795 ns (slow), 1.156 ns (typical)
-and 0.794 ns (fast) for ``core_clk`` and at 0.818, 0.514 and 0.339 ns for
+``dbf``. The sign-off puts that mean at 1.810 ns (slow), 1.170 ns (typical)
+and 0.803 ns (fast) for ``core_clk`` and at 0.756, 0.475 and 0.313 ns for
 ``apb_clk``. The chip's tree must therefore deliver each clock to the
 macro's port that much ahead of the chip registers that exchange data with
 the macro. The constraints, port budgets, driver and load are those of
 section 4.1 of Caminha-DBF integration.
 
-The sign-off counts the read captures among the 569 port registers of
+The sign-off counts the read captures among the 570 port registers of
 ``core_clk``, and every port register must lie within 0.5 ns of the mean
 (0.6 ns for the 118 of ``apb_clk``). The following table gives the port
 register farthest from the mean at each corner.
@@ -246,31 +269,33 @@ register farthest from the mean at each corner.
 Clock         Corner  Skew (ns)   Register                                Margin
                                                                           (ns)
 ============  ======  ==========  ======================================  ======
-``core_clk``  slow    0.251       ``gen_bank[7].u_bank.read_data[0]``     0.249
-``core_clk``  typ     0.176       ``gen_bank[7].u_bank.read_data[0]``     0.324
-``core_clk``  fast    0.129       ``gen_bank[7].u_bank.read_data[0]``     0.371
-``apb_clk``   slow    0.041       ``u_regs.slope[21]``                    0.559
-``apb_clk``   typ     0.026       ``u_regs.slope[21]``                    0.574
-``apb_clk``   fast    0.017       ``u_regs.slope[21]``                    0.583
+``core_clk``  slow    0.126       ``gen_bank[1].u_bank.read_data[0]``     0.374
+``core_clk``  typ     0.096       ``gen_bank[4].u_bank.read_data[0]``     0.404
+``core_clk``  fast    0.075       ``gen_bank[0].u_bank.read_data[0]``     0.425
+``apb_clk``   slow    0.063       ``u_regs.read_data[8]``                 0.537
+``apb_clk``   typ     0.042       ``u_regs.read_data[8]``                 0.558
+``apb_clk``   fast    0.027       ``u_regs.read_data[8]``                 0.573
 ============  ======  ==========  ======================================  ======
 
-The latest read captures set the ``core_clk`` figure, as in ``dbf``, where
-they lay within 0.219 ns of the mean at the slow corner.
+The read captures set the ``core_clk`` figure, as in ``dbf``, where they
+lay within 0.219 ns of the mean at the slow corner (0.251 ns in release
+5.0). ``u_regs.read_data[8]`` sets the ``apb_clk`` figure, clocked ahead of
+the mean.
 
 4.2 Lane clock gate
 -------------------
 
 The lane's branch of ``core_clk`` starts at ``gen_lane[0].u_clock_gate``,
-as in ``dbf`` (Caminha-DBF integration, section 4.2). Behind it are 1,243
-registers and the clock pins of all eight SRAMs. Of the registers, 803
-belong to the lane, the 789 of ``dbf`` and 14 copies that the layout's
-register duplication made (section 6), and 440 are the read captures. The
-gate lies 706 um from the centre of its sinks (499 um in ``dbf``), and its
-farthest sink is 2,273 um away.
+as in ``dbf`` (Caminha-DBF integration, section 4.2). Behind it are 1,229
+registers and the clock pins of all eight SRAMs. Of the registers, 789 are
+the lane's, as in ``dbf``, because the layout copied no lane register
+(section 6), and 440 are the read captures. The gate lies 105 um from the
+centre of its sinks (499 um in ``dbf``, 706 um in release 5.0), and its
+farthest sink is 2,168 um away.
 
-The gate's own clock pin sits at 0.379 ns (slow) and 0.181 ns (fast) on
+The gate's own clock pin sits at 0.552 ns (slow) and 0.258 ns (fast) on
 the tree. The clock report pairs it with ``u_seq.state[1]`` and shows a
-skew of 1.620 ns (slow) and 0.860 ns (fast), the 0.30 ns setup uncertainty
+skew of 1.545 ns (slow) and 0.849 ns (fast), the 0.30 ns setup uncertainty
 included. That check lies inside the macro and is part of its sign-off
 timing.
 
@@ -278,77 +303,88 @@ timing.
 ------------------------------
 
 The register groups of ``dbfc`` sit behind the 28 clock gates of ``dbf``,
-with the same cell, enables, forcing by ``scan_en`` and flip-flop counts
-(Caminha-DBF integration, section 4.3). Of the 3,135 flip-flops, 1,794
-(57.2%) stand behind a gate of that table, 1,660 on ``core_clk`` and 134 on
-``apb_clk``. Another 803 stand behind the lane gate alone, so 2,597 (82.8%)
-are gated in all. The 538 ungated flip-flops include the 52 spares.
+with the same cell, enables and forcing by ``scan_en`` (Caminha-DBF
+integration, section 4.3). The flip-flop counts are those of ``dbf``,
+except that ``u_window.u_last_gate`` also clocks the layout's copy of
+``u_window.trail_set`` and has 57. Of the 3,119 flip-flops, 1,795 (57.6%)
+stand behind a gate of that table, 1,661 on ``core_clk`` and 134 on
+``apb_clk``. Another 789 stand behind the lane gate alone, so 2,584 (82.8%)
+are gated in all. The 535 ungated flip-flops include the 48 spares.
 
 At the slow corner the mean arrivals of the gates' branches in the clock
-report lie between 1.608 and 1.750 ns on ``core_clk`` and at 0.829 and
-0.844 ns on ``apb_clk``. Each gate stands 22 to 346 um from the centre of
+report lie between 1.841 and 1.934 ns on ``core_clk`` and at 0.802 and
+0.808 ns on ``apb_clk``. Each gate stands 6 to 476 um from the centre of
 its flip-flops, and each capture gate 6 um. On ``apb_clk`` the skew report
-pairs ``u_regs.u_config_hold_gate`` with ``u_regs.config_load`` at the slow
-corner and shows 0.821 ns, and it pairs ``u_regs.u_status_copy_gate`` with
-``u_regs.status_seen`` at the fast corner and shows 0.525 ns. These checks
-lie inside the macro and are part of its sign-off timing.
+pairs ``u_regs.u_status_copy_gate`` with
+``u_regs.u_status_request_sync.stage2`` and shows 0.809 ns at the slow
+corner and 0.525 ns at the fast corner. These checks lie inside the macro
+and are part of its sign-off timing.
 
 Each bank's read captures sit at their own ``A_DOUT`` pins and are clocked
 a planned 0.25 to 0.35 ns after their SRAM at the slow corner, with the
 branch buffer, SRAM driver and delay cells of section 4.3 of Caminha-DBF
-integration. Every bank of ``dbfc`` sets its offset with one cell ahead of
-its SRAM driver, and no bank has a delay cell behind its capture gate. The
-following table gives these cells.
+integration. Since release 5.1 the tree builder aims each bank midway into
+0.26 to 0.29 ns, so that the last capture stays within 0.35 ns. Every bank
+of ``dbfc`` sets its offset with one cell ahead of its SRAM driver, and no
+bank has a delay cell behind its capture gate. The following table gives
+these cells as they stand in the routed DEF.
 
-====  ======================
-Bank  Ahead of SRAM driver
-====  ======================
-0     ``sg13g2_buf_4``
-1     ``sg13g2_buf_2``
-2     ``sg13g2_buf_2``
-3     ``sg13g2_buf_4``
-4     ``sg13g2_buf_8``
-5     ``sg13g2_buf_4``
-6     ``sg13g2_buf_2``
-7     ``sg13g2_buf_2``
-====  ======================
+====  ======================  ======================
+Bank  Ahead of SRAM driver    SRAM driver
+====  ======================  ======================
+0     ``sg13g2_buf_4``        ``sg13g2_buf_16``
+1     ``sg13g2_buf_8``        ``sg13g2_buf_16``
+2     ``sg13g2_buf_4``        ``sg13g2_buf_16``
+3     ``sg13g2_buf_4``        ``sg13g2_buf_16``
+4     ``sg13g2_buf_4``        ``sg13g2_buf_16``
+5     ``sg13g2_buf_8``        ``sg13g2_buf_16``
+6     ``sg13g2_buf_2``        ``sg13g2_buf_16``
+7     ``sg13g2_buf_1``        ``sg13g2_buf_16``
+====  ======================  ======================
+
+The routed repair's capture session kept these cells. It resized one cell
+of bank 3's capture tree instead (``clkbuf_3_1__f__00530_``, now an
+``sg13g2_inv_8``), because half of that bank's captures trailed the other
+half by about 0.06 ns and the last ones lay beyond 0.35 ns.
 
 The following table gives the late arrivals at each SRAM's clock pin and
 at the first and last capture flip-flop of its bank, with the offset of the
-first capture after the SRAM, in the clock report of the routed layout.
+first capture after the SRAM, in the clock report of the routed layout on
+the sign-off's parasitics.
 
 ====  ======  =====  =====  =====  ======
 Bank  Corner  SRAM   First  Last   Offset
               (ns)   (ns)   (ns)   (ns)
 ====  ======  =====  =====  =====  ======
-0     slow    1.609  1.899  1.948  +0.289
-0     fast    0.711  0.832  0.856  +0.121
-1     slow    1.643  1.931  1.987  +0.288
-1     fast    0.764  0.884  0.911  +0.120
-2     slow    1.614  1.911  1.968  +0.296
-2     fast    0.714  0.837  0.864  +0.123
-3     slow    1.635  1.937  1.942  +0.302
-3     fast    0.756  0.881  0.886  +0.126
-4     slow    1.564  1.899  1.920  +0.335
-4     fast    0.693  0.833  0.843  +0.140
-5     slow    1.638  1.918  1.923  +0.280
-5     fast    0.763  0.880  0.885  +0.117
-6     slow    1.608  1.909  1.964  +0.301
-6     fast    0.712  0.837  0.864  +0.125
-7     slow    1.634  1.927  1.983  +0.293
-7     fast    0.754  0.876  0.904  +0.122
+0     slow    1.725  2.003  2.027  +0.278
+0     fast    0.801  0.911  0.923  +0.110
+1     slow    1.713  2.007  2.033  +0.295
+1     fast    0.777  0.898  0.908  +0.121
+2     slow    1.719  2.014  2.030  +0.295
+2     fast    0.795  0.912  0.918  +0.118
+3     slow    1.723  2.027  2.043  +0.304
+3     fast    0.764  0.884  0.889  +0.120
+4     slow    1.727  2.012  2.042  +0.285
+4     fast    0.802  0.917  0.929  +0.115
+5     slow    1.712  2.008  2.032  +0.296
+5     fast    0.777  0.898  0.908  +0.120
+6     slow    1.721  2.003  2.021  +0.283
+6     fast    0.796  0.909  0.916  +0.113
+7     slow    1.774  2.062  2.084  +0.288
+7     fast    0.784  0.891  0.903  +0.108
 ====  ======  =====  =====  =====  ======
 
-Every bank's first capture is clocked 0.280 to 0.335 ns after its SRAM at
-the slow corner and 0.117 to 0.140 ns after it at the fast corner, and the
-captures of a bank spread by at most 0.058 ns. The last captures of banks
-2, 4 and 6 trail their SRAM by 0.354 to 0.356 ns at the slow corner, which
-the clock report counts as over 0.35 ns. The offset is planned for the
-first capture, and the sign-off's read paths pass. The sign-off's worst
-setup path lies in the update loop
-(``gen_lane[0].u_lane.sum_twiddle_re[1]`` to
-``gen_lane[0].u_lane.u_cmul.product_rr[38]``, +0.040 ns at the slow
-corner), not at a read capture.
+Every bank's first capture is clocked 0.278 to 0.304 ns after its SRAM at
+the slow corner and 0.108 to 0.121 ns after it at the fast corner, and the
+captures of a bank spread by at most 0.030 ns. The last capture of every
+bank trails its SRAM by at most 0.321 ns, so every capture lies inside the
+planned window, where release 5.0 had the last captures of banks 2, 4 and 6
+up to 0.356 ns behind. On the flow's own extraction the captures lie 0.264
+to 0.307 ns after their SRAM. The sign-off's worst setup path is a read
+capture (``gen_bank[0].u_bank.u_sram.u_macro/A_DOUT[31]`` to
+``gen_bank[0].u_bank.read_data[31]``, +0.246 ns at the slow corner), and
+the lane's update loop, which held the worst path of release 5.0, keeps
++0.81 ns or more (correlation record 5.1, section 10).
 
 4.4 Crossings
 -------------
@@ -377,20 +413,22 @@ gives the chains of the routed netlist, traced from each ``scan_in`` to its
 Chain  Clock         Flops  ``dbf``
 =====  ============  =====  ===========
 0      ``apb_clk``   261    261
-1      ``core_clk``  403    401
-2      ``core_clk``  403    402
-3      ``core_clk``  403    401
-4      ``core_clk``  404    402
-5      ``core_clk``  403    401
-6      ``core_clk``  403    402
-7      ``core_clk``  403    401
+1      ``core_clk``  401    401
+2      ``core_clk``  402    402
+3      ``core_clk``  401    401
+4      ``core_clk``  402    402
+5      ``core_clk``  401    401
+6      ``core_clk``  402    402
+7      ``core_clk``  401    401
 =====  ============  =====  ===========
 
-The chains hold 3,083 flops, against 3,071 in ``dbf``. The layout's
-register duplication made 15 copies, one of ``u_seq.freeze`` and one each
-of 14 lane registers (``sum_re``, ``sum_im``, ``sum_twiddle_re`` and
-``sum_twiddle_im`` bits) whose loads spread over 1 to 1.4 mm of the
-channel. The copies are stitched like the other flip-flops. The 52 spare
+The chains hold 3,071 flops, as in ``dbf``, against 3,083 in release
+5.0. The layout's register duplication made 3 copies, two of
+``u_seq.freeze`` and one of ``u_window.trail_set``, whose loads spread over
+2.2 mm and 1.0 mm at placement. Release 5.0 had 15 copies, most of them of
+lane registers whose loads spread along the channel. With the multiplier's
+input stage in the centre gap, no lane register reaches the 1 mm that a
+copy needs. The copies are stitched like the other flip-flops. The 48 spare
 flip-flops are in no chain and have their inputs tied low, as in ``dbf``.
 
 The read captures of each bank form one unbroken run on one chain, as in
@@ -401,18 +439,18 @@ The read captures of each bank form one unbroken run on one chain, as in
 Bank  Chain  Places
 ====  =====  ==========
 0     1      1 to 55
-1     7      244 to 298
-2     2      349 to 403
-3     7      1 to 55
-4     1      349 to 403
-5     7      77 to 131
-6     2      58 to 112
-7     7      349 to 403
+1     7      347 to 401
+2     2      348 to 402
+3     6      143 to 197
+4     1      347 to 401
+5     7      290 to 344
+6     2      1 to 55
+7     6      20 to 74
 ====  =====  ==========
 
-With the shift clocks at 40 ns, a load of the longest chain takes 16.16 us.
-In the sign-off run the shift mode kept +5.409 ns of setup slack at the
-slow corner and +0.156 ns of hold slack at the fast corner. The shift
+With the shift clocks at 40 ns, a load of the longest chain takes 16.08 us.
+In the sign-off run the shift mode kept +5.479 ns of setup slack at the
+slow corner and +0.091 ns of hold slack at the fast corner. The shift
 simulation of the routed netlist passed in the release run (``make
 scan-sim-routed``).
 
@@ -433,10 +471,10 @@ same file names, apart from the parasitics. The three SPEF files of
 ``dbfc`` are the sign-off's own parasitics of each corner, which carry its
 capacitance scaling (``*C_UNIT`` of 1.12 pF at the slow corner, 1 pF at
 the typical and 0.88 pF at the fast corner), and the timing models are
-written on them. On the first hand-off of this layout, with the layout
-tool's own extraction, the ``scan_*`` output setup slack of the views lay
-0.305 ns above the sign-off's at the slow corner in both modes, beyond the
-0.300 ns that the constraint check allows. That path runs from a read
+written on them. On the first hand-off of the release 5.0 layout, with
+the layout tool's own extraction, the ``scan_*`` output setup slack of the
+views lay 0.305 ns above the sign-off's at the slow corner in both modes,
+beyond the 0.300 ns that the constraint check allows. That path runs from a read
 capture of bank 7 (``gen_bank[7].u_bank.read_data[0]``) over more than
 2 mm of the channel to ``scan_out[7]``.
 
@@ -458,25 +496,28 @@ Views                    ``build/handoff/``           ``build/dbfc/handoff/``
 ----------
 
 The views' check (``make handoff-check LEVEL=dbfc``) was run on the
-``dbfc`` views, and all 19 checks passed. The following table gives its
-figures for the models.
+``dbfc`` views in the release run, and all 19 checks passed. The following
+table gives its figures for the models.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               1.518 to 4.640              8.291               4.681
-``dbf_typ.lib``                0.929 to 2.861              5.231               2.907
-``dbf_fast.lib``               0.607 to 1.844              3.540               1.889
-``dbf_shift_slow.lib``         1.517 to 4.640              8.291               4.681
-``dbf_shift_fast.lib``         0.607 to 1.844              3.540               1.889
+``dbf_slow.lib``               1.269 to 5.086              8.084               4.896
+``dbf_typ.lib``                0.777 to 3.129              4.944               3.010
+``dbf_fast.lib``               0.515 to 2.016              3.226               1.973
+``dbf_shift_slow.lib``         1.269 to 5.086              8.084               4.895
+``dbf_shift_fast.lib``         0.515 to 2.016              3.226               1.973
 =============================  ==========================  ==================  ==================
 
-The slow model's ``core_clk`` minimum period of 8.291 ns lies 0.039 ns
-below the 8.33 ns of the speed grade. All 5 models pass the model check of
-section 8 of Caminha-DBF integration, and no arc or minimum period lies
-more than 0.018 ns from the flat timing (the ``apb_clk`` minimum period of
-the slow models, on the pessimistic side).
+The slow model's ``core_clk`` minimum period of 8.084 ns lies 0.246 ns
+below the 8.33 ns of the speed grade. The release run stopped its hand-off
+checks at the constraint check, so the model check of section 8 of
+Caminha-DBF integration was run on a copy of the release run's views
+(``make handoff-model-check LEVEL=dbfc``). All 5 models pass it, and no arc
+or minimum period lies more than 0.006 ns from the flat timing (the late
+clock-to-output of ``scan_out[7]`` in the slow models, on the pessimistic
+side).
 
 ``dbfc`` has no released base, so its abstract is checked against its own
 routed layout (``make handoff-lef-check LEVEL=dbfc``). The check passed.
@@ -488,21 +529,29 @@ straps of section 3.1.
 The stand-alone constraints of ``dbfc`` are kept apart from those of
 ``dbf``, because their reference registers are those of the ``dbfc``
 layout, and are otherwise written as section 7.2 of Caminha-DBF
-integration gives. The following table gives the reference registers, with
-the distance of each from the mean at each corner.
+integration gives. The constraints of the release run still name the
+reference registers chosen on the release 5.0 layout. The following table
+gives them, with the registers that lie nearest the mean on the release 5.1
+layout (``make handoff-reference`` on a copy of the release run's views)
+and the distance of each from the mean at each corner.
 
-============  ================================================  ==================
-Clock         Reference register                                Distance (ps),
-                                                                slow, fast, typ
-============  ================================================  ==================
-``core_clk``  ``u_seq.restart_offset[23]``                      0.2, 0.7, 0.8
-``apb_clk``   ``u_regs.status_copy[11]``                        1.3, 1.6, 2.0
-============  ================================================  ==================
+============  ================================  ==================  =========================================  ==================
+Clock         Named in the release run          Distance (ps),      Nearest on the 5.1 layout                  Distance (ps),
+                                                slow, fast, typ                                                slow, fast, typ
+============  ================================  ==================  =========================================  ==================
+``core_clk``  ``u_seq.restart_offset[23]``      0.2, 0.7, 0.8       ``u_window.gen_edge_set[0].beam_1[25]``    1.2, 0.3, 1.7
+                                                (release 5.0)
+``apb_clk``   ``u_regs.status_copy[11]``        1.3, 1.6, 2.0       ``u_regs.config_hold[20]``                 0.5, 0.7, 0.5
+                                                (release 5.0)
+============  ================================  ==================  =========================================  ==================
 
-The hand-off checks of the constraints passed all 6 cases. The largest
-endpoint difference from the sign-off was 0.0020 ns, against the 0.005 ns
-allowed. Because the views carry the sign-off's parasitics, the port groups
-and clock domains also agree within 0.0020 ns, against 0.300 ns allowed.
+On the release 5.1 layout the registers of release 5.0 no longer lie at
+the mean, and the hand-off check of the constraints failed all 6 cases. The
+largest endpoint difference from the sign-off was 0.0545 ns at the slow
+corner (``u_steer.new_base[14]``), against the 0.005 ns allowed, while the
+port groups and clock domains agreed within 0.0545 ns, against 0.300 ns
+allowed. The stand-alone constraints must name the registers of the 5.1
+layout, and pass this check, before the views are handed off.
 
 8 Chip assembly
 ===============
@@ -512,9 +561,9 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +0.040, +2.348, +3.142 ns at 8.33 ns
-Hold slack, slow, typical, fast    +0.459, +0.267, +0.156 ns
-Power on the workload, typical     50.8 mW at 8.33 ns, of which the SRAMs
+Setup slack, slow, typical, fast   +0.246, +2.333, +3.177 ns at 8.33 ns
+Hold slack, slow, typical, fast    +0.388, +0.228, +0.091 ns
+Power on the workload, typical     50.6 mW at 8.33 ns, of which the SRAMs
                                    22.1 mW
 DRC, the kit's deck                0 markers, 862 rules with the extra rules
 LVS                                pass, 0 opens, 0 shorts
@@ -525,16 +574,26 @@ GDS                                no shape on TopMetal2, in the GDS check
 Goals                              pulse 8,209 cycles (at most 8,272), gate
                                    latency 81 cycles (at most 112), die area
                                    3,783,565 um2 (at most 3,783,800 um2),
-                                   power 50.8 mW (at most 54.5 mW)
+                                   power 50.6 mW (at most 54.5 mW)
 Testbench                          16 of 16 bench items pass, gate-level
                                    runs 24 of 24
 Coverage, mutants                  99.6% lines, 96.8% branches; 93.3% and
                                    75.0% caught
-Faults of the own checks           15 of 15 fail their check
+Faults of the own checks           14 of 15 fail their check, and
+                                   ``clock_uncertainty_dropped`` is not
+                                   judged, because its check fails without
+                                   the fault (section 7.2)
 =================================  ==========================================
 
-``make signoff LEVEL=dbfc`` and the release run of commit 2bafe1b both
-ended in SIGNOFF PASS (Release 5.0 record).
+``make signoff LEVEL=dbfc`` at commit 7a85ae4 ended in SIGNOFF FAIL (31
+checks passed, the faults failed, two not applicable) with two failed
+steps, the hand-off checks and the whole sign-off. Both failures have the
+one cause of section 7.2, the stand-alone constraints that still name the
+reference registers of release 5.0. Every other check of the sign-off and
+every own check passed, among them the frame check (0 changes of pin
+order) and the floorplan check with the frozen outline. The macro is
+signed off only when the constraints name the registers of this layout and
+the release run passes.
 
 The chip must still do what section 8 of Caminha-DBF integration lists for
 ``dbf``, with the figures of this datasheet:
@@ -561,16 +620,17 @@ were not run on ``dbf`` (Caminha-DBF integration, section 8) were not run on
 The ``dbfc`` macro serves a chip that runs ``core_clk`` at 106 MHz
 (9.43 ns) for the reasons that section 8.1 of Caminha-DBF integration gives
 for ``dbf``. At 9.43 ns the setup and recovery slack on ``core_clk`` grows
-by 1.10 ns, to an estimated +1.14 ns at the slow corner. Hold and the port
+by 1.10 ns, to an estimated +1.35 ns at the slow corner. Hold and the port
 budgets are the same, and the maximum delay of 8.33 ns is tighter than the
-crossings need. The slow model's ``core_clk`` minimum period of 8.291 ns
+crossings need. The slow model's ``core_clk`` minimum period of 8.084 ns
 lies below both periods, and a chip at 9.43 ns may use the models and the
-stand-alone constraints as they are.
+stand-alone constraints of section 7.2 as they are.
 
 The workload's energy per cycle does not depend on the period, so at
-9.43 ns the macro takes an estimated 50.8 x 8.33 / 9.43 = 44.9 mW, leakage
-(0.013 mW) aside, against 43.0 mW for ``dbf``. The sign-off was not run at
-9.43 ns.
+9.43 ns the macro takes an estimated 50.6 x 8.33 / 9.43 = 44.7 mW, leakage
+(0.013 mW) aside, against 43.0 mW for ``dbf``. These estimates are made
+from the sign-off of the release 5.1 run at 8.33 ns in the same way as for
+release 5.0, and the sign-off was not run at 9.43 ns.
 
 9 Spare cells and revision
 ==========================
@@ -654,3 +714,108 @@ goal of 54.5 mW.
 The spare clusters were placed with the layout, and all 572 spare cells in
 the 26 clusters are free, among them 52 flip-flops, of which 2 lie in the
 one APB cluster. The tie pairs of ``REVISION`` select 0x02.
+
+9.2 Release 5.1
+---------------
+
+Release 5.1 lays the RTL of release 5.0, which is unchanged, out again in
+the same frozen outline (Caminha-DBF plan, section 11.4; closure run 5.1).
+Nothing changes at the ports. The function, the registers, the ports, the
+pins and their order and the outline are those of release 5.0, and the
+sign-off's frame check found 0 changes of pin order against ``dbf``'s
+release 4.0 layout. ``REVISION`` still reads 0x02, so ``ID`` reads
+0xDBF0_0201 as in release 5.0, and software cannot tell the releases apart
+by ``ID``. The chip must therefore take every view of the macro from the
+release 5.1 hand-off. The layout changes are these:
+
+* The multiplier, its product registers and its input stage (sum, twiddle
+  and error registers) stand in one box of 590 x 410 um in the centre gap
+  (``flow/dbfc_units.tcl``). The unit report of the routed layout finds
+  all 11,289 cells of that cluster in the box, at a density of 0.53, and
+  its 196 product registers between x = 1,654 and 2,225 um. The steering
+  unit, the window and the rest of the lane are placed freely around it.
+* The flow's estimates take the sign-off's capacitance scale of each
+  corner (1.12 slow, 0.88 fast).
+* The tree builder takes cells of drive 4 and up, and aims each bank's
+  captures midway into 0.26 to 0.29 ns after its SRAM (section 4.3).
+* The routed layout is repaired in rounds on the sign-off's own parasitics
+  instead of the router's repair on its own extraction. Each session
+  repairs one corner and mode or the capture windows, and the sign-off's
+  slack run times it again. The aims are +0.20 ns of setup at the slow
+  corner, +0.06 ns of hold at the fast corner and every capture inside its
+  window. The routed layout met the setup and hold aims at once
+  (+0.246 ns and +0.091 ns), and one capture session (section 4.3) brought
+  bank 3 inside its window.
+
+The following table sets the figures of the release 5.1 run beside those of
+release 5.0. Latency, skew and capture offsets are given on the sign-off's
+parasitics, with the flow's own extraction in brackets, and the cells by
+kind come from ``scripts/layout_figures.py`` on the routed DEF.
+
+=======================================  ===================  ===================
+Figure                                   Release 5.0          Release 5.1
+=======================================  ===================  ===================
+Setup, slow corner (ns)                  +0.040, lane         +0.246, read
+                                         multiplier           capture
+Hold, fast corner (ns)                   +0.156               +0.091
+Register skew, ``core_clk``, slow (ns)   0.327 (0.283)        0.149 (0.160)
+Mean register latency, slow (ns)         1.850 (1.706)        1.877 (1.713)
+Captures after their SRAM, slow (ns)     0.290 to 0.371       0.278 to 0.321
+                                         (0.280 to 0.356)     (0.264 to 0.307)
+Port registers' skew, slow (ns)          0.251                0.126
+Product registers along x (um)           2,090 to 3,858       1,654 to 2,225
+Placed cells, no fill or taps            36,452               36,040
+Logic and registers                      28,401               28,847
+Repair buffers                           5,747                5,509
+Hold buffers                             682                  138
+Clock tree (by name)                     792                  754
+Port buffers, antenna diodes             226, 32              225, 39
+Spares                                   572 in 26 clusters   528 in 24 clusters
+Register copies                          15                   3
+Tree buffers and inverters (report)      808                  770
+Cell area (um2)                          503,287              505,488
+Wire length (m)                          2.979                3.135
+Metal2, Metal3, Metal4, Metal5 (m)       0.424, 0.990,        0.416, 1.005,
+                                         0.498, 1.066         0.619, 1.095
+Static IR drop, worst rail               0.076%               0.115%
+Power (mW), per cycle (pJ)               50.79, 423.0         50.62, 421.7
+=======================================  ===================  ===================
+
+The multiplier's box holds the cluster's registers within 573 um along x
+(unit report), where release 5.0 spread its product registers over 1.8 mm
+of the channel, so setup closes at the sign-off without a setup session and
+the worst path moves to a read capture. The routed repair no longer aims
+0.5 ns above zero on the router's extraction, and the layout holds 544
+fewer hold buffers and 238 fewer repair buffers. Hold at the fast corner
+falls from +0.156 to +0.091 ns, above the rounds' aim of 0.06 ns. The tree
+has 38 fewer cells, and its register skew falls to 0.149 ns, within the
+0.20 ns that release 5.0 missed. The wire is 5.3% longer, most of the
+growth on Metal4. The worst static drop rises to 0.115% beside the box
+(section 3.2), well inside the limit of 2%.
+
+The following table gives the power on the workload at the typical corner
+by the sign-off's classes, against the sign-off run of release 5.0. Both
+run at 8.33 ns, so the energy per cycle moves with the power.
+
+===================  ===========  ===========  ========
+Class                Release 5.0  Release 5.1  Change
+                     (mW)         (mW)         (mW)
+===================  ===========  ===========  ========
+Clock network        5.423        5.310        -0.113
+Sequential cells     10.324       10.355       +0.031
+Combinational cells  12.977       12.896       -0.081
+SRAMs                22.061       22.061       0.000
+Total                50.786       50.623       -0.163
+of which leakage     0.013        0.013        0.000
+===================  ===========  ===========  ========
+
+The total is 0.3% below that of release 5.0, or 421.7 pJ per cycle
+against 423.0 pJ. The wire capacitance at the typical corner is 4.4% higher
+(507.4 pF against 486.0 pF), while the switching power falls from 13.752 to
+13.585 mW. The macro keeps 3.9 mW below the power goal of 54.5 mW.
+
+The spare clusters were placed again with the layout. All 528 spare cells
+in the 24 clusters are free, among them 48 flip-flops, of which 2 lie in
+the one APB cluster. The grid gives 20 clusters as before, and the control
+logic 4 more, against 6 in release 5.0. The tie pairs of ``REVISION`` were
+placed again as well and select 0x02.
