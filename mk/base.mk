@@ -10,7 +10,7 @@
 # release 2.1 (c799091), and release 4.0 was framed against release 3.0
 # (db27c76). The release's build folder lies inside its extracted tree
 # until the sums pass.
-BASE_COMMIT_dbfc ?= 7a85ae4
+BASE_COMMIT_dbfc ?= 95f138f
 BASE_COMMIT      ?= $(or $(BASE_COMMIT_$(LEVEL)),6c6f3f8)
 BASE_DIR    ?= $(BUILD)/base
 BASE_SOURCE  = $(BASE_DIR)/src
