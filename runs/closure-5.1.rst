@@ -157,11 +157,12 @@ the rounds ended as follows (``rounds/rounds.txt`` of U15)::
 5 Result
 ========
 
-U15's settings were committed as release 5.1's (commit 2ab2e37). The table
-below sets its figures against release 5.0, with latency and skew on the
-sign-off's parasitics and, in brackets, on the flow's own extraction, the
-reading in which release 5.0 and ``dbf``'s 1.772 ns were given. ``dbf`` of
-release 4.0 reads 1.895 ns and 0.173 ns on the sign-off's parasitics.
+U15's settings were committed at 2ab2e37, whose layout files the release
+commit 95f138f keeps. The table below sets its figures against release 5.0,
+with latency and skew on the sign-off's parasitics and, in brackets, on the
+flow's own extraction, the reading in which release 5.0 and ``dbf``'s 1.772
+ns were given. ``dbf`` of release 4.0 reads 1.895 ns and 0.173 ns on the
+sign-off's parasitics.
 
 ===================================  ====================  ====================
 Figure                               Release 5.0           U15

@@ -285,7 +285,7 @@ JSON. ``make signoff-extraction`` stops without a routed DEF.
 
 Release 5.1 repairs its routed layout only on the sign-off's own
 parasitics (closure run 5.1, section 4), so the reading that counts is the
-flow's timer on those parasitics. The release layout (commit 7a85ae4, DEF
+flow's timer on those parasitics. The release layout (commit 95f138f, DEF
 sum 52c5fab0...) was read with ``make timing-correlation``, one corner and
 mode a session, with ``CORRELATION_SPEF_slow``, ``_typ`` and ``_fast`` set
 to the sign-off's SPEF of each corner and ``CORRELATION_COUNT=100

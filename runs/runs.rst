@@ -58,6 +58,9 @@ area-1, dbfc B          route (GR)   -0.238    --      --       3,975           
 area-1, dbfc C          route (GR)   +0.196    --      --       11,166          --     --
 area-2, dbfc A19        routing      +0.040    0       +0.156   91              --     503,287
 release-5.0, dbfc       GDS          +0.040    0       +0.156   0               0      503,287
+correlation-5.1, dbfc   routing      +0.040    0       +0.156   --              --     --
+closure-5.1, dbfc U15   routing      +0.246    0       +0.091   99              --     505,488
+release-5.1, dbfc       GDS          +0.246    0       +0.091   0               0      505,488
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -114,3 +117,11 @@ A. Area-2 closes outline A at 120 MHz: its row gives the sign-off's setup
 and hold of trial A19, the release layout. Release-5.0 is the sign-off of
 ``dbfc`` from a clean checkout.
 
+Correlation-5.1 reads the release 5.0 layout of ``dbfc`` in the flow's
+timer with each source of parasitics, and its row gives that layout's
+sign-off figures; its last section reads the release 5.1 layout. Closure-5.1
+lays ``dbfc`` out again with the multiplier in one box, the sign-off's
+corner capacitance in the estimates and the repair rounds on the sign-off's
+parasitics, and its row gives the sign-off's figures of trial U15, the
+release layout. Release-5.1 is the sign-off of ``dbfc`` from a clean
+checkout, whose figures equal those of U15.
