@@ -26,17 +26,15 @@ the 11,699 points compared differs (``make equiv-compact``).
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbfc``
 unchanged, it is cited and not repeated. Every figure describes the
-release 5.1 layout and comes from the release run of commit 7a85ae4 (``make
+release 5.1 layout and comes from the release run of commit 95f138f (``make
 signoff LEVEL=dbfc`` from a clean checkout), which built that layout from
 the RTL, unless the text names another source. The figures are those of the
 run's sign-off, of the layout's clock, spare and unit reports, and of its
 hand-off views and their checks. The routed DEF and GDS of the run have the
-sums of the layout of commit 2ab2e37 (``52c5fab0...`` and ``919def18...``
-by ``scripts/base_checksum.py``). The sign-off ended in SIGNOFF FAIL, with
-31 checks passing, two not applicable and the check of the faults failing,
-because the stand-alone constraints of the hand-off still name the
-reference registers of release 5.0 (sections 7.2 and 8). Section 9.1 keeps
-the figures of release 5.0 as they were released.
+sums ``52c5fab0...`` and ``919def18...`` (``scripts/base_checksum.py``),
+which ``make base LEVEL=dbfc`` also gives. The sign-off ended in SIGNOFF
+PASS (section 8). Section 9.1 keeps the figures of release 5.0 as they were
+released.
 
 2 Outline and pins
 ==================
@@ -511,13 +509,10 @@ Model                          Clock-to-output (ns)        Min. period,        M
 =============================  ==========================  ==================  ==================
 
 The slow model's ``core_clk`` minimum period of 8.084 ns lies 0.246 ns
-below the 8.33 ns of the speed grade. The release run stopped its hand-off
-checks at the constraint check, so the model check of section 8 of
-Caminha-DBF integration was run on a copy of the release run's views
-(``make handoff-model-check LEVEL=dbfc``). All 5 models pass it, and no arc
-or minimum period lies more than 0.006 ns from the flat timing (the late
-clock-to-output of ``scan_out[7]`` in the slow models, on the pessimistic
-side).
+below the 8.33 ns of the speed grade. The model check of section 8 of
+Caminha-DBF integration, in the release run's hand-off checks, passes all 5
+models within its bounds (pessimistic by at most 0.100 ns, optimistic by
+at most 0.010 ns against the flat timing).
 
 ``dbfc`` has no released base, so its abstract is checked against its own
 routed layout (``make handoff-lef-check LEVEL=dbfc``). The check passed.
@@ -529,29 +524,24 @@ straps of section 3.1.
 The stand-alone constraints of ``dbfc`` are kept apart from those of
 ``dbf``, because their reference registers are those of the ``dbfc``
 layout, and are otherwise written as section 7.2 of Caminha-DBF
-integration gives. The constraints of the release run still name the
-reference registers chosen on the release 5.0 layout. The following table
-gives them, with the registers that lie nearest the mean on the release 5.1
-layout (``make handoff-reference`` on a copy of the release run's views)
-and the distance of each from the mean at each corner.
+integration gives. The following table gives the register named for each
+clock, found by ``make handoff-reference`` on the release 5.1 layout, and
+its distance from the mean arrival of the clock's registers at each corner.
 
-============  ================================  ==================  =========================================  ==================
-Clock         Named in the release run          Distance (ps),      Nearest on the 5.1 layout                  Distance (ps),
-                                                slow, fast, typ                                                slow, fast, typ
-============  ================================  ==================  =========================================  ==================
-``core_clk``  ``u_seq.restart_offset[23]``      0.2, 0.7, 0.8       ``u_window.gen_edge_set[0].beam_1[25]``    1.2, 0.3, 1.7
-                                                (release 5.0)
-``apb_clk``   ``u_regs.status_copy[11]``        1.3, 1.6, 2.0       ``u_regs.config_hold[20]``                 0.5, 0.7, 0.5
-                                                (release 5.0)
-============  ================================  ==================  =========================================  ==================
+============  =========================================  ==================
+Clock         Reference register                         Distance (ps),
+                                                         slow, fast, typ
+============  =========================================  ==================
+``core_clk``  ``u_window.gen_edge_set[0].beam_1[25]``    1.2, 0.3, 1.7
+``apb_clk``   ``u_regs.config_hold[20]``                 0.5, 0.7, 0.5
+============  =========================================  ==================
 
-On the release 5.1 layout the registers of release 5.0 no longer lie at
-the mean, and the hand-off check of the constraints failed all 6 cases. The
-largest endpoint difference from the sign-off was 0.0545 ns at the slow
-corner (``u_steer.new_base[14]``), against the 0.005 ns allowed, while the
-port groups and clock domains agreed within 0.0545 ns, against 0.300 ns
-allowed. The stand-alone constraints must name the registers of the 5.1
-layout, and pass this check, before the views are handed off.
+The registers of release 5.0 (``u_seq.restart_offset[23]`` and
+``u_regs.status_copy[11]``) no longer lie at the mean of the 5.1 layout.
+With them the hand-off check of the constraints failed all 6 cases, by up
+to 0.0545 ns at an endpoint against the 0.005 ns allowed, in a run of the
+release layout at commit 7a85ae4. With the registers of the table it
+passes all 6 cases, and the model check passes 5 of 5.
 
 8 Chip assembly
 ===============
@@ -579,21 +569,15 @@ Testbench                          16 of 16 bench items pass, gate-level
                                    runs 24 of 24
 Coverage, mutants                  99.6% lines, 96.8% branches; 93.3% and
                                    75.0% caught
-Faults of the own checks           14 of 15 fail their check, and
-                                   ``clock_uncertainty_dropped`` is not
-                                   judged, because its check fails without
-                                   the fault (section 7.2)
+Faults of the own checks           15 of 15 fail their check
 =================================  ==========================================
 
-``make signoff LEVEL=dbfc`` at commit 7a85ae4 ended in SIGNOFF FAIL (31
-checks passed, the faults failed, two not applicable) with two failed
-steps, the hand-off checks and the whole sign-off. Both failures have the
-one cause of section 7.2, the stand-alone constraints that still name the
-reference registers of release 5.0. Every other check of the sign-off and
-every own check passed, among them the frame check (0 changes of pin
-order) and the floorplan check with the frozen outline. The macro is
-signed off only when the constraints name the registers of this layout and
-the release run passes.
+``make signoff LEVEL=dbfc`` at commit 95f138f ended in SIGNOFF PASS with 32
+checks passing and two not applicable (``rebuilt`` and ``levels``), and
+every own check passed, among them the frame check (0 changes of pin order)
+and the floorplan check with the frozen outline. ``signoff run
+signoff/dbfc.toml --release`` on the same build ended in SIGNOFF PASS
+(release record 5.1).
 
 The chip must still do what section 8 of Caminha-DBF integration lists for
 ``dbf``, with the figures of this datasheet:
