@@ -13,7 +13,7 @@ that runs it at 106 MHz (9.43 ns), the speed of releases 1.0 to 3.0.
 
 The same RTL is built at three levels. `dbf` is the one-lane block in the
 statement of work's outline, `dbf2` the two-lane derivative, and `dbfc`
-(release 5.0) the one-lane block in a compact outline 20% smaller, for a
+(release 5.1) the one-lane block in a compact outline 20% smaller, for a
 chip whose strip can take only a shorter and lower block. `dbf` and `dbf2`
 differ in the lane count that their design descriptions set; `dbfc` builds
 `dbf`'s netlist, function, `ID`, ports and timing limits and differs only in
@@ -22,13 +22,14 @@ field in their base layers. Release 4.0 keeps the function, `ID`, the ports,
 the pins and the outline of release 3.0 and is laid out again from its RTL,
 with each SRAM's read captures at their pins and clocked a planned 0.25 to
 0.35 ns after the SRAM; release 5.0 lays the same RTL out in `dbfc`'s
-outline.
+outline, and release 5.1 lays it out there again, closed on the sign-off's
+own parasitics.
 
 | Level | Lanes | Pulse, limit | Pulse rate | Die | Spare cells | State |
 |---|---|---|---|---|---|---|
 | `dbf` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 4.0, SIGNOFF PASS at 120 MHz |
 | `dbf2` | 2 | 4,113 cycles, at most 4,176 | 28.7 kHz at the limit at 120 MHz, 18 kHz needed | 4,592.64 x 1,096.20 um | 638 in 29 clusters, all free | release 4.0 layout, SIGNOFF OPEN (one bench run listed); release 3.0 stays signed off at 106 MHz |
-| `dbfc` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 3,894.72 x 971.46 um | 572 in 26 clusters, all free | release 5.0, SIGNOFF PASS at 120 MHz |
+| `dbfc` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 3,894.72 x 971.46 um | 528 in 24 clusters, all free | release 5.1, SIGNOFF PASS at 120 MHz |
 
 ![Routed layout of dbf in release 4.0: the eight SRAMs in outline with their bank numbers, each bank's 55 read captures in two rows at the SRAM's A_DOUT pins in the bank's colour, each capture clock gate as a white dot and each SRAM clock driver as an orange triangle](runs/captures.png)
 
@@ -91,42 +92,44 @@ A figure that moved from release 3.0 gives the old value, and
 
 ### `dbfc`, one lane in the compact outline
 
-Every figure in this table comes from the release 5.0 runs at commit
-2bafe1b (`runs/release-5.0.rst`): `make signoff LEVEL=dbfc` from a clean
-checkout, with the layout built from the RTL, the sign-off of its GDS with
-the frame check of the pins' edges and order against `dbf`'s release 4.0
-layout, the project's own checks and the checked hand-off views, unless the
-last column names another record. `dbf`'s figure of release 4.0 is given
-where they differ, and the release record gives the cause of each.
+Every figure in this table comes from the release 5.1 runs at commit
+95f138f (`runs/release-5.1.rst`): `make signoff LEVEL=dbfc` from a clean
+checkout, with the layout built from the RTL, the repair rounds on the
+sign-off's parasitics, the sign-off of its GDS with the frame check of the
+pins' edges and order against `dbf`'s release 4.0 layout, the project's own
+checks and the checked hand-off views, unless the last column names another
+record. Release 5.0's figure is given where it differs, and the closure run
+gives the cause of each (`runs/closure-5.1.rst`).
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Die area | at most 3,783,800 um2 (80% of `dbf`'s), aspect 3.6:1 to 4.4:1 | 3,783,565 um2, 3,894.72 x 971.46 um, 4.01:1 (outline A of three trials) | `runs/area-1.rst` |
-| Power on the workload | at most 54.5 mW at 120 MHz | 50.8 mW at the typical corner, 423 pJ a cycle (48.7 mW and 406 pJ at `dbf`): clock network 5.42, flip-flops 10.32, other logic 12.98, SRAMs 22.06, leakage 0.013 mW | `doc/integration_dbfc.rst` |
-| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.040 ns (+0.261 at `dbf`), at the lane's multiplier paths along the channel | `runs/area-2.rst` |
-| Setup, typical and fast corners | >= 0 | +3.099 ns, +4.790 ns (sign-off per clock domain) | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner | +0.156 ns fast (+0.088 at `dbf`) | |
-| APB clock | 20 ns, asynchronous | setup +6.282 ns slow, hold +0.166 ns fast | |
-| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +0.881 ns slow (+1.293 at `dbf`), hold +0.177 ns fast; `sample_ready`: setup +3.579 ns | |
-| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.541 ns slow, hold +0.187 ns fast; `beam_ready`: setup +2.088 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +5.657 ns slow, hold +0.268 ns fast; outputs: setup +7.392 ns | |
-| Read path of each bank | closes through the planned offset | worst read capture of each bank +0.259 to +0.312 ns slow; every bank's first capture 0.280 to 0.335 ns after its SRAM at the slow corner and after it at every corner | `runs/release-5.0.rst` |
-| Clock network | skew at most 0.20 ns apart from the captures, mean latency at most `dbf`'s 1.772 ns | mean register latency 1.706 ns; skew 0.283 ns, a miss (listed below); 808 buffers and inverters (670) | `doc/integration_dbfc.rst` |
-| Port registers' clock skew | within 0.5 ns of their mean | 0.251 ns at the slow corner, 0.249 ns inside the window | |
+| Die area | at most 3,783,800 um2 (80% of `dbf`'s), aspect 3.6:1 to 4.4:1 | 3,783,565 um2, 3,894.72 x 971.46 um, 4.01:1 (outline A of three trials, frozen) | `runs/area-1.rst` |
+| Power on the workload | at most 54.5 mW at 120 MHz | 50.6 mW at the typical corner, 422 pJ a cycle (50.8 mW in release 5.0, 48.7 mW at `dbf`): clock network 5.31, flip-flops 10.12, other logic 12.90, spares 0.24, SRAMs 22.06, leakage 0.013 mW | `doc/integration_dbfc.rst` |
+| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty; +0.15 ns held at the sign-off | +0.246 ns at the read captures (+0.040 in release 5.0); the lane's paths keep +0.81 ns | `runs/closure-5.1.rst` |
+| Setup, typical and fast corners | >= 0 | +2.424 ns typical, +3.213 ns fast | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner | +0.091 ns fast (+0.156 in release 5.0), with 138 hold buffers (682) | |
+| APB clock | 20 ns, asynchronous | setup +6.239 ns slow, hold +0.172 ns fast | |
+| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.403 ns slow (+0.881 in release 5.0), hold +0.132 ns fast; `sample_ready`: setup +3.538 ns | |
+| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.572 ns slow, hold +0.212 ns fast; `beam_ready`: setup +2.299 ns | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +4.995 ns slow, hold +0.276 ns fast; outputs: setup +7.493 ns | |
+| Read path of each bank | every capture 0.25 to 0.35 ns after its SRAM | every capture of every bank 0.278 to 0.321 ns after its SRAM at the slow corner and after it at every corner (0.280 to 0.356 ns in release 5.0); worst read capture of each bank +0.246 to +0.274 ns slow | `runs/release-5.1.rst` |
+| Clock network | skew at most 0.20 ns apart from the captures, mean latency at most `dbf`'s 1.772 ns | skew 0.149 ns and mean register latency 1.877 ns on the sign-off's parasitics (`dbf` 4.0: 0.173 and 1.895 ns); 0.160 and 1.713 ns on the flow's own extraction, the reading of 1.772 ns; 770 buffers and inverters (808) | `doc/plan.rst` 11.4 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.126 ns at the slow corner (0.251 in release 5.0), 0.374 ns inside the window | |
+| Flow against the sign-off | within 30 ps worst, 50 ps at each of the 100 worst endpoints | 0.000 ns worst and -0.003 to 0.000 ns over the 100 worst `core_clk` setup and hold endpoints, on the sign-off's parasitics | `runs/correlation-5.1.rst` |
 | Read to write-back, beat to last beam, pulse | 7 cycles, <= 112, <= 8,272 | 7 cycles for all reads, 81 and 8,209 cycles (routed netlist and RTL bench) | |
 | Outline, pins | `dbf`'s edges and order, own frozen outline | pins on `dbf`'s edges in `dbf`'s order (frame check and `make pin-order-check-routed`), die and core equal to the frozen outline (floorplan check), abstract equal to its own layout | `tb/plan.rst` 7 |
-| Utilization | its own outline's at the start | 67.9% at the start, 71.1% routed (project's measure) against 54% and 56.4% at `dbf` | |
-| Size | about 33,000 cells | 36,452 placed (34,932 at `dbf`): 28,401 logic and registers, 5,747 repair, 682 hold, 792 tree, 226 port buffers, 572 spares, 32 diodes; 28,293 synthesized, 3,068 flip-flops | `scripts/layout_figures.py` |
-| Wire length | | 2.98 m (2.73 m at `dbf`): Metal2 0.42, Metal3 0.99, Metal4 0.50, Metal5 1.07 m | |
+| Lane placement | multiplier cluster in the gap at a density of at most 0.5, product registers within 0.6 mm | 117,606 um2 in a box of 590 x 410 um (0.49 at placement), product registers at x 1,654 to 2,225 um (release 5.0: 2,090 to 3,858 um) | `runs/closure-5.1.rst` |
+| Size | about 33,000 cells | 36,040 placed (36,452 in release 5.0): 28,847 logic and registers, 5,509 repair, 138 hold, 754 tree, 225 port buffers, 528 spares, 39 diodes; 28,293 synthesized, 3,068 flip-flops | `scripts/layout_figures.py` |
+| Wire length | | 3.14 m (2.98 m in release 5.0): Metal2 0.42, Metal3 1.00, Metal4 0.62, Metal5 1.10 m | |
 | DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules (862 rules), LVS pass (0 opens, 0 shorts), 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.076% worst rail (0.063% at `dbf`) | |
+| Static IR drop | <= 2% per rail | 0.115% worst rail (0.076% in release 5.0) | |
 | Line and branch coverage | 90% | 99.6%, 96.8% | |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 86.7%, 95%, all with both benches, as at `dbf` | `tb/plan.rst` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 86.7%, 95% (runs of this tree), all with both benches, as at `dbf` | `tb/plan.rst` |
 | Same function as `dbf` release 4.0 | every register | `dbfc`'s synthesis has the text of `dbf`'s release 4.0 synthesis, and equals it register by register (11,699 points) | `make equiv-compact LEVEL=dbfc` |
-| Spare cells | at least 462 in 21 clusters near the control logic | 572 cells in 26 clusters (1.6%), all free | `doc/integration_spares_dbfc.rst` |
+| Spare cells | at least 462 in 21 clusters near the control logic | 528 cells in 24 clusters (1.5%), all free | `doc/integration_spares_dbfc.rst` |
 | Revision field | `ID` bits 15:8 set in metal | 0x02, as `dbf` | |
 | Faults of the own checks | each fails on its bad input | 15 of 15 in the sign-off, among them a west pin moved north, two west pins swapped, the die a site wider and an abstract pin moved | `tb/plan.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC at 8.33 ns within 2 ps of the sign-off at every port group, the SPEF being the sign-off's own; every model within the model check (5 of 5) | `doc/integration_dbfc.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked; the stand-alone SDC names this layout's reference registers and agrees with the sign-off within 5 ps at every endpoint (6 of 6), the SPEF being the sign-off's own; every model within the model check (5 of 5) | `doc/integration_dbfc.rst` |
 
 ### `dbf2`, two lanes
 
@@ -303,21 +306,49 @@ synthesis; the level's own frame checks with their faults; the spare grid
 plan review's findings 27 to 30 (`doc/design_review.rst`, findings 43 to
 46).
 
+Release 5.1 is commit 95f138f. It lays `dbfc` out again in its frozen
+outline from the same RTL and closes it at the causes that release 5.0 left
+in place (`doc/plan.rst`, section 11.4). The correlation record
+(`runs/correlation-5.1.rst`) traced 91% of the flow's optimism on the
+lane's paths to the sign-off's corner capacitance scale, which the flow's
+estimates now take, and the rest to its extraction, so the routed layout is
+repaired in rounds on the sign-off's own parasitics, each timed again by the
+sign-off. The multiplier and its product registers stand in one box in the
+centre gap, the clock tree uses cells of drive 4 and up, and a capture
+session keeps every capture of every bank inside its window
+(`runs/closure-5.1.rst`). From a clean checkout of it, `make signoff
+LEVEL=dbfc` ended in SIGNOFF PASS with every own check passing, and
+`signoff run signoff/dbfc.toml --release` in SIGNOFF PASS
+(`runs/release-5.1.rst`). Its units are drawn in `runs/dbfc-floorplan.png`,
+its read captures in `runs/dbfc-captures.png` and the congestion of its
+first global route in `runs/dbfc-congestion.png`, all from the release
+run's routed layout. `make base` names release 5.1 as `dbfc`'s base, `dbf`
+and `dbf2` built from this tree give release 4.0's sums, and release 5.0
+rebuilt from its commit gives its own.
+
+Closed in release 5.1: setup of +0.246 ns at the slow corner at the
+sign-off, against +0.040 ns; the flow's reading on the sign-off's parasitics
+within 0.003 ns of the sign-off over the 100 worst setup and hold endpoints;
+the `core_clk` register skew of 0.149 ns (0.327 ns in release 5.0 on the
+same parasitics) with a mean latency of 1.877 ns, below `dbf`'s 1.895 ns on
+those parasitics (0.160 and 1.713 ns on the flow's own extraction, against
+0.20 and 1.772 ns); every capture of every bank 0.278 to 0.321 ns after its
+SRAM; 138 hold buffers against 682; the multiplier's product registers
+within 571 um; and the plan review's findings 31 to 35
+(`doc/design_review.rst`, findings 48 to 52).
+
 Open, and stated in the records:
 
-- At `dbfc` the `core_clk` register skew is 0.283 ns at the slow corner
-  (0.25 ns without the spare flip-flops), above the 0.20 ns that `dbf`
-  holds. The lane's registers and the spares at the channel's east end are
-  clocked last; bounding the tree or evening it out after routing lowered
-  the skew only at the cost of latency and setup (`runs/area-2.rst`). The
-  last read capture of banks 2, 4 and 6 trails its SRAM by 0.354 to
-  0.356 ns at the slow corner, 5 ps past the planned 0.35 ns, while every
-  first capture lies within 0.280 to 0.335 ns; the read paths keep at least
-  +0.259 ns.
-- `dbfc`'s setup slack is +0.040 ns at the slow corner, against +0.261 ns at
-  `dbf`, and the flow's own timing reads its long lane nets about 0.3 ns
-  better than the sign-off, so a later change to `dbfc`'s layout must be
-  judged by the sign-off's timing, not the flow's.
+- At `dbfc` only the multiplier cluster has a box. The steering unit's
+  output stage and the lane's edge 1 registers are placed in the channel
+  east of the gap, up to x = 3,811 um, with over 0.8 ns of setup slack and
+  their clock arrivals within the skew above. Boxes for the lane's read and
+  write sides in the channel, or for the steering unit and window, cost the
+  capture window or the control paths in the trials (`runs/closure-5.1.rst`).
+- The skew and latency figures of the clock report differ by reading: on
+  the sign-off's parasitics clock nets carry about twice the resistance of
+  the flow's extraction, so `dbf`'s limit of 1.772 ns, a reading of the
+  flow's extraction, is compared in that reading.
 
 - At `dbf2` the locked bench's `beam_stall` run fails at 8.33 ns. It
   expects `STATUS.BEAM_STALL` to read 0 at least once right after an APB
@@ -381,7 +412,7 @@ metal-only change on the released base instead, as release 2.2 was made.
 | `make power-loads`, `make power-breakdown` (and `LEVEL=dbf2`) | Each register group's loads on the workload; the sign-off's power by class, unit, register group and SRAM |
 | `make synth`, `make equiv-speed` (and `LEVEL=dbf2`) | Synthesis, and its comparison with release 3.0's: register by register against release 3.0's RTL synthesized at the new period, each clock gate read as an enable, differing only at the points that `formal/speed_points.txt` names, and both netlists proved equal to release 3.0's RTL at every port |
 | `make equiv-power` with `RELEASE_CANDIDATE` set to `releases/3.0/synth/named.v` in the level's build folder | Release 3.0's synthesis, as `make equiv-speed` leaves it, against release 2.2's, differing only at the points that `formal/power_points.txt` names |
-| `make base` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The base of metal-only changes rebuilt from its release commit (release 4.0 for `dbf` and `dbf2`, release 5.0 for `dbfc`) and checked against `flow/base.sha256`; the level's `base/` folder keeps the routed database, DEF, GDS, constraints and logs |
+| `make base` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The base of metal-only changes rebuilt from its release commit (release 4.0 for `dbf` and `dbf2`, release 5.1 for `dbfc`) and checked against `flow/base.sha256`; the level's `base/` folder keeps the routed database, DEF, GDS, constraints and logs |
 | `make equiv-compact LEVEL=dbfc` | `dbfc`'s synthesis against `dbf`'s release 4.0 synthesis rebuilt from its commit, register by register, differing at none of the points (`formal/compact_points.txt`) |
 | `make global-route`, `make trial-report LEVEL=dbfc DBFC_TRIAL=A` | The layout to the first global route; a trial outline's densities, slow-corner timing by class, channel track use and congestion map (`runs/area-1.rst`) |
 | `make final`, `make change` | The finished layout with its GDS layer check; a metal-only change on the base |
