@@ -88,6 +88,9 @@ export CORNER_CAP_SCALE      = slow 1.12 fast 0.88
 # Clock tree and repair
 # ============================================================================
 
+# The repair after the tree keeps release 5.0's setup margin of 0.3 ns. With
+# the corner scale in the estimates it left +0.23 to +0.28 ns at the sign-off
+# in the routed trials, so the rounds needed no setup session.
 export SETUP_SLACK_MARGIN = 0.3
 
 # Tree cells of drive 4 and up. The x2 cells that the tree builder put in
