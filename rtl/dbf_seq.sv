@@ -148,9 +148,17 @@ module dbf_seq #(
   assign processed = beat_taken && (framed || beat_first);
   assign boundary  = beat_taken && framed && gate_count == 7'd127;
 
+  // framed and gate_count hold the count before this cycle's beat, so every
+  // decision on the pulse counts a beat taken in this cycle as well: a pulse
+  // is under way once its gate-0 beat is taken, the framing beat included,
+  // until its gate-127 beat
+  logic pulse_open;
+
+  assign pulse_open = (processed || (framed && gate_count != 7'd0)) && !boundary;
+
   // A double error restarts at the next pulse boundary, or at once when no
   // pulse is running
-  assign fatal_restart = fatal_pending && (boundary || !framed || !config_enable);
+  assign fatal_restart = fatal_pending && (boundary || !(framed || processed) || !config_enable);
 
   assign drained = start_pipe == '0 && work_count == 7'd0
                    && !window_busy && output_empty;
@@ -215,7 +223,7 @@ module dbf_seq #(
 
   always_comb begin
     config_enable_next = config_enable;
-    if (state == RUN && disable_command && !(framed && gate_count != 7'd0 && !boundary)) begin
+    if (state == RUN && disable_command && !pulse_open) begin
       config_enable_next = 1'b0;
     end
     if (state == RUN && boundary && disable_pending) begin
@@ -254,7 +262,7 @@ module dbf_seq #(
 
       if (state_next == DRAIN || (state == RUN && boundary)) begin
         disable_pending <= 1'b0;
-      end else if (state == RUN && disable_command && framed && gate_count != 7'd0) begin
+      end else if (state == RUN && disable_command && pulse_open) begin
         disable_pending <= 1'b1;
       end
     end
