@@ -559,8 +559,8 @@ drives one buffer alone, below which every sink hangs.
 The ``beam_stall`` run of the locked testbench expects ``STATUS.BEAM_STALL``
 to read 0 at least once among 12 reads right after an APB reset, before the
 status refresh shows the core's flag again. At 8.33 ns the refresh, which
-arrives within 20 ``apb_clk`` cycles (Caminha-DBF interface, section 4.2),
-reaches the register before the first read at the default seed, while
+arrives within 7 ``apb_clk`` plus 9 ``core_clk`` cycles (Caminha-DBF
+interface, section 4.2), reaches the register before the first read at the default seed, while
 1 read of 12 returned 0 at 9.43 ns. The run therefore fails in the
 testbench, coverage, mutant and gate-level checks, which the sign-off
 leaves open because the run is listed as pending. The RTL is that of

@@ -11,7 +11,7 @@ from the block. All buses are little-endian.
 =====================  =====  ======  =========  ==================================
 Port                   Dir    Width   Clock      Function
 =====================  =====  ======  =========  ==================================
-``core_clk``           in     1       .          core clock, 9.43 ns
+``core_clk``           in     1       .          core clock, 8.33 ns
 ``core_rst_n``         in     1       async      core reset, active low
 ``apb_clk``            in     1       .          APB clock, 20 ns
 ``apb_rst_n``          in     1       async      APB reset, active low
@@ -62,8 +62,9 @@ Bits        Field
 ``sample_ready`` does not depend combinationally on ``sample_valid``. It is
 low during a core reset and until the reset synchronizer has released, during
 a clear, while the block is disabled, and while the steering unit cannot yet
-deliver the next gate in time. The sender may withdraw or change a beat that
-has not been taken. The following table gives the outcome where a beat meets
+deliver the next gate in time. It is high in one cycle of each rotation of
+8 / ``LANES`` cycles in which the next gate can start. The sender may
+withdraw or change a beat that has not been taken. The following table gives the outcome where a beat meets
 another event.
 
 ====================================  ========================================
@@ -145,22 +146,25 @@ Offset   Name            Access  Reset        Content
 
 The fields of ``STATUS`` are given in the following table. W1C bits are
 cleared by writing 1, and a write of 1 to ``COUNT_CLEAR`` clears both error
-counters. The flags are copies of the core's state, refreshed through the
-status handshake within 20 cycles of ``apb_clk``.
+counters. The flags, the error counters and ``ECC_LAST`` are copies of the
+core's state, refreshed through the status handshake within 7 cycles of
+``apb_clk`` plus 9 cycles of ``core_clk``. A flag that is set in the cycle
+in which its clear is applied in the core stays set, and an error counted in
+the cycle in which ``COUNT_CLEAR`` is applied counts after the clear.
 
-=====  ================  =======  ===========================================
+=====  ================  =======  ============================================================================
 Bit    Name              Access   Meaning
-=====  ================  =======  ===========================================
-0      ``RUNNING``       RO       enabled, clear finished
+=====  ================  =======  ============================================================================
+0      ``RUNNING``       RO       enabled, no restart under way
 1      ``CLEARING``      RO       the bank clear is running
-2      ``FRAMED``        RO       the stream is framed
+2      ``FRAMED``        RO       the stream is framed, kept while disabled and cleared when a restart starts
 3      ``FRAME_ERROR``   W1C      a framed beat disagreed with the count
 4      ``ECC_FATAL``     W1C      a double error forced a restart
 5      ``INJECT_ARMED``  RO       the core holds an armed injection
 6      ``BEAM_STALL``    W1C      the beam link held a pair
 8      ``CONFIG_BUSY``   RO       a configuration transfer is outstanding
 16     ``COUNT_CLEAR``   W        write 1 to clear both error counters
-=====  ================  =======  ===========================================
+=====  ================  =======  ============================================================================
 
 ``BEAM_STALL`` is set by every rising edge of ``core_clk`` at which
 ``beam_valid`` is high and ``beam_ready`` low. The core's flag rises at the
@@ -273,10 +277,10 @@ the outcome where requests meet.
 Case                                       Outcome
 =========================================  ====================================
 Write to ``OFFSET`` or ``SLOPE`` while     Read back at once; no effect on the
-running                                    core until the next restart.
+running                                    core until the next restart command.
 ``ENABLE`` written 1 while 1               No restart; ``RESTART`` restarts.
-Any command with ``ENABLE`` clear          Disables the block at the next pulse
-                                           boundary. After an APB reset the
+Any command with ``ENABLE`` clear and      Disables the block at the next pulse
+without the restart flag                   boundary. After an APB reset the
                                            first command of any kind therefore
                                            disables the block.
 ``ENABLE`` cleared while framed            Beats refused after gate 127 of
@@ -286,19 +290,30 @@ Injection armed while idle                 Stays armed until the target
                                            write-back occurs.
 Double error                               ``ECC_FATAL`` set; a restart starts
                                            at the next pulse boundary with the
-                                           session's configuration. A
-                                           software restart before then takes
-                                           its place.
+                                           ``OFFSET`` and ``SLOPE`` that the
+                                           session runs on, not values written
+                                           since. A software restart before
+                                           then takes its place.
 Double error read after the pulse's        The restart starts at the first
-gate-127 beat was taken (late beams of     gate-127 beat taken after the error
-gate 126 and gate 127)                     reaches the sequencer, so the next
-                                           pulse is processed whole first. A
-                                           block that is unframed or disabled
-                                           restarts at once.
+gate-127 beat was taken (late beams of     gate-127 beat taken 12 + k div
+gate 126 and gate 127)                     ``LANES`` or more cycles of
+                                           ``core_clk`` after the beat of the
+                                           faulty word's gate, where k is the
+                                           word's beam and frozen cycles are
+                                           not counted, so the next pulse is
+                                           processed whole first. A block that
+                                           is unframed or disabled restarts at
+                                           once.
 Command with ``ENABLE`` clear that         The restart runs with ``ENABLE``
 reaches the core before or in the cycle    clear, and the block ends disabled.
 in which a double-error restart is staged  ``ECC_FATAL`` stays set until
                                            cleared.
+Restart command that reaches the core      Taken into it. The clear ends with
+during a restart's drain or clear, or      that command's ``OFFSET``, ``SLOPE``
+during the clear after a core reset        and ``ENABLE``, and no second clear
+                                           runs.
+Command without the restart flag during a  Changes only the ``ENABLE`` that the
+restart                                    restart ends with.
 Two commands while one is outstanding      Merged: the later values, restart
                                            and clear flags OR-ed.
 W1C write to a status flag                 The flag reads 1 until the core's
@@ -306,8 +321,8 @@ W1C write to a status flag                 The flag reads 1 until the core's
                                            handshake.
 Core reset during a transfer               The command may still be applied
                                            after the reset ends.
-APB reset during a transfer                The command arrives whole or not
-                                           at all.
+APB reset during a transfer                The command arrives whole or not at
+                                           all.
 =========================================  ====================================
 
 4.6 ID

@@ -17,13 +17,14 @@ beams and sends two tagged beams per cycle to the stack builder. Configuration
 and status are on an APB slave. Ports and registers are specified in the
 interface datasheet (Caminha-DBF interface).
 
-The block is hardened as one flat module on IHP SG13G2 at 106 MHz (9.43 ns)
-at the slow corner (1.08 V, 125 C). The same RTL builds two levels. ``dbf``
-has one update lane, the count nearest the 33,000 cells of the size target
-(section 9), and is released as release 1.0. Its pulse takes 8,192 core
-cycles plus at most 80 of fill, which limits pulsing to about 13 kHz. The
-derivative ``dbf2`` has two lanes for pulsing at 18 kHz. Its pulse takes
-4,096 cycles plus at most 80 of fill, 39.4 us against the 55.6 us pulse
+The block is hardened as one flat module on IHP SG13G2 at 120 MHz (8.33 ns)
+at the slow corner (1.08 V, 125 C), and serves a chip that runs it at 106 MHz
+(9.43 ns). The same RTL builds two levels. ``dbf`` has one update lane, the
+count nearest the 33,000 cells of the size target (section 9), and is
+released as release 1.0. Its pulse takes 8,192 core cycles plus at most 80
+of fill, which limits pulsing to about 13 kHz at 106 MHz. The derivative
+``dbf2`` has two lanes for pulsing at 18 kHz. Its pulse takes 4,096 cycles
+plus at most 80 of fill, 39.4 us at 106 MHz against the 55.6 us pulse
 interval (section 10).
 
 2 Names and parameters
@@ -37,7 +38,7 @@ Item                        Name
 ==========================  ==============================================
 Levels                      ``dbf`` (one lane), ``dbf2`` (two lanes)
 Top module                  ``dbf`` at both levels
-Core clock                  ``core_clk``, 9.43 ns
+Core clock                  ``core_clk``, 8.33 ns
 APB clock                   ``apb_clk``, 20 ns, asynchronous to ``core_clk``
 Resets                      ``core_rst_n``, ``apb_rst_n``, active low
 Modes                       ``func``; ``shift`` (both clocks 40 ns)
@@ -865,7 +866,8 @@ count that the level expects.
 ---------------
 
 Each lane updates one beam per cycle, so two lanes finish a gate in 32 cycles
-and a pulse in 4,096. The following table gives the pulse figures at 9.43 ns.
+and a pulse in 4,096. The following table gives the pulse figures at the
+chip's 9.43 ns.
 The measured figures are those of the testbench at each level (``make
 bench``), whose 11 runs all pass.
 

@@ -355,8 +355,9 @@ Open, and stated in the records:
   reset, before the status refresh shows the core's flag again, and at the
   new period the refresh reaches the copy before the first read at the
   bench's default seed (0 of 12 reads; 1 of 12 at 9.43 ns; seed 2 reads one
-  0). The RTL does the same in every cycle as release 3.0, whose interface
-  promises the refresh within 20 cycles of `apb_clk` and no lower bound. The
+  0). The RTL does the same in every cycle as release 3.0, and the interface
+  bounds the refresh at 7 cycles of `apb_clk` plus 9 of `core_clk`, with no
+  lower bound. The
   run and what it stops are listed in `tb/pending`: the sign-off's coverage
   and mutant draw need every run to pass and give no figure at `dbf2`, and
   its gate-level runs of `beam_stall` fail the same way. So `dbf2` ends in
