@@ -286,3 +286,19 @@ equiv-compact: $(RELEASE_CANDIDATE)
 	  echo "equiv-compact: $(RELEASE_CANDIDATE) has the text of dbf's release 4.0 netlist"; \
 	else echo "equiv-compact: $(RELEASE_CANDIDATE) differs in text from dbf's release 4.0 netlist"; fi
 	$(call release_points,4.0,$(COMPACT_POINTS))
+
+# Release 5.2 mends the sequencer's deferral of a disable that reaches the
+# core in the cycle in which a pulse's first beat is taken, at every level.
+# Its synthesis is compared register by register with release 4.0's RTL
+# synthesized by this tree's script and constraints, clock gates read as
+# enables, and only the sequencer points of the list may differ. The
+# synthesis is then proved equal to this tree's RTL at every output in every
+# cycle, with its own stages as hints.
+DISABLE_POINTS ?= formal/disable_points.txt
+
+.PHONY: equiv-disable
+
+equiv-disable: $(RELEASE_CANDIDATE)
+	$(call release_synth,4.0-now,$(RELEASE_4_0),now)
+	$(call release_points,4.0,$(DISABLE_POINTS),4.0-now)
+	$(call eqcheck_run,rtl,$(RELEASE_CANDIDATE),$(LANES),$(SYNTH_DIR)/stages,)
