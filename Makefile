@@ -147,22 +147,22 @@ latency-routed: final
 # Sign-off from a clean checkout
 # ============================================================================
 
-# The RTL checks and synthesis with the comparison against release 3.0, the
+# The RTL checks and synthesis with the comparison against release 4.0, the
 # layout from the RTL, then the sign-off and the project's own checks of what
 # it does not measure. The release 2.1 base is rebuilt for the frame that the
 # sign-off and the abstract check compare against, since release 2.2 changed
 # metal only. make signoff builds the level dbf, and make signoff LEVEL=dbf2
 # the derivative.
-SIGNOFF_STEPS = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-speed \
+SIGNOFF_STEPS = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-disable \
                 base final gds-check clock-report spare-report revision-check-routed equiv-routed \
                 scan-sim-routed scan-order-check-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
                 signoff-full timing-correlation
 
 # dbfc has no base of its own before its first release: its frame is that of
 # dbf's released layout, whose base make base builds at the level dbf. It is
-# compared with dbf's release 4.0 synthesis, and its own checks hold its
+# compared with release 4.0's RTL as dbf is, and its own checks hold its
 # outline, the pins' edges and order, and its abstract against its layout.
-SIGNOFF_STEPS_dbfc = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-compact \
+SIGNOFF_STEPS_dbfc = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-disable \
                      base@dbf final floorplan-check pin-order-check-routed gds-check clock-report spare-report \
                      revision-check-routed equiv-routed scan-sim-routed scan-order-check-routed xprop-routed latency-routed \
                      signoff-timing handoff handoff-checks handoff-lef-check signoff-full timing-correlation
@@ -190,11 +190,11 @@ disk-check:
 # ============================================================================
 
 # The early stages of the three levels
-CI_STEPS = signoff-function model unit mutant-proofs gating-bench synth lane-check revision-check equiv-speed place-global equiv-placed \
+CI_STEPS = signoff-function model unit mutant-proofs gating-bench synth lane-check revision-check equiv-disable place-global equiv-placed \
            signoff-early floorplan-check checks-placed \
-           signoff-function@dbf2 gating-bench@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-speed@dbf2 place-global@dbf2 equiv-placed@dbf2 \
+           signoff-function@dbf2 gating-bench@dbf2 synth@dbf2 lane-check@dbf2 revision-check@dbf2 equiv-disable@dbf2 place-global@dbf2 equiv-placed@dbf2 \
            signoff-early@dbf2 floorplan-check@dbf2 checks-placed@dbf2 \
-           signoff-function@dbfc gating-bench@dbfc synth@dbfc lane-check@dbfc revision-check@dbfc equiv-compact@dbfc \
+           signoff-function@dbfc gating-bench@dbfc synth@dbfc lane-check@dbfc revision-check@dbfc equiv-disable@dbfc \
            place-global@dbfc equiv-placed@dbfc signoff-early@dbfc floorplan-check@dbfc pin-order-check@dbfc checks-placed@dbfc
 
 ci test:

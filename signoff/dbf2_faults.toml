@@ -42,13 +42,13 @@ says    = "FAIL dbf2 final.def"
 needs   = ["build/dbf2/base/final.def", "build/dbf2/base/final.gds"]
 
 # ============================================================================
-# Against release 3.0
+# Against release 4.0
 # ============================================================================
 
 [[fault]]
 name    = "equiv_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/dbf2/synth/dbf.v"
-command = "make LEVEL=dbf2 -o build/dbf2/synth/dbf.v equiv-speed"
+command = "make LEVEL=dbf2 -o build/dbf2/synth/dbf.v equiv-disable"
 says    = "but not listed"
 needs   = ["build/dbf2/synth/dbf.v", "build/dbf2/synth/stages/*"]
 

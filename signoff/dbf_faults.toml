@@ -42,13 +42,13 @@ says    = "FAIL dbf final.def"
 needs   = ["build/base/final.def", "build/base/final.gds"]
 
 # ============================================================================
-# Against release 3.0
+# Against release 4.0
 # ============================================================================
 
 [[fault]]
 name    = "equiv_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/synth/dbf.v"
-command = "make -o build/synth/dbf.v equiv-speed"
+command = "make -o build/synth/dbf.v equiv-disable"
 says    = "but not listed"
 needs   = ["build/synth/dbf.v", "build/synth/stages/*"]
 

@@ -31,13 +31,13 @@ says    = "expected 0x02"
 needs   = ["build/dbfc/synth/dbf.v"]
 
 # ============================================================================
-# Against dbf at release 4.0
+# Against release 4.0
 # ============================================================================
 
 [[fault]]
 name    = "equiv_nand_to_nor"
 build   = "python3 tests/faults/nand_to_nor.py build/dbfc/synth/dbf.v"
-command = "make LEVEL=dbfc -o build/dbfc/synth/dbf.v equiv-compact"
+command = "make LEVEL=dbfc -o build/dbfc/synth/dbf.v equiv-disable"
 says    = "but not listed"
 needs   = ["build/dbfc/synth/dbf.v", "build/dbfc/synth/stages/*"]
 
