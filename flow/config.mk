@@ -144,6 +144,16 @@ export MAX_ROUTING_LAYER = Metal5
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 export PRE_GLOBAL_ROUTE_TCL    = $(LAYOUT_DIR)/route_layers.tcl
 
+# Repair rounds on the routed layout, each session timed again by the
+# sign-off on its own extraction. The repair at global route leaves the worst
+# fast hold, at an SRAM data input, up to 0.09 ns lower there, so the rounds
+# take hold to the plan's 0.05 ns plus 0.01 ns for the reroute of the changed
+# nets, and setup to 0.20 ns where it is lower.
+export ROUTED_ROUNDS         = 1
+export ROUTED_SETUP_MARGIN   = 0.20
+export ROUTED_HOLD_MARGIN    = 0.06
+export ROUTED_CAPTURE_MARGIN = 0.0
+
 # Antenna diodes with a margin below the rule, in place of the stock repair
 export SKIP_ANTENNA_REPAIR     = 1
 export ANTENNA_RATIO_MARGIN    = 30

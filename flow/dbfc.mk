@@ -99,10 +99,12 @@ export SETUP_SLACK_MARGIN = 0.3
 # of the flow's extraction, and set the register skew.
 export CTS_BUF_LIST = sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 
-# Each bank's captures are set midway 0.26 to 0.29 ns after the SRAM, so
-# that with their spread of up to 0.06 ns and the drift of routing the last
-# capture stays within 0.35 ns
-export CAPTURE_OFFSET_AIM = 0.26 0.29
+# Each bank's captures are set midway 0.285 to 0.315 ns after the SRAM. With
+# a spread of up to 0.05 ns and the 0.01 ns that repair and legalizing take
+# off before the check after the tree, the first capture then stays at
+# 0.25 ns or later and the last within 0.35 ns. The routed rounds centre any
+# bank that routing moves out of the window.
+export CAPTURE_OFFSET_AIM = 0.285 0.315
 
 # Repair rounds on the routed layout, timed on the sign-off's own extraction.
 # Setup aims at the target of 0.15 ns plus the flow's residual against the

@@ -6,9 +6,13 @@
 include = ["signoff/dbf.limits.toml", "signoff/power_sources.toml", "signoff/dbf_faults.toml"]
 design  = "design.json"
 
+# The routed repair rounds time their own layouts with -D layout_def=FILE
+[vars]
+layout_def = "build/flow/final.def"
+
 [files]
 synth = "build/synth/dbf.v"
-def   = "build/flow/final.def"
+def   = "$layout_def"
 gds   = "build/flow/final.gds"
 
 # ============================================================================

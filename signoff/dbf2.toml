@@ -6,9 +6,13 @@
 include = ["signoff/dbf2.limits.toml", "signoff/dbf2_power_sources.toml", "signoff/dbf2_faults.toml"]
 design  = "designs/dbf2.json"
 
+# The routed repair rounds time their own layouts with -D layout_def=FILE
+[vars]
+layout_def = "build/dbf2/flow/final.def"
+
 [files]
 synth = "build/dbf2/synth/dbf.v"
-def   = "build/dbf2/flow/final.def"
+def   = "$layout_def"
 gds   = "build/dbf2/flow/final.gds"
 
 # ============================================================================
