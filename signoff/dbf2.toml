@@ -91,6 +91,12 @@ plusargs = ["+test=ecc_count +seed=1", "+test=reset_order +seed=1", "+test=scan_
             "+test=stall_flag +seed=1", "+test=clear_disable +seed=1", "+test=stop_disable +seed=1",
             "+test=ecc_high +seed=1", "+test=update_floor +seed=1"]
 
+# Disable swept across the first beat of a pulse, framed and unframed
+[[extra_bench]]
+top      = "dbf_disable_tb"
+files    = ["tb/disable/dbf_disable_tb.sv"]
+plusargs = ["+test=framed_sweep", "+test=framing_sweep"]
+
 # The top bench again with the clock gating checks bound into the design, so
 # that every gated group is compared with an ungated copy of itself
 [[extra_bench]]
