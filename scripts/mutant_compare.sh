@@ -35,6 +35,7 @@ for entry in config.get("extra_bench", []):
     for args in entry["plusargs"]:
         print(entry["top"] + " " + args)
 PY
+tops=$(cut -d ' ' -f 1 "$runs" | sort -u)
 
 # ============================================================================
 # Builds
@@ -51,12 +52,15 @@ build_copy() {
   if [ "$name" != reference ]; then
     patch -s -p1 -d "$source" < "tb/mutants/$name.diff"
   fi
-  for top in dbf_tb dbf_extra_tb; do
-    local bench=tb/dbf_tb.sv
-    [ $top = dbf_extra_tb ] && bench=tb/extra/dbf_extra_tb.sv
+  for top in $tops; do
+    local bench="$root/tb/dbf_ref_pkg.sv $root/tb/dbf_tb.sv"
+    case $top in
+      dbf_extra_tb)   bench="$root/tb/dbf_ref_pkg.sv $root/tb/extra/dbf_extra_tb.sv" ;;
+      dbf_disable_tb) bench="$root/tb/disable/dbf_disable_tb.sv" ;;
+    esac
     ( cd "$source" && $verilator --binary --timing --no-assert -Wno-fatal -j "$jobs" --top-module $top \
         -Mdir "../obj_$top" +define+DBF_LANES="$lanes" -f sim/rtl.f \
-        "$root/tb/dbf_ref_pkg.sv" "$root/$bench" "$root/tb/mutants/dbf_port_trace.sv" ) \
+        $bench "$root/tb/mutants/dbf_port_trace.sv" ) \
       > "$build/$name/build_$top.log" 2>&1 \
       || { grep -E '%Error' "$build/$name/build_$top.log"; return 1; }
   done
@@ -73,7 +77,11 @@ run_copy() {
   done < "$runs" | xargs -P "$jobs" -I{} sh -c '{}' || true
 }
 
-if [ ! -x "$build/reference/obj_dbf_extra_tb/Vdbf_extra_tb" ]; then
+reference_built=1
+for top in $tops; do
+  [ -x "$build/reference/obj_$top/V$top" ] || reference_built=0
+done
+if [ $reference_built = 0 ]; then
   build_copy reference
   run_copy reference
 fi
@@ -99,7 +107,8 @@ for name in "$@"; do
     printf '%-36s %-5s %s\n' "$run" "$verdict" "$trace" >> "$summary"
   done < "$runs"
   # The traces of a mutant are large and only the summary is kept
-  rm -rf "$build/$name/traces" "$build/$name/obj_dbf_tb" "$build/$name/obj_dbf_extra_tb"
+  rm -rf "$build/$name/traces"
+  for top in $tops; do rm -rf "$build/$name/obj_$top"; done
 
   same=$(grep -c ' same' "$summary" || true)
   echo "== $name: $same of $(wc -l < "$runs") runs with equal port traces"
