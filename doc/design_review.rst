@@ -667,3 +667,41 @@ below as findings 48 to 52, each with what closed it.
        window, hold buffers and power, and the release, hand-off views,
        README and ``make base`` name the same layout.
      - The candidate table and the base sums of the release record 5.1.
+
+10 Release 5.2
+==============
+
+The case below was found on the RTL of release 4.0, which every level
+carried, and is closed in release 5.2 at ``dbf``, ``dbf2`` and ``dbfc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 53
+     - A disable whose command reaches the core in the cycle in which the
+       gate-0 beat of a framed stream, or the framing beat of an unframed
+       block, is taken stopped the block after that one gate. The
+       sequencer judged the pulse from ``framed`` and ``gate_count``,
+       which still hold the count before that beat, so it cleared
+       ``ENABLE`` at once and never held the disable pending. The gate's
+       32 pairs were sent and gates 1 to 127 were never taken. The
+       immediate restart of a pending double error read the framing state
+       the same way, in a case that the ports cannot reach, because no
+       bank is read while the block is unframed.
+     - serious
+     - Every decision of the sequencer on the pulse counts a beat taken
+       in the same cycle. A disable then waits for the boundary of the
+       pulse that the beat starts, and a pending double error waits for
+       it too.
+     - Runs ``framed_sweep`` and ``framing_sweep`` of the disable
+       testbench sweep the command's arrival in quarter core periods
+       across each beat. Both fail on release 4.0's sequencer at both
+       lane counts, where the pulse runs one gate, and pass on release
+       5.2 at every level. ``make equiv-disable`` lists the 64 register
+       bits that differ from release 4.0.
