@@ -72,6 +72,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Input buffers of the ports that the level names are moved to their pins,
+# so that the buffer drives the long wire and the pin carries only its input
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)]} {
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![llength [lmap pattern $::env(PORT_BUFFERS_AT_PINS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[is_buffer [$iterm getInst]]} {
+        place_at_pin [$iterm getInst] $bterm $core
+        incr moved
+      }
+    }
+  }
+  puts "Ports: $moved input buffers moved to their pins"
+}
+
 # New buffers take their supplies before they are kept
 global_connect
 foreach inst $kept {
