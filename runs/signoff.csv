@@ -1,34 +1,34 @@
 name,figure,value
 dbf,bench_gate_latency,81
 dbf,bench_pulse_cycles,8209
-dbf,cell_area_um2,489569
+dbf,cell_area_um2,488544
 dbf,core_area_um2,4.6103e+06
 dbf,die_area_um2,4.7298e+06
-dbf,excepted_endpoints,568
+dbf,excepted_endpoints,570
 dbf,exceptions,16
-dbf,hold_slack_ns,0.087507
+dbf,hold_slack_ns,0.127118
 dbf,max_delays_ns,8.33
 dbf,period_ns,8.33
-dbf,power_mw,48.6865
-dbf,setup_slack_ns,0.26142
-dbf,synth_cells,28293
-dbf,timed_endpoints,13424
-dbf,wire_length_um,2.7284e+06
+dbf,power_mw,48.3261
+dbf,setup_slack_ns,0.242909
+dbf,synth_cells,28256
+dbf,timed_endpoints,13431
+dbf,wire_length_um,2.68297e+06
 dbf2,bench_gate_latency,49
 dbf2,bench_pulse_cycles,4113
-dbf2,cell_area_um2,669855
+dbf2,cell_area_um2,671081
 dbf2,core_area_um2,4.90865e+06
 dbf2,die_area_um2,5.03445e+06
 dbf2,excepted_endpoints,568
 dbf2,exceptions,16
-dbf2,hold_slack_ns,0.059944
+dbf2,hold_slack_ns,0.065898
 dbf2,max_delays_ns,8.33
 dbf2,period_ns,8.33
-dbf2,power_mw,45.8199
-dbf2,setup_slack_ns,0.208419
-dbf2,synth_cells,41916
-dbf2,timed_endpoints,16520
-dbf2,wire_length_um,2.96314e+06
+dbf2,power_mw,46.7397
+dbf2,setup_slack_ns,0.230834
+dbf2,synth_cells,41675
+dbf2,timed_endpoints,16515
+dbf2,wire_length_um,3.03336e+06
 dbfc,bench_gate_latency,81
 dbfc,bench_pulse_cycles,8209
 dbfc,cell_area_um2,505488
