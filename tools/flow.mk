@@ -137,7 +137,7 @@ ROUTE_PICTURE ?= runs/routed.png
 GDS_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
 # Hooks from the tree on, which the flow does not track either
-CLOCK_TREE_INPUTS = flow/cts_repair.tcl
+CLOCK_TREE_INPUTS = flow/cts_repair.tcl flow/capture_centre.tcl
 ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl flow/signoff_repair.tcl scripts/repair_rounds.py
 
 # Repair rounds on the routed layout, where a level sets ROUTED_ROUNDS: each
