@@ -43,13 +43,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc late_rise {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "No rising arrival of core_clk at [get_full_name $pin]."
-  }
-  return $late
-}
+# Arrivals at the slow corner, and the windows' own narrowing and centring
+set ::capture_arrival_options {-scene slow}
+source [file dirname [info script]]/capture_centre.tcl
 
 # The first and the last capture against the SRAM
 proc capture_span {sram_inst capture_names} {
@@ -210,37 +206,21 @@ repair_timing_helper
 detailed_placement
 
 # Repair and legalizing take up to 0.03 ns off an offset. A bank whose
-# first capture has come within 0.02 ns of the floor gets a faster cell
-# ahead of its SRAM driver, which only brings the SRAM's edge forward.
+# first capture has come within 0.02 ns of the floor is narrowed and then
+# centred in its window by cell sizes alone, as the routed rounds do.
 set floor [expr {$offset_min + 0.02}]
 estimate_parasitics -placement
 foreach index [lsort -integer [dict keys $macros]] {
-  set sram [dict get $macros $index]
-  set names [dict get $captures $index]
-  lassign [capture_span $sram $names] first last
+  lassign [capture_window $index] first last
   if {$first >= $floor} {
     continue
   }
-  set cells [lmap inst [$block getInsts] {
-    expr {[string match bank${index}_sram_delay* [$inst getName]] ? [$inst getName] : [continue]}
-  }]
-  foreach name $cells {
-    set best [get_property [get_cells $name] ref_name]
-    set best_first $first
-    foreach master $::env(CAPTURE_SRAM_FASTER_CELLS) {
-      replace_cell [get_cells $name] [get_lib_cells */$master]
-      estimate_parasitics -placement
-      lassign [capture_span $sram $names] trial trial_last
-      if {$trial_last <= $offset_max && abs($trial - $aim) < abs($best_first - $aim)} {
-        set best $master
-        set best_first $trial
-      }
-    }
-    replace_cell [get_cells $name] [get_lib_cells */$best]
-    estimate_parasitics -placement
-    set first $best_first
+  capture_narrow $block $index
+  if {[capture_margin $index] < 0.02} {
+    capture_centre $block $index
   }
-  puts [format "Read captures of bank %d after repair: first %.3f ns after its SRAM" $index $first]
+  lassign [capture_window $index] first last
+  puts [format "Read captures of bank %d after repair: %.3f to %.3f ns after its SRAM" $index $first $last]
 }
 detailed_placement
 check_placement -verbose

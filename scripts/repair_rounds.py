@@ -111,18 +111,23 @@ def margins(args):
 
 def worse_elsewhere(before, after, kind, aims):
     """Figures other than the mended one that fell below both their aim and
-    their previous value"""
+    their previous value, as text and as the kinds that mend them"""
     lost = []
+    kinds = []
     for key, value in slacks(after).items():
         if key == KINDS[kind][2] or key not in before:
             continue
         aim = 0.0
+        mender = None
         for other, (_corner, _mode, figure) in KINDS.items():
             if figure == key:
                 aim = aims[other]
+                mender = other
         if value < aim and value < before[key] - LEAST_GAIN_NS:
             lost.append(f"{key} {before[key]:+.3f} to {value:+.3f}")
-    return lost
+            if mender:
+                kinds.append(mender)
+    return lost, kinds
 
 
 def main():
@@ -174,7 +179,37 @@ def main():
         print(line, flush=True)
         new_dir, new_figures = timing(args, target, f"step{count}")
         gain = new_figures[figure] - figures[figure]
-        lost = worse_elsewhere(figures, new_figures, kind, aims)
+        lost, lost_kinds = worse_elsewhere(figures, new_figures, kind, aims)
+
+        # A session that gains but takes another figure below its aim gets
+        # one session of that figure's kind behind it, and the two are kept
+        # together where they lose nothing against the layout before them
+        if gain > LEAST_GAIN_NS and lost and lost_kinds and count < args.max_sessions:
+            follow = lost_kinds[0]
+            follow_corner, follow_mode, _follow_figure = KINDS[follow]
+            count += 1
+            follow_target = os.path.join(args.work, f"step{count}.odb")
+            follow_kind = {"setup": "setup", "capture": "capture"}.get(follow, "hold")
+            line, _margin = session(args, follow_kind, follow_corner, follow_mode,
+                                    os.path.join(new_dir, "parasitics", SPEF[follow_corner]), target,
+                                    follow_target, aims[follow])
+            print(line, flush=True)
+            follow_dir, follow_figures = timing(args, follow_target, f"step{count}")
+            pair_gain = follow_figures[figure] - figures[figure]
+            pair_lost, _kinds = worse_elsewhere(figures, follow_figures, kind, aims)
+            rows.append((str(count - 1), kind, f"{gain:+.3f}", f"kept with {count} ({'; '.join(lost)})", new_figures))
+            if pair_gain > LEAST_GAIN_NS and not pair_lost:
+                rows.append((str(count), follow, f"{follow_figures[KINDS[follow][2]] - new_figures[KINDS[follow][2]]:+.3f}",
+                             f"kept, {kind} gains {pair_gain:+.3f}", follow_figures))
+                best, timing_dir, figures = follow_target, follow_dir, follow_figures
+                rejected.clear()
+                continue
+            rows[-1] = (str(count - 1), kind, f"{gain:+.3f}", f"dropped with {count} ({'; '.join(lost)})", new_figures)
+            reason = "; ".join(pair_lost) if pair_lost else f"gain {pair_gain:+.3f} ns"
+            rows.append((str(count), follow, "", f"dropped ({reason})", follow_figures))
+            rejected.add(kind)
+            continue
+
         if gain > LEAST_GAIN_NS and not lost:
             rows.append((str(count), kind, f"{gain:+.3f}", "kept", new_figures))
             best, timing_dir, figures = target, new_dir, new_figures
