@@ -74,6 +74,13 @@ export UNIT_REGIONS_TCL = $(LAYOUT_DIR)/dbfc_units.tcl
 # outline A's centre gap, at the gap's middle plus and minus half a pitch
 export SPARE_PITCH_X = $(shell echo "$(OUTLINE_CORE)" | awk '{ printf "%.2f", $$1 / 14 }')
 
+# The APB pins lie about 500 um from the register block in this outline. Their
+# input buffers stand at the pins and drive that wire, so a pin carries only
+# a buffer's input. Left beside the logic, the wire of up to 0.1 pF on the pin
+# made the timing model's hold at apb_paddr[5] 0.011 ns optimistic at the slow
+# corner.
+export PORT_BUFFERS_AT_PINS = apb_*
+
 # ============================================================================
 # Parasitics
 # ============================================================================
