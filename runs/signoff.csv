@@ -16,19 +16,19 @@ dbf,timed_endpoints,13431
 dbf,wire_length_um,2.68297e+06
 dbf2,bench_gate_latency,49
 dbf2,bench_pulse_cycles,4113
-dbf2,cell_area_um2,671081
+dbf2,cell_area_um2,671716
 dbf2,core_area_um2,4.90865e+06
 dbf2,die_area_um2,5.03445e+06
 dbf2,excepted_endpoints,568
 dbf2,exceptions,16
-dbf2,hold_slack_ns,0.065898
+dbf2,hold_slack_ns,0.116587
 dbf2,max_delays_ns,8.33
 dbf2,period_ns,8.33
-dbf2,power_mw,46.7397
-dbf2,setup_slack_ns,0.230834
+dbf2,power_mw,46.7428
+dbf2,setup_slack_ns,0.203165
 dbf2,synth_cells,41675
 dbf2,timed_endpoints,16515
-dbf2,wire_length_um,3.03336e+06
+dbf2,wire_length_um,3.03551e+06
 dbfc,bench_gate_latency,81
 dbfc,bench_pulse_cycles,8209
 dbfc,cell_area_um2,505488
