@@ -138,7 +138,7 @@ GDS_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
 # Hooks from the tree on, which the flow does not track either
 CLOCK_TREE_INPUTS = flow/cts_repair.tcl flow/capture_centre.tcl
-ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl flow/signoff_repair.tcl scripts/repair_rounds.py
+ROUTING_INPUTS    = flow/route_layers.tcl flow/antennas.tcl flow/signoff_repair.tcl scripts/repair_rounds.py flow/register_skew.tcl
 
 # Repair rounds on the routed layout, where a level sets ROUTED_ROUNDS: each
 # session is laypnr's repair of one corner and mode, or of the read capture
@@ -152,6 +152,7 @@ ROUNDS_SESSION   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/signoff_repair.tcl
 
 routed_rounds = \
   set -- $$($(ORFS) print-ROUTED_ROUNDS print-ROUTED_SETUP_MARGIN print-ROUTED_HOLD_MARGIN print-ROUTED_CAPTURE_MARGIN \
+    print-ROUTED_SKEW_MARGIN print-ROUTED_SKEW_LIMIT \
     | sed -n 's/^ROUTED_[A-Z_]*: *//p'); \
   if [ "$$1" = 1 ] && [ "$$(cat $(LAYOUT_RESULTS)/5_2_rounds.sha256 2>/dev/null)" != "$$(sha256sum < $(LAYOUT_RESULTS)/5_2_route.odb)" ]; then \
     mv $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_router.odb && \
@@ -159,7 +160,7 @@ routed_rounds = \
       --output $(LAYOUT_RESULTS)/5_2_route.odb --work $(ROUNDS_WORK) \
       --session '$(ROUNDS_SESSION)' --timing '$(ROUNDS_TIMING)' \
       --sdc-func constraints/dbf_func.sdc --sdc-shift constraints/dbf_shift.sdc \
-      --setup-margin $$2 --hold-margin $$3 --capture-margin $$4 && \
+      --setup-margin $$2 --hold-margin $$3 --capture-margin $$4 $${6:+--skew-margin $$5 --skew-limit $$6} && \
     sha256sum < $(LAYOUT_RESULTS)/5_2_route.odb > $(LAYOUT_RESULTS)/5_2_rounds.sha256; \
   fi
 
