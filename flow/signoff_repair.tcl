@@ -38,6 +38,7 @@ set count_before [llength [get_cells *]]
 # corner
 set ::capture_arrival_options {}
 source [file dirname [info script]]/capture_centre.tcl
+source [file dirname [info script]]/register_skew.tcl
 
 set banks {}
 foreach sram [get_cells -hierarchical *u_sram.u_macro] {
@@ -60,6 +61,18 @@ if {$kind eq "capture"} {
     incr swapped [capture_centre $block $index]
   }
   if {$swapped > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPAIR_REPORT_DIR)/drc.rpt -droute_end_iter 64
+  }
+}
+
+# Register skew, where the level bounds it, evened out to its limit less the
+# margin by the sizes of the tree's cells
+if {$kind eq "skew"} {
+  set block [ord::get_db_block]
+  if {[skew_even $block [expr {$::env(REPAIR_SKEW_LIMIT) - $::env(REPAIR_MARGIN)}] 6] > 0} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
@@ -96,6 +109,9 @@ if {$corner eq "slow" && $spef ne ""} {
     puts [format "Captures: bank %d first %.3f last %.3f ns after its SRAM" $index $first $last]
   }
   puts [format "Captures: worst margin %.3f ns" $worst]
+  if {[info exists ::env(REPAIR_SKEW_LIMIT)] && $::env(REPAIR_SKEW_LIMIT) ne ""} {
+    puts [format "Clock: register skew %.4f ns" [skew_of [skew_registers]]]
+  }
 }
 
 write_db $::env(REPAIR_OUTPUT)

@@ -53,6 +53,7 @@ def session(args, kind, corner, mode, spef, source, target, margin):
         "REPAIR_OUTPUT": target,
         "REPAIR_MARGIN": f"{margin}",
         "REPAIR_REPORT_DIR": os.path.dirname(target),
+        "REPAIR_SKEW_LIMIT": "" if args.skew_limit is None else f"{args.skew_limit}",
     })
     name = os.path.splitext(os.path.basename(target))[0]
     log = os.path.join(args.work, f"{name}.log")
@@ -66,7 +67,9 @@ def session(args, kind, corner, mode, spef, source, target, margin):
     if not lines:
         raise RoundError(f"session {name} printed no result line, log in {log}")
     margins = [line.split()[-2] for line in text if line.startswith("Captures: worst margin")]
-    return lines[-1], (float(margins[-1]) if margins else None)
+    skews = [line.split()[-2] for line in text if line.startswith("Clock: register skew") and line.endswith(" ns")
+             and len(line.split()) == 5]
+    return lines[-1], (float(margins[-1]) if margins else None), (float(skews[-1]) if skews else None)
 
 
 def timing(args, odb_file, name):
@@ -82,7 +85,7 @@ def timing(args, odb_file, name):
         raise RoundError(f"no timing report {report}")
     with open(report) as stream:
         figures = json.load(stream).get("figures", {})
-    needed = [figure for kind, (_corner, _mode, figure) in KINDS.items() if kind != "capture"]
+    needed = [figure for kind, (_corner, _mode, figure) in KINDS.items() if kind not in ("capture", "skew")]
     missing = [figure for figure in needed if figure not in figures]
     if missing:
         raise RoundError(f"{report} lacks {', '.join(missing)}")
@@ -90,23 +93,28 @@ def timing(args, odb_file, name):
         if not os.path.isfile(os.path.join(out, "parasitics", corner)):
             raise RoundError(f"{out}/parasitics has no {corner}")
     measure = os.path.join(args.work, f"measure_{name}.odb")
-    _line, margin = session(args, "none", "slow", "func", os.path.join(out, "parasitics", SPEF["slow"]),
-                            os.path.abspath(odb_file), measure, 0.0)
+    _line, margin, skew = session(args, "none", "slow", "func", os.path.join(out, "parasitics", SPEF["slow"]),
+                                  os.path.abspath(odb_file), measure, 0.0)
     if margin is None:
         raise RoundError(f"session measure_{name} printed no capture margin")
     figures["capture_margin_ns"] = margin
+    if args.skew_limit is not None:
+        if skew is None:
+            raise RoundError(f"session measure_{name} printed no register skew")
+        figures["skew_margin_ns"] = args.skew_limit - skew
     for suffix in (".odb", ".def"):
         os.remove(os.path.splitext(measure)[0] + suffix)
     return out, figures
 
 
 def slacks(figures):
-    return {key: value for key, value in figures.items() if "_slack_" in key or key == "capture_margin_ns"}
+    return {key: value for key, value in figures.items()
+            if "_slack_" in key or key in ("capture_margin_ns", "skew_margin_ns")}
 
 
 def margins(args):
     return {"setup": args.setup_margin, "hold_func": args.hold_margin, "hold_shift": args.hold_margin,
-            "capture": args.capture_margin}
+            "capture": args.capture_margin, "skew": args.skew_margin}
 
 
 def worse_elsewhere(before, after, kind, aims):
@@ -144,8 +152,14 @@ def main():
     parser.add_argument("--hold-margin", type=float, required=True)
     parser.add_argument("--capture-margin", type=float, required=True,
                         help="least distance of every bank's captures to the ends of their window")
+    parser.add_argument("--skew-limit", type=float,
+                        help="register clock skew that the level allows, which adds a skew session")
+    parser.add_argument("--skew-margin", type=float, default=0.0,
+                        help="least distance of the register skew to its limit")
     parser.add_argument("--max-sessions", type=int, default=8)
     args = parser.parse_args()
+    if args.skew_limit is not None:
+        KINDS["skew"] = ("slow", "func", "skew_margin_ns")
     args.sdc = {"func": args.sdc_func, "shift": args.sdc_shift}
 
     if os.path.isdir(args.work):
@@ -173,8 +187,8 @@ def main():
         corner, mode, figure = KINDS[kind]
         count += 1
         target = os.path.join(args.work, f"step{count}.odb")
-        session_kind = {"setup": "setup", "capture": "capture"}.get(kind, "hold")
-        line, _margin = session(args, session_kind, corner, mode,
+        session_kind = {"setup": "setup", "capture": "capture", "skew": "skew"}.get(kind, "hold")
+        line, _margin, _skew = session(args, session_kind, corner, mode,
                                 os.path.join(timing_dir, "parasitics", SPEF[corner]), best, target, aims[kind])
         print(line, flush=True)
         new_dir, new_figures = timing(args, target, f"step{count}")
@@ -189,8 +203,8 @@ def main():
             follow_corner, follow_mode, _follow_figure = KINDS[follow]
             count += 1
             follow_target = os.path.join(args.work, f"step{count}.odb")
-            follow_kind = {"setup": "setup", "capture": "capture"}.get(follow, "hold")
-            line, _margin = session(args, follow_kind, follow_corner, follow_mode,
+            follow_kind = {"setup": "setup", "capture": "capture", "skew": "skew"}.get(follow, "hold")
+            line, _margin, _skew = session(args, follow_kind, follow_corner, follow_mode,
                                     os.path.join(new_dir, "parasitics", SPEF[follow_corner]), target,
                                     follow_target, aims[follow])
             print(line, flush=True)
@@ -229,8 +243,9 @@ def main():
     # Table of the sessions and the final read
     keys = [KINDS[kind][2] for kind in KINDS]
     with open(os.path.join(args.work, "rounds.txt"), "w") as table:
-        table.write("Session  Kind        Gain      Setup slow  Hold fast  Hold fast  Capture     Result\n")
-        table.write("                       (ns)      func (ns)   func (ns)  shift (ns) margin (ns)\n")
+        skew_head = ("  Skew     ", "  margin   ") if "skew" in KINDS else ("", "")
+        table.write("Session  Kind        Gain      Setup slow  Hold fast  Hold fast  Capture   " + skew_head[0] + "  Result\n")
+        table.write("                       (ns)      func (ns)   func (ns)  shift (ns) margin (ns)" + skew_head[1] + "\n")
         for number, kind, gain, result, values in rows:
             table.write(f"{number:<8} {kind:<11} {gain:>6}   " +
                         "  ".join(f"{values[key]:+9.3f}" for key in keys) + f"   {result}\n")
