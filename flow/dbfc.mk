@@ -122,9 +122,21 @@ export ROUTED_SETUP_MARGIN   = 0.20
 export ROUTED_HOLD_MARGIN    = 0.06
 export ROUTED_CAPTURE_MARGIN = 0.0
 
+# The plan allows 0.20 ns of register skew at the slow corner. Routed clock
+# nets read up to 0.1 ns more skew on the sign-off's parasitics than the
+# tree's estimate, so a skew session resizes the tree's cells on those
+# parasitics until the skew is 0.01 ns inside the limit.
+export ROUTED_SKEW_LIMIT  = 0.20
+export ROUTED_SKEW_MARGIN = 0.01
+
 # ============================================================================
 # Routing
 # ============================================================================
+
+# The clock nets above the registers' leaves run on Metal4 and Metal5, whose
+# resistance is a quarter to a third of Metal2's, so that the routed trunk
+# keeps the balance of the tree
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 
 # The channel carries about 920 nets past the APB region on some 930
 # horizontal tracks, so the router keeps back less capacity than dbf's
