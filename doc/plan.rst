@@ -428,7 +428,13 @@ in both modes, on top of the 0.05 ns hold uncertainty of the constraints. The
 flow's own timer reads the fast corner up to 0.08 ns more optimistic than the
 sign-off, because its extraction keeps the nominal wire capacitance at every
 corner while the sign-off takes 0.88 of it at the fast corner, so the flow's
-hold repair aims at 0.13 ns (Timing correlation, section 2).
+hold repair aims at 0.13 ns (Timing correlation, section 2). At every level
+the routed layout is then repaired in rounds on the sign-off's own
+parasitics, which take hold to 0.06 ns, setup to 0.20 ns and every bank's
+captures into their window wherever the routed layout falls short, each
+round timed again by the sign-off (section 11.4). A round that gains but
+takes another figure below its aim is kept only together with one round of
+that figure's kind behind it, and only where the two lose nothing.
 
 8.3 Spare cells
 ---------------
@@ -735,8 +741,10 @@ clock tree, in this order.
 4. Delay cells in the clock set each bank's offset: ahead of the SRAM driver
    or behind the capture gate, whichever lands the middle of the bank's
    captures nearest 0.30 ns at the slow corner. After repair a bank whose
-   first capture lies within 0.02 ns of the floor gets a faster cell ahead
-   of its SRAM driver. No hold buffer sets an offset.
+   first capture lies within 0.02 ns of the floor is narrowed by resizing
+   one cell of its capture tree at a time and then centred in its window by
+   the sizes of its delay cells, SRAM driver and capture tree root, as the
+   routed rounds do. No hold buffer sets an offset.
 5. The tree is built from inverters and buffers of every size, which takes
    the register latency at the slow corner from about 2.07 to 1.60 ns at
    equal placement, and each clock port drives one buffer alone.
@@ -1189,3 +1197,39 @@ Register insertion delay, mean     at most ``dbf``'s 1.772 ns   1.877 ns (1.713 
 ``dbf``'s 1.772 ns is a reading of the flow's extraction. On the sign-off's
 parasitics ``dbf`` of release 4.0 reads 1.895 ns and 0.173 ns of skew, so
 the mean of release 5.1 lies below ``dbf``'s in either reading.
+
+11.5 Release 5.2
+----------------
+
+Release 5.2 mends the sequencer's disable (section 5.2, Caminha-DBF design
+review, finding 53) and lays every level out again from that RTL, in the
+outlines, pins and pin order of releases 4.0 and 5.1. The following table
+gives the settings that differ from those releases, with the reason for
+each.
+
+=============================  =======================  =====================================================
+Setting                        Levels                   Reason
+=============================  =======================  =====================================================
+Routed repair rounds           ``dbf``, ``dbf2``        The repair at global route left ``dbf``'s fast hold
+(ROUTED_ROUNDS and its aims)                            at an SRAM data input at +0.042 ns on the sign-off's
+                                                        parasitics, below the margin of 0.05 ns (section
+                                                        8.2), and both levels' captures just outside their
+                                                        window.
+Capture narrowing and          every level              A bank with a capture spread of 0.068 ns could not
+centring after repair                                   be set into its window by one delay cell, and its
+(``flow/cts_repair.tcl``)                               first capture fell to 0.244 ns.
+Capture aim, midway            ``dbfc``                 0.26 to 0.29 ns left a bank with 0.046 ns of spread
+(CAPTURE_OFFSET_AIM)                                    at 0.249 ns after repair, so the aim is 0.285 to
+                                                        0.315 ns.
+APB input buffers at the pins  ``dbfc``                 The APB pins lie about 500 um from the register
+(PORT_BUFFERS_AT_PINS)                                  block, and a pin wire of 0.1 pF made the timing
+                                                        model's hold at ``apb_paddr[5]`` 0.011 ns optimistic
+                                                        at the slow corner.
+Clock trunk on Metal4 and      ``dbfc``                 The routed register skew read 0.258 ns on the
+Metal5 (CLOCK_ROUTING_LAYERS)                           sign-off's parasitics against 0.168 ns on the tree's
+                                                        estimate, with the trunk on Metal2 to Metal5.
+Skew session of the rounds     ``dbfc``                 With the trunk on Metal4 and Metal5 the skew read
+(ROUTED_SKEW_LIMIT, 0.20 ns;                            0.221 ns. The session resizes the tree's cells above
+ROUTED_SKEW_MARGIN, 0.01 ns)                            the latest and earliest registers on the sign-off's
+                                                        parasitics until the skew is 0.19 ns or less.
+=============================  =======================  =====================================================

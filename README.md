@@ -13,7 +13,7 @@ that runs it at 106 MHz (9.43 ns), the speed of releases 1.0 to 3.0.
 
 The same RTL is built at three levels. `dbf` is the one-lane block in the
 statement of work's outline, `dbf2` the two-lane derivative, and `dbfc`
-(release 5.1) the one-lane block in a compact outline 20% smaller, for a
+the one-lane block in a compact outline 20% smaller, for a
 chip whose strip can take only a shorter and lower block. `dbf` and `dbf2`
 differ in the lane count that their design descriptions set; `dbfc` builds
 `dbf`'s netlist, function, `ID`, ports and timing limits and differs only in
@@ -23,7 +23,10 @@ the pins and the outline of release 3.0 and is laid out again from its RTL,
 with each SRAM's read captures at their pins and clocked a planned 0.25 to
 0.35 ns after the SRAM; release 5.0 lays the same RTL out in `dbfc`'s
 outline, and release 5.1 lays it out there again, closed on the sign-off's
-own parasitics.
+own parasitics. Release 5.2 mends how the sequencer defers a disable that
+reaches the core in the cycle in which a pulse's first beat is taken
+(`doc/design_review.rst`, finding 53) and lays all three levels out again
+from that RTL, in the outlines, pins and pin order of releases 4.0 and 5.1.
 
 | Level | Lanes | Pulse, limit | Pulse rate | Die | Spare cells | State |
 |---|---|---|---|---|---|---|
@@ -400,24 +403,27 @@ to a cache folder. Every target builds the level `dbf` unless `LEVEL=dbf2`
 or `LEVEL=dbfc` is given; `dbf2` builds in `build/dbf2/` and `dbfc` in
 `build/dbfc/`. The finished layout is the
 flow's own from the RTL. `LAYOUT_FROM=change` makes `make final` take a
-metal-only change on the released base instead, as release 2.2 was made.
+metal-only change on the released base instead. The change in `flow/eco/`
+is release 2.2's on the release 2.1 base, and `make change` with it runs at
+commit 1462faf; it is not a step of `make signoff` or `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for the three levels: sign-off lock, design, bench, coverage and mutants; model and unit tests; the mutant proofs; the gating checks; synthesis, the lane-count and revision checks; the comparison with release 2.2; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check; own checks on the placed netlist |
+| `make ci` | The test command, for the three levels: sign-off lock, design, bench, coverage and mutants; model and unit tests; the mutant proofs; the gating checks; synthesis, the lane-count and revision checks; the comparison with release 4.0; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan check; own checks on the placed netlist |
 | `make model` | Reference model, its accuracy test against floating point, directed cases and vectors |
 | `make unit` | Unit tests of the arithmetic, the register file and the top at both lane counts |
-| `make bench`, `make extra-bench` | The top testbench's runs of the design description, and the extra bench's runs |
+| `make bench`, `make extra-bench` | The top testbench's runs of the design description, and the extra benches' runs, the disable bench's sweeps among them |
 | `make mutant-compare` (and `LEVEL=dbf2`, `MUTANTS=...`) | Each mutant of `tb/mutants` applied to a copy of the RTL, with every bench run of the sign-off on the copy and on the RTL and the port traces compared |
 | `make gating-bench` (and `LEVEL=dbf2`), `make gating-faults` | The clock gating checks bound into the top bench and the scan bench with every gate forced open; the same checks on damaged copies of the RTL, each of which must fail |
 | `make power-loads`, `make power-breakdown` (and `LEVEL=dbf2`) | Each register group's loads on the workload; the sign-off's power by class, unit, register group and SRAM |
-| `make synth`, `make equiv-speed` (and `LEVEL=dbf2`) | Synthesis, and its comparison with release 3.0's: register by register against release 3.0's RTL synthesized at the new period, each clock gate read as an enable, differing only at the points that `formal/speed_points.txt` names, and both netlists proved equal to release 3.0's RTL at every port |
+| `make synth`, `make equiv-disable` (any `LEVEL`) | Synthesis, and its comparison with release 4.0: register by register against release 4.0's RTL synthesized by this tree's script, each clock gate read as an enable, differing only at the sequencer points that `formal/disable_points.txt` names, and the netlist proved equal to this tree's RTL at every output |
+| `make equiv-speed` (and `LEVEL=dbf2`) | Release 4.0's comparison with release 3.0, register by register against release 3.0's RTL synthesized at 8.33 ns (`formal/speed_points.txt`) and at every port against release 3.0's RTL. It runs at commit 6c6f3f8 and is not a step since release 5.2, whose sequencer differs from release 3.0's |
 | `make equiv-power` with `RELEASE_CANDIDATE` set to `releases/3.0/synth/named.v` in the level's build folder | Release 3.0's synthesis, as `make equiv-speed` leaves it, against release 2.2's, differing only at the points that `formal/power_points.txt` names |
 | `make base` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The base of metal-only changes rebuilt from its release commit (release 4.0 for `dbf` and `dbf2`, release 5.1 for `dbfc`) and checked against `flow/base.sha256`; the level's `base/` folder keeps the routed database, DEF, GDS, constraints and logs |
-| `make equiv-compact LEVEL=dbfc` | `dbfc`'s synthesis against `dbf`'s release 4.0 synthesis rebuilt from its commit, register by register, differing at none of the points (`formal/compact_points.txt`) |
+| `make equiv-compact LEVEL=dbfc` | `dbfc`'s synthesis against `dbf`'s release 4.0 synthesis rebuilt from its commit, register by register, differing at none of the points (`formal/compact_points.txt`). It runs at commit 95f138f and is not a step since release 5.2 |
 | `make global-route`, `make trial-report LEVEL=dbfc DBFC_TRIAL=A` | The layout to the first global route; a trial outline's densities, slow-corner timing by class, channel track use and congestion map (`runs/area-1.rst`) |
 | `make final`, `make change` | The finished layout with its GDS layer check; a metal-only change on the base |
-| `make signoff`, `make signoff LEVEL=dbf2`, `make signoff LEVEL=dbfc` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 3.0, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
+| `make signoff`, `make signoff LEVEL=dbf2`, `make signoff LEVEL=dbfc` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 4.0, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
 | `make change-report`, `make change-picture` (and `LEVEL=dbf2`) | Each used spare with what it implements, the new nets with length and slack, the spares left and the rerouted nets; the layout picture with the change marked |
 | `make handoff`, `make handoff LEVEL=dbf2` | The hand-off views: GDS, abstract LEF, routed netlist, SPEF and functional Liberty at the slow, typical and fast corners, shift-mode Liberty at the slow and fast corners, and the stand-alone SDC of both modes, with their check |
 | `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's, or at `LEVEL=dbfc` against the level's own routed DEF |
@@ -434,7 +440,7 @@ metal-only change on the released base instead, as release 2.2 was made.
 The project's own checks cover what the sign-off does not measure: the
 lane-count check (`make lane-check`), the revision check on the synthesized
 and routed netlists (`make revision-check`, `make revision-check-routed`),
-the comparison with release 3.0 (`make equiv-speed`), the gating checks
+the comparison with release 4.0 (`make equiv-disable`), the gating checks
 (`make gating-bench`), the base's sums (`make base-check`), the four-state reset check (`make xprop`), the loop and
 gate latencies and the pulse against the model on a netlist (`make
 latency`), the scan shift simulation (`make scan-sim`), the read captures'
