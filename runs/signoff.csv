@@ -31,16 +31,16 @@ dbf2,timed_endpoints,16515
 dbf2,wire_length_um,3.03551e+06
 dbfc,bench_gate_latency,81
 dbfc,bench_pulse_cycles,8209
-dbfc,cell_area_um2,509736
+dbfc,cell_area_um2,504510
 dbfc,core_area_um2,3.67611e+06
 dbfc,die_area_um2,3.78356e+06
 dbfc,excepted_endpoints,568
 dbfc,exceptions,16
-dbfc,hold_slack_ns,0.104744
+dbfc,hold_slack_ns,0.106892
 dbfc,max_delays_ns,8.33
 dbfc,period_ns,8.33
-dbfc,power_mw,50.6054
-dbfc,setup_slack_ns,0.26634
+dbfc,power_mw,50.4132
+dbfc,setup_slack_ns,0.261811
 dbfc,synth_cells,28256
 dbfc,timed_endpoints,13423
-dbfc,wire_length_um,3.07067e+06
+dbfc,wire_length_um,3.06907e+06

@@ -58,32 +58,32 @@ set_load 0.020 [all_outputs]
 # layout.
 
 # Sample link
-set_input_delay  3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {sample_valid sample_first sample_data[*]}]
-set_input_delay  0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {sample_valid sample_first sample_data[*]}]
-set_output_delay 3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports sample_ready]
-set_output_delay 0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports sample_ready]
+set_input_delay  3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {sample_valid sample_first sample_data[*]}]
+set_input_delay  0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {sample_valid sample_first sample_data[*]}]
+set_output_delay 3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports sample_ready]
+set_output_delay 0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports sample_ready]
 
 # Beam link
-set_input_delay  3.8 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports beam_ready]
-set_input_delay  0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports beam_ready]
-set_output_delay 3.8 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {beam_valid beam_data[*] beam_gate[*] beam_pair[*]}]
-set_output_delay 0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {beam_valid beam_data[*] beam_gate[*] beam_pair[*]}]
+set_input_delay  3.8 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports beam_ready]
+set_input_delay  0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports beam_ready]
+set_output_delay 3.8 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {beam_valid beam_data[*] beam_gate[*] beam_pair[*]}]
+set_output_delay 0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {beam_valid beam_data[*] beam_gate[*] beam_pair[*]}]
 
 # APB slave
-set_input_delay  9.0 -max -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay  0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay 9.0 -max -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay 0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay  9.0 -max -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay  0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay 9.0 -max -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay 0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan, chain 0 on apb_clk and chains 1 to 7 on core_clk
-set_input_delay  3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay  0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay 3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay 0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_131__00526_/X}] [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  3.5 -max -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {scan_in[0]}]
-set_input_delay  0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {scan_in[0]}]
-set_output_delay 3.5 -max -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.offset[19]/CLK}] [get_ports {scan_out[0]}]
+set_input_delay  3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay 3.5 -max -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay 0.0 -min -clock core_clk -reference_pin [get_pins {clkbuf_leaf_76__00526_/X}] [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  3.5 -max -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {scan_in[0]}]
+set_input_delay  0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {scan_in[0]}]
+set_output_delay 3.5 -max -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0 -min -clock apb_clk -reference_pin [get_pins {u_regs.u_reload_sync.stage1/CLK}] [get_ports {scan_out[0]}]
 
 # ============================================================================
 # Resets
