@@ -9,22 +9,24 @@ Caminha-DBF Doppler beamformer: integration
 hard macro on IHP SG13G2. It takes one beat per range gate and pulse on the
 sample link, forms 64 Doppler beams per gate and sends them in pairs on the
 beam link, with configuration and status on an APB slave. The macro holds
-34,932 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
-Release 4.0 is the 120 MHz speed grade: ``core_clk`` runs at 120 MHz
-(8.33 ns at the slow corner), against 106 MHz (9.43 ns) in release 3.0, and
-``apb_clk`` at 50 MHz (20 ns). The two clocks are asynchronous. A chip that
-runs ``core_clk`` at 106 MHz can use the release 4.0 macro as it is
-(section 8.1). Function, ports and registers are specified in the
-Caminha-DBF plan and the Caminha-DBF interface. The two-lane derivative
-``dbf2`` has its own datasheet, Caminha-DBF integration of dbf2.
+34,896 placed cells and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
+``core_clk`` runs at 120 MHz (8.33 ns at the slow corner), the speed grade
+of release 4.0, against 106 MHz (9.43 ns) in release 3.0, and ``apb_clk``
+at 50 MHz (20 ns). The two clocks are asynchronous. A chip that runs
+``core_clk`` at 106 MHz can use the macro as it is (section 8.1).
+Function, ports and registers are specified in the Caminha-DBF plan and the
+Caminha-DBF interface. The two-lane derivative ``dbf2`` has its own
+datasheet, Caminha-DBF integration of dbf2.
 
-Every figure in this datasheet is taken from the release 4.0 layout, built
-from a clean clone of commit 6c6f3f8, and from the sign-off runs of that
-layout, unless the text names another source. Release 4.0 was laid out
-again from the unchanged RTL of release 3.0 so that it closes timing at
-8.33 ns (section 9.3). Its outline, pins, pin order and supply grid are those of
-release 3.0, but the cell placement, clock trees and wiring are new. The
-full sign-off run of that layout passed 32 checks, and two did not apply.
+The macro is released as release 5.2. It mends how the sequencer defers a
+disable that reaches the core in the cycle of a gate-0 or framing beat
+(section 9.4) and was laid out again from that RTL. Its outline, pins, pin
+order and supply grid are those of release 4.0, but the cell placement,
+clock trees and wiring are new. Every figure in this datasheet is taken
+from the release 5.2 layout, built from a clean clone of commit
+RELEASE_COMMIT by ``make signoff``, and from the sign-off runs of that
+layout, unless the text names another source. The full sign-off run of
+that layout passed 32 checks, and two did not apply.
 
 2 Outline and pins
 ==================
@@ -111,15 +113,19 @@ as an ideal source, so the figure assumes no strap width, via array or grid
 resistance of the chip. The chip must connect its straps to the macro's by
 TopVia2 at each of these crossings.
 
-The following table gives the drop on the release 4.0 layout against the
+The following table gives the drop on the release 5.2 layout against the
 specification's limit of 2% of the 1.20 V supply on each rail.
 
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  0.756 mV (0.063%)   0.191 mV          23.24 mV (1.937%)
-``VSS``  0.702 mV (0.059%)   0.175 mV          23.30 mV (1.942%)
+``VDD``  1.033 mV (0.086%)   0.185 mV          22.97 mV (1.914%)
+``VSS``  0.675 mV (0.056%)   0.173 mV          23.33 mV (1.944%)
 =======  ==================  ================  ==========================
+
+The worst drop of ``VDD`` lies at about (2,226, 431) um and that of ``VSS``
+at about (2,073, 684) um, both in the centre gap between the SRAM columns,
+against 0.756 and 0.702 mV in release 4.0.
 
 4 Clocks and crossings
 ======================
@@ -127,67 +133,78 @@ Net      Worst drop          Average drop      Left for the chip's grid
 4.1 Insertion delay
 -------------------
 
-Both clocks enter on the west edge, and each clock port drives one buffer
-alone, below which every sink of its tree hangs. ``apb_clk`` serves only
-the register file at the west end, and ``core_clk`` the rest of the strip.
-The trees are built of inverters and buffers, 670 in all against 614 in
-release 3.0.
+Both clocks enter on the west edge, and each clock port drives one cell
+alone (an ``sg13g2_inv_8`` on ``core_clk`` and an ``sg13g2_buf_16`` on
+``apb_clk``), below which every sink of its tree hangs. ``apb_clk`` serves
+only the register file at the west end, and ``core_clk`` the rest of the
+strip. The trees are built of inverters and buffers, 724 in all against 670
+in release 4.0.
 
 The following table gives the insertion delay from each clock port to the
-sinks in the clock report of the routed layout, with the parasitics
-extracted from that layout. The times are late arrivals of the rising
-edge, and include the functional constraints' late derate of 1.05, so the
-delay without derate is the figure divided by 1.05. The read captures are
-listed apart from the other registers, because they are clocked a planned
-offset after their SRAM (section 4.3). The report gives the slow and fast
-corners only.
+sinks in the clock report of the routed layout. Since release 5.2 the
+report reads the sign-off's own parasitics of each corner, which carry
+about twice the resistance of the flow's own extraction on clock nets and
+so read the tree later. Release 4.0 gave its figures on the flow's
+extraction. The times are late arrivals of the rising edge, and include the
+functional constraints' late derate of 1.05, so the delay without derate
+is the figure divided by 1.05. The read captures are listed apart from the
+other registers, because they are clocked a planned offset after their
+SRAM (section 4.3). The report gives the slow and fast corners only.
 
 ============  =============  =====  ======  =====  =====  =====  =====
 Clock         Sinks          Count  Corner  Min    Mean   Max    Skew
                                             (ns)   (ns)   (ns)   (ns)
 ============  =============  =====  ======  =====  =====  =====  =====
-``core_clk``  registers      2,408  slow    1.696  1.772  1.845  0.150
-``core_clk``  registers      2,408  fast    0.735  0.771  0.809  0.074
-``core_clk``  read captures  440    slow    1.937  1.981  2.022  0.086
-``core_clk``  read captures  440    fast    0.844  0.872  0.903  0.059
-``core_clk``  SRAMs          8      slow    1.631  1.674  1.695  0.064
-``core_clk``  SRAMs          8      fast    0.717  0.739  0.760  0.044
-``apb_clk``   registers      265    slow    0.701  0.722  0.738  0.037
-``apb_clk``   registers      265    fast    0.300  0.310  0.318  0.018
+``core_clk``  registers      2,409  slow    1.630  1.699  1.755  0.126
+``core_clk``  registers      2,409  fast    0.717  0.753  0.783  0.066
+``core_clk``  read captures  440    slow    1.890  1.949  2.025  0.135
+``core_clk``  read captures  440    fast    0.867  0.890  0.913  0.046
+``core_clk``  SRAMs          8      slow    1.556  1.621  1.683  0.127
+``core_clk``  SRAMs          8      fast    0.723  0.743  0.766  0.043
+``apb_clk``   registers      265    slow    0.680  0.709  0.736  0.057
+``apb_clk``   registers      265    fast    0.284  0.298  0.310  0.026
 ============  =============  =====  ======  =====  =====  =====  =====
 
 The register counts include the 42 spare flip-flops of section 9, 38 on
 ``core_clk`` and 4 on ``apb_clk``, all free and all on the ungated part of
 each tree. The skew of each clock includes the registers behind the clock
 gates of section 4.3. The worst clock-pin slew over both corners is
-0.079 ns. In release 3.0 the 2,847 registers of ``core_clk``, read captures
-included, had a mean of 2.009 ns and a skew of 0.293 ns at the slow corner.
+0.083 ns. On the same parasitics the ``core_clk`` registers of release 4.0
+had a mean of 1.895 ns and a skew of 0.173 ns at the slow corner (1.772
+and 0.150 ns on the flow's extraction), and its read captures trailed their
+SRAM by 0.292 to 0.352 ns (release record 5.1, section 4). At the tree
+stage, on the estimate from the placement, the registers of release 5.2
+read a mean of 1.688 ns and a skew of 0.096 ns.
 
 The clock network was planned in the Caminha-DBF plan, section 8.8. The
 following table sets its result on this layout beside the plan, as late
-arrivals at the slow corner.
+arrivals at the slow corner on the sign-off's parasitics.
 
 =================================  ===========================  ==============================
-Item                               Plan                         Release 4.0
+Item                               Plan                         Release 5.2
 =================================  ===========================  ==============================
-Clock port                         one buffer alone             one buffer on each port
-Tree cells                         inverters and buffers,       670 (release 3.0: 614)
+Clock port                         one buffer alone             one cell on each port
+Tree cells                         inverters and buffers,       724 (release 4.0: 670)
                                    fanout 8 at most
 Capture branch of a bank           branch buffer, SRAM driver,  8 branches
                                    capture gate, delay cells
-Capture offset, first capture      0.25 to 0.35 ns              0.279 to 0.317 ns
-Register skew, captures apart      at most 0.20 ns              0.150 ns
-Register insertion delay, mean     at most release 3.0's        1.772 ns (release 3.0:
-                                                                2.009 ns with the captures)
-Read captures, mean                offset after the SRAMs       1.981 ns
-Clock-pin slew                     at most 0.15 ns (typical)    0.055 ns typical, 0.079 ns
+Capture offset, every capture      0.25 to 0.35 ns              0.279 to 0.347 ns
+                                                                (release 4.0: 0.292 to
+                                                                0.352 ns)
+Register skew, captures apart      at most 0.20 ns              0.126 ns (release 4.0:
+                                                                0.173 ns)
+Register insertion delay, mean     at most release 3.0's        1.699 ns (release 4.0:
+                                   (2.009 ns with the captures  1.895 ns)
+                                   on the flow's extraction)
+Read captures, mean                offset after the SRAMs       1.949 ns
+Clock-pin slew                     at most 0.15 ns (typical)    0.054 ns typical, 0.083 ns
                                                                 over both corners
 =================================  ===========================  ==============================
 
 The port budgets of the constraints count from the mean clock arrival at the
 registers, midway between early and late arrival. The sign-off's timer, with
-its own extraction, puts that mean at 1.836 ns (slow), 1.160 ns (typical)
-and 0.785 ns (fast) for ``core_clk`` and at 0.714, 0.452 and 0.302 ns for
+its own extraction, puts that mean at 1.654 ns (slow), 1.067 ns (typical)
+and 0.737 ns (fast) for ``core_clk`` and at 0.675, 0.425 and 0.284 ns for
 ``apb_clk``. The chip's tree must therefore deliver each clock to the
 macro's port that much ahead of the chip registers that exchange data with
 the macro. The Liberty models also carry minimum and maximum
@@ -202,22 +219,25 @@ register farthest from the mean at each corner.
 Clock         Corner  Skew (ns)   Register                                Margin
                                                                           (ns)
 ============  ======  ==========  ======================================  ======
-``core_clk``  slow    0.219       ``gen_bank[4].u_bank.read_data[0]``     0.281
-``core_clk``  typ     0.160       ``gen_bank[4].u_bank.read_data[0]``     0.340
-``core_clk``  fast    0.126       ``gen_bank[4].u_bank.read_data[0]``     0.374
-``apb_clk``   slow    0.022       ``u_regs.read_data[13]``                0.578
-``apb_clk``   typ     0.014       ``u_regs.read_data[13]``                0.586
-``apb_clk``   fast    0.012       ``u_regs.read_data[13]``                0.588
+``core_clk``  slow    0.243       ``gen_bank[2].u_bank.read_data[0]``     0.257
+``core_clk``  typ     0.152       ``gen_bank[2].u_bank.read_data[0]``     0.348
+``core_clk``  fast    0.106       ``gen_bank[4].u_bank.read_data[0]``     0.394
+``apb_clk``   slow    0.028       ``u_regs.read_data[19]``                0.572
+``apb_clk``   typ     0.019       ``u_regs.read_data[19]``                0.581
+``apb_clk``   fast    0.013       ``u_regs.read_data[19]``                0.587
 ============  ======  ==========  ======================================  ======
 
 The latest read captures set the ``core_clk`` figure, and the captures of a
-bank lie within 0.032 ns of one another, so the planned offset keeps them
-inside the window. In release 3.0 the port registers lay within 0.125 ns
-(``core_clk``) and 0.059 ns (``apb_clk``) of the mean at the slow corner.
+bank lie within 0.028 ns of one another, so the planned offset keeps them
+inside the window. ``u_regs.read_data[19]`` sets the ``apb_clk`` figure,
+clocked ahead of the mean. In release 4.0 the port registers lay within
+0.219 ns (``core_clk``) and 0.022 ns (``apb_clk``) of the mean at the slow
+corner.
 
 The following table gives the port budgets of the functional constraints,
 which hold with a ``sg13g2_buf_4`` driving each input and 20 fF on each
-output. Every minimum delay is 0 ns. The budgets are those of release 3.0.
+output. Every minimum delay is 0 ns. The budgets are unchanged since
+release 3.0.
 
 ===========================================  ============  ============================
 Ports                                        Clock         Input and output delay, max
@@ -239,13 +259,14 @@ read captures of the eight banks, which share a branch with their SRAM and
 have a second gate of their own (section 4.3). The gate is open while a
 gate is issued or the lane holds work, and while the bank clear runs, and it
 closes while the pipeline is frozen by back-pressure. ``scan_en`` drives its
-test enable and forces it open. The gate lies 499 um from the centre of its
-sinks, which spread along the whole strip.
+test enable and forces it open. The gate lies 347 um from the centre of its
+sinks, which spread along the whole strip, and its farthest sink is
+2,527 um away.
 
-The gate's own clock pin sits at 0.491 ns (slow) and 0.213 ns (fast) on the
+The gate's own clock pin sits at 0.387 ns (slow) and 0.186 ns (fast) on the
 tree, well ahead of the registers. A skew report that pairs the gate with a
 register therefore shows a large skew. The clock report pairs it with
-``u_seq.state[1]`` and shows 1.533 ns (slow) and 0.832 ns (fast), the
+``u_seq.work_count[5]`` and shows 1.600 ns (slow) and 0.850 ns (fast), the
 0.30 ns setup uncertainty included. That check lies inside the macro and is
 part of its sign-off timing.
 
@@ -284,23 +305,22 @@ Gate                                           Clock         Flip-flops  Enable
 ``u_regs.u_status_copy_gate``                  ``apb_clk``   53          ``status_capture``
 =============================================  ============  ==========  =========================================
 
-Of the 3,113 flip-flops, 1,794 (57.6%) stand behind a gate of this table,
+Of the 3,114 flip-flops, 1,794 (57.6%) stand behind a gate of this table,
 1,660 on ``core_clk`` and 134 on ``apb_clk``. The capture gates stand behind
 the lane gate, and another 789 flip-flops stand behind the lane gate alone,
-so 2,583 (83.0%) are gated in all. The 530 ungated flip-flops include the 42
+so 2,583 (82.9%) are gated in all. The 531 ungated flip-flops include the 42
 spares.
 
 The clock report lists the registers of each gate as a branch of its own,
 and the read captures by their capture gate. At the slow corner the mean
-arrivals of the branches lie between 1.738 and 1.808 ns on ``core_clk`` and
-at 0.720 and 0.730 ns on ``apb_clk``. Each gate stands 18 to 283 um from
-the centre of its flip-flops, and each capture gate 6 um. As with the lane
+arrivals of the branches lie between 1.669 and 1.751 ns on ``core_clk`` and
+at 0.715 and 0.731 ns on ``apb_clk``. Each gate stands 2 to 93 um from the
+centre of its flip-flops, and each capture gate 6 um. As with the lane
 gate, each gate's own clock pin is clocked ahead of its registers. On
-``apb_clk`` the skew report pairs ``u_regs.u_config_hold_gate`` with
-``u_regs.config_load`` at the slow corner and shows 0.810 ns, and it pairs
-``u_regs.u_status_copy_gate`` with ``u_regs.u_status_request_sync.stage2``
-at the fast corner and shows 0.519 ns. These checks lie inside the macro and
-are part of its sign-off timing.
+``apb_clk`` the skew report pairs ``u_regs.u_status_copy_gate`` with
+``u_regs.u_status_request_sync.stage2`` and shows 0.779 ns (slow) and
+0.506 ns (fast). These checks lie inside the macro and are part of its
+sign-off timing.
 
 The read data leaves ``A_DOUT`` after the SRAM's own clock edge, and at
 8.33 ns the read path leaves only about 0.33 ns for the capture's setup,
@@ -321,58 +341,76 @@ corner. Each bank's clock is built as follows:
 * Delay cells in the clock set the offset, ahead of the SRAM driver
   (``bankN_sram_delay*``) or behind the capture gate
   (``bankN_capture_delay*``). No hold buffer sets an offset.
+* After repair, a bank whose captures spread too far is narrowed by
+  resizing cells of its capture tree and centred in its window by the sizes
+  of its delay cells and SRAM driver, at the tree stage and again in the
+  capture session of the routed repair (Caminha-DBF plan, section 8.8).
 
-The following table gives the delay cells of each bank.
+The following table gives the delay cells of each bank as they stand in the
+routed DEF.
 
 ====  ======================  ======================
 Bank  Ahead of SRAM driver    Behind capture gate
 ====  ======================  ======================
 0     ``sg13g2_buf_4``        ``sg13g2_buf_2``
 1     ``sg13g2_buf_4``        ``sg13g2_buf_2``
-2     ``sg13g2_buf_4``        none
-3     ``sg13g2_buf_4``        none
+2     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+3     ``sg13g2_buf_1``        ``sg13g2_buf_2``
 4     ``sg13g2_buf_4``        ``sg13g2_buf_2``
 5     ``sg13g2_buf_4``        ``sg13g2_buf_2``
-6     ``sg13g2_buf_4``        none
-7     ``sg13g2_buf_16``       none
+6     ``sg13g2_buf_4``        ``sg13g2_buf_2``
+7     ``sg13g2_buf_4``        ``sg13g2_buf_2``
 ====  ======================  ======================
+
+The tree builder gave every bank an ``sg13g2_buf_4`` ahead of its SRAM
+driver and an ``sg13g2_buf_2`` behind its capture gate. The routed repair's
+capture session then resized one leaf inverter of the capture trees of
+banks 2, 3, 5, 6 and 7 from ``sg13g2_inv_4`` to ``sg13g2_inv_8``, and a
+second one of bank 5 to ``sg13g2_inv_16``, which narrowed these banks from
+0.028 to 0.031 ns of spread to 0.009 to 0.013 ns. It also took bank 3's cell
+ahead of the SRAM driver down to an ``sg13g2_buf_1``, which centred that
+bank in its window.
 
 The following table gives the late arrivals at each SRAM's clock pin and at
 the first and last capture flip-flop of its bank, with the offset of the
-first capture after the SRAM, in the clock report of the routed layout.
+first capture after the SRAM, in the clock report of the routed layout on
+the sign-off's parasitics.
 
 ====  ======  =====  =====  =====  ======
 Bank  Corner  SRAM   First  Last   Offset
               (ns)   (ns)   (ns)   (ns)
 ====  ======  =====  =====  =====  ======
-0     slow    1.695  2.002  2.014  +0.307
-0     fast    0.760  0.892  0.901  +0.132
-1     slow    1.677  1.990  2.017  +0.312
-1     fast    0.742  0.876  0.893  +0.134
-2     slow    1.679  1.965  1.990  +0.285
-2     fast    0.731  0.851  0.868  +0.120
-3     slow    1.671  1.950  1.981  +0.279
-3     fast    0.729  0.846  0.866  +0.117
-4     slow    1.694  2.011  2.021  +0.317
-4     fast    0.759  0.894  0.903  +0.135
-5     slow    1.679  1.992  2.022  +0.313
-5     fast    0.743  0.877  0.895  +0.134
-6     slow    1.667  1.950  1.977  +0.283
-6     fast    0.729  0.848  0.866  +0.119
-7     slow    1.631  1.937  1.965  +0.306
-7     fast    0.717  0.844  0.861  +0.128
+0     slow    1.633  1.954  1.969  +0.321
+0     fast    0.737  0.877  0.888  +0.140
+1     slow    1.576  1.894  1.923  +0.318
+1     fast    0.757  0.896  0.912  +0.139
+2     slow    1.656  1.988  2.001  +0.333
+2     fast    0.726  0.869  0.881  +0.143
+3     slow    1.654  1.933  1.944  +0.279
+3     fast    0.766  0.890  0.900  +0.124
+4     slow    1.635  1.953  1.968  +0.318
+4     fast    0.738  0.877  0.888  +0.139
+5     slow    1.574  1.906  1.915  +0.332
+5     fast    0.757  0.902  0.913  +0.145
+6     slow    1.683  2.014  2.025  +0.331
+6     fast    0.739  0.882  0.893  +0.144
+7     slow    1.556  1.890  1.903  +0.334
+7     fast    0.723  0.867  0.878  +0.143
 ====  ======  =====  =====  =====  ======
 
-Every bank's first capture is clocked 0.279 to 0.317 ns after its SRAM at
-the slow corner and 0.117 to 0.135 ns after it at the fast corner, and the
-captures of a bank spread by at most 0.032 ns. The clock report fails a
-layout with a bank whose first capture trails its SRAM by less than 0.25 ns
-at the slow corner, or with a capture clocked ahead of its SRAM at the
-other corner. In release 3.0 the captures lay up to 445 um from their pins,
-behind a repair buffer on each ``A_DOUT``, and trailed their SRAM by 0.091
-to 0.194 ns at the slow corner. The sign-off's worst setup
-path is a read capture (``gen_bank[3].u_bank.read_data[43]``, +0.261 ns at
-the slow corner).
+Every bank's first capture is clocked 0.279 to 0.334 ns after its SRAM at
+the slow corner and 0.124 to 0.145 ns after it at the fast corner, and the
+captures of a bank spread by at most 0.028 ns. The last capture of every
+bank trails its SRAM by at most 0.347 ns, so every capture lies inside the
+planned window, where on the same parasitics the last captures of release
+4.0 reached 0.352 ns. The clock report fails a layout with a bank whose
+first capture trails its SRAM by less than 0.25 ns at the slow corner, or
+with a capture clocked ahead of its SRAM at the other corner, and it counts
+the banks with a capture more than 0.35 ns after their SRAM, none here. The
+sign-off's worst setup path is a read capture
+(``gen_bank[3].u_bank.u_sram.u_macro/A_DOUT[29]`` to
+``gen_bank[3].u_bank.read_data[29]``, +0.243 ns at the slow corner), and
+the worst read capture of each other bank keeps +0.283 to +0.298 ns.
 
 4.4 Crossings
 -------------
@@ -436,23 +474,24 @@ Reset             Effect
 
 Every flip-flop of the design is a scan flip-flop, stitched by location into
 eight chains of one clock each. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The following table gives the chains of the release 4.0
-layout as the stitch placed them, with the lengths of release 3.0 beside
-them. The chains hold 3,071 flip-flops, one more than in release 3.0,
-because the layout's register duplication made a copy of
-``u_steer.phase[7]`` as well as the two copies of ``u_seq.freeze``.
+``scan_out[i]``. The following table gives the chains of the release 5.2
+layout as the stitch placed them, with the lengths of release 4.0 beside
+them. The chains hold 3,072 flip-flops, one more than in release 4.0,
+because the layout's register duplication made two copies each of
+``u_seq.freeze`` and ``u_steer.stage[2]``, where release 4.0 had two copies
+of ``u_seq.freeze`` and one of ``u_steer.phase[7]``.
 
 =====  ============  =====  ===========
-Chain  Clock         Flops  Release 3.0
+Chain  Clock         Flops  Release 4.0
 =====  ============  =====  ===========
 0      ``apb_clk``   261    261
-1      ``core_clk``  401    401
-2      ``core_clk``  402    402
-3      ``core_clk``  401    401
-4      ``core_clk``  402    401
-5      ``core_clk``  401    401
-6      ``core_clk``  402    402
-7      ``core_clk``  401    401
+1      ``core_clk``  402    401
+2      ``core_clk``  401    402
+3      ``core_clk``  402    401
+4      ``core_clk``  401    402
+5      ``core_clk``  402    401
+6      ``core_clk``  401    402
+7      ``core_clk``  402    401
 =====  ============  =====  ===========
 
 The read captures of each bank form one unbroken run on one chain, because
@@ -464,13 +503,13 @@ runs, with places counted from 1 at ``scan_in``.
 Bank  Chain  Places
 ====  =====  ==========
 0     1      1 to 55
-1     7      153 to 207
-2     2      286 to 340
-3     7      98 to 152
-4     1      347 to 401
-5     7      208 to 262
-6     2      348 to 402
-7     7      263 to 317
+1     7      128 to 182
+2     2      347 to 401
+3     7      73 to 127
+4     1      348 to 402
+5     7      183 to 237
+6     2      215 to 269
+7     7      238 to 292
 ====  =====  ==========
 
 The 42 spare flip-flops are scan flip-flops as well, but they are in no
@@ -491,8 +530,8 @@ controls act as follows:
 In functional operation the chip must hold ``scan_en`` and ``scan_mode`` low.
 No synchronizer's first stage ends a chain. The shift simulation of the routed
 netlist passed 836 bits through every chain with no mismatch and no unknown
-value. In sign-off the shift mode kept +6.770 ns of setup slack at the slow
-corner and +0.119 ns of hold slack at the fast corner.
+value. In sign-off the shift mode kept +6.671 ns of setup slack at the slow
+corner and +0.127 ns of hold slack at the fast corner.
 
 The SRAMs are not in the chains, and their BIST ports are tied inactive inside
 the macro, so the chip has no test access to the memories. Capture timing
@@ -553,13 +592,11 @@ high, and none on ``apb_pready``.
 The platform's extraction rules hold a single, nominal RC model, so the three
 SPEF files carry the same parasitics, and the timing models differ by their
 cell libraries alone. Each corner is extracted in a run of its own, and the
-files of release 4.0 differ on 7 to 12 of their 35,097 nets, in the last
-digits of a few values (at most 0.03% of a value) and on 5 nets in the
-numbering of an internal node. The spread of the RC corners is therefore in
-no view, and paths dominated by wire delay are not timed at maximum or
-minimum RC. The block's sign-off only approximated that spread, with the
-nominal capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
-one.
+three files of release 5.2 are identical, with 35,067 nets each. The spread
+of the RC corners is therefore in no view, and paths dominated by wire delay
+are not timed at maximum or minimum RC. The block's sign-off only
+approximated that spread, with the nominal capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one.
 
 7.2 Checks
 ----------
@@ -571,23 +608,23 @@ netlist, a signal pin or obstruction off Metal1 to Metal5, a supply pin off
 TopMetal1, an arc on a port that the model's mode holds, a scan port without
 its arcs in a shift model, or a fast model whose clock-to-output or minimum
 period is not below the slow model's. The following table gives its result
-on the release 4.0 views, where all 19 checks passed.
+on the release 5.2 views, where all 19 checks passed.
 
 =============================  ==========================  ==================  ==================
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               1.150 to 4.062              8.081               3.428
-``dbf_typ.lib``                0.730 to 2.578              5.108               2.239
-``dbf_fast.lib``               0.490 to 1.703              3.445               1.558
-``dbf_shift_slow.lib``         1.150 to 4.062              8.081               3.428
-``dbf_shift_fast.lib``         0.490 to 1.703              3.445               1.558
+``dbf_slow.lib``               1.113 to 4.113              8.096               3.537
+``dbf_typ.lib``                0.701 to 2.622              5.110               2.320
+``dbf_fast.lib``               0.472 to 1.748              3.465               1.627
+``dbf_shift_slow.lib``         1.113 to 4.113              8.096               3.537
+``dbf_shift_fast.lib``         0.472 to 1.748              3.465               1.627
 =============================  ==========================  ==================  ==================
 
-The slow model's ``core_clk`` minimum period of 8.081 ns lies below the
+The slow model's ``core_clk`` minimum period of 8.096 ns lies below the
 8.33 ns of the speed grade. The abstract measures 4,314.720 x 1,096.200 um,
 equal to the die, and has a pin for each of the netlist's 248 port bits.
-Its signal pins and its 233 supply shapes equal those of the release 3.0
+Its signal pins and its 233 supply shapes equal those of the release 4.0
 abstract.
 
 The stand-alone constraints ``dbf_func.sdc`` and ``dbf_shift.sdc`` are kept
@@ -596,24 +633,27 @@ in the repository for each layout and copied into the views. They clock
 as the block's own constraints do. Each port budget counts from the
 propagated clock at one register's clock pin (``-reference_pin``), the
 register whose arrival lies nearest the mean arrival of the port budgets
-(section 4.1) at all three corners. The following table gives the reference registers, with the distance of
-each from the mean at each corner.
+(section 4.1) at all three corners, as ``make handoff-reference`` finds it
+on the routed netlist and the sign-off's parasitics. The following table
+gives the reference registers of the release 5.2 layout, with the distance
+of each from the mean at each corner.
 
 ============  ================================================  ==================
 Clock         Reference register                                Distance (ps),
                                                                 slow, fast, typ
 ============  ================================================  ==================
-``core_clk``  ``gen_lane[0].u_lane.fetch_correction_im[1]``     1.8, 2.3, 1.9
-``apb_clk``   ``u_regs.inject_gate[4]``                         1.3, 1.9, 0.5
+``core_clk``  ``u_window.gen_edge_set[0].beam_1[9]``              2.4, 4.6, 4.3
+``apb_clk``   ``u_regs.status_copy[12]``                        0.7, 0.3, 0.7
 ============  ================================================  ==================
 
 The hand-off checks time the routed netlist with these constraints in both
 modes at every corner. With the sign-off's parasitics every endpoint must
 agree with the sign-off within 0.005 ns, and with the views' parasitics
 each port group and clock domain must agree within 0.300 ns. All 6 cases
-passed. The largest endpoint difference was 0.0023 ns, and the largest
-group difference 0.277 ns (``scan_*`` input setup at the slow corner,
-where the views' parasitics give the larger slack).
+passed. The largest endpoint difference was 0.0046 ns (``beam_data[63]``
+output setup at the fast corner), and the largest group difference
+0.249 ns (``scan_*`` input setup at the slow corner, where the views'
+parasitics give the larger slack).
 
 8 Chip assembly
 ===============
@@ -623,13 +663,13 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +0.261, +2.531, +3.196 ns at 8.33 ns
-Hold slack, slow, typical, fast    +0.305, +0.177, +0.088 ns
-Power on the workload, typical     48.7 mW at 8.33 ns, of which the SRAMs
+Setup slack, slow, typical, fast   +0.243, +2.393, +3.089 ns at 8.33 ns
+Hold slack, slow, typical, fast    +0.393, +0.228, +0.127 ns
+Power on the workload, typical     48.3 mW at 8.33 ns, of which the SRAMs
                                    22.1 mW
 DRC, the kit's deck                0 markers from 862 rules, density rules
                                    not run, SRAMs as black boxes
-LVS                                pass, 171,232 instances, 35,544 nets and
+LVS                                pass, 171,157 instances, 35,514 nets and
                                    250 ports, SRAMs as black boxes
 Antenna rules                      0 nets over a limit
 Routing                            0 violations, no wire above Metal5
@@ -639,11 +679,12 @@ GDS                                no shape on TopMetal2
 The timing models were compared with a flat timing of the routed netlist at
 each corner and mode. The project's model check allows a model arc or minimum
 period to be pessimistic by up to 0.100 ns and optimistic by up to 0.010 ns,
-and all 5 models pass it. No arc or minimum period lies more than 0.006 ns
-from the flat timing. The models are written with the layout tool's
-joint-input delay calculation off, as the sign-off times gates. With it on,
-the slow models of release 2.1 lay 0.106 ns above the flat timing at the
-hold arc of ``beam_ready`` (Caminha-DBF design review, finding 29).
+and all 5 models pass it. No arc lies more than 0.007 ns from the flat
+timing, and the models' ``apb_clk`` minimum periods lie 0.012 to 0.018 ns
+above it, on the pessimistic side. The models are written with the layout
+tool's joint-input delay calculation off, as the sign-off times gates. With
+it on, the slow models of release 2.1 lay 0.106 ns above the flat timing at
+the hold arc of ``beam_ready`` (Caminha-DBF design review, finding 29).
 
 The following remains for the chip:
 
@@ -672,8 +713,8 @@ the constraints on the crossings between the clocks.
 8.1 Use at 106 MHz
 ------------------
 
-The release 4.0 macro also serves a chip that runs ``core_clk`` at 106 MHz
-(9.43 ns), as release 3.0 did. Every check of its sign-off is the same or
+The macro also serves a chip that runs ``core_clk`` at 106 MHz (9.43 ns),
+as release 3.0 did. Every check of its sign-off is the same or
 looser at the longer period, so no check needs to be run again. The
 following table gives each check at 9.43 ns against the 8.33 ns of the
 sign-off, and why it holds.
@@ -682,7 +723,7 @@ sign-off, and why it holds.
 Check                           At 9.43 ns                  Reason
 ==============================  ==========================  ===========================================
 Setup and recovery on           slack 1.10 ns larger,       The capturing edge comes 1.10 ns later,
-``core_clk``, clock gate        worst setup +1.36 ns        and the uncertainty and derates do not
+``core_clk``, clock gate        worst setup +1.34 ns        and the uncertainty and derates do not
 enables                                                     depend on the period.
 Hold and removal                the same                    Both compare a launch with the capture at
                                                             the same edge, whatever the period.
@@ -700,7 +741,7 @@ Reset pulse                     the same, 80 ns             Four ``apb_clk`` per
 ==============================  ==========================  ===========================================
 
 The timing models carry no clock period of their own, and the slow
-model's ``core_clk`` minimum period of 8.081 ns lies below both periods.
+model's ``core_clk`` minimum period of 8.096 ns lies below both periods.
 The models and the stand-alone constraints are written at 8.33 ns, and a
 chip at 9.43 ns may use them as they are, which times the macro at
 120 MHz. It may instead set the
@@ -709,9 +750,9 @@ their maximum delays of 8.33 ns, which the macro meets.
 
 The workload's energy per cycle does not depend on the period, so its
 power scales with the clock. At 9.43 ns the macro takes an estimated
-48.7 x 8.33 / 9.43 = 43.0 mW, leakage (0.013 mW) aside, against 42.7 mW
+48.3 x 8.33 / 9.43 = 42.7 mW, leakage (0.013 mW) aside, against 42.7 mW
 for release 3.0 (section 9.3). The sign-off was not run at 9.43 ns on the
-release 4.0 layout, and the figures of this section are derived from its
+release 5.2 layout, and the figures of this section are derived from its
 run at 8.33 ns.
 
 9 Spare cells and revision
@@ -860,6 +901,78 @@ tree cells and the capture branches, takes 4.73 pJ more, and the other
 classes take 1.63 pJ less. The power goal of
 release 4.0 is 54.5 mW at 8.33 ns (454.0 pJ per cycle), and the macro
 keeps 5.8 mW below it.
+
+The spare clusters were placed again with the layout, and the 462 spare
+cells in the 21 clusters are all free, among them 42 flip-flops, of which 4
+lie in the two APB clusters (section 9). The tie pairs of ``REVISION``
+were placed again as well and select 0x02.
+
+9.4 Release 5.2
+---------------
+
+Release 5.2 changes the sequencer and is a new base, laid out again from
+that RTL (Caminha-DBF plan, section 11.5). In release 4.0 a command that
+clears ``ENABLE`` and reaches the core in the cycle in which the gate-0
+beat of a framed stream, or the framing beat of an unframed block, is
+taken stopped the block after that one gate. Its 32 pairs were sent, and
+gates 1 to 127 of the pulse were never taken (Caminha-DBF design review,
+finding 53). In release 5.2 every decision of the sequencer on the pulse
+counts a beat taken in the same cycle, so such a disable waits for the
+boundary of the pulse that the beat starts, as the Caminha-DBF interface
+specifies (section 4.5). The disable testbench sweeps the command's arrival
+in quarter core periods from 7.875 periods before to 7.875 after each of
+the two beats. In both runs, as the sign-off's coverage runs them, every
+one of the 64 points refuses the pulse whole (30) or runs it to gate 127
+(34).
+
+Nothing else changes at the ports. The registers, the ports, the pins and
+their order and the outline are those of release 4.0, and the sign-off's
+frame check found no change in the pins, the pin order or the outline
+against the release 4.0 layout. ``REVISION`` still reads 0x02, so ``ID``
+reads 0xDBF0_0201 as in releases 2.2 to 4.0, and software cannot tell
+release 5.2 from release 4.0 by ``ID``. The chip must therefore take every
+view of the macro from the release 5.2 hand-off.
+
+The new synthesis was compared with release 4.0's RTL, synthesized by the
+same script, register by register with each clock gate read as an enable
+(``make equiv-disable``). Of the 11,699 points compared, only the 64
+register bits that ``formal/disable_points.txt`` names differ, all in the
+sequencer apart from ``u_sample_in.sample_ready``, and the new synthesis
+was proved equal to the release 5.2 RTL at every output.
+
+The layout keeps the measures of releases 3.0 and 4.0 and adds these:
+
+* The routed layout is repaired in rounds on the sign-off's own
+  parasitics, each round timed again by the sign-off, until hold reaches
+  +0.06 ns, setup +0.20 ns and every capture its window
+  (Caminha-DBF plan, section 8.2). On the router's layout the fast hold at
+  an SRAM data input stood at +0.042 ns and the captures just outside
+  their window. A hold session took the fast hold to +0.127 ns, and a
+  capture session brought every capture inside the window, which took the
+  setup from +0.283 to +0.243 ns.
+* After the tree is built and in the routed rounds, a bank whose captures
+  spread too far is narrowed and centred by its capture tree and delay
+  cells (section 4.3).
+
+The following table gives the power on the workload at the typical corner
+by the sign-off's classes, against the sign-off run of release 4.0. Both
+releases run at 8.33 ns.
+
+===================  ===========  ===========  ========
+Class                Release 4.0  Release 5.2  Change
+                     (mW)         (mW)         (mW)
+===================  ===========  ===========  ========
+Clock network        5.118        4.797        -0.321
+Sequential cells     10.065       10.016       -0.049
+Combinational cells  11.442       11.453       +0.011
+SRAMs                22.061       22.061       0.000
+Total                48.687       48.326       -0.361
+of which leakage     0.013        0.013        0.000
+===================  ===========  ===========  ========
+
+The total is 0.7% below that of release 4.0, or 402.6 pJ per cycle against
+405.6 pJ, and almost all of the fall lies in the clock network. The power
+goal of 54.5 mW at 8.33 ns holds with 6.2 mW to spare.
 
 The spare clusters were placed again with the layout, and the 462 spare
 cells in the 21 clusters are all free, among them 42 flip-flops, of which 4
