@@ -30,8 +30,8 @@ from that RTL, in the outlines, pins and pin order of releases 4.0 and 5.1.
 
 | Level | Lanes | Pulse, limit | Pulse rate | Die | Spare cells | State |
 |---|---|---|---|---|---|---|
-| `dbf` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 4.0, SIGNOFF PASS at 120 MHz |
-| `dbf2` | 2 | 4,113 cycles, at most 4,176 | 28.7 kHz at the limit at 120 MHz, 18 kHz needed | 4,592.64 x 1,096.20 um | 638 in 29 clusters, all free | release 4.0 layout, SIGNOFF OPEN (one bench run listed); release 3.0 stays signed off at 106 MHz |
+| `dbf` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 5.2, SIGNOFF PASS at 120 MHz |
+| `dbf2` | 2 | 4,113 cycles, at most 4,176 | 28.7 kHz at the limit at 120 MHz, 18 kHz needed | 4,592.64 x 1,096.20 um | 528 in 24 clusters, all free | release 5.2 layout, SIGNOFF OPEN (one bench run listed); release 3.0 stays signed off at 106 MHz |
 | `dbfc` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 3,894.72 x 971.46 um | 528 in 24 clusters, all free | release 5.1, SIGNOFF PASS at 120 MHz |
 
 ![Routed layout of dbf in release 4.0: the eight SRAMs in outline with their bank numbers, each bank's 55 read captures in two rows at the SRAM's A_DOUT pins in the bank's colour, each capture clock gate as a white dot and each SRAM clock driver as an orange triangle](runs/captures.png)
@@ -47,51 +47,54 @@ and SRAM clock driver at the middle. The same picture of `dbf2` is
 
 ## Targets and results
 
-Every figure in the tables of `dbf` and `dbf2` comes from the release 4.0 runs at commit
-6c6f3f8 (`runs/release-4.0.rst`): `make signoff` and `make signoff
-LEVEL=dbf2` from clean checkouts, each the layout built from the RTL, the
-sign-off of its GDS with the frame check against release 3.0's outline and
-pins, the project's own checks and the checked hand-off views, unless the
-last column names another record. Port and clock-domain slacks are the
-sign-off's own, per port group, as the hand-off constraint check lists them.
-A figure that moved from release 3.0 gives the old value, and
-`runs/release-4.0.rst` gives the cause of each.
+Every figure in the tables of `dbf` and `dbf2` comes from the release 5.2
+runs at commit RELEASE_COMMIT: `make signoff` and `make signoff LEVEL=dbf2`
+from clean checkouts, each the layout built from the RTL with the repair
+rounds on the sign-off's parasitics, the sign-off of its GDS with the frame
+check against release 4.0's outline and pins, the project's own checks and
+the checked hand-off views, unless the last column names another record.
+Port and clock-domain slacks are the sign-off's own, per port group, as the
+hand-off constraint check lists them, and clock figures are read on the
+sign-off's parasitics. A figure that moved from release 4.0 gives the old
+value in brackets.
 
 ### `dbf`, one lane
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Power on the workload | at most 54.5 mW at 120 MHz, release 3.0's limit per cycle | 48.7 mW at the typical corner, 406 pJ a cycle (42.7 mW and 402 pJ at 106 MHz in 3.0): clock network 5.12, flip-flops 10.07, other logic 11.44, SRAMs 22.06, leakage 0.013 mW | `doc/integration.rst` |
-| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.261 ns (+0.815 at 9.43 ns in 3.0, -0.285 for the 3.0 layout at 8.33 ns) | `runs/speed-2.rst` |
-| Setup, typical and fast corners | >= 0 | +2.531 ns, +3.196 ns | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.088 ns fast (+0.077 in 3.0), +0.177 ns typical, +0.305 ns slow | |
-| APB clock | 20 ns, asynchronous | setup +6.770 ns slow, hold +0.143 ns fast | |
-| Scan shift mode | 40 ns (25 MHz) | setup +6.990 ns slow, hold +0.119 ns fast | |
-| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.293 ns slow (+1.703 in 3.0), hold +0.152 ns fast; `sample_ready`: setup +3.298 ns | |
-| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.529 ns slow (+2.189 in 3.0), hold +0.196 ns fast; `beam_ready`: setup +1.921 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +5.485 ns slow, hold +0.176 ns fast; outputs: setup +8.815 ns | |
-| Read path of each bank | closes through the planned offset (plan 8.1) | worst read capture of each bank +0.261 to +0.290 ns slow; every bank's captures 0.279 to 0.317 ns after its SRAM at the slow corner and after it at every corner | `runs/release-4.0.rst` |
-| Clock network | skew at most 0.20 ns apart from the captures, insertion delay at most release 3.0's | skew 0.150 ns (0.293 with the captures in 3.0), mean register latency 1.772 ns (2.009 in 3.0); 670 buffers and inverters (614) | `doc/plan.rst` 8.8 |
-| Port registers' clock skew | within 0.5 ns of their mean | 0.219 ns at the slow corner, 0.281 ns inside the window (0.125 in 3.0): the read captures count as port registers and trail by their planned offset | |
+| Power on the workload | at most 54.5 mW at 120 MHz, release 3.0's limit per cycle | 48.3 mW at the typical corner, 403 pJ a cycle (48.7 mW, 406 pJ): clock network 4.80 (5.12), flip-flops 10.02 (10.07), other logic 11.45 (11.44), SRAMs 22.06, leakage 0.013 mW | `doc/integration.rst` |
+| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.243 ns at a read capture (+0.261) | |
+| Setup, typical and fast corners | >= 0 | +2.393 ns, +3.089 ns (+2.531, +3.196) | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.127 ns fast (+0.088), +0.228 ns typical (+0.177), +0.393 ns slow (+0.305), with 114 hold buffers (222) | |
+| APB clock | 20 ns, asynchronous | setup +6.671 ns slow (+6.770), hold +0.147 ns fast (+0.143) | |
+| Scan shift mode | 40 ns (25 MHz) | setup +6.671 ns slow (+6.990), hold +0.127 ns fast (+0.119) | |
+| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.083 ns slow (+1.293), hold +0.147 ns fast (+0.152); `sample_ready`: setup +2.733 ns (+3.298) | |
+| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.265 ns slow (+1.529), hold +0.212 ns fast (+0.196); `beam_ready`: setup +1.987 ns (+1.921) | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +6.765 ns slow (+5.485), hold +0.184 ns fast (+0.176); outputs: setup +8.526 ns (+8.815) | |
+| Read path of each bank | closes through the planned offset (plan 8.1) | worst read capture of each bank +0.243 to +0.298 ns slow (+0.261 to +0.290); every capture of every bank 0.279 to 0.347 ns after its SRAM at the slow corner (0.292 to 0.352) and after it at every corner | `doc/integration.rst` 4.3 |
+| Clock network | skew at most 0.20 ns apart from the captures, insertion delay at most release 3.0's | skew 0.126 ns, mean register latency 1.699 ns (0.173 and 1.895 ns on the same parasitics; 0.150 and 1.772 ns on the flow's extraction, the reading of release 3.0's 2.009 ns); 724 buffers and inverters (670) | `doc/plan.rst` 8.8 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.243 ns at the slow corner, 0.257 ns inside the window (0.219): the read captures count as port registers and trail by their planned offset | |
 | Read to write-back | one latency, at most 7 cycles | 7 cycles for all 25,280 reads (routed netlist) | |
 | Beat to the gate's last beam | <= 112 cycles with one lane | 81 cycles (routed netlist and RTL bench) | |
 | Pulse, gates back to back | <= 8,272 cycles with one lane | 8,209 cycles (routed netlist and RTL bench) | |
+| Disable in the cycle of a gate-0 or framing beat | the pulse refused whole or run to gate 127 (finding 53) | both sweeps of the disable bench, 64 points each: 30 refused, 34 whole, none short | `doc/design_review.rst` 10 |
 | Lane count | 1, from the design description | 1 in the RTL's ID register and in the synthesized netlist | |
-| Outline, pins | as in release 3.0 | die 4,314.72 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
+| Outline, pins | as in release 4.0 | die 4,314.72 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
 | Die area, fixed at RTL freeze | <= 4,729,800 um2 | 4,729,796 um2 | |
 | Utilization | 54% at the start | 56.4% routed | |
-| Size | about 33,000 cells | 34,932 placed (34,991 in 3.0); 28,293 synthesized (28,197), 3,068 flip-flops | |
+| Size | about 33,000 cells | 34,896 placed (34,932): 28,474 logic and registers, 4,896 repair, 114 hold, 700 tree, 226 port buffers, 462 spares, 24 diodes; 28,256 synthesized (28,293), 3,068 flip-flops | `scripts/layout_figures.py` |
+| Wire length | | 2.68 m (2.73 m): Metal2 0.44, Metal3 0.83, Metal4 0.51, Metal5 0.90 m | |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
 | DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules (862 rules), LVS pass (0 opens, 0 shorts), 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.063% worst rail at the chip grid's feed points (0.076% in 3.0) | |
+| Static IR drop | <= 2% per rail | 0.086% worst rail at the chip grid's feed points (0.063%) | |
 | Line and branch coverage | 90% | 99.6%, 96.8% | |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 86.7%, 95%, all with both benches | `tb/plan.rst` |
-| Register copies | listed, equivalent | freeze register and 2 copies, a steering phase register and 1 copy; routed netlist proved | |
-| Same function as release 3.0 | every output and register | release 3.0's RTL synthesized at 8.33 ns equal to the new synthesis register by register, and both syntheses equal to release 3.0's RTL at every output | `runs/equiv-speed.rst` |
-| Spare cells | about 1 to 2%, near the control logic, at least as many as 3.0 | 462 cells in 21 clusters (1.3%), all free, as in 3.0 | `doc/integration_spares.rst` |
-| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 3.0 | |
+| Register copies | listed, equivalent | freeze register and 2 copies, a steering stage register and 2 copies (a phase register and 1 copy); routed netlist proved | |
+| Same function as release 4.0 but finding 53 | every register outside the listed points, every output | release 4.0's RTL synthesized by this tree's script equal to the new synthesis register by register but at the 64 listed sequencer bits (11,699 points), and the new synthesis equal to the RTL at every output | `make equiv-disable`, `formal/disable_points.txt` |
+| Spare cells | about 1 to 2%, near the control logic, at least as many as 3.0 | 462 cells in 21 clusters (1.3%), all free, as in 4.0 | `doc/integration_spares.rst` |
+| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 4.0 | |
 | Faults of the own checks | each fails on its bad input | 13 of 13 in the sign-off | `tb/plan.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC at 8.33 ns within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing | `doc/integration.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); the stand-alone SDC names this layout's reference registers and agrees with the sign-off within 5 ps at every endpoint (6 of 6); every model within 10 ps optimistic and 100 ps pessimistic of flat timing (5 of 5) | `doc/integration.rst` |
 
 ### `dbfc`, one lane in the compact outline
 
@@ -138,38 +141,40 @@ gives the cause of each (`runs/closure-5.1.rst`).
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
-| Power on the workload | at most 56.7 mW at 120 MHz, release 3.0's limit per cycle | 45.8 mW at the typical corner, 382 pJ a cycle (47.2 mW and 445 pJ at 106 MHz in 3.0): clock network 5.01, flip-flops 12.27, other logic 11.48, SRAMs 17.06, leakage 0.015 mW | `doc/integration_dbf2.rst` |
-| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.208 ns (+0.811 at 9.43 ns in 3.0, -0.289 for the 3.0 layout at 8.33 ns) | `runs/speed-2.rst` |
-| Setup, typical and fast corners | >= 0 | +2.553 ns, +3.171 ns | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.060 ns fast at the scan inputs, +0.079 ns on `core_clk` (+0.072 in 3.0), +0.177 ns typical, +0.356 ns slow | |
-| APB clock | 20 ns, asynchronous | setup +6.544 ns slow, hold +0.153 ns fast | |
-| Scan shift mode | 40 ns (25 MHz) | setup +6.846 ns slow, hold +0.109 ns fast | |
-| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.332 ns slow (+2.116 in 3.0), hold +0.144 ns fast; `sample_ready`: setup +3.362 ns | |
-| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.432 ns slow (+1.901 in 3.0), hold +0.278 ns fast; `beam_ready`: setup +2.339 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +6.044 ns slow, hold +0.194 ns fast; outputs: setup +7.974 ns | |
-| Read path of each bank | closes through the planned offset (plan 8.1) | worst read capture of each bank +0.276 to +0.293 ns slow; every bank's captures 0.296 to 0.312 ns after its SRAM at the slow corner and after it at every corner | `runs/release-4.0.rst` |
-| Clock network | skew at most 0.20 ns apart from the captures, insertion delay at most release 3.0's | skew 0.136 ns (0.309 with the captures in 3.0), mean register latency 1.719 ns (2.284 in 3.0); 826 buffers and inverters (752) | `doc/plan.rst` 8.8 |
-| Port registers' clock skew | within 0.5 ns of their mean | 0.250 ns at the slow corner, 0.250 ns inside the window (0.103 in 3.0): the read captures count as port registers and trail by their planned offset | |
+| Power on the workload | at most 56.7 mW at 120 MHz, release 3.0's limit per cycle | 46.7 mW at the typical corner, 389 pJ a cycle (45.8 mW, 382 pJ): clock network 5.67 (5.01), flip-flops 12.25 (12.27), other logic 11.77 (11.48), SRAMs 17.06, leakage 0.015 mW | `doc/integration_dbf2.rst` |
+| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty | +0.203 ns in the update loop (+0.208) | |
+| Setup, typical and fast corners | >= 0 | +2.329 ns, +3.042 ns (+2.553, +3.171) | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner (plan 8.2) | +0.117 ns fast on `core_clk` (+0.079), +0.154 ns at the scan inputs (+0.060), +0.216 ns typical (+0.177), +0.368 ns slow (+0.356), with 256 hold buffers (216) | |
+| APB clock | 20 ns, asynchronous | setup +6.979 ns slow (+6.544), hold +0.160 ns fast (+0.153) | |
+| Scan shift mode | 40 ns (25 MHz) | setup +6.938 ns slow (+6.846), hold +0.117 ns fast (+0.109) | |
+| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.219 ns slow (+1.332), hold +0.151 ns fast (+0.144); `sample_ready`: setup +3.350 ns (+3.362) | |
+| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.130 ns slow (+1.432), hold +0.201 ns fast (+0.278); `beam_ready`: setup +2.430 ns (+2.339) | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +6.042 ns slow (+6.044), hold +0.192 ns fast (+0.194); outputs: setup +8.343 ns (+7.974) | |
+| Read path of each bank | closes through the planned offset (plan 8.1) | worst read capture of each bank +0.248 to +0.294 ns slow (+0.276 to +0.293); every capture of every bank 0.286 to 0.350 ns after its SRAM at the slow corner (first captures 0.296 to 0.312 on the flow's extraction) and after it at every corner | `doc/integration_dbf2.rst` 4.3 |
+| Clock network | skew at most 0.20 ns apart from the captures, insertion delay at most release 3.0's | skew 0.184 ns, mean register latency 1.815 ns (0.136 and 1.719 ns on the flow's extraction, not read on the sign-off's; 2.284 ns with the captures in 3.0); 859 buffers and inverters (826) | `doc/plan.rst` 8.8 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.218 ns at the slow corner, 0.282 ns inside the window (0.250): the read captures count as port registers and trail by their planned offset | |
 | Read to write-back | one latency, at most 7 cycles | 7 cycles for all 25,280 reads of both lanes (routed netlist) | |
 | Beat to the gate's last beam | <= 80 cycles | 49 cycles (routed netlist and RTL bench) | |
 | Pulse, gates back to back | <= 4,176 cycles | 4,113 cycles (routed netlist and RTL bench) | |
 | Bench at 8.33 ns | every run of the locked bench | 15 of 16 runs pass; `beam_stall` fails at the default seed and stays open in `tb/pending` (section Releases) | `tb/plan.rst` 10.1 |
+| Disable in the cycle of a gate-0 or framing beat | the pulse refused whole or run to gate 127 (finding 53) | both sweeps of the disable bench, 64 points each: 30 refused, 34 whole, none short (the mutant draw's run without a mutant) | `doc/design_review.rst` 10 |
 | Lane count | 2, from the design description | 2 in the RTL's ID register and in the synthesized netlist | |
-| Outline, pins | as in release 3.0 | die 4,592.64 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
+| Outline, pins | as in release 4.0 | die 4,592.64 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
 | Die area, fixed at the first floorplan | <= 5,034,500 um2 | 5,034,452 um2 | |
 | Utilization | 54% at the start | 56.7% routed | |
-| Size | at most 66,000 cells | 49,357 placed (49,179 in 3.0); 41,916 synthesized (41,657), 3,840 flip-flops | |
+| Size | at most 66,000 cells | 49,385 placed (49,357): 40,851 logic and registers, 6,660 repair, 256 hold, 836 tree, 226 port buffers, 528 spares, 28 diodes; 41,675 synthesized (41,916), 3,840 flip-flops | `scripts/layout_figures.py` |
+| Wire length | | 3.04 m (2.96 m): Metal2 0.57, Metal3 0.90, Metal4 0.64, Metal5 0.93 m | |
 | Layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 for the chip | signals up to Metal5; grid of Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps; no TopMetal2 shape | |
 | DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS pass (0 opens, 0 shorts), 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.047% worst rail at the chip grid's feed points (0.053% in 3.0) | |
+| Static IR drop | <= 2% per rail | 0.052% worst rail at the chip grid's feed points (0.047%) | |
 | Line and branch coverage | 90% | not taken: the sign-off's coverage needs every bench run to pass (open in `tb/pending`) | |
 | Mutants caught, all and control | 85%, 70% | not drawn: the draw needs every bench run to pass on the unmutated RTL (open in `tb/pending`) | `tb/plan.rst` 10.3 |
-| Register copies | listed, equivalent | freeze register and 3 copies, a steering stage register and 1 copy; routed netlist proved | |
-| Same function as release 3.0 | every output and register | as at `dbf`, at the two-lane level | `runs/equiv-speed.rst` |
-| Spare cells | about 1 to 2%, near the control logic, at least as many as 3.0 | 638 cells in 29 clusters (1.3%), all free (528 in 24 in 3.0) | `doc/integration_spares_dbf2.rst` |
-| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 3.0 | |
+| Register copies | listed, equivalent | freeze register and 3 copies (and a steering stage register with 1 copy in 4.0); routed netlist proved | |
+| Same function as release 4.0 but finding 53 | every register outside the listed points, every output | as at `dbf`, at the two-lane level (14,012 points) | `make equiv-disable LEVEL=dbf2` |
+| Spare cells | about 1 to 2%, near the control logic, at least as many as 3.0 | 528 cells in 24 clusters (1.1%), all free, as in 3.0 (638 in 29) | `doc/integration_spares_dbf2.rst` |
+| Revision field | `ID` bits 15:8 set in metal | 0x02, as in release 4.0 | |
 | Faults of the own checks | each fails on its bad input | 13 of 13 in the sign-off | `tb/plan.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); stand-alone SDC at 8.33 ns within 5 ps of the sign-off at every endpoint; every model arc within 10 ps optimistic and 100 ps pessimistic of flat timing, the shift-mode fast `apb_clk` minimum period now equal to flat timing (0.105 ns over in 3.0) | `doc/integration_dbf2.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked (19 checks); the stand-alone SDC names this layout's reference registers and agrees with the sign-off within 5 ps at every endpoint (6 of 6); every model within 10 ps optimistic and 100 ps pessimistic of flat timing (5 of 5), the shift-mode fast `apb_clk` minimum period within 1 ps of flat timing (0.105 ns over in 3.0) | `doc/integration_dbf2.rst` |
 
 ## Releases
 
