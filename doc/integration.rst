@@ -24,7 +24,7 @@ disable that reaches the core in the cycle of a gate-0 or framing beat
 order and supply grid are those of release 4.0, but the cell placement,
 clock trees and wiring are new. Every figure in this datasheet is taken
 from the release 5.2 layout, built from a clean clone of commit
-RELEASE_COMMIT by ``make signoff``, and from the sign-off runs of that
+e680d96 by ``make signoff``, and from the sign-off runs of that
 layout, unless the text names another source. The full sign-off run of
 that layout passed 32 checks, and two did not apply.
 

@@ -26,7 +26,7 @@ in the cycle of a gate-0 or framing beat (section 9.4) and was laid out
 again from that RTL. Its outline, pins, pin order and supply grid are those
 of release 4.0, but the cell placement, clock trees and wiring are new.
 Every figure is taken from the release 5.2 layout of ``dbf2``, built from a
-clean clone of commit RELEASE_COMMIT by ``make signoff LEVEL=dbf2``, and
+clean clone of commit e680d96 by ``make signoff LEVEL=dbf2``, and
 from the sign-off runs of that layout, unless the text names another
 source. The full sign-off run of that layout ends open rather than passed,
 as in release 4.0. It passed 28 checks, two did not apply, and four (bench,

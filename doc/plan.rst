@@ -751,25 +751,27 @@ clock tree, in this order.
 6. Each bank's captures form one run on one scan chain (section 7.4).
 
 The clock network is planned as the following table gives, and its result
-on the release layouts is beside the plan. Times are late arrivals at the
-slow corner with the late derate, from the clock report.
+on the release 5.2 layouts is beside the plan. Times are late arrivals at
+the slow corner with the late derate, from the clock report on the
+sign-off's parasitics.
 
 =====================================  =============================  ==========================  ==========================
 Item                                   Plan                           ``dbf``                     ``dbf2``
 =====================================  =============================  ==========================  ==========================
-Trunk                                  port, one buffer, tree of      670 buffers and inverters   826 buffers and inverters
+Trunk                                  port, one buffer, tree of      724 buffers and inverters   859 buffers and inverters
                                        inverters and buffers, fanout
                                        8 at most
 Register group gates                   tree nodes at the centre of    see the clock report        see the clock report
                                        their flip-flops
 Capture branch of a bank               branch buffer, SRAM driver,    8 branches                  8 branches
                                        gate, delay cells
-Capture offset, first capture          0.25 to 0.35 ns                0.279 to 0.317 ns           0.296 to 0.312 ns
-Register skew, captures apart          at most 0.20 ns                0.150 ns                    0.136 ns
-Register insertion delay, mean         at most release 3.0's          1.772 ns (3.0: 2.009 ns     1.719 ns (3.0: 2.284 ns
-                                                                      with the captures)          with the captures)
-Captures, mean                         offset after the SRAMs         1.981 ns                    1.937 ns
-Clock-pin slew, worst corner           at most 0.15 ns (typical)      0.079 ns                    0.092 ns
+Capture offset, every capture          0.25 to 0.35 ns                0.279 to 0.347 ns           0.286 to 0.350 ns
+Register skew, captures apart          at most 0.20 ns                0.126 ns                    0.184 ns
+Register insertion delay, mean         at most release 3.0's          1.699 ns (3.0: 2.009 ns     1.815 ns (3.0: 2.284 ns
+                                                                      with the captures, on the   with the captures, on the
+                                                                      flow's extraction)          flow's extraction)
+Captures, mean                         offset after the SRAMs         1.949 ns                    2.070 ns
+Clock-pin slew, worst corner           at most 0.15 ns (typical)      0.083 ns                    0.080 ns
 =====================================  =============================  ==========================  ==========================
 
 The sign-off counts the read captures among the port registers of

@@ -34,12 +34,12 @@ from that RTL, in the outlines, pins and pin order of releases 4.0 and 5.1.
 | `dbf2` | 2 | 4,113 cycles, at most 4,176 | 28.7 kHz at the limit at 120 MHz, 18 kHz needed | 4,592.64 x 1,096.20 um | 528 in 24 clusters, all free | release 5.2 layout, SIGNOFF OPEN (one bench run listed); release 3.0 stays signed off at 106 MHz |
 | `dbfc` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 3,894.72 x 971.46 um | 528 in 24 clusters, all free | release 5.1, SIGNOFF PASS at 120 MHz |
 
-![Routed layout of dbf in release 4.0: the eight SRAMs in outline with their bank numbers, each bank's 55 read captures in two rows at the SRAM's A_DOUT pins in the bank's colour, each capture clock gate as a white dot and each SRAM clock driver as an orange triangle](runs/captures.png)
+![Routed layout of dbf in release 5.2: the eight SRAMs in outline with their bank numbers, each bank's 55 read captures in two rows at the SRAM's A_DOUT pins in the bank's colour, each capture clock gate as a white dot and each SRAM clock driver as an orange triangle](runs/captures.png)
 
-The picture shows the read captures of release 4.0 on the routed layout of
+The picture shows the read captures of release 5.2 on the routed layout of
 `dbf`, drawn by `scripts/gates_picture.tcl` (`make captures-picture`) from
-the routed DEF of release commit 6c6f3f8, whose sums equal the release
-runs' (`runs/release-4.0.rst`). Each capture sits at its own `A_DOUT` pin,
+a routed DEF of release commit e680d96 equal to that of the release run
+(`runs/release-5.2.rst`). Each capture sits at its own `A_DOUT` pin,
 in the two rows past the SRAM's pin keep-out, with its bank's capture gate
 and SRAM clock driver at the middle. The same picture of `dbf2` is
 `runs/dbf2-captures.png`, and the clock gates of both levels are
@@ -48,7 +48,7 @@ and SRAM clock driver at the middle. The same picture of `dbf2` is
 ## Targets and results
 
 Every figure in the tables of `dbf` and `dbf2` comes from the release 5.2
-runs at commit RELEASE_COMMIT: `make signoff` and `make signoff LEVEL=dbf2`
+runs at commit e680d96: `make signoff` and `make signoff LEVEL=dbf2`
 from clean checkouts, each the layout built from the RTL with the repair
 rounds on the sign-off's parasitics, the sign-off of its GDS with the frame
 check against release 4.0's outline and pins, the project's own checks and
@@ -345,6 +345,44 @@ SRAM; 138 hold buffers against 682; the multiplier's product registers
 within 571 um; and the plan review's findings 31 to 35
 (`doc/design_review.rst`, findings 48 to 52).
 
+Release 5.2 is commit e680d96. It mends the sequencer at every level. A
+disable whose command reached the core in the cycle in which a framed
+stream's gate-0 beat, or an unframed block's framing beat, was taken
+stopped the block after that one gate, because the sequencer judged the
+pulse from the count before that beat (`doc/design_review.rst`, finding 53).
+Every decision of the sequencer on the pulse now counts a beat taken in the
+same cycle, so such a disable waits for the pulse's gate-127 beat, as the
+interface states (section 4.5). The disable testbench sweeps the command's
+arrival across each beat in quarter core periods (`framed_sweep`,
+`framing_sweep`), and both runs failed on release 4.0's sequencer at both
+lane counts, where the pulse ran one gate, and pass at every level. `make
+equiv-disable` finds 64 register bits of the sequencer that differ from
+release 4.0, each listed with its reason in `formal/disable_points.txt`,
+and proves each synthesis equal to the RTL. The gate latency (81 and 49
+cycles), the pulse (8,209 and 4,113 cycles), `ID` and `REVISION` 0x02 are
+unchanged, so software cannot tell release 5.2 from 4.0 or 5.1 by `ID`.
+All three levels were laid out again from the RTL in their outlines, pins
+and pin order, with the routed repair rounds of release 5.1 at every level,
+each bank's captures narrowed and centred after the tree, and at `dbfc` the
+APB input buffers at their pins, the clock trunk on Metal4 and Metal5 and a
+skew session in the rounds (`doc/plan.rst`, section 11.5). From clean
+checkouts of it, RELEASE_VERDICTS (`runs/release-5.2.rst`). The pictures
+`runs/captures.png`, `runs/dbf2-captures.png`, `runs/gates.png`,
+`runs/dbf2-gates.png`, `runs/floorplan.png`, `runs/dbf2-floorplan.png`,
+`runs/dbfc-floorplan.png`, `runs/dbfc-captures.png` and
+`runs/dbfc-congestion.png` are drawn from the routed DEFs of these runs.
+
+Closed in release 5.2: the disable at a pulse's first beat at every level,
+with its testbench runs and its entry in the design review; the sign-off
+at 8.33 ns at every level with the gate latency and the pulse unchanged;
+hold of at least 0.05 ns at the fast corner at every level on the
+sign-off's parasitics (`dbf` +0.127, `dbf2` +0.117, `dbfc` +0.107 ns);
+every bank's captures 0.25 to 0.35 ns after its SRAM at every level; the
+register skew within 0.20 ns at every level (`dbf` 0.126, `dbf2` 0.184,
+`dbfc` 0.175 ns on the sign-off's parasitics); and the interface's status
+refresh bound in both clocks, with the outcomes that it left open
+(interface, sections 2, 4.2 and 4.5).
+
 Open, and stated in the records:
 
 - At `dbfc` only the multiplier cluster has a box. The steering unit's
@@ -353,43 +391,46 @@ Open, and stated in the records:
   their clock arrivals within the skew above. Boxes for the lane's read and
   write sides in the channel, or for the steering unit and window, cost the
   capture window or the control paths in the trials (`runs/closure-5.1.rst`).
-- The skew and latency figures of the clock report differ by reading: on
-  the sign-off's parasitics clock nets carry about twice the resistance of
-  the flow's extraction, so `dbf`'s limit of 1.772 ns, a reading of the
-  flow's extraction, is compared in that reading.
+- The clock report reads every level's routed layout on the sign-off's
+  parasitics, whose clock nets carry about four times the resistance of the
+  flow's extraction. `dbfc`'s latency target, `dbf`'s 1.772 ns of release
+  4.0 on the flow's extraction, reads 1.895 ns there. `dbfc` reads 1.881 ns,
+  below it, and `dbf`'s release 5.2 layout 1.699 ns.
 
 - At `dbf2` the locked bench's `beam_stall` run fails at 8.33 ns. It
   expects `STATUS.BEAM_STALL` to read 0 at least once right after an APB
   reset, before the status refresh shows the core's flag again, and at the
   new period the refresh reaches the copy before the first read at the
   bench's default seed (0 of 12 reads; 1 of 12 at 9.43 ns; seed 2 reads one
-  0). The RTL does the same in every cycle as release 3.0, and the interface
-  bounds the refresh at 7 cycles of `apb_clk` plus 9 of `core_clk`, with no
-  lower bound. The
-  run and what it stops are listed in `tb/pending`: the sign-off's coverage
+  0). The RTL's status refresh is release 3.0's in every cycle, and the
+  interface bounds the refresh at 7 cycles of `apb_clk` plus 9 of
+  `core_clk`, with no lower bound. The run and what it stops are listed in
+  `tb/pending`: the sign-off's coverage
   and mutant draw need every run to pass and give no figure at `dbf2`, and
   its gate-level runs of `beam_stall` fail the same way. So `dbf2` ends in
   SIGNOFF OPEN and its release run fails, and release 3.0 stays the
-  signed-off release of `dbf2`. `dbf` passes every run.
+  signed-off release of `dbf2`, although its sequencer has the fault of
+  finding 53. `dbf` and `dbfc` pass every run.
 - The power goal of release 4.0 was set for a workload whose pulse
   interval stays in cycles, so that `dbf2` would pulse at about 20.4 kHz at
   120 MHz. The locked bench keeps the 18 kHz interval in time
   (`PULSE_INTERVAL_NS`), so `dbf2`'s SRAMs make the same accesses a second
   as in release 3.0 and its power is measured at 18 kHz. Even if all of
-  its 45.8 mW rose with the pulse rate, 20.4 kHz would give about 52 mW
+  its 46.7 mW rose with the pulse rate, 20.4 kHz would give about 53 mW
   (an estimate, not run), within the goal of 56.7 mW.
 - `make equiv-power`, the comparison with release 2.2, leaves 155 to 309
-  points undecided with the synthesis at 8.33 ns and is no longer a step;
-  the function rests on `make equiv-speed` and release 3.0's comparison
-  with 2.2.
+  points undecided with the synthesis at 8.33 ns and is no longer a step.
+  The function rests on `make equiv-disable` against release 4.0, on `make
+  equiv-speed`, which proved release 4.0 equal to release 3.0 at commit
+  6c6f3f8, and on release 3.0's comparison with 2.2.
 - Neither macro has metal fill, and the kit's density rules were not run on
   them; the chip's fill must bring the macros within them.
 - The platform holds one RC extraction model, so the three SPEF corners of
   each build are equal and no view carries the RC spread; the sign-off
   scales the nominal capacitance by 1.12 and 0.88 in its place.
 - The sign-off's RTL comparison rests some registers on random simulation
-  rather than a proof (337 of 11,611 compare points at `dbf`, 626 of
-  13,942 at `dbf2`).
+  rather than a proof (339 of 11,614 compare points at `dbf`, 618 of
+  13,936 at `dbf2`).
 - The equivalence proof cannot pair a register with its copies, so the
   copies are checked structurally and folded first.
 - The timing models leave out exceptions given with `-through` or `-to` and
