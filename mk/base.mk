@@ -5,13 +5,12 @@
 
 # A metal-only change starts from the routed database of the last release
 # laid out from the RTL, built again from the release commit's own files,
-# never from a layout of the current RTL: release 4.0 for dbf and dbf2, and
-# release 5.1 for dbfc. Release 2.2 was made on
-# release 2.1 (c799091), and release 4.0 was framed against release 3.0
-# (db27c76). The release's build folder lies inside its extracted tree
-# until the sums pass.
-BASE_COMMIT_dbfc ?= 95f138f
-BASE_COMMIT      ?= $(or $(BASE_COMMIT_$(LEVEL)),6c6f3f8)
+# never from a layout of the current RTL: release 5.2 at every level.
+# Release 2.2 was made on release 2.1 (c799091), release 4.0 was framed
+# against release 3.0 (db27c76), and release 5.2 against releases 4.0
+# (6c6f3f8) and 5.1 (95f138f). The release's build folder lies inside its
+# extracted tree until the sums pass.
+BASE_COMMIT      ?= e680d96
 BASE_DIR    ?= $(BUILD)/base
 BASE_SOURCE  = $(BASE_DIR)/src
 BASE_SUMS   ?= flow/base.sha256

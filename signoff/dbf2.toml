@@ -109,9 +109,8 @@ plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=restart", "+test=co
 # ============================================================================
 
 # The frame of the base, rebuilt from its commit, holds: outline, pins and
-# pin order. Release 3.0 was laid out again from the RTL and checked so
-# against release 2.1's frame, which release 2.2 kept; the base is release
-# 3.0 since.
+# pin order. Each release laid out again from the RTL is checked so against
+# the frame of the release before it, and the base is release 5.2 since.
 [frozen]
 start  = "build/dbf2/base/final.def"
 keep   = ["pins", "pin_order", "outline"]

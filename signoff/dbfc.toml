@@ -109,7 +109,7 @@ plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=restart", "+test=co
 # ============================================================================
 
 # The compact level has an outline of its own and keeps the pins' edges and
-# their order of dbf's release 4.0 layout, which make base rebuilds from its
+# their order of dbf's released layout, which make base rebuilds from its
 # commit. Its own outline is held by the floorplan check.
 [frozen]
 start  = "build/base/final.def"
