@@ -61,6 +61,9 @@ release-5.0, dbfc       GDS          +0.040    0       +0.156   0               
 correlation-5.1, dbfc   routing      +0.040    0       +0.156   --              --     --
 closure-5.1, dbfc U15   routing      +0.246    0       +0.091   99              --     505,488
 release-5.1, dbfc       GDS          +0.246    0       +0.091   0               0      505,488
+release-5.2, dbf        GDS          +0.243    0       +0.127   0               0      488,544
+release-5.2, dbf2       GDS          +0.203    0       +0.117   0               0      671,716
+release-5.2, dbfc       GDS          +0.262    0       +0.107   0               0      504,510
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -125,3 +128,8 @@ corner capacitance in the estimates and the repair rounds on the sign-off's
 parasitics, and its row gives the sign-off's figures of trial U15, the
 release layout. Release-5.1 is the sign-off of ``dbfc`` from a clean
 checkout, whose figures equal those of U15.
+
+Release-5.2 lays every level out again from the RTL with the mended
+sequencer, and its rows give the sign-off's figures of each level's run
+from a clean checkout. Its trials at each level (D1 to D2, E1 to E4, C1 to
+C9) are recorded in its section 4.

@@ -371,6 +371,9 @@ checkouts of it, RELEASE_VERDICTS (`runs/release-5.2.rst`). The pictures
 `runs/dbf2-gates.png`, `runs/floorplan.png`, `runs/dbf2-floorplan.png`,
 `runs/dbfc-floorplan.png`, `runs/dbfc-captures.png` and
 `runs/dbfc-congestion.png` are drawn from the routed DEFs of these runs.
+`make base` names release 5.2 as the base of every level, and a rebuild of
+each level from the release commit gives the sums of its release run's
+layout.
 
 Closed in release 5.2: the disable at a pulse's first beat at every level,
 with its testbench runs and its entry in the design review; the sign-off
@@ -465,7 +468,7 @@ commit 1462faf; it is not a step of `make signoff` or `make ci`.
 | `make synth`, `make equiv-disable` (any `LEVEL`) | Synthesis, and its comparison with release 4.0: register by register against release 4.0's RTL synthesized by this tree's script, each clock gate read as an enable, differing only at the sequencer points that `formal/disable_points.txt` names, and the netlist proved equal to this tree's RTL at every output |
 | `make equiv-speed` (and `LEVEL=dbf2`) | Release 4.0's comparison with release 3.0, register by register against release 3.0's RTL synthesized at 8.33 ns (`formal/speed_points.txt`) and at every port against release 3.0's RTL. It runs at commit 6c6f3f8 and is not a step since release 5.2, whose sequencer differs from release 3.0's |
 | `make equiv-power` with `RELEASE_CANDIDATE` set to `releases/3.0/synth/named.v` in the level's build folder | Release 3.0's synthesis, as `make equiv-speed` leaves it, against release 2.2's, differing only at the points that `formal/power_points.txt` names |
-| `make base` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The base of metal-only changes rebuilt from its release commit (release 4.0 for `dbf` and `dbf2`, release 5.1 for `dbfc`) and checked against `flow/base.sha256`; the level's `base/` folder keeps the routed database, DEF, GDS, constraints and logs |
+| `make base` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The base of metal-only changes rebuilt from its release commit (release 5.2 at every level) and checked against `flow/base.sha256`; the level's `base/` folder keeps the routed database, DEF, GDS, constraints and logs |
 | `make equiv-compact LEVEL=dbfc` | `dbfc`'s synthesis against `dbf`'s release 4.0 synthesis rebuilt from its commit, register by register, differing at none of the points (`formal/compact_points.txt`). It runs at commit 95f138f and is not a step since release 5.2 |
 | `make global-route`, `make trial-report LEVEL=dbfc DBFC_TRIAL=A` | The layout to the first global route; a trial outline's densities, slow-corner timing by class, channel track use and congestion map (`runs/area-1.rst`) |
 | `make final`, `make change` | The finished layout with its GDS layer check; a metal-only change on the base |
