@@ -6,35 +6,40 @@ Caminha-DBF Doppler beamformer: integration of dbfc
 ========
 
 ``dbfc`` is the compact derivative of the Doppler beamformer ``dbf``,
-delivered as a flat hard macro on IHP SG13G2. It is the one-lane block of
-release 4.0 in a smaller outline, for a chip whose strip between the
-range-compression block and the stack builder is shorter and lower. Only
-the layout differs from ``dbf`` in release 4.0. The function, ``ID``,
-registers, ports, clocks, constraints and timing limits are those of
-``dbf``, as specified in the Caminha-DBF plan, section 11, and the
-Caminha-DBF interface. ``core_clk`` runs at 120 MHz (8.33 ns at the slow
-corner) and ``apb_clk`` at 50 MHz (20 ns). The macro holds 36,040 placed
-cells and the same eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs.
-``dbfc`` was first released as release 5.0, and release 5.1 lays the same
-RTL out again in the same outline, with the lane's multiplier held in the
-centre gap (section 9.2). It can also run at 106 MHz (section 8.1).
+delivered as a flat hard macro on IHP SG13G2. It is the one-lane block in a
+smaller outline, for a chip whose strip between the range-compression block
+and the stack builder is shorter and lower. Only the layout differs from
+``dbf``. The function, ``ID``, registers, ports, clocks, constraints and
+timing limits are those of ``dbf``, as specified in the Caminha-DBF plan,
+section 11, and the Caminha-DBF interface. ``core_clk`` runs at 120 MHz
+(8.33 ns at the slow corner) and ``apb_clk`` at 50 MHz (20 ns). The macro
+holds 36,336 placed cells and the same eight
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` SRAMs. ``dbfc`` was first released as
+release 5.0, and release 5.1 laid the same RTL out again in the same
+outline, with the lane's multiplier held in the centre gap (section 9.2).
+Release 5.2 mends the sequencer's handling of a disable that reaches the
+core in the cycle of a pulse's first beat and lays the block out again from
+that RTL, in the same outline and with the same pins and pin order
+(section 9.3). It can also run at 106 MHz (section 8.1).
 
-The synthesized netlist of ``dbfc`` was proved equal to ``dbf``'s release
-4.0 synthesis, rebuilt from commit 6c6f3f8, register by register. None of
-the 11,699 points compared differs (``make equiv-compact``).
+The synthesized netlist of ``dbfc`` is that of ``dbf``. It was compared
+register by register with ``dbf``'s release 4.0 synthesis, rebuilt from
+commit 6c6f3f8 (``make equiv-disable``). Of the 11,699 points compared, the
+64 register bits that the fix changes differ, 63 of the sequencer and
+``u_sample_in.sample_ready``. All of them are named in
+``formal/disable_points.txt``, and no other point differs.
 
 This datasheet follows the numbering of the datasheet of ``dbf``
 (Caminha-DBF integration). Where a section of ``dbf`` holds for ``dbfc``
 unchanged, it is cited and not repeated. Every figure describes the
-release 5.1 layout and comes from the release run of commit 95f138f (``make
+release 5.2 layout and comes from the release run of commit e680d96 (``make
 signoff LEVEL=dbfc`` from a clean checkout), which built that layout from
 the RTL, unless the text names another source. The figures are those of the
-run's sign-off, of the layout's clock, spare and unit reports, and of its
+run's sign-off, of the layout's clock and spare reports, and of its
 hand-off views and their checks. The routed DEF and GDS of the run have the
-sums ``52c5fab0...`` and ``919def18...`` (``scripts/base_checksum.py``),
-which ``make base LEVEL=dbfc`` also gives. The sign-off ended in SIGNOFF
-PASS (section 8). Section 9.1 keeps the figures of release 5.0 as they were
-released.
+sums ``c3cc389a...`` and ``b11fcce4...`` (``scripts/base_checksum.py``). The
+sign-off ended in SIGNOFF PASS (section 8). Sections 9.1 and 9.2 keep the
+figures of releases 5.0 and 5.1 as they were released.
 
 2 Outline and pins
 ==================
@@ -162,14 +167,14 @@ specification's limit of 2% of the 1.20 V supply on each rail.
 =======  ==================  ================  ==========================
 Net      Worst drop          Average drop      Left for the chip's grid
 =======  ==================  ================  ==========================
-``VDD``  1.38 mV (0.115%)    0.235 mV          22.62 mV (1.885%)
-``VSS``  1.25 mV (0.104%)    0.230 mV          22.75 mV (1.896%)
+``VDD``  1.07 mV (0.089%)    0.223 mV          22.93 mV (1.911%)
+``VSS``  1.08 mV (0.090%)    0.223 mV          22.92 mV (1.910%)
 =======  ==================  ================  ==========================
 
-The worst drop of ``VDD`` lies at about (2,105, 696) um and that of
-``VSS`` at about (2,269, 541) um, both beside the multiplier's box in the
-centre gap, against 0.829 and 0.909 mV in the channel at about x = 3,019 um
-in release 5.0 and 0.756 and 0.702 mV in ``dbf``.
+The worst drop of ``VDD`` lies at about (1,968, 695) um and that of
+``VSS`` at about (1,970, 276) um, both at clock-tree buffers in the centre
+gap by the north and south edges of the multiplier's box, against 1.38 and
+1.25 mV beside the box in release 5.1 and 0.756 and 0.702 mV in ``dbf``.
 
 4 Clocks and crossings
 ======================
@@ -180,85 +185,81 @@ in release 5.0 and 0.756 and 0.702 mV in ``dbf``.
 Both clocks enter on the west edge, and each clock port drives one cell
 alone (an ``sg13g2_inv_8`` on ``core_clk`` and an ``sg13g2_buf_16`` on
 ``apb_clk``), below which every sink of its tree hangs. The trees are built
-of inverters and buffers, 770 in all against 808 in release 5.0 and 670 in
-``dbf``. The tree builder takes cells of drive 4 and up.
+of inverters and buffers, 765 in all against 770 in release 5.1 and 670 in
+``dbf``'s release 4.0 layout. The tree builder takes cells of drive 4 and
+up. Only seven of the capture branches' delay cells and the root of bank 7's
+capture tree, which are sized after the tree (section 4.3), are smaller. The clock
+nets above the leaves are routed on Metal4 and Metal5.
 
 The following table gives the insertion delay from each clock port to the
-sinks in the clock report of the routed layout. Since release 5.1 the
-report reads the sign-off's own parasitics of each corner, which the
-hand-off views also carry (section 7.1). The times are late arrivals of the
-rising edge and include the late derate of 1.05, as in section 4.1 of
-Caminha-DBF integration. The report gives the slow and fast corners only.
+sinks in the clock report of the routed layout. The report reads the
+sign-off's own parasitics of each corner, which the hand-off views also
+carry (section 7.1). The times are late arrivals of the rising edge and
+include the late derate of 1.05, as in section 4.1 of Caminha-DBF
+integration. The report gives the slow and fast corners only.
 
 ============  =============  =====  ======  =====  =====  =====  =====
 Clock         Sinks          Count  Corner  Min    Mean   Max    Skew
                                             (ns)   (ns)   (ns)   (ns)
 ============  =============  =====  ======  =====  =====  =====  =====
-``core_clk``  registers      2,416  slow    1.796  1.877  1.946  0.149
-``core_clk``  registers      2,416  fast    0.781  0.832  0.910  0.128
-``core_clk``  read captures  440    slow    2.003  2.028  2.084  0.081
-``core_clk``  read captures  440    fast    0.884  0.907  0.929  0.045
-``core_clk``  SRAMs          8      slow    1.712  1.727  1.774  0.062
-``core_clk``  SRAMs          8      fast    0.764  0.787  0.802  0.038
-``apb_clk``   registers      263    slow    0.728  0.794  0.824  0.096
-``apb_clk``   registers      263    fast    0.300  0.328  0.344  0.044
+``core_clk``  registers      2,418  slow    1.813  1.881  1.988  0.175
+``core_clk``  registers      2,418  fast    0.805  0.847  0.906  0.100
+``core_clk``  read captures  440    slow    2.010  2.058  2.105  0.094
+``core_clk``  read captures  440    fast    0.895  0.921  0.947  0.052
+``core_clk``  SRAMs          8      slow    1.697  1.732  1.762  0.065
+``core_clk``  SRAMs          8      fast    0.771  0.792  0.810  0.039
+``apb_clk``   registers      263    slow    0.715  0.774  0.835  0.120
+``apb_clk``   registers      263    fast    0.297  0.321  0.343  0.046
 ============  =============  =====  ======  =====  =====  =====  =====
 
-The register counts include the 48 spare flip-flops of section 9, 46 on
+The register counts include the 50 spare flip-flops of section 9, 48 on
 ``core_clk`` and 2 on ``apb_clk``, all free and all on the ungated part of
-each tree. The worst clock-pin slew over both corners is 0.115 ns.
+each tree. The worst clock-pin slew over both corners is 0.122 ns.
 
-The register skew of ``core_clk`` is 0.149 ns at the slow corner, within
-the 0.20 ns held for ``dbf``. Release 5.0 missed that limit with 0.327 ns
-on the same parasitics (closure run 5.1), because its lane spread along the
-channel east of the centre gap and was clocked last there. In release 5.1
-the multiplier, its product registers and its input stage stand in one box
-in the centre gap, and the tree builder takes no cell below drive 4
-(section 9.2). The earliest registers, at 1.796 ns, sit behind the window's
-history gate, and the latest, at 1.946 ns, behind the second gate of the
-window's edge set 1.
-
-Release 5.0 and ``dbf`` gave their clock figures on the flow's own
-extraction of the routed layout. The same clock report of the release 5.1
-layout on that extraction puts the ``core_clk`` registers at a mean of
-1.713 ns with 0.160 ns of skew at the slow corner. The sign-off's
-extraction carries about twice the resistance on clock nets, so it reads
-the tree later.
+The register skew of ``core_clk`` is 0.175 ns at the slow corner, within
+the 0.20 ns held for ``dbf``. The tree builder's estimate from the
+placement gave 0.168 ns, and the routed tree read 0.221 ns on the
+sign-off's parasitics before the routed repair's skew session resized
+``clkbuf_leaf_1_core_clk`` from an ``sg13g2_buf_8`` to an ``sg13g2_buf_16``
+(section 9.3). That buffer drives, among others, the history gate and three
+of the four gates of the window's edge sets. The earliest registers, at
+1.813 ns, are ungated or sit behind the gate of the beam output's entry 0,
+and the latest, at 1.988 ns, sit behind the lane gate.
 
 The following table sets the result beside the clock network's plan
 (Caminha-DBF plan, section 8.8), as late arrivals at the slow corner on the
-sign-off's parasitics, with the flow's own extraction in brackets.
+sign-off's parasitics.
 
 =================================  ===========================  ==============================
 Item                               Plan                         ``dbfc``
 =================================  ===========================  ==============================
 Clock port                         one buffer alone             one cell on each port
-Tree cells                         inverters and buffers,       770 (``dbf``: 670)
+Tree cells                         inverters and buffers,       765 (``dbf``: 670)
                                    fanout 8 at most
 Capture branch of a bank           branch buffer, SRAM driver,  8 branches
                                    capture gate, delay cells
-Capture offset, every capture      0.25 to 0.35 ns              0.278 to 0.321 ns
-                                                                (0.264 to 0.307 ns)
-Register skew, captures apart      at most 0.20 ns              0.149 ns (0.160 ns)
-Register insertion delay, mean     at most ``dbf``'s 1.772 ns   1.877 ns (1.713 ns)
-Read captures, mean                offset after the SRAMs       2.028 ns (1.868 ns)
-Clock-pin slew                     at most 0.15 ns (typical)    0.073 ns typical, 0.115 ns
-                                                                over both corners
+Capture offset, every capture      0.25 to 0.35 ns              0.294 to 0.348 ns
+Register skew, captures apart      at most 0.20 ns              0.175 ns
+Register insertion delay, mean     at most ``dbf``'s 1.772 ns   1.881 ns
+Read captures, mean                offset after the SRAMs       2.058 ns
+Clock-pin slew                     at most 0.15 ns (typical)    0.079 ns typical, 0.122 ns
+                                                                over the slow and fast
+                                                                corners
 =================================  ===========================  ==============================
 
-``dbf``'s 1.772 ns was read on the flow's extraction, where ``dbfc`` reads
-1.713 ns. On the sign-off's parasitics ``dbf`` reads 1.895 ns, so the mean
-of ``dbfc`` lies below ``dbf``'s in either reading.
+``dbf``'s 1.772 ns was read on the flow's own extraction. On the sign-off's
+parasitics ``dbf``'s release 4.0 layout reads 1.895 ns, and the mean of
+``dbfc`` lies below it.
 
 The port budgets count from the mean clock arrival at the registers, as in
-``dbf``. The sign-off puts that mean at 1.810 ns (slow), 1.170 ns (typical)
-and 0.803 ns (fast) for ``core_clk`` and at 0.756, 0.475 and 0.313 ns for
+``dbf``. The sign-off puts that mean at 1.818 ns (slow), 1.182 ns (typical)
+and 0.817 ns (fast) for ``core_clk`` and at 0.737, 0.461 and 0.305 ns for
 ``apb_clk``. The chip's tree must therefore deliver each clock to the
 macro's port that much ahead of the chip registers that exchange data with
 the macro. The constraints, port budgets, driver and load are those of
 section 4.1 of Caminha-DBF integration.
 
-The sign-off counts the read captures among the 570 port registers of
+The sign-off counts the read captures among the 569 port registers of
 ``core_clk``, and every port register must lie within 0.5 ns of the mean
 (0.6 ns for the 118 of ``apb_clk``). The following table gives the port
 register farthest from the mean at each corner.
@@ -267,18 +268,18 @@ register farthest from the mean at each corner.
 Clock         Corner  Skew (ns)   Register                                Margin
                                                                           (ns)
 ============  ======  ==========  ======================================  ======
-``core_clk``  slow    0.126       ``gen_bank[1].u_bank.read_data[0]``     0.374
-``core_clk``  typ     0.096       ``gen_bank[4].u_bank.read_data[0]``     0.404
-``core_clk``  fast    0.075       ``gen_bank[0].u_bank.read_data[0]``     0.425
-``apb_clk``   slow    0.063       ``u_regs.read_data[8]``                 0.537
-``apb_clk``   typ     0.042       ``u_regs.read_data[8]``                 0.558
-``apb_clk``   fast    0.027       ``u_regs.read_data[8]``                 0.573
+``core_clk``  slow    0.181       ``gen_bank[4].u_bank.read_data[0]``     0.319
+``core_clk``  typ     0.121       ``gen_bank[4].u_bank.read_data[0]``     0.379
+``core_clk``  fast    0.085       ``gen_bank[4].u_bank.read_data[0]``     0.415
+``apb_clk``   slow    0.056       ``u_regs.read_data[7]``                 0.544
+``apb_clk``   typ     0.036       ``u_regs.read_data[7]``                 0.564
+``apb_clk``   fast    0.023       ``u_regs.read_data[7]``                 0.577
 ============  ======  ==========  ======================================  ======
 
-The read captures set the ``core_clk`` figure, as in ``dbf``, where they
-lay within 0.219 ns of the mean at the slow corner (0.251 ns in release
-5.0). ``u_regs.read_data[8]`` sets the ``apb_clk`` figure, clocked ahead of
-the mean.
+The read captures set the ``core_clk`` figure, trailing the mean, as in
+``dbf`` (0.219 ns at the slow corner) and in release 5.1 (0.126 ns).
+``u_regs.read_data[7]`` sets the ``apb_clk`` figure, clocked ahead of the
+mean.
 
 4.2 Lane clock gate
 -------------------
@@ -287,13 +288,13 @@ The lane's branch of ``core_clk`` starts at ``gen_lane[0].u_clock_gate``,
 as in ``dbf`` (Caminha-DBF integration, section 4.2). Behind it are 1,229
 registers and the clock pins of all eight SRAMs. Of the registers, 789 are
 the lane's, as in ``dbf``, because the layout copied no lane register
-(section 6), and 440 are the read captures. The gate lies 105 um from the
-centre of its sinks (499 um in ``dbf``, 706 um in release 5.0), and its
-farthest sink is 2,168 um away.
+(section 6), and 440 are the read captures. The gate lies 352 um from the
+centre of its sinks (499 um in ``dbf``, 105 um in release 5.1), and its
+farthest sink is 2,059 um away.
 
-The gate's own clock pin sits at 0.552 ns (slow) and 0.258 ns (fast) on
+The gate's own clock pin sits at 0.495 ns (slow) and 0.239 ns (fast) on
 the tree. The clock report pairs it with ``u_seq.state[1]`` and shows a
-skew of 1.545 ns (slow) and 0.849 ns (fast), the 0.30 ns setup uncertainty
+skew of 1.671 ns (slow) and 0.880 ns (fast), the 0.30 ns setup uncertainty
 included. That check lies inside the macro and is part of its sign-off
 timing.
 
@@ -303,47 +304,56 @@ timing.
 The register groups of ``dbfc`` sit behind the 28 clock gates of ``dbf``,
 with the same cell, enables and forcing by ``scan_en`` (Caminha-DBF
 integration, section 4.3). The flip-flop counts are those of ``dbf``,
-except that ``u_window.u_last_gate`` also clocks the layout's copy of
-``u_window.trail_set`` and has 57. Of the 3,119 flip-flops, 1,795 (57.6%)
-stand behind a gate of that table, 1,661 on ``core_clk`` and 134 on
-``apb_clk``. Another 789 stand behind the lane gate alone, so 2,584 (82.8%)
-are gated in all. The 535 ungated flip-flops include the 48 spares.
+except that ``u_window.u_last_gate`` also clocks the layout's two copies of
+``u_window.trail_set`` and has 58. Of the 3,121 flip-flops, 1,796 (57.5%)
+stand behind a gate of that table, 1,662 on ``core_clk`` and 134 on
+``apb_clk``. Another 789 stand behind the lane gate alone, so 2,585 (82.8%)
+are gated in all. The 536 ungated flip-flops include the 50 spares.
 
 At the slow corner the mean arrivals of the gates' branches in the clock
-report lie between 1.841 and 1.934 ns on ``core_clk`` and at 0.802 and
-0.808 ns on ``apb_clk``. Each gate stands 6 to 476 um from the centre of
+report lie between 1.818 and 1.939 ns on ``core_clk`` and at 0.791 and
+0.796 ns on ``apb_clk``. Each gate stands 6 to 608 um from the centre of
 its flip-flops, and each capture gate 6 um. On ``apb_clk`` the skew report
 pairs ``u_regs.u_status_copy_gate`` with
-``u_regs.u_status_request_sync.stage2`` and shows 0.809 ns at the slow
-corner and 0.525 ns at the fast corner. These checks lie inside the macro
+``u_regs.u_status_request_sync.stage2`` and shows 0.819 ns at the slow
+corner and 0.522 ns at the fast corner. These checks lie inside the macro
 and are part of its sign-off timing.
 
 Each bank's read captures sit at their own ``A_DOUT`` pins and are clocked
 a planned 0.25 to 0.35 ns after their SRAM at the slow corner, with the
 branch buffer, SRAM driver and delay cells of section 4.3 of Caminha-DBF
-integration. Since release 5.1 the tree builder aims each bank midway into
-0.26 to 0.29 ns, so that the last capture stays within 0.35 ns. Every bank
-of ``dbfc`` sets its offset with one cell ahead of its SRAM driver, and no
-bank has a delay cell behind its capture gate. The following table gives
-these cells as they stand in the routed DEF.
+integration. The tree builder aims each bank midway into 0.285 to
+0.315 ns, so that the last capture stays within 0.35 ns. After the tree and
+its repair, a bank whose first capture lies near the floor is narrowed by
+resizing one cell of its capture tree and then centred in its window by the
+sizes of its delay cell, SRAM driver and capture tree root
+(``flow/capture_centre.tcl``). Every bank of ``dbfc`` sets its offset with
+one cell ahead of its SRAM driver, and no bank has a delay cell behind its
+capture gate. The following table gives these cells as they stand in the
+routed DEF.
 
-====  ======================  ======================
-Bank  Ahead of SRAM driver    SRAM driver
-====  ======================  ======================
-0     ``sg13g2_buf_4``        ``sg13g2_buf_16``
-1     ``sg13g2_buf_8``        ``sg13g2_buf_16``
-2     ``sg13g2_buf_4``        ``sg13g2_buf_16``
-3     ``sg13g2_buf_4``        ``sg13g2_buf_16``
-4     ``sg13g2_buf_4``        ``sg13g2_buf_16``
-5     ``sg13g2_buf_8``        ``sg13g2_buf_16``
-6     ``sg13g2_buf_2``        ``sg13g2_buf_16``
-7     ``sg13g2_buf_1``        ``sg13g2_buf_16``
-====  ======================  ======================
+====  ======================  ======================  ======================
+Bank  Ahead of SRAM driver    SRAM driver             Capture tree root
+====  ======================  ======================  ======================
+0     ``sg13g2_buf_2``        ``sg13g2_buf_16``       ``sg13g2_inv_4``
+1     ``sg13g2_buf_2``        ``sg13g2_buf_16``       ``sg13g2_inv_4``
+2     ``sg13g2_buf_2``        ``sg13g2_buf_16``       ``sg13g2_inv_4``
+3     ``sg13g2_buf_4``        ``sg13g2_buf_4``        ``sg13g2_inv_4``
+4     ``sg13g2_buf_2``        ``sg13g2_buf_16``       ``sg13g2_inv_4``
+5     ``sg13g2_buf_2``        ``sg13g2_buf_16``       ``sg13g2_inv_4``
+6     ``sg13g2_buf_2``        ``sg13g2_buf_16``       ``sg13g2_inv_4``
+7     ``sg13g2_buf_2``        ``sg13g2_buf_4``        ``sg13g2_inv_2``
+====  ======================  ======================  ======================
 
-The routed repair's capture session kept these cells. It resized one cell
-of bank 3's capture tree instead (``clkbuf_3_1__f__00530_``, now an
-``sg13g2_inv_8``), because half of that bank's captures trailed the other
-half by about 0.06 ns and the last ones lay beyond 0.35 ns.
+The tree builder left banks 3 and 7 at 0.276 and 0.282 ns midway on its
+estimate, each with an ``sg13g2_buf_1`` ahead of its driver, and the
+centring after the tree set both. Bank 7's captures spread by 0.068 ns, so
+one cell of its capture tree (``clkbuf_3_1__f__00534_``, now an
+``sg13g2_inv_8``) was resized first, which narrowed them to 0.017 ns. The
+centring then sized the three cells of each bank as the table gives, from an
+``sg13g2_buf_1``, ``sg13g2_buf_16`` and ``sg13g2_inv_4``, and put bank 3's
+captures 0.296 to 0.312 ns and bank 7's 0.292 to 0.309 ns after their SRAM
+on the flow's estimate. The routed repair made no capture session.
 
 The following table gives the late arrivals at each SRAM's clock pin and
 at the first and last capture flip-flop of its bank, with the offset of the
@@ -354,35 +364,37 @@ the sign-off's parasitics.
 Bank  Corner  SRAM   First  Last   Offset
               (ns)   (ns)   (ns)   (ns)
 ====  ======  =====  =====  =====  ======
-0     slow    1.725  2.003  2.027  +0.278
-0     fast    0.801  0.911  0.923  +0.110
-1     slow    1.713  2.007  2.033  +0.295
-1     fast    0.777  0.898  0.908  +0.121
-2     slow    1.719  2.014  2.030  +0.295
-2     fast    0.795  0.912  0.918  +0.118
-3     slow    1.723  2.027  2.043  +0.304
-3     fast    0.764  0.884  0.889  +0.120
-4     slow    1.727  2.012  2.042  +0.285
-4     fast    0.802  0.917  0.929  +0.115
-5     slow    1.712  2.008  2.032  +0.296
-5     fast    0.777  0.898  0.908  +0.120
-6     slow    1.721  2.003  2.021  +0.283
-6     fast    0.796  0.909  0.916  +0.113
-7     slow    1.774  2.062  2.084  +0.288
-7     fast    0.784  0.891  0.903  +0.108
+0     slow    1.760  2.054  2.092  +0.294
+0     fast    0.810  0.927  0.944  +0.117
+1     slow    1.725  2.031  2.060  +0.306
+1     fast    0.796  0.917  0.927  +0.121
+2     slow    1.735  2.061  2.080  +0.326
+2     fast    0.789  0.917  0.924  +0.128
+3     slow    1.714  2.046  2.062  +0.332
+3     fast    0.776  0.907  0.912  +0.131
+4     slow    1.762  2.058  2.105  +0.296
+4     fast    0.810  0.928  0.947  +0.118
+5     slow    1.727  2.027  2.061  +0.300
+5     fast    0.797  0.916  0.929  +0.119
+6     slow    1.734  2.060  2.081  +0.326
+6     fast    0.788  0.916  0.923  +0.128
+7     slow    1.697  2.010  2.034  +0.314
+7     fast    0.771  0.895  0.904  +0.125
 ====  ======  =====  =====  =====  ======
 
-Every bank's first capture is clocked 0.278 to 0.304 ns after its SRAM at
-the slow corner and 0.108 to 0.121 ns after it at the fast corner, and the
-captures of a bank spread by at most 0.030 ns. The last capture of every
-bank trails its SRAM by at most 0.321 ns, so every capture lies inside the
-planned window, where release 5.0 had the last captures of banks 2, 4 and 6
-up to 0.356 ns behind. On the flow's own extraction the captures lie 0.264
-to 0.307 ns after their SRAM. The sign-off's worst setup path is a read
-capture (``gen_bank[0].u_bank.u_sram.u_macro/A_DOUT[31]`` to
-``gen_bank[0].u_bank.read_data[31]``, +0.246 ns at the slow corner), and
-the lane's update loop, which held the worst path of release 5.0, keeps
-+0.81 ns or more (correlation record 5.1, section 10).
+Every bank's first capture is clocked 0.294 to 0.332 ns after its SRAM at
+the slow corner and 0.117 to 0.131 ns after it at the fast corner, and the
+captures of a bank spread by at most 0.046 ns. The last capture of every
+bank trails its SRAM by at most 0.348 ns, so every capture lies inside the
+planned window. The sign-off reads the captures later than the flow's
+estimate did, and the last captures of banks 3 and 6 lie within 0.003 ns
+of the window's end. The sign-off's worst setup path is a read capture
+(``gen_bank[0].u_bank.u_sram.u_macro/A_DOUT[30]`` to
+``gen_bank[0].u_bank.read_data[30]``, +0.262 ns at the slow corner), and
+the worst read capture of each bank keeps +0.262 to +0.291 ns. Among the
+other paths the write data from ``gen_lane[0].u_lane.flip_bit_b[1]`` to
+bank 4's ``A_DIN[5]`` keeps +0.446 ns, and every path that ends at a lane
+register keeps +0.731 ns or more.
 
 4.4 Crossings
 -------------
@@ -420,14 +432,13 @@ Chain  Clock         Flops  ``dbf``
 7      ``core_clk``  401    401
 =====  ============  =====  ===========
 
-The chains hold 3,071 flops, as in ``dbf``, against 3,083 in release
-5.0. The layout's register duplication made 3 copies, two of
-``u_seq.freeze`` and one of ``u_window.trail_set``, whose loads spread over
-2.2 mm and 1.0 mm at placement. Release 5.0 had 15 copies, most of them of
-lane registers whose loads spread along the channel. With the multiplier's
-input stage in the centre gap, no lane register reaches the 1 mm that a
-copy needs. The copies are stitched like the other flip-flops. The 48 spare
-flip-flops are in no chain and have their inputs tied low, as in ``dbf``.
+The chains hold 3,071 flops, as in ``dbf``. The layout's register
+duplication made 3 copies, one of ``u_seq.freeze`` and two of
+``u_window.trail_set``, whose loads spread over 1,396 um and 2,062 um at
+placement. With the multiplier's input stage in the centre gap, no lane
+register reaches the 1 mm that a copy needs. The copies are stitched like
+the other flip-flops. The 50 spare flip-flops are in no chain and have
+their inputs tied low, as in ``dbf``.
 
 The read captures of each bank form one unbroken run on one chain, as in
 ``dbf``. The following table gives the runs, with places counted from 1 at
@@ -437,18 +448,18 @@ The read captures of each bank form one unbroken run on one chain, as in
 Bank  Chain  Places
 ====  =====  ==========
 0     1      1 to 55
-1     7      347 to 401
+1     7      343 to 397
 2     2      348 to 402
-3     6      143 to 197
+3     6      324 to 378
 4     1      347 to 401
-5     7      290 to 344
+5     7      1 to 55
 6     2      1 to 55
-7     6      20 to 74
+7     6      204 to 258
 ====  =====  ==========
 
 With the shift clocks at 40 ns, a load of the longest chain takes 16.08 us.
-In the sign-off run the shift mode kept +5.479 ns of setup slack at the
-slow corner and +0.091 ns of hold slack at the fast corner. The shift
+In the sign-off run the shift mode kept +6.208 ns of setup slack at the
+slow corner and +0.112 ns of hold slack at the fast corner. The shift
 simulation of the routed netlist passed in the release run (``make
 scan-sim-routed``).
 
@@ -501,14 +512,14 @@ table gives its figures for the models.
 Model                          Clock-to-output (ns)        Min. period,        Min. period,
                                                            ``core_clk`` (ns)   ``apb_clk`` (ns)
 =============================  ==========================  ==================  ==================
-``dbf_slow.lib``               1.269 to 5.086              8.084               4.896
-``dbf_typ.lib``                0.777 to 3.129              4.944               3.010
-``dbf_fast.lib``               0.515 to 2.016              3.226               1.973
-``dbf_shift_slow.lib``         1.269 to 5.086              8.084               4.895
-``dbf_shift_fast.lib``         0.515 to 2.016              3.226               1.973
+``dbf_slow.lib``               1.425 to 4.880              8.069               4.679
+``dbf_typ.lib``                0.866 to 3.027              4.934               2.917
+``dbf_fast.lib``               0.567 to 1.981              3.189               1.927
+``dbf_shift_slow.lib``         1.425 to 4.880              8.069               4.679
+``dbf_shift_fast.lib``         0.567 to 1.981              3.189               1.927
 =============================  ==========================  ==================  ==================
 
-The slow model's ``core_clk`` minimum period of 8.084 ns lies 0.246 ns
+The slow model's ``core_clk`` minimum period of 8.069 ns lies 0.261 ns
 below the 8.33 ns of the speed grade. The model check of section 8 of
 Caminha-DBF integration, in the release run's hand-off checks, passes all 5
 models within its bounds (pessimistic by at most 0.100 ns, optimistic by
@@ -522,26 +533,29 @@ and port shapes of the routed DEF. Its 212 supply shapes are the TopMetal1
 straps of section 3.1.
 
 The stand-alone constraints of ``dbfc`` are kept apart from those of
-``dbf``, because their reference registers are those of the ``dbfc``
-layout, and are otherwise written as section 7.2 of Caminha-DBF
-integration gives. The following table gives the register named for each
-clock, found by ``make handoff-reference`` on the release 5.1 layout, and
-its distance from the mean arrival of the clock's registers at each corner.
+``dbf``, because their reference points are those of the ``dbfc`` layout,
+and are otherwise written as section 7.2 of Caminha-DBF integration gives.
+Each budget counts from the clock pin whose arrival lies nearest, at every
+corner, the mean arrival of the clock's registers from which the sign-off
+counts (section 4.1), as ``make handoff-reference`` finds it. A design
+register is named where one lies within 4 ps at every corner, and otherwise
+the output of the clock-tree buffer that lies nearest. No register of the
+release 5.2 layout lies within 4 ps of the ``core_clk`` mean at every
+corner, so the constraints name a tree buffer's output for that clock. The
+following table gives the point named for each clock and its distance from
+the mean at each corner.
 
 ============  =========================================  ==================
-Clock         Reference register                         Distance (ps),
+Clock         Reference point                            Distance (ps),
                                                          slow, fast, typ
 ============  =========================================  ==================
-``core_clk``  ``u_window.gen_edge_set[0].beam_1[25]``    1.2, 0.3, 1.7
-``apb_clk``   ``u_regs.config_hold[20]``                 0.5, 0.7, 0.5
+``core_clk``  ``clkbuf_leaf_76__00526_/X``               4.3, 2.4, 1.9
+``apb_clk``   ``u_regs.u_reload_sync.stage1/CLK``        0.5, 0.6, 0.6
 ============  =========================================  ==================
 
-The registers of release 5.0 (``u_seq.restart_offset[23]`` and
-``u_regs.status_copy[11]``) no longer lie at the mean of the 5.1 layout.
-With them the hand-off check of the constraints failed all 6 cases, by up
-to 0.0545 ns at an endpoint against the 0.005 ns allowed, in a run of the
-release layout at commit 7a85ae4. With the registers of the table it
-passes all 6 cases, and the model check passes 5 of 5.
+With these points the hand-off check of the constraints passes all 6 cases
+(at most 0.0043 ns at an endpoint against the 0.005 ns allowed), and the
+model check passes 5 of 5.
 
 8 Chip assembly
 ===============
@@ -551,9 +565,9 @@ The macro's own sign-off state is given in the following table.
 =================================  ==========================================
 Check                              Result
 =================================  ==========================================
-Setup slack, slow, typical, fast   +0.246, +2.333, +3.177 ns at 8.33 ns
-Hold slack, slow, typical, fast    +0.388, +0.228, +0.091 ns
-Power on the workload, typical     50.6 mW at 8.33 ns, of which the SRAMs
+Setup slack, slow, typical, fast   +0.262, +2.421, +3.214 ns at 8.33 ns
+Hold slack, slow, typical, fast    +0.333, +0.194, +0.107 ns
+Power on the workload, typical     50.4 mW at 8.33 ns, of which the SRAMs
                                    22.1 mW
 DRC, the kit's deck                0 markers, 862 rules with the extra rules
 LVS                                pass, 0 opens, 0 shorts
@@ -564,7 +578,7 @@ GDS                                no shape on TopMetal2, in the GDS check
 Goals                              pulse 8,209 cycles (at most 8,272), gate
                                    latency 81 cycles (at most 112), die area
                                    3,783,565 um2 (at most 3,783,800 um2),
-                                   power 50.6 mW (at most 54.5 mW)
+                                   power 50.4 mW (at most 54.5 mW)
 Testbench                          16 of 16 bench items pass, gate-level
                                    runs 24 of 24
 Coverage, mutants                  99.6% lines, 96.8% branches; 93.3% and
@@ -572,12 +586,13 @@ Coverage, mutants                  99.6% lines, 96.8% branches; 93.3% and
 Faults of the own checks           15 of 15 fail their check
 =================================  ==========================================
 
-``make signoff LEVEL=dbfc`` at commit 95f138f ended in SIGNOFF PASS with 32
+``make signoff LEVEL=dbfc`` at commit e680d96 ended in SIGNOFF PASS with 32
 checks passing and two not applicable (``rebuilt`` and ``levels``), and
-every own check passed, among them the frame check (0 changes of pin order)
-and the floorplan check with the frozen outline. ``signoff run
-signoff/dbfc.toml --release`` on the same build ended in SIGNOFF PASS
-(release record 5.1).
+every own check passed (28 of 28), among them the frame check (0 changes of
+pin order) and the floorplan check with the frozen outline. The disable
+testbench's runs ``framed_sweep`` and ``framing_sweep``, which the sign-off
+runs as an extra bench for coverage, passed at every one of their 64
+points, each point refusing the pulse whole or running it whole.
 
 The chip must still do what section 8 of Caminha-DBF integration lists for
 ``dbf``, with the figures of this datasheet:
@@ -604,17 +619,17 @@ were not run on ``dbf`` (Caminha-DBF integration, section 8) were not run on
 The ``dbfc`` macro serves a chip that runs ``core_clk`` at 106 MHz
 (9.43 ns) for the reasons that section 8.1 of Caminha-DBF integration gives
 for ``dbf``. At 9.43 ns the setup and recovery slack on ``core_clk`` grows
-by 1.10 ns, to an estimated +1.35 ns at the slow corner. Hold and the port
+by 1.10 ns, to an estimated +1.36 ns at the slow corner. Hold and the port
 budgets are the same, and the maximum delay of 8.33 ns is tighter than the
-crossings need. The slow model's ``core_clk`` minimum period of 8.084 ns
+crossings need. The slow model's ``core_clk`` minimum period of 8.069 ns
 lies below both periods, and a chip at 9.43 ns may use the models and the
 stand-alone constraints of section 7.2 as they are.
 
 The workload's energy per cycle does not depend on the period, so at
-9.43 ns the macro takes an estimated 50.6 x 8.33 / 9.43 = 44.7 mW, leakage
-(0.013 mW) aside, against 43.0 mW for ``dbf``. These estimates are made
-from the sign-off of the release 5.1 run at 8.33 ns in the same way as for
-release 5.0, and the sign-off was not run at 9.43 ns.
+9.43 ns the macro takes an estimated 50.4 x 8.33 / 9.43 = 44.5 mW, leakage
+(0.013 mW) aside, against 43.0 mW for ``dbf``'s release 4.0 layout. These
+estimates are made from the sign-off of the release 5.2 run at 8.33 ns in
+the same way as for release 5.0, and the sign-off was not run at 9.43 ns.
 
 9 Spare cells and revision
 ==========================
@@ -721,15 +736,18 @@ release 5.1 hand-off. The layout changes are these:
 * The flow's estimates take the sign-off's capacitance scale of each
   corner (1.12 slow, 0.88 fast).
 * The tree builder takes cells of drive 4 and up, and aims each bank's
-  captures midway into 0.26 to 0.29 ns after its SRAM (section 4.3).
+  captures midway into 0.26 to 0.29 ns after its SRAM.
 * The routed layout is repaired in rounds on the sign-off's own parasitics
   instead of the router's repair on its own extraction. Each session
   repairs one corner and mode or the capture windows, and the sign-off's
   slack run times it again. The aims are +0.20 ns of setup at the slow
   corner, +0.06 ns of hold at the fast corner and every capture inside its
   window. The routed layout met the setup and hold aims at once
-  (+0.246 ns and +0.091 ns), and one capture session (section 4.3) brought
-  bank 3 inside its window.
+  (+0.246 ns and +0.091 ns). Half of bank 3's captures trailed the other
+  half by about 0.06 ns, and the last ones lay beyond 0.35 ns, so one
+  capture session resized one cell of that bank's capture tree
+  (``clkbuf_3_1__f__00530_``, to an ``sg13g2_inv_8``) and brought the bank
+  inside its window.
 
 The following table sets the figures of the release 5.1 run beside those of
 release 5.0. Latency, skew and capture offsets are given on the sign-off's
@@ -774,8 +792,8 @@ fewer hold buffers and 238 fewer repair buffers. Hold at the fast corner
 falls from +0.156 to +0.091 ns, above the rounds' aim of 0.06 ns. The tree
 has 38 fewer cells, and its register skew falls to 0.149 ns, within the
 0.20 ns that release 5.0 missed. The wire is 5.3% longer, most of the
-growth on Metal4. The worst static drop rises to 0.115% beside the box
-(section 3.2), well inside the limit of 2%.
+growth on Metal4. The worst static drop rises to 0.115% beside the box, at
+about (2,105, 696) um, well inside the limit of 2%.
 
 The following table gives the power on the workload at the typical corner
 by the sign-off's classes, against the sign-off run of release 5.0. Both
@@ -803,3 +821,128 @@ in the 24 clusters are free, among them 48 flip-flops, of which 2 lie in
 the one APB cluster. The grid gives 20 clusters as before, and the control
 logic 4 more, against 6 in release 5.0. The tie pairs of ``REVISION`` were
 placed again as well and select 0x02.
+
+9.3 Release 5.2
+---------------
+
+Release 5.2 mends the sequencer's disable (Caminha-DBF design review,
+finding 53) and lays ``dbfc`` out again from that RTL in the same frozen
+outline (Caminha-DBF plan, section 11.5). A disable whose command reaches
+the core in the cycle in which the gate-0 beat of a framed stream, or the
+framing beat of an unframed block, is taken now waits for the boundary of
+the pulse that the beat starts. Release 5.1 stopped the block after that
+one gate. Nothing else changes at the ports. The registers, the ports, the
+pins and their order and the outline are those of release 5.1, and the
+sign-off's frame check found 0 changes of pin order against ``dbf``'s
+release 4.0 layout. ``REVISION`` still reads 0x02, so ``ID`` reads
+0xDBF0_0201 as in releases 5.0 and 5.1, and software cannot tell release
+5.2 from 5.1 by ``ID``. The chip must therefore take every view of the
+macro from the release 5.2 hand-off.
+
+The following table gives the layout settings that differ from release
+5.1, with the reason for each. The others are those of section 9.2.
+
+===============================  ===================  ===================  ==============================================
+Setting                          Release 5.1          Release 5.2          Reason
+===============================  ===================  ===================  ==============================================
+Capture aim, midway              0.26 to 0.29 ns      0.285 to 0.315 ns    The old aim left a bank with 0.046 ns of
+(``CAPTURE_OFFSET_AIM``)                                                   spread at 0.249 ns after repair.
+Capture narrowing and            none                 after the tree's     A bank with 0.068 ns of spread could not be
+centring                                              repair               set into its window by its delay cell alone,
+(``flow/capture_centre.tcl``)                                              and its first capture fell to 0.244 ns.
+APB input buffers                beside the register  at the pins          The APB pins lie about 500 um from the
+(``PORT_BUFFERS_AT_PINS``)       block                                     register block, and a pin wire of up to
+                                                                           0.1 pF made the timing model's hold at
+                                                                           ``apb_paddr[5]`` 0.011 ns optimistic at the
+                                                                           slow corner, over the model check's 0.010 ns.
+Clock nets above the leaves      Metal2 to Metal5     Metal4 and Metal5    The routed register skew read 0.258 ns on the
+(``CLOCK_ROUTING_LAYERS``)                                                 sign-off's parasitics against 0.168 ns on the
+                                                                           tree's estimate.
+Skew session of the routed       none                 limit 0.20 ns,       With the clock nets on Metal4 and Metal5 the
+rounds                                                margin 0.01 ns       skew still read 0.221 ns. The session resizes
+(``ROUTED_SKEW_LIMIT``,                                                    the tree's cells above the latest and
+``ROUTED_SKEW_MARGIN``)                                                    earliest registers until the skew is 0.19 ns
+                                                                           or less.
+===============================  ===================  ===================  ==============================================
+
+The routed layout met the setup, hold and capture aims of the rounds at
+once, and one skew session resized ``clkbuf_leaf_1_core_clk`` from an
+``sg13g2_buf_8`` to an ``sg13g2_buf_16`` (section 4.1). The session was
+kept, and the final read met every aim::
+
+   Session  Kind        Gain      Setup slow  Hold fast  Hold fast  Capture     Skew       Result
+                          (ns)      func (ns)   func (ns)  shift (ns) margin (ns)  margin
+   0        start                   +0.262     +0.107     +0.113     +0.002     -0.021   kept
+   1        skew        +0.045      +0.262     +0.107     +0.112     +0.002     +0.025   kept
+
+The following table sets the figures of the release 5.2 run beside those of
+release 5.1. Latency, skew and capture offsets are given on the sign-off's
+parasitics, and the cells by kind come from ``scripts/layout_figures.py`` on
+the routed DEF.
+
+=======================================  ===================  ===================
+Figure                                   Release 5.1          Release 5.2
+=======================================  ===================  ===================
+Setup, slow corner (ns)                  +0.246, read         +0.262, read
+                                         capture              capture
+Hold, fast corner (ns)                   +0.091               +0.107
+APB inputs, setup at the slow            +4.995               +6.288
+corner (ns)
+Register skew, ``core_clk``, slow (ns)   0.149                0.175
+Mean register latency, slow (ns)         1.877                1.881
+Captures after their SRAM, slow (ns)     0.278 to 0.321       0.294 to 0.348
+Port registers' skew, slow (ns)          0.126                0.181
+Product registers along x (um)           1,654 to 2,225       1,657 to 2,225
+Synthesized cells                        28,293               28,256
+Placed cells, no fill or taps            36,040               36,336
+Logic and registers                      28,847               28,602
+Repair buffers                           5,509                6,006
+Hold buffers                             138                  170
+Clock tree (by name)                     754                  749
+Port buffers, antenna diodes             225, 39              225, 34
+Spares                                   528 in 24 clusters   550 in 25 clusters
+Register copies                          3                    3
+Tree buffers and inverters (report)      770                  765
+Cell area (um2)                          505,488              504,510
+Utilization at the start, routed         67.9%, 71.2%         67.9%, 71.2%
+Wire length (m)                          3.135                3.069
+Metal2, Metal3, Metal4, Metal5 (m)       0.416, 1.005,        0.403, 1.013,
+                                         0.619, 1.095         0.544, 1.110
+Static IR drop, worst rail               0.115%               0.090%
+Power (mW), per cycle (pJ)               50.62, 421.7         50.41, 419.9
+=======================================  ===================  ===================
+
+The worst read capture gains 0.016 ns, as much as the earliest first
+capture moved with the later aim (0.278 to 0.294 ns), and the last captures
+stay inside the window by 0.002 ns. The APB inputs gain 1.29 ns of setup
+with their buffers at the pins. Hold at the fast corner rises to
++0.107 ns with 32 more hold buffers. The register skew is 0.026 ns higher
+than in release 5.1 and 0.025 ns inside the limit. The wire is 2.1% shorter,
+with 0.075 m less on Metal4.
+
+The following table gives the power on the workload at the typical corner
+by the sign-off's classes, against the sign-off run of release 5.1. Both
+run at 8.33 ns, so the energy per cycle moves with the power.
+
+===================  ===========  ===========  ========
+Class                Release 5.1  Release 5.2  Change
+                     (mW)         (mW)         (mW)
+===================  ===========  ===========  ========
+Clock network        5.310        5.220        -0.090
+Sequential cells     10.355       10.565       +0.210
+Combinational cells  12.896       12.566       -0.330
+SRAMs                22.061       22.061       0.000
+Total                50.623       50.413       -0.210
+of which leakage     0.013        0.013        0.000
+===================  ===========  ===========  ========
+
+The total is 0.4% below that of release 5.1, or 419.9 pJ per cycle
+against 421.7 pJ. The wire capacitance at the typical corner is 2.2% lower
+(496.2 pF against 507.4 pF), and the switching power is 13.631 mW against
+13.585 mW. The macro keeps 4.1 mW below the power goal of 54.5 mW.
+
+The spare clusters were placed again with the layout. All 550 spare cells
+in the 25 clusters are free, among them 50 flip-flops, of which 2 lie in
+the one APB cluster. The grid gives 20 clusters as before, and the control
+logic 5 more. The tie pairs of ``REVISION`` were placed again as well and
+select 0x02.
