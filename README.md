@@ -32,7 +32,7 @@ from that RTL, in the outlines, pins and pin order of releases 4.0 and 5.1.
 |---|---|---|---|---|---|---|
 | `dbf` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 4,314.72 x 1,096.20 um | 462 in 21 clusters, all free | release 5.2, SIGNOFF PASS at 120 MHz |
 | `dbf2` | 2 | 4,113 cycles, at most 4,176 | 28.7 kHz at the limit at 120 MHz, 18 kHz needed | 4,592.64 x 1,096.20 um | 528 in 24 clusters, all free | release 5.2 layout, SIGNOFF OPEN (one bench run listed); release 3.0 stays signed off at 106 MHz |
-| `dbfc` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 3,894.72 x 971.46 um | 528 in 24 clusters, all free | release 5.1, SIGNOFF PASS at 120 MHz |
+| `dbfc` | 1 | 8,209 cycles, at most 8,272 | 14.5 kHz at the limit at 120 MHz | 3,894.72 x 971.46 um | 550 in 25 clusters, all free | release 5.2, SIGNOFF PASS at 120 MHz |
 
 ![Routed layout of dbf in release 5.2: the eight SRAMs in outline with their bank numbers, each bank's 55 read captures in two rows at the SRAM's A_DOUT pins in the bank's colour, each capture clock gate as a white dot and each SRAM clock driver as an orange triangle](runs/captures.png)
 
@@ -98,44 +98,45 @@ value in brackets.
 
 ### `dbfc`, one lane in the compact outline
 
-Every figure in this table comes from the release 5.1 runs at commit
-95f138f (`runs/release-5.1.rst`): `make signoff LEVEL=dbfc` from a clean
-checkout, with the layout built from the RTL, the repair rounds on the
-sign-off's parasitics, the sign-off of its GDS with the frame check of the
-pins' edges and order against `dbf`'s release 4.0 layout, the project's own
-checks and the checked hand-off views, unless the last column names another
-record. Release 5.0's figure is given where it differs, and the closure run
-gives the cause of each (`runs/closure-5.1.rst`).
+Every figure in this table comes from the release 5.2 run at commit
+e680d96: `make signoff LEVEL=dbfc` from a clean checkout, with the layout
+built from the RTL, the repair rounds on the sign-off's parasitics, the
+sign-off of its GDS with the frame check of the pins' edges and order
+against `dbf`'s release 4.0 layout, the project's own checks and the
+checked hand-off views, unless the last column names another record.
+Release 5.1's figure is given in brackets where it moved, and the
+datasheet gives the settings behind each change (`doc/integration_dbfc.rst`,
+section 9.3).
 
 | Target | Limit | Measured | Record |
 |---|---|---|---|
 | Die area | at most 3,783,800 um2 (80% of `dbf`'s), aspect 3.6:1 to 4.4:1 | 3,783,565 um2, 3,894.72 x 971.46 um, 4.01:1 (outline A of three trials, frozen) | `runs/area-1.rst` |
-| Power on the workload | at most 54.5 mW at 120 MHz | 50.6 mW at the typical corner, 422 pJ a cycle (50.8 mW in release 5.0, 48.7 mW at `dbf`): clock network 5.31, flip-flops 10.12, other logic 12.90, spares 0.24, SRAMs 22.06, leakage 0.013 mW | `doc/integration_dbfc.rst` |
-| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty; +0.15 ns held at the sign-off | +0.246 ns at the read captures (+0.040 in release 5.0); the lane's paths keep +0.81 ns | `runs/closure-5.1.rst` |
-| Setup, typical and fast corners | >= 0 | +2.424 ns typical, +3.213 ns fast | |
-| Hold, 50 ps uncertainty | >= 0.05 ns at every corner | +0.091 ns fast (+0.156 in release 5.0), with 138 hold buffers (682) | |
-| APB clock | 20 ns, asynchronous | setup +6.239 ns slow, hold +0.172 ns fast | |
-| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.403 ns slow (+0.881 in release 5.0), hold +0.132 ns fast; `sample_ready`: setup +3.538 ns | |
-| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.572 ns slow, hold +0.212 ns fast; `beam_ready`: setup +2.299 ns | |
-| APB ports | 9.0 ns of 20 ns | inputs: setup +4.995 ns slow, hold +0.276 ns fast; outputs: setup +7.493 ns | |
-| Read path of each bank | every capture 0.25 to 0.35 ns after its SRAM | every capture of every bank 0.278 to 0.321 ns after its SRAM at the slow corner and after it at every corner (0.280 to 0.356 ns in release 5.0); worst read capture of each bank +0.246 to +0.274 ns slow | `runs/release-5.1.rst` |
-| Clock network | skew at most 0.20 ns apart from the captures, mean latency at most `dbf`'s 1.772 ns | skew 0.149 ns and mean register latency 1.877 ns on the sign-off's parasitics (`dbf` 4.0: 0.173 and 1.895 ns); 0.160 and 1.713 ns on the flow's own extraction, the reading of 1.772 ns; 770 buffers and inverters (808) | `doc/plan.rst` 11.4 |
-| Port registers' clock skew | within 0.5 ns of their mean | 0.126 ns at the slow corner (0.251 in release 5.0), 0.374 ns inside the window | |
-| Flow against the sign-off | within 30 ps worst, 50 ps at each of the 100 worst endpoints | 0.000 ns worst and -0.003 to 0.000 ns over the 100 worst `core_clk` setup and hold endpoints, on the sign-off's parasitics | `runs/correlation-5.1.rst` |
-| Read to write-back, beat to last beam, pulse | 7 cycles, <= 112, <= 8,272 | 7 cycles for all reads, 81 and 8,209 cycles (routed netlist and RTL bench) | |
+| Power on the workload | at most 54.5 mW at 120 MHz | 50.4 mW at the typical corner, 420 pJ a cycle (50.6 mW, 422 pJ; 48.7 mW at `dbf` 4.0): clock network 5.22 (5.31), flip-flops 10.32 (10.12), other logic 12.57 (12.90), spares 0.25 (0.24), SRAMs 22.06, leakage 0.013 mW | `doc/integration_dbfc.rst` |
+| Core clock, setup at the slow corner | 8.33 ns (120 MHz), 0.3 ns uncertainty; +0.15 ns held at the sign-off | +0.262 ns at the read captures (+0.246); every other path keeps +0.446 ns or more, the lane's registers +0.731 ns | `doc/integration_dbfc.rst` |
+| Setup, typical and fast corners | >= 0 | +2.421 ns typical (+2.424), +3.214 ns fast (+3.213) | |
+| Hold, 50 ps uncertainty | >= 0.05 ns at every corner | +0.107 ns fast (+0.091), with 170 hold buffers (138) | |
+| APB clock | 20 ns, asynchronous | setup +6.208 ns slow (+6.239), hold +0.171 ns fast (+0.172) | |
+| Sample link ports | 3.5 ns of 8.33 ns | inputs: setup +1.037 ns slow (+1.403), hold +0.119 ns fast (+0.132); `sample_ready`: setup +3.082 ns (+3.538) | |
+| Beam link ports | 3.8 ns of 8.33 ns | outputs: setup +1.676 ns slow (+1.572), hold +0.196 ns fast (+0.212); `beam_ready`: setup +2.264 ns (+2.299) | |
+| APB ports | 9.0 ns of 20 ns | inputs: setup +6.288 ns slow (+4.995), with their buffers at the pins, hold +0.277 ns fast (+0.276); outputs: setup +7.399 ns (+7.493) | |
+| Read path of each bank | every capture 0.25 to 0.35 ns after its SRAM | every capture of every bank 0.294 to 0.348 ns after its SRAM at the slow corner (0.278 to 0.321) and after it at every corner; worst read capture of each bank +0.262 to +0.291 ns slow (+0.246 to +0.274) | `doc/integration_dbfc.rst` |
+| Clock network | skew at most 0.20 ns apart from the captures, mean latency at most `dbf`'s 1.772 ns | skew 0.175 ns (0.149) and mean register latency 1.881 ns (1.877) on the sign-off's parasitics (`dbf` 4.0: 0.173 and 1.895 ns), the nets above the leaves on Metal4 and Metal5 and one skew session (0.221 ns before it); 765 buffers and inverters (770) | `doc/plan.rst` 11.5 |
+| Port registers' clock skew | within 0.5 ns of their mean | 0.181 ns at the slow corner (0.126), 0.319 ns inside the window (0.374) | |
+| Flow against the sign-off | within 30 ps worst, 50 ps at each of the 100 worst endpoints | not read on the sign-off's parasitics in this run (0.000 ns worst in release 5.1); on the flow's own extraction the run's correlation reads the worst setup at the slow corner 0.011 ns pessimistic and the worst hold at the fast corner 0.008 ns optimistic, but up to 0.057 ns optimistic over the 20 worst fast hold endpoints and 0.124 ns optimistic at the shift mode's worst setup | |
+| Read to write-back, beat to last beam, pulse | 7 cycles, <= 112, <= 8,272 | 7 cycles for all 25,280 reads, 81 and 8,209 cycles (routed netlist and RTL bench) | |
 | Outline, pins | `dbf`'s edges and order, own frozen outline | pins on `dbf`'s edges in `dbf`'s order (frame check and `make pin-order-check-routed`), die and core equal to the frozen outline (floorplan check), abstract equal to its own layout | `tb/plan.rst` 7 |
-| Lane placement | multiplier cluster in the gap at a density of at most 0.5, product registers within 0.6 mm | 117,606 um2 in a box of 590 x 410 um (0.49 at placement), product registers at x 1,654 to 2,225 um (release 5.0: 2,090 to 3,858 um) | `runs/closure-5.1.rst` |
-| Size | about 33,000 cells | 36,040 placed (36,452 in release 5.0): 28,847 logic and registers, 5,509 repair, 138 hold, 754 tree, 225 port buffers, 528 spares, 39 diodes; 28,293 synthesized, 3,068 flip-flops | `scripts/layout_figures.py` |
-| Wire length | | 3.14 m (2.98 m in release 5.0): Metal2 0.42, Metal3 1.00, Metal4 0.62, Metal5 1.10 m | |
+| Lane placement | multiplier cluster in the gap at a density of at most 0.5, product registers within 0.6 mm | 116,947 um2 in a box of 590 x 410 um (0.48 at placement; 117,606 um2 and 0.49), product registers at x 1,657 to 2,225 um (1,654 to 2,225 um) | |
+| Size | about 33,000 cells | 36,336 placed (36,040): 28,602 logic and registers (28,847), 6,006 repair (5,509), 170 hold (138), 749 tree (754), 225 port buffers, 550 spares (528), 34 diodes (39); 28,256 synthesized (28,293), 3,068 flip-flops | `scripts/layout_figures.py` |
+| Wire length | | 3.07 m (3.14 m): Metal2 0.40 (0.42), Metal3 1.01 (1.00), Metal4 0.54 (0.62), Metal5 1.11 (1.10) m | |
 | DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the kit's extra rules (862 rules), LVS pass (0 opens, 0 shorts), 0 antenna faults | |
-| Static IR drop | <= 2% per rail | 0.115% worst rail (0.076% in release 5.0) | |
-| Line and branch coverage | 90% | 99.6%, 96.8% | |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw; seeds 1 and 2: 90%, 90% and 86.7%, 95% (runs of this tree), all with both benches, as at `dbf` | `tb/plan.rst` |
-| Same function as `dbf` release 4.0 | every register | `dbfc`'s synthesis has the text of `dbf`'s release 4.0 synthesis, and equals it register by register (11,699 points) | `make equiv-compact LEVEL=dbfc` |
-| Spare cells | at least 462 in 21 clusters near the control logic | 528 cells in 24 clusters (1.5%), all free | `doc/integration_spares_dbfc.rst` |
+| Static IR drop | <= 2% per rail | 0.090% worst rail (0.115%) | |
+| Line and branch coverage | 90% | 99.6%, 96.8%, with the disable bench's two runs passing | |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 75.0% on the sign-off's draw, with both benches; seeds 1 and 2 not drawn on this tree | `tb/plan.rst` |
+| Same function as `dbf` release 4.0 but for the disable fix | every register, apart from the points of the fix | `dbfc`'s synthesis has the text of `dbf`'s release 5.2 synthesis; against `dbf`'s release 4.0 synthesis 64 register bits differ (63 of the sequencer and `u_sample_in.sample_ready`), all named in `formal/disable_points.txt`, and no other of the 11,699 points | `make equiv-disable LEVEL=dbfc` |
+| Spare cells | at least 462 in 21 clusters near the control logic | 550 cells in 25 clusters (1.5%), all free (528 in 24) | `doc/integration_spares_dbfc.rst` |
 | Revision field | `ID` bits 15:8 set in metal | 0x02, as `dbf` | |
 | Faults of the own checks | each fails on its bad input | 15 of 15 in the sign-off, among them a west pin moved north, two west pins swapped, the die a site wider and an abstract pin moved | `tb/plan.rst` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked; the stand-alone SDC names this layout's reference registers and agrees with the sign-off within 5 ps at every endpoint (6 of 6), the SPEF being the sign-off's own; every model within the model check (5 of 5) | `doc/integration_dbfc.rst` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked; the stand-alone SDC names this layout's reference points, for `core_clk` a tree buffer's output because no register lies within 4 ps of the mean at every corner, and agrees with the sign-off within 5 ps at every endpoint (6 of 6), the SPEF being the sign-off's own; every model within the model check (5 of 5) | `doc/integration_dbfc.rst` |
 
 ### `dbf2`, two lanes
 
