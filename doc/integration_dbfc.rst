@@ -37,8 +37,10 @@ signoff LEVEL=dbfc`` from a clean checkout), which built that layout from
 the RTL, unless the text names another source. The figures are those of the
 run's sign-off, of the layout's clock and spare reports, and of its
 hand-off views and their checks. The routed DEF and GDS of the run have the
-sums ``c3cc389a...`` and ``b11fcce4...`` (``scripts/base_checksum.py``). The
-sign-off ended in SIGNOFF PASS (section 8). Sections 9.1 and 9.2 keep the
+sums ``c3cc389a...`` and ``b11fcce4...`` (``scripts/base_checksum.py``),
+which a rebuild of the release commit by ``make base LEVEL=dbfc`` in an
+empty folder also gives and ``flow/base.sha256`` holds. The sign-off ended
+in SIGNOFF PASS (section 8). Sections 9.1 and 9.2 keep the
 figures of releases 5.0 and 5.1 as they were released.
 
 2 Outline and pins
@@ -525,8 +527,9 @@ Caminha-DBF integration, in the release run's hand-off checks, passes all 5
 models within its bounds (pessimistic by at most 0.100 ns, optimistic by
 at most 0.010 ns against the flat timing).
 
-``dbfc`` has no released base, so its abstract is checked against its own
-routed layout (``make handoff-lef-check LEVEL=dbfc``). The check passed.
+The frame that ``dbfc``'s sign-off builds is ``dbf``'s, so its abstract is
+checked against its own routed layout (``make handoff-lef-check
+LEVEL=dbfc``). The check passed.
 The abstract measures 3,894.720 x 971.460 um, equal to the die, with its
 origin at 0 0, and its 248 signal pins have the names, directions, order
 and port shapes of the routed DEF. Its 212 supply shapes are the TopMetal1
