@@ -367,7 +367,12 @@ and pin order, with the routed repair rounds of release 5.1 at every level,
 each bank's captures narrowed and centred after the tree, and at `dbfc` the
 APB input buffers at their pins, the clock trunk on Metal4 and Metal5 and a
 skew session in the rounds (`doc/plan.rst`, section 11.5). From clean
-checkouts of it, RELEASE_VERDICTS (`runs/release-5.2.rst`). The pictures
+checkouts of it, `make signoff` and `make signoff LEVEL=dbfc` ended in
+SIGNOFF PASS with every own check passing, and `signoff run
+signoff/dbf.toml --release` and `signoff run signoff/dbfc.toml --release`
+in SIGNOFF PASS. `make signoff LEVEL=dbf2` ended in SIGNOFF OPEN on the
+locked bench's `beam_stall` run listed below, with every own check passing,
+so its release run ended in SIGNOFF FAIL (`runs/release-5.2.rst`). The pictures
 `runs/captures.png`, `runs/dbf2-captures.png`, `runs/gates.png`,
 `runs/dbf2-gates.png`, `runs/floorplan.png`, `runs/dbf2-floorplan.png`,
 `runs/dbfc-floorplan.png`, `runs/dbfc-captures.png` and
