@@ -11,6 +11,7 @@
 BASE_DIR      ?= $(BUILD)/base
 BASE_ODB      ?= $(BASE_DIR)/final.odb
 BASE_SDC      ?= $(BASE_DIR)/final.sdc
+FRAME_DIR     ?= $(BUILD)/frame
 ECO_DIR        = flow/eco
 ECO_INPUTS     = $(ECO_DIR)/change.tcl $(ECO_DIR)/apply.tcl $(ECO_DIR)/route.tcl flow/route_layers.tcl
 ECO_LIBERTY   ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -78,30 +79,32 @@ change-report: final
 
 # A metal-only change must leave the abstract as released, so the base's is
 # written the same way and the two must be equal. A layout built again from
-# the RTL keeps the base's outline and pins, while its antenna figures and
-# obstructions follow the new wiring.
-BASE_LEF = $(BASE_DIR)/dbf.lef
+# the RTL keeps the outline and pins of the frame (mk/base.mk), while its
+# antenna figures and obstructions follow the new wiring.
+BASE_LEF  = $(BASE_DIR)/dbf.lef
+FRAME_LEF = $(FRAME_DIR)/dbf.lef
 
-$(BASE_LEF): $(BASE_ODB) scripts/write_abstract.tcl
+$(BASE_LEF) $(FRAME_LEF): %/dbf.lef: %/final.odb scripts/write_abstract.tcl
 	ODB_FILE=$< LEF_FILE=$@ \
-	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_abstract.tcl > $(BASE_DIR)/abstract.log 2>&1 \
-	  || { tail -n 20 $(BASE_DIR)/abstract.log; rm -f $@; exit 1; }
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/write_abstract.tcl > $*/abstract.log 2>&1 \
+	  || { tail -n 20 $*/abstract.log; rm -f $@; exit 1; }
 
 .PHONY: handoff-lef-check
 
-# dbfc has no released base, so its abstract is compared with its own
-# routed DEF
+# dbfc's frame is dbf's layout, whose abstract has another outline, so its
+# abstract is compared with its own routed DEF
 ifeq ($(LEVEL),dbfc)
 handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(LAYOUT_FINAL).def
 	$(PYTHON) scripts/check_abstract_layout.py $(HANDOFF_DIR)/dbf.lef $(LAYOUT_FINAL).def
 else
-handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(BASE_LEF)
 ifeq ($(LAYOUT_FROM),change)
+handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(BASE_LEF)
 	@if cmp -s $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef; then \
 	  echo "handoff-lef-check: PASS, $(HANDOFF_DIR)/dbf.lef equals the base's $(BASE_LEF)"; \
 	else diff $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef | head -n 20; \
 	  echo "handoff-lef-check: FAIL, the LEF differs from the base's"; exit 1; fi
 else
-	$(PYTHON) scripts/compare_abstract.py $(BASE_LEF) $(HANDOFF_DIR)/dbf.lef
+handoff-lef-check: $(HANDOFF_DIR)/dbf.lef $(FRAME_LEF)
+	$(PYTHON) scripts/compare_abstract.py $(FRAME_LEF) $(HANDOFF_DIR)/dbf.lef
 endif
 endif
