@@ -149,12 +149,13 @@ latency-routed: final
 
 # The RTL checks and synthesis with the comparison against release 4.0, the
 # layout from the RTL, then the sign-off and the project's own checks of what
-# it does not measure. The release 2.1 base is rebuilt for the frame that the
-# sign-off and the abstract check compare against, since release 2.2 changed
-# metal only. make signoff builds the level dbf, and make signoff LEVEL=dbf2
-# the derivative.
+# it does not measure. The base of metal-only changes (release 5.2) is
+# rebuilt and checked against its sums, and the frame (release 4.0) for the
+# sign-off's frame check and the abstract check, which compare against it.
+# make signoff builds the level dbf, and make signoff LEVEL=dbf2 the
+# derivative.
 SIGNOFF_STEPS = disk-check model unit mutant-proofs gating-bench synth lane-check revision-check equiv-disable \
-                base final gds-check clock-report spare-report revision-check-routed equiv-routed \
+                base frame final gds-check clock-report spare-report revision-check-routed equiv-routed \
                 scan-sim-routed scan-order-check-routed xprop-routed latency-routed signoff-timing handoff handoff-checks handoff-lef-check \
                 signoff-full timing-correlation
 

@@ -555,15 +555,27 @@ from the wells to the contacts, stay as released, and so do TopVia1,
 TopMetal1 and the block's pins.
 
 The base is the routed database of the last release laid out from the RTL,
-release 3.0 since that release and release 2.1 for release 2.2, built again
-by ``make base`` from the files of the release commit (db27c76, before it
-c799091) at 4 threads, in a tree
-extracted from that commit and never from the current RTL. Every rebuild is
-checked against the sums in ``flow/base.sha256`` of the routed DEF without
-its date line and of the GDS with the times of its BGNLIB and BGNSTR records
-set to zero. The sums were taken from two rebuilds of each level that agreed
-with each other and with the release runs. ``make base-check-fault`` moves
-one cell of a copy by a site and passes only when the check refuses it.
+release 5.2 at every level (release 2.1 for release 2.2), built again by
+``make base`` from the files of the release commit (e680d96) at 4 threads,
+in a tree extracted from that commit and never from the current RTL. Every
+rebuild is checked against the sums in ``flow/base.sha256`` of the routed
+DEF without its date line and of the GDS with the times of its BGNLIB and
+BGNSTR records set to zero. The sums of release 5.2 are those of one
+rebuild of each level in an empty build folder, which equal those of the
+release run's layout. ``make base-check-fault`` moves one cell of a copy by
+a site and passes only when the check refuses it.
+
+A layout built again from the RTL keeps the outline, pins and pin order of
+the frame, the routed layout of release 4.0 (6c6f3f8) at ``dbf`` and
+``dbf2``, which ``make frame`` rebuilds by the same recipe into the level's
+``frame`` folder and checks against ``flow/frame.sha256`` (sums from two
+rebuilds of each level that agreed with each other and with the release
+runs). The sign-off's ``[frozen]`` section compares the final layout with
+the frame's DEF, keeping ``pins``, ``pin_order`` and ``outline``, and ``make
+handoff-lef-check`` compares the hand-off abstract with the frame's. The
+frame is not the base: until a change is made, the layout of the tree is
+the base's own, and the sign-off refuses a start that is the final layout
+itself.
 
 1. The changed RTL is synthesized, and ``make equiv-change`` compares the
    new netlist with release 2.1's, register by register. The points that

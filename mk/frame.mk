@@ -15,12 +15,12 @@ pin-order-check: place
 pin-order-check-routed: final
 	$(PYTHON) scripts/check_pin_order.py check --reference $(PIN_ORDER_REFERENCE) $(LAYOUT_FINAL).def
 
-# The reference is printed from dbf's base, which make base rebuilds from
+# The reference is printed from dbf's frame, which make frame rebuilds from
 # release 4.0 and checks against its sums
 ifeq ($(LEVEL),dbf)
-pin-order-reference: base
-	$(PYTHON) scripts/check_pin_order.py print $(BASE_DIR)/final.def \
-	  --source "dbf's release 4.0 layout (commit $(BASE_COMMIT))" --output $(PIN_ORDER_REFERENCE)
+pin-order-reference: frame
+	$(PYTHON) scripts/check_pin_order.py print $(FRAME_DIR)/final.def \
+	  --source "dbf's release 4.0 layout (commit $(FRAME_COMMIT))" --output $(PIN_ORDER_REFERENCE)
 else
 pin-order-reference:
 	@echo "pin-order-reference: FAIL, the reference is dbf's layout, so it is printed with LEVEL=dbf"; exit 1

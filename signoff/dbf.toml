@@ -108,11 +108,12 @@ plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=restart", "+test=co
 # Frame
 # ============================================================================
 
-# The frame of the base, rebuilt from its commit, holds: outline, pins and
-# pin order. Each release laid out again from the RTL is checked so against
-# the frame of the release before it, and the base is release 5.2 since.
+# The layout keeps the outline, pins and pin order of the frame, release
+# 4.0's routed layout, which make frame rebuilds from its commit. The frame
+# is not the base of metal-only changes (release 5.2), whose layout is this
+# tree's own until a change is made.
 [frozen]
-start  = "build/base/final.def"
+start  = "build/frame/final.def"
 keep   = ["pins", "pin_order", "outline"]
 layers = []
-reason = "the block keeps the outline, pins and pin order of the released base"
+reason = "the block keeps the outline, pins and pin order of release 4.0's layout"

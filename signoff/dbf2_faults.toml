@@ -98,11 +98,11 @@ says    = "FAIL LEF pins"
 needs   = ["build/dbf2/handoff/*", "build/dbf2/flow/final.def"]
 
 [[fault]]
-name    = "lef_pin_dropped_against_base"
+name    = "lef_pin_dropped_against_frame"
 build   = "python3 tests/faults/drop_lef_pin.py build/dbf2/handoff/dbf.lef"
-command = "make LEVEL=dbf2 -o build/dbf2/handoff/dbf.lef -o build/dbf2/base/dbf.lef handoff-lef-check"
+command = "make LEVEL=dbf2 -o build/dbf2/handoff/dbf.lef -o build/dbf2/frame/dbf.lef handoff-lef-check"
 says    = "pin list or order differs"
-needs   = ["build/dbf2/handoff/dbf.lef", "build/dbf2/base/dbf.lef"]
+needs   = ["build/dbf2/handoff/dbf.lef", "build/dbf2/frame/dbf.lef"]
 
 # ============================================================================
 # Hand-off timing models

@@ -98,11 +98,11 @@ says    = "FAIL LEF pins"
 needs   = ["build/handoff/*", "build/flow/final.def"]
 
 [[fault]]
-name    = "lef_pin_dropped_against_base"
+name    = "lef_pin_dropped_against_frame"
 build   = "python3 tests/faults/drop_lef_pin.py build/handoff/dbf.lef"
-command = "make -o build/handoff/dbf.lef -o build/base/dbf.lef handoff-lef-check"
+command = "make -o build/handoff/dbf.lef -o build/frame/dbf.lef handoff-lef-check"
 says    = "pin list or order differs"
-needs   = ["build/handoff/dbf.lef", "build/base/dbf.lef"]
+needs   = ["build/handoff/dbf.lef", "build/frame/dbf.lef"]
 
 # ============================================================================
 # Hand-off timing models

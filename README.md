@@ -79,7 +79,7 @@ value in brackets.
 | Pulse, gates back to back | <= 8,272 cycles with one lane | 8,209 cycles (routed netlist and RTL bench) | |
 | Disable in the cycle of a gate-0 or framing beat | the pulse refused whole or run to gate 127 (finding 53) | both sweeps of the disable bench, 64 points each: 30 refused, 34 whole, none short | `doc/design_review.rst` 10 |
 | Lane count | 1, from the design description | 1 in the RTL's ID register and in the synthesized netlist | |
-| Outline, pins | as in release 4.0 | die 4,314.72 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
+| Outline, pins | as in release 4.0 | die 4,314.72 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to release 4.0's (the frame's) | |
 | Die area, fixed at RTL freeze | <= 4,729,800 um2 | 4,729,796 um2 | |
 | Utilization | 54% at the start | 56.4% routed | |
 | Size | about 33,000 cells | 34,896 placed (34,932): 28,474 logic and registers, 4,896 repair, 114 hold, 700 tree, 226 port buffers, 462 spares, 24 diodes; 28,256 synthesized (28,293), 3,068 flip-flops | `scripts/layout_figures.py` |
@@ -160,7 +160,7 @@ section 9.3).
 | Bench at 8.33 ns | every run of the locked bench | 15 of 16 runs pass; `beam_stall` fails at the default seed and stays open in `tb/pending` (section Releases) | `tb/plan.rst` 10.1 |
 | Disable in the cycle of a gate-0 or framing beat | the pulse refused whole or run to gate 127 (finding 53) | both sweeps of the disable bench, 64 points each: 30 refused, 34 whole, none short (the mutant draw's run without a mutant) | `doc/design_review.rst` 10 |
 | Lane count | 2, from the design description | 2 in the RTL's ID register and in the synthesized netlist | |
-| Outline, pins | as in release 4.0 | die 4,592.64 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to the base's | |
+| Outline, pins | as in release 4.0 | die 4,592.64 x 1,096.20 um, pins and pin order unchanged (frame check), abstract's outline and pins equal to release 4.0's (the frame's) | |
 | Die area, fixed at the first floorplan | <= 5,034,500 um2 | 5,034,452 um2 | |
 | Utilization | 54% at the start | 56.7% routed | |
 | Size | at most 66,000 cells | 49,385 placed (49,357): 40,851 logic and registers, 6,660 repair, 256 hold, 836 tree, 226 port buffers, 528 spares, 28 diodes; 41,675 synthesized (41,916), 3,840 flip-flops | `scripts/layout_figures.py` |
@@ -475,13 +475,14 @@ commit 1462faf; it is not a step of `make signoff` or `make ci`.
 | `make equiv-speed` (and `LEVEL=dbf2`) | Release 4.0's comparison with release 3.0, register by register against release 3.0's RTL synthesized at 8.33 ns (`formal/speed_points.txt`) and at every port against release 3.0's RTL. It runs at commit 6c6f3f8 and is not a step since release 5.2, whose sequencer differs from release 3.0's |
 | `make equiv-power` with `RELEASE_CANDIDATE` set to `releases/3.0/synth/named.v` in the level's build folder | Release 3.0's synthesis, as `make equiv-speed` leaves it, against release 2.2's, differing only at the points that `formal/power_points.txt` names |
 | `make base` (and `LEVEL=dbf2`, `LEVEL=dbfc`) | The base of metal-only changes rebuilt from its release commit (release 5.2 at every level) and checked against `flow/base.sha256`; the level's `base/` folder keeps the routed database, DEF, GDS, constraints and logs |
+| `make frame` (and `LEVEL=dbf2`) | The frame whose outline, pins and pin order the layout keeps, release 4.0's routed layout, rebuilt from its commit (6c6f3f8) by the base's recipe and checked against `flow/frame.sha256`, in the level's `frame/` folder; the sign-off's frame check and `make handoff-lef-check` compare with it |
 | `make equiv-compact LEVEL=dbfc` | `dbfc`'s synthesis against `dbf`'s release 4.0 synthesis rebuilt from its commit, register by register, differing at none of the points (`formal/compact_points.txt`). It runs at commit 95f138f and is not a step since release 5.2 |
 | `make global-route`, `make trial-report LEVEL=dbfc DBFC_TRIAL=A` | The layout to the first global route; a trial outline's densities, slow-corner timing by class, channel track use and congestion map (`runs/area-1.rst`) |
 | `make final`, `make change` | The finished layout with its GDS layer check; a metal-only change on the base |
-| `make signoff`, `make signoff LEVEL=dbf2`, `make signoff LEVEL=dbfc` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 4.0, the base for the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
+| `make signoff`, `make signoff LEVEL=dbf2`, `make signoff LEVEL=dbfc` | Every stage from a clean checkout: the free-space check, the RTL checks, the gating checks and synthesis with the comparison against release 4.0, the base and the frame, the layout to GDS, the project's own checks on the routed netlist, the hand-off views with their checks, the sign-off with its frame check and the faults of the own checks, and the flow's timing against the sign-off's |
 | `make change-report`, `make change-picture` (and `LEVEL=dbf2`) | Each used spare with what it implements, the new nets with length and slack, the spares left and the rerouted nets; the layout picture with the change marked |
 | `make handoff`, `make handoff LEVEL=dbf2` | The hand-off views: GDS, abstract LEF, routed netlist, SPEF and functional Liberty at the slow, typical and fast corners, shift-mode Liberty at the slow and fast corners, and the stand-alone SDC of both modes, with their check |
-| `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the base's, or at `LEVEL=dbfc` against the level's own routed DEF |
+| `make handoff-checks`, `make handoff-lef-check` (and `LEVEL=dbf2`) | The stand-alone constraints against the sign-off's slacks, the timing models against flat timing, and the abstract against the frame's, or at `LEVEL=dbfc` against the level's own routed DEF |
 | `make pin-order-check`, `make pin-order-check-routed` (any `LEVEL`) | Each signal pin's edge and its order along the edge in the placed or routed DEF against `dbf`'s release 4.0 layout (`flow/dbf_pin_order.txt`, printed by `make pin-order-reference`) |
 | `make spare-report` (and `LEVEL=dbf2`) | Spare cells by type and cluster with those left free, each register's distance to its nearest cluster, and the revision tie pairs |
 | `make timing-correlation` (and `LEVEL=dbf2`) | The flow's routed timing against the sign-off's, worst slacks and the 20 worst endpoints by corner and mode |
@@ -496,7 +497,8 @@ The project's own checks cover what the sign-off does not measure: the
 lane-count check (`make lane-check`), the revision check on the synthesized
 and routed netlists (`make revision-check`, `make revision-check-routed`),
 the comparison with release 4.0 (`make equiv-disable`), the gating checks
-(`make gating-bench`), the base's sums (`make base-check`), the four-state reset check (`make xprop`), the loop and
+(`make gating-bench`), the base's and the frame's sums (`make base-check`,
+`make frame-check`), the four-state reset check (`make xprop`), the loop and
 gate latencies and the pulse against the model on a netlist (`make
 latency`), the scan shift simulation (`make scan-sim`), the read captures'
 runs on the scan chains (`make scan-order-check`), the GDS layer check
@@ -505,7 +507,7 @@ runs on the scan chains (`make scan-order-check`), the GDS layer check
 of the routed netlist with its register copies folded (`make
 equiv-routed`), the views' check (`make handoff-check`), the hand-off
 constraint and model checks (`make handoff-checks`) and the abstract's
-outline and pins against the base's (`make handoff-lef-check`). The sign-off plants a fault in each
+outline and pins against the frame's (`make handoff-lef-check`). The sign-off plants a fault in each
 of these but the clock report and the placed-netlist checks, and fails if
 the check passes it (`tb/plan.rst`, section 7).
 
