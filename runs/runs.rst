@@ -64,6 +64,9 @@ release-5.1, dbfc       GDS          +0.246    0       +0.091   0               
 release-5.2, dbf        GDS          +0.243    0       +0.127   0               0      488,544
 release-5.2, dbf2       GDS          +0.203    0       +0.117   0               0      671,716
 release-5.2, dbfc       GDS          +0.262    0       +0.107   0               0      504,510
+frame-1, dbf            GDS          +0.243    0       +0.127   0               0      488,544
+frame-1, dbf2           GDS          +0.203    0       +0.117   0               0      671,716
+frame-1, dbfc           GDS          +0.262    0       +0.107   0               0      504,510
 ======================  ===========  ========  ======  =======  ==============  =====  ==========
 
 Synthesis slacks are before any repair, with wires estimated by fan-out.
@@ -133,3 +136,9 @@ Release-5.2 lays every level out again from the RTL with the mended
 sequencer, and its rows give the sign-off's figures of each level's run
 from a clean checkout. Its trials at each level (D1 to D2, E1 to E4, C1 to
 C9) are recorded in its section 4.
+
+Frame-1 runs ``make signoff`` at each level from a clean checkout of commit
+50556e8, whose frame check and abstract check start from release 4.0's
+layout, rebuilt by ``make frame``, rather than from the base, which had
+become the layout itself. Its layouts are those of release 5.2, and so are
+its rows.

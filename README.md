@@ -380,6 +380,14 @@ so its release run ended in SIGNOFF FAIL (`runs/release-5.2.rst`). The pictures
 `make base` names release 5.2 as the base of every level, and a rebuild of
 each level from the release commit gives the sums of its release run's
 layout.
+`make frame` names release 4.0 as the frame of `dbf` and `dbf2`, whose
+outline, pins and pin order the sign-off's frame check and the abstract
+check compare the layout with, since the base is this tree's own layout
+until a change is made. From clean checkouts of commit 50556e8, `make
+signoff` ended in SIGNOFF PASS at `dbf` and `dbfc` and in SIGNOFF OPEN at
+`dbf2` on the same listed run, with every own check passing, the frame
+check finding no change against release 4.0, and every figure that of
+release 5.2 (`runs/frame-1.rst`).
 
 Closed in release 5.2: the disable at a pulse's first beat at every level,
 with its testbench runs and its entry in the design review; the sign-off
