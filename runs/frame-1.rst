@@ -59,6 +59,18 @@ Abstract check                    PASS, outline and pins    PASS, outline and pi
 Faults of the own checks          13 of 13                  13 of 13                  15 of 15
 ================================  ========================  ========================  ========================
 
+The last lines of each run's log, with the frame check's line::
+
+   dbf   PASS  frozen       3 of 3 items passed, 203 s
+   dbf   SIGNOFF PASS dbf: 32 passed; not applicable: rebuilt, levels
+   dbf   ci: 27 passed, 0 failed
+   dbf2  PASS  frozen       3 of 3 items passed, 361 s
+   dbf2  SIGNOFF OPEN dbf2 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels
+   dbf2  ci: 27 passed, 0 failed
+   dbfc  PASS  frozen       1 of 1 items passed, 382 s
+   dbfc  SIGNOFF PASS dbfc: 32 passed; not applicable: rebuilt, levels
+   dbfc  ci: 28 passed, 0 failed
+
 The figures of the frame check's start (cells added, removed, resized and
 moved, nets rerouted) are the sign-off's own and show that the start is now
 another layout: 20,139 cells resized and 38,871 nets rerouted at ``dbf``,
