@@ -94,6 +94,9 @@ only on the locked bench's ``beam_stall`` run that ``tb/pending`` lists
 ("BEAM_STALL read 1 at once after the APB reset"), and every other item,
 the frame check among them, passes.
 
+The continuous integration, ``bash .ci/run`` on a clean clone of 50556e8
+with an empty ``HOME``, printed "ci: 37 passed, 0 failed" in 28 min.
+
 5 Open
 ======
 
